@@ -1,0 +1,139 @@
+# =============================================================================
+# iecc.limits.toml: specification limits of the iecc block
+# =============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                  # ceiling: twice the 50,000-cell estimate
+
+[limits]
+ir_drop_pct = 2.0               # static drop per rail
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.6
+macro_mw.fakeregfile_64x64  = 0.9
+
+[timing]
+max_delay_ns = 1.0              # longest bound on a crossing or an asynchronous port
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["ck_hi", "ctl_clk"]
+modes          = ["FUNC_HI"]
+period_ns      = 1.066667
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name           = ["ck_lo"]
+modes          = ["FUNC_HI"]
+period_ns      = 2.133333
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name           = ["ck_lo", "ctl_clk"]
+modes          = ["FUNC_LO"]
+period_ns      = 2.133333
+uncertainty_ns = [0.008, 0.064]
+
+[[timing.clock]]
+name           = ["ck_hi"]
+modes          = ["FUNC_LO"]
+period_ns      = 1.066667
+uncertainty_ns = [0.008, 0.064]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["FUNC_HI"]
+period_ns      = 2.5
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name           = ["hclk"]
+modes          = ["FUNC_LO"]
+period_ns      = 2.5
+uncertainty_ns = [0.008, 0.064]
+
+[[timing.clock]]
+name           = ["scan_clk"]
+modes          = ["SCAN_SHIFT"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["FUNC_HI"]
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["FUNC_LO"]
+uncertainty_ns = [0.008, 0.064]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["SCAN_SHIFT"]
+uncertainty_ns = [0.008, 0.300]
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+
+# upstream, 480 ps each way at 1066.667 ps
+[[timing.port]]
+name       = ["us_*"]
+modes      = ["FUNC_HI", "FUNC_LO"]
+input_pct  = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# downstream, 530 ps in and 430 ps out at 1066.667 ps
+[[timing.port]]
+name       = ["ds_*"]
+modes      = ["FUNC_HI", "FUNC_LO"]
+input_pct  = [0.0, 49.6875]
+output_pct = [0.0, 40.3125]
+
+# AHB-Lite on hclk
+[[timing.port]]
+name      = ["h*"]
+modes     = ["FUNC_HI", "FUNC_LO"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+# tester drive and strobe in shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["SCAN_SHIFT"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# -----------------------------------------------------------------------------
+# Goals from the bench
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_seq_read_beats_per_18"
+min    = 16.0
+
+[[goal]]
+figure = "bench_max_hit_latency_cycles"
+max    = 6
+
+[[goal]]
+figure = "bench_max_fc_handshake_ck_lo_cycles"
+max    = 24
+
+[[goal]]
+figure = "bench_max_rate_switch_round_trips"
+min    = 10
