@@ -1,0 +1,13 @@
+// =============================================================================
+// OR2x2_ASAP7_75t_SL.sv: simulation model of the SLVT OR gate
+// =============================================================================
+
+module OR2x2_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
+
+endmodule

@@ -1,0 +1,380 @@
+// =============================================================================
+// regs_tb.sv: AHB-Lite registers, error log and crossing resets
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module regs_tb;
+
+  localparam logic [11:0] ID         = 12'h000;
+  localparam logic [11:0] CTRL       = 12'h004;
+  localparam logic [11:0] STATUS     = 12'h008;
+  localparam logic [11:0] ERR_STATUS = 12'h00C;
+  localparam logic [11:0] ERR_ADDR   = 12'h010;
+  localparam logic [11:0] ERR_INFO   = 12'h014;
+  localparam logic [11:0] CE_COUNT   = 12'h018;
+  localparam logic [11:0] UE_COUNT   = 12'h01C;
+  localparam logic [11:0] QUIET      = 12'h020;
+
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'b010;
+  logic [31:0] hwdata = '0;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+  logic        irq;
+
+  logic        ctl_clk = 1'b0;
+  logic        ctl_rst = 1'b1;
+  logic        rate_lo = 1'b0;
+  logic        flush_busy = 1'b0;
+  logic [3:0]  err_ce = '0;
+  logic [3:0]  err_ue = '0;
+  logic [31:0] err_syndrome = '0;
+  logic        err_beat = 1'b0;
+  logic [25:0] err_addr = '0;
+  logic        err_write = 1'b0;
+  logic        range_err = 1'b0;
+  logic [25:0] range_addr = '0;
+  logic        range_write = 1'b0;
+  logic        quiet_active;
+  logic        flush_start;
+
+  int          errors = 0;
+  int          flush_starts = 0;
+  int          busy_left = 0;
+  logic [31:0] value;
+  logic        resp;
+
+  iecc_regs dut (
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .hsel         (hsel),
+    .haddr        (haddr),
+    .htrans       (htrans),
+    .hwrite       (hwrite),
+    .hsize        (hsize),
+    .hwdata       (hwdata),
+    .hready       (hreadyout),
+    .hrdata       (hrdata),
+    .hreadyout    (hreadyout),
+    .hresp        (hresp),
+    .irq          (irq),
+    .ctl_clk      (ctl_clk),
+    .ctl_rst      (ctl_rst),
+    .rate_lo      (rate_lo),
+    .flush_busy   (flush_busy),
+    .err_ce       (err_ce),
+    .err_ue       (err_ue),
+    .err_syndrome (err_syndrome),
+    .err_beat     (err_beat),
+    .err_addr     (err_addr),
+    .err_write    (err_write),
+    .range_err    (range_err),
+    .range_addr   (range_addr),
+    .range_write  (range_write),
+    .quiet_active (quiet_active),
+    .flush_start  (flush_start)
+  );
+
+  always #1.25 hclk = ~hclk;
+
+  initial begin
+    #0.37;
+    forever #0.533333 ctl_clk = ~ctl_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scheduler model: busy for 20 cycles after each flush start
+  // ---------------------------------------------------------------------------
+
+  // The testbench drives and samples at falling edges, clear of the rising
+  // edges at which the registers move.
+  always @(negedge ctl_clk) begin
+    if (flush_start) begin
+      flush_starts = flush_starts + 1;
+      busy_left = 20;
+    end else if (busy_left > 0) begin
+      busy_left = busy_left - 1;
+    end
+    flush_busy = (flush_start || busy_left > 0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $error("%s", message);
+  endtask
+
+  // One transfer, called at a falling edge: the address phase is the
+  // current cycle and the data phase the next
+  task automatic transfer(input logic write, input logic [11:0] addr, input logic [2:0] size,
+                          input logic [31:0] data, output logic [31:0] read, output logic error);
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr  = addr;
+    hsize  = size;
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? data : 32'hDEAD_BEEF;
+    if (hresp) begin
+      // Two-cycle ERROR response
+      if (hreadyout) begin
+        fail("first ERROR cycle without a wait state");
+      end
+      @(negedge hclk);
+      if (!hreadyout || !hresp) begin
+        fail("second ERROR cycle wrong");
+      end
+    end else if (!hreadyout) begin
+      fail("wait state without ERROR");
+    end
+    read  = hrdata;
+    error = hresp;
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        error;
+    @(negedge hclk);
+    transfer(1'b1, addr, 3'b010, data, unused, error);
+    if (error) begin
+      fail($sformatf("write to %03h got ERROR", addr));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] read;
+    logic        error;
+    @(negedge hclk);
+    transfer(1'b0, addr, 3'b010, 32'd0, read, error);
+    if (error) begin
+      fail($sformatf("%s: read of %03h got ERROR", what, addr));
+    end else if (read !== expected) begin
+      fail($sformatf("%s: %03h reads %08h, expected %08h", what, addr, read, expected));
+    end
+  endtask
+
+  // Polls until the register reads the expected value (crossing latency)
+  task automatic wait_reg(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] read;
+    logic        error;
+    @(negedge hclk);
+    for (int n = 0; n < 40; n++) begin
+      transfer(1'b0, addr, 3'b010, 32'd0, read, error);
+      if (read === expected) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: %03h stays %08h, expected %08h", what, addr, read, expected));
+  endtask
+
+  task automatic decode_event(input logic [3:0] ce, input logic [3:0] ue, input logic beat,
+                              input logic [25:0] addr, input logic write, input logic [31:0] syndrome);
+    @(negedge ctl_clk);
+    err_ce       = ce;
+    err_ue       = ue;
+    err_beat     = beat;
+    err_addr     = addr;
+    err_write    = write;
+    err_syndrome = syndrome;
+    @(negedge ctl_clk);
+    err_ce       = '0;
+    err_ue       = '0;
+  endtask
+
+  task automatic range_event(input logic [25:0] addr, input logic write);
+    @(negedge ctl_clk);
+    range_err   = 1'b1;
+    range_addr  = addr;
+    range_write = write;
+    @(negedge ctl_clk);
+    range_err   = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int quiet_cycles;
+    repeat (6) @(negedge hclk);
+    ctl_rst = 1'b0;
+
+    if ($isunknown({hreadyout, hresp, irq, quiet_active, flush_start})) begin
+      fail("unknown output in reset");
+    end
+
+    // First cycle after hresetn release
+    @(negedge hclk);
+    hresetn = 1'b1;
+    expect_reg(ID, 32'h1ECC_0100, "ID in first cycle after hresetn");
+    expect_reg(QUIET, 32'd1024, "QUIET reset value");
+    expect_reg(CTRL, 32'd0, "CTRL reset value");
+    expect_reg(ERR_STATUS, 32'd0, "ERR_STATUS reset value");
+
+    // Write, read back, unmapped, read-only
+    write_reg(QUIET, 32'hFFFF_0140);
+    expect_reg(QUIET, 32'h0000_0140, "QUIET after write");
+    expect_reg(12'h024, 32'd0, "unmapped offset");
+    write_reg(12'h100, 32'hFFFF_FFFF);
+    write_reg(ID, 32'h0);
+    expect_reg(ID, 32'h1ECC_0100, "ID after write");
+
+    // Transfers that are not a word get ERROR and have no effect
+    transfer(1'b1, QUIET, 3'b001, 32'h0000_0777, value, resp);
+    if (!resp) begin
+      fail("halfword write not answered with ERROR");
+    end
+    transfer(1'b0, ID, 3'b000, 32'd0, value, resp);
+    if (!resp) begin
+      fail("byte read not answered with ERROR");
+    end
+    transfer(1'b1, QUIET + 12'd2, 3'b010, 32'h0000_0777, value, resp);
+    if (!resp) begin
+      fail("misaligned write not answered with ERROR");
+    end
+    expect_reg(QUIET, 32'h0000_0140, "QUIET after refused writes");
+
+    // Corrected error on word 6, then two uncorrectable words, then a range error
+    decode_event(4'b0100, 4'b0000, 1'b1, 26'h123_4567, 1'b0, 32'h005A_0000);
+    wait_reg(ERR_STATUS, 32'h1, "CE logged");
+    expect_reg(ERR_ADDR, 32'h0123_4567, "ERR_ADDR of the CE");
+    expect_reg(ERR_INFO, {19'd0, 2'b01, 3'd6, 8'h5A}, "ERR_INFO of the CE");
+    expect_reg(CE_COUNT, 32'd1, "CE_COUNT");
+    decode_event(4'b0000, 4'b1001, 1'b0, 26'h000_0042, 1'b1, 32'h8100_0003);
+    wait_reg(ERR_STATUS, 32'hB, "UE and overflow logged");
+    expect_reg(ERR_ADDR, 32'h0123_4567, "ERR_ADDR keeps the first error");
+    expect_reg(UE_COUNT, 32'd2, "UE_COUNT");
+    range_event(26'h3FF_FFFF, 1'b1);
+    wait_reg(ERR_STATUS, 32'hF, "RANGE logged");
+    expect_reg(UE_COUNT, 32'd3, "UE_COUNT with the range error");
+
+    // Interrupts and write-one-to-clear
+    if (irq !== 1'b0) begin
+      fail("irq set with no enable");
+    end
+    write_reg(CTRL, 32'h2);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b1) begin
+      fail("irq not set by CE with IRQ_CE_EN");
+    end
+    write_reg(ERR_STATUS, 32'h1);
+    expect_reg(ERR_STATUS, 32'hE, "CE cleared at once");
+    expect_reg(CE_COUNT, 32'd0, "CE_COUNT cleared with CE");
+    if (irq !== 1'b0) begin
+      fail("irq still set after CE was cleared");
+    end
+    repeat (30) @(negedge hclk);
+    expect_reg(ERR_STATUS, 32'hE, "CE stays cleared after the round trip");
+    expect_reg(CE_COUNT, 32'd0, "CE_COUNT stays cleared");
+    expect_reg(UE_COUNT, 32'd3, "UE_COUNT kept");
+    write_reg(CTRL, 32'h4);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b1) begin
+      fail("irq not set by UE with IRQ_UE_EN");
+    end
+    write_reg(ERR_STATUS, 32'hF);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b0) begin
+      fail("irq still set after every bit was cleared");
+    end
+    wait_reg(UE_COUNT, 32'd0, "UE_COUNT cleared with UE");
+
+    // The next error is logged as the first again
+    range_event(26'h380_0001, 1'b0);
+    wait_reg(ERR_STATUS, 32'h4, "RANGE alone");
+    expect_reg(ERR_ADDR, 32'h0380_0001, "ERR_ADDR of the range error");
+    expect_reg(ERR_INFO, {19'd0, 2'b11, 3'd0, 8'h00}, "ERR_INFO of the range error");
+    write_reg(ERR_STATUS, 32'h4);
+    write_reg(CTRL, 32'h0);
+
+    // Flush: reads 1 at once and until the scheduler is done
+    wait_reg(STATUS, 32'h0, "quiet time over");
+    write_reg(CTRL, 32'h1);
+    expect_reg(CTRL, 32'h1, "FLUSH reads 1 at once");
+    expect_reg(STATUS, 32'h1, "FLUSH_BUSY at once");
+    wait_reg(CTRL, 32'h0, "FLUSH done");
+    if (flush_starts != 1) begin
+      fail($sformatf("%0d flush starts for one FLUSH write", flush_starts));
+    end
+
+    // Counters saturate
+    for (int n = 0; n < 16400; n++) begin
+      @(negedge ctl_clk);
+      err_ce = 4'hF;
+    end
+    @(negedge ctl_clk);
+    err_ce = 4'h0;
+    wait_reg(CE_COUNT, 32'h0000_FFFF, "CE_COUNT saturates");
+    write_reg(ERR_STATUS, 32'hF);
+    wait_reg(ERR_STATUS, 32'h0, "cleared after saturation");
+    repeat (20) @(negedge hclk);
+
+    // Rate shown in STATUS
+    rate_lo = 1'b1;
+    wait_reg(STATUS, 32'h4, "RATE_LO");
+
+    // ctl_clk reset alone: status reads reset values, quiet time as programmed
+    decode_event(4'b0001, 4'b0000, 1'b0, 26'h000_0100, 1'b0, 32'h0000_0011);
+    wait_reg(ERR_STATUS, 32'h1, "CE before the ctl_clk reset");
+    @(negedge ctl_clk);
+    ctl_rst = 1'b1;
+    wait_reg(STATUS, 32'h8, "CTL_RESET during the ctl_clk reset");
+    expect_reg(ERR_STATUS, 32'h0, "ERR_STATUS during the ctl_clk reset");
+    expect_reg(ERR_ADDR, 32'h0, "ERR_ADDR during the ctl_clk reset");
+    @(negedge ctl_clk);
+    ctl_rst = 1'b0;
+    quiet_cycles = 0;
+    while (quiet_active) begin
+      quiet_cycles = quiet_cycles + 1;
+      @(negedge ctl_clk);
+    end
+    if (quiet_cycles != 32'h140) begin
+      fail($sformatf("quiet time %0d cycles, expected %0d", quiet_cycles, 32'h140));
+    end
+    wait_reg(STATUS, 32'h4, "STATUS after the ctl_clk reset");
+    expect_reg(ERR_STATUS, 32'h0, "log cleared by the ctl_clk reset");
+
+    // hclk reset alone: the ctl_clk side keeps its log and takes the reset
+    // configuration when the handshake restarts
+    decode_event(4'b0000, 4'b0010, 1'b1, 26'h2AA_AAAA, 1'b0, 32'h0000_7700);
+    wait_reg(ERR_STATUS, 32'h2, "UE before the hclk reset");
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (3) @(negedge hclk);
+    hresetn = 1'b1;
+    expect_reg(QUIET, 32'd1024, "QUIET in the first cycle after hresetn");
+    wait_reg(ERR_STATUS, 32'h2, "log kept through the hclk reset");
+    expect_reg(ERR_ADDR, 32'h02AA_AAAA, "ERR_ADDR kept through the hclk reset");
+    expect_reg(ERR_INFO, {19'd0, 2'b10, 3'd5, 8'h77}, "ERR_INFO kept through the hclk reset");
+    repeat (20) @(negedge hclk);
+    if (dut.cfg_quiet_q !== 16'd1024) begin
+      fail("ctl_clk side did not take the reset QUIET");
+    end
+
+    if (errors == 0) begin
+      $display("REGS PASS");
+    end else begin
+      $display("REGS FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $error("REGS FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
