@@ -1,0 +1,96 @@
+{
+  "top": "iecc",
+  "files": [
+    "rtl/iecc_pkg.sv",
+    "rtl/iecc_sync.sv",
+    "rtl/iecc_rst_sync.sv",
+    "rtl/iecc_clk_gate.sv",
+    "rtl/iecc_clk_or.sv",
+    "rtl/iecc_clk_and.sv",
+    "rtl/iecc_clk_ctrl.sv",
+    "rtl/iecc_rf_128x64.sv",
+    "rtl/iecc_rf_64x64.sv",
+    "rtl/iecc_secded_enc.sv",
+    "rtl/iecc_secded_dec.sv",
+    "rtl/iecc_mapper.sv",
+    "rtl/iecc_req_in.sv",
+    "rtl/iecc_req_queue.sv",
+    "rtl/iecc_wbuf.sv",
+    "rtl/iecc_ccache.sv",
+    "rtl/iecc_sched.sv",
+    "rtl/iecc_wpath.sv",
+    "rtl/iecc_merge.sv",
+    "rtl/iecc_rpath.sv",
+    "rtl/iecc_regs.sv",
+    "rtl/iecc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ck_hi",
+      "period_ns": 1.066667,
+      "target_ns": 1.066667
+    },
+    {
+      "port": "ck_lo",
+      "period_ns": 2.133333,
+      "target_ns": 2.133333
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "iecc_tb",
+    "files": [
+      "tb/iecc_tb_pkg.sv",
+      "tb/iecc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/iecc_ref_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/iecc_func_hi.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
