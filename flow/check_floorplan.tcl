@@ -1,0 +1,428 @@
+# =============================================================================
+# check_floorplan.tcl: floorplan and scan targets of a placed design
+# =============================================================================
+
+source flow/settings.tcl
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+set target_utilization  53.0
+set utilization_band    3.0
+set target_aspect       2.2
+set aspect_band         0.01
+set least_channel       5.0
+set least_pin_pitch     0.144
+set top_layer           M7
+set pin_layer           M5
+set chain_count         16
+set north_groups        {us_req_ us_rsp_ ds_rsp_ {ds_cmd ds_wdata ds_wmask} fc_}
+
+set faults {}
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "FAIL  $text"
+}
+proc pass {text} {
+    puts "pass  $text"
+}
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+if {[info exists ::env(CHECK_DEF)]} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+    set source $::env(CHECK_DEF)
+} elseif {[info exists ::env(CHECK_DB)]} {
+    read_db $::env(CHECK_DB)
+    set source $::env(CHECK_DB)
+} else {
+    puts "FAIL  no design: set CHECK_DB or CHECK_DEF"
+    exit 1
+}
+puts "floorplan check of $source"
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+proc um {value} {
+    global units
+    expr {double($value) / $units}
+}
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+foreach {name value wanted} [list \
+        core_utilization $core_utilization [expr {$target_utilization / 100.0}] \
+        die_aspect $die_aspect $target_aspect \
+        scan_chain_count $scan_chain_count $chain_count] {
+    if {abs($value - $wanted) > 1e-9} {
+        fault "setting $name is $value, the target is $wanted"
+    } else {
+        pass "setting $name = $value"
+    }
+}
+if {$max_routing_layer ne $top_layer} {
+    fault "setting max_routing_layer is $max_routing_layer, the top layer is $top_layer"
+} else {
+    pass "setting max_routing_layer = $max_routing_layer"
+}
+if {$macro_channel < $least_channel} {
+    fault "setting macro_channel is $macro_channel um, under $least_channel"
+} else {
+    pass "setting macro_channel = $macro_channel um"
+}
+
+# -----------------------------------------------------------------------------
+# Outline and utilization
+# -----------------------------------------------------------------------------
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+set width  [um [$die dx]]
+set height [um [$die dy]]
+set aspect [expr {$width / $height}]
+if {abs($aspect / $target_aspect - 1.0) > $aspect_band || $width <= $height} {
+    fault [format "die %.3f x %.3f um is %.3f:1, not %.1f:1 with the long edge north" $width $height $aspect $target_aspect]
+} else {
+    pass [format "die %.3f x %.3f um, %.3f:1, long edge north" $width $height $aspect]
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+if {abs($utilization - $target_utilization) > $utilization_band} {
+    fault [format "utilization %.1f %%, target %.1f +/- %.1f" $utilization $target_utilization $utilization_band]
+} else {
+    pass [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+        $utilization $cell_area $macro_area $core_area]
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+set expected [lmap entry [concat $macro_row_west $macro_row_east] { lindex $entry 0 }]
+set found    [lmap inst $macros { string map {\\ {}} [$inst getName] }]
+if {[llength $macros] != [llength $expected]} {
+    fault "[llength $macros] macros, [llength $expected] expected"
+}
+foreach name $expected {
+    if {$name ni $found} {
+        fault "macro $name is missing"
+    }
+}
+
+# The pin edge of a macro is its west edge upright (R0) and its east edge
+# mirrored (MY); the channel in front of it runs to the next macro or the core.
+set channels_ok 1
+foreach inst $macros {
+    set name   [string map {\\ {}} [$inst getName]]
+    set orient [$inst getOrient]
+    set box    [$inst getBBox]
+    if {$orient ni {R0 MY}} {
+        fault "macro $name stands $orient, not upright"
+        set channels_ok 0
+        continue
+    }
+    if {[$box yMin] != [$core yMin]} {
+        fault [format "macro %s is not flush with the south edge of the core (y = %.3f um)" $name [um [$box yMin]]]
+    }
+    if {$orient eq "R0"} {
+        set room [expr {[$box xMin] - [$core xMin]}]
+    } else {
+        set room [expr {[$core xMax] - [$box xMax]}]
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} continue
+        if {$orient eq "R0" && [$obox xMax] <= [$box xMin]} {
+            set room [expr {min($room, [$box xMin] - [$obox xMax])}]
+        } elseif {$orient eq "MY" && [$obox xMin] >= [$box xMax]} {
+            set room [expr {min($room, [$obox xMin] - [$box xMax])}]
+        }
+    }
+    if {[um $room] < $least_channel} {
+        fault [format "macro %s: %.2f um in front of its pins, under %.1f" $name [um $room] $least_channel]
+        set channels_ok 0
+    }
+}
+if {$channels_ok && [llength $macros]} {
+    pass "[llength $macros] macros upright, with channels of $least_channel um or more at their pins"
+}
+
+# West group west of the east group.
+set west_end 0
+set east_start [$die xMax]
+foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name in [lmap entry $macro_row_west { lindex $entry 0 }]} {
+        set west_end [expr {max($west_end, [[$inst getBBox] xMax])}]
+    } else {
+        set east_start [expr {min($east_start, [[$inst getBBox] xMin])}]
+    }
+}
+if {$west_end > $east_start} {
+    fault "the west macro group reaches into the east group"
+} else {
+    pass [format "centre gap between the macro groups %.1f um" [um [expr {$east_start - $west_end}]]]
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pins_ok 1
+set edges [dict create]
+set group_spans [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply [expr {[[$bterm getNet] getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne $top_layer} {
+                    fault "supply pin $name on $layer, not $top_layer"
+                    set pins_ok 0
+                }
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {[$box yMax] == [$die yMax]} {
+                set edge north
+            } elseif {[$box yMin] == [$die yMin]} {
+                set edge south
+            } else {
+                set edge side
+            }
+            set wanted [expr {[regexp {^(us_|ds_|fc_)} $name] ? "north" : "south"}]
+            if {$edge ne $wanted} {
+                fault "pin $name is on the $edge edge, its interface belongs $wanted"
+                set pins_ok 0
+            }
+            if {$layer ne $pin_layer} {
+                fault "pin $name on $layer, not $pin_layer"
+                set pins_ok 0
+            }
+            dict lappend edges $edge.$layer $x
+            set index 0
+            foreach group $north_groups {
+                foreach prefix $group {
+                    if {[string match $prefix* $name]} {
+                        dict lappend group_spans $index $x
+                    }
+                }
+                incr index
+            }
+        }
+    }
+}
+dict for {edge places} $edges {
+    set places [lsort -integer $places]
+    set least [expr {[$die dx]}]
+    foreach a [lrange $places 0 end-1] b [lrange $places 1 end] {
+        set least [expr {min($least, $b - $a)}]
+    }
+    if {[llength $places] > 1 && [um $least] < $least_pin_pitch - 1e-6} {
+        fault [format "pins on %s stand %.3f um apart, under %.3f" $edge [um $least] $least_pin_pitch]
+        set pins_ok 0
+    }
+}
+for {set index 1} {$index < [llength $north_groups]} {incr index} {
+    if {![dict exists $group_spans $index] || ![dict exists $group_spans [expr {$index - 1}]]} {
+        fault "north pin group [lindex $north_groups $index] or the one before it is missing"
+        set pins_ok 0
+        continue
+    }
+    set before [tcl::mathfunc::max {*}[dict get $group_spans [expr {$index - 1}]]]
+    set after  [tcl::mathfunc::min {*}[dict get $group_spans $index]]
+    if {$before >= $after} {
+        fault "north pin group [lindex $north_groups $index] is not east of the group before it"
+        set pins_ok 0
+    }
+}
+if {$pins_ok} {
+    pass "pins on their interface's edge, in order, on $pin_layer at $least_pin_pitch um or more; supply pins on $top_layer"
+}
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set op [$decoder next]] != 8} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+}
+if {[llength $high]} {
+    fault "[llength [lsort -unique $high]] nets use layers above $top_layer, such as [lindex $high 0]"
+} else {
+    pass "no wire above $top_layer"
+}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_flops {}
+set plain {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        lappend scan_flops $inst
+    } elseif {[regexp {^DFF} $master]} {
+        set name [string map {\\ {}} [$inst getName]]
+        set kept 0
+        foreach pattern $scan_keep_plain {
+            if {[string match $pattern $name]} { set kept 1 }
+        }
+        if {!$kept} { lappend plain $name }
+    }
+}
+if {[llength $plain]} {
+    fault "[llength $plain] flops are not scan flops, such as [lindex $plain 0]"
+} elseif {![llength $scan_flops]} {
+    fault "no scan flops"
+} else {
+    pass "[llength $scan_flops] scan flops, no other flop outside the plain list"
+}
+
+# Repair may have put buffers into the chain; they are walked through.
+proc past_buffers {net} {
+    while 1 {
+        set buffer ""
+        set si 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} { set si 1 }
+            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$si || $buffer eq ""} {
+            return $net
+        }
+        set net [[$buffer findITerm Y] getNet]
+    }
+}
+
+proc reaches {net goal depth} {
+    if {$net eq $goal} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches [$out getNet] $goal [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set stitched [lmap inst $scan_flops {
+    set iterm [$inst findITerm SI]
+    expr {[$iterm getNet] ne "NULL" ? $inst : [continue]}
+}]
+if {![llength $stitched]} {
+    if {[llength $scan_flops]} {
+        pass "scan chains not stitched yet"
+    }
+} else {
+    set on_chain [dict create]
+    set chains 0
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            fault "scan_in\[$index\] drives no chain"
+            continue
+        }
+        set net [$bterm getNet]
+        set length 0
+        while 1 {
+            set net [past_buffers $net]
+            set next ""
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    set next [$iterm getInst]
+                }
+            }
+            if {$next eq ""} break
+            if {[dict exists $on_chain $next]} {
+                fault "scan chain $index runs into a flop of another chain"
+                break
+            }
+            dict set on_chain $next $index
+            incr length
+            set net [[$next findITerm QN] getNet]
+        }
+        set out [$block findBTerm "scan_out\[$index\]"]
+        if {$out eq "NULL" || [$out getNet] eq "NULL" || ![reaches $net [$out getNet] 4]} {
+            fault "scan chain $index does not end on scan_out\[$index\] through its gate"
+            continue
+        }
+        incr chains
+        puts [format "      chain %2d: %5d flops" $index $length]
+    }
+    if {[dict size $on_chain] != [llength $scan_flops]} {
+        fault "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
+    }
+    if {$chains == $chain_count && [dict size $on_chain] == [llength $scan_flops]} {
+        pass "$chains scan chains hold all [llength $scan_flops] scan flops"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+if {[llength $faults]} {
+    puts "floorplan check: [llength $faults] faults"
+    exit 1
+}
+puts "floorplan check: clean"

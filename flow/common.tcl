@@ -1,0 +1,266 @@
+# =============================================================================
+# common.tcl: libraries, stage databases and constraint checks
+# =============================================================================
+
+source flow/settings.tcl
+
+set_thread_count $thread_count
+
+proc read_libraries {} {
+    global corner_libs macro_libs
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [concat $corner_libs($corner) $macro_libs] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc read_platform {} {
+    global tech_lef cell_lefs macro_lefs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_libraries
+}
+
+# Every constraint must match something: a pattern that finds nothing only warns
+# in the timer, so the warnings are caught and turned into an error.
+proc read_constraints {} {
+    global sdc_files
+    foreach sdc $sdc_files {
+        with_output_to_variable messages { read_sdc $sdc }
+        puts -nonewline $messages
+        set misses [regexp -all -line -inline {^.*(not found|does nothing).*$} $messages]
+        if {[llength $misses]} {
+            error "$sdc: [llength $misses] constraints match nothing"
+        }
+    }
+}
+
+proc set_layout_rc {} {
+    global rc_script
+    source $rc_script
+}
+
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the registers' mean arrival, which the constraints look up.
+proc open_stage {stage} {
+    global out_dir design_name dont_use_cells min_routing_layer max_routing_layer
+    read_libraries
+    read_db $out_dir/$stage/$design_name.odb
+    set ::clock_tree_built [expr {$stage in {cts route_global route_detail finish}}]
+    read_constraints
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+        free_scan_enable
+    }
+    set_layout_rc
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+}
+
+# The shift mode is left out: its port budgets count from the scan clock's
+# registers, which a session of several modes does not find. Instead the scan
+# enable is left free in the functional modes, so that the shift paths into
+# the scan inputs get their hold repaired on the same tree.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Each mode gets a slow and a fast scene, named after the mode.
+proc add_other_modes {} {
+    global other_modes corner_libs macro_libs out_dir
+    foreach {mode sdc} $other_modes {
+        set wrapper $out_dir/[string tolower $mode].tcl
+        set file [open $wrapper w]
+        puts $file "source [file normalize $sdc]"
+        puts $file "unset_case_analysis \[get_ports scan_en\]"
+        close $file
+        with_output_to_variable messages { read_sdc -mode $mode $wrapper }
+        puts -nonewline $messages
+        if {[regexp -line {not found|does nothing} $messages]} {
+            error "$sdc: constraints match nothing"
+        }
+        foreach corner {slow fast} {
+            define_scene ${corner}_[string tolower $mode] -mode $mode -liberty [concat $corner_libs($corner) $macro_libs]
+        }
+    }
+    set_propagated_clock [all_clocks]
+}
+
+proc report_timing_summary {title} {
+    puts "-- $title"
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+proc save_stage {stage} {
+    global out_dir design_name
+    file mkdir $out_dir/$stage
+    write_db $out_dir/$stage/$design_name.odb
+    write_def $out_dir/$stage/$design_name.def
+}
+
+proc find_instance {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc um {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# A cell is fixed on the free sites nearest to a point, in the nearest rows.
+proc place_fixed {inst x y} {
+    set block  [ord::get_db_block]
+    set width  [[$inst getMaster] getWidth]
+    set placed [lmap other [$block getInsts] { expr {[$other isPlaced] ? [$other getBBox] : [continue]} }]
+    set rows   [lsort -integer -index 0 [lmap row [$block getRows] {
+        set box [$row getBBox]
+        list [expr {abs([$box yMin] - $y) + max(0, [$box xMin] - $x, $x - [$box xMax])}] $row
+    }]]
+    foreach entry [lrange $rows 0 39] {
+        set row  [lindex $entry 1]
+        set box  [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set taken [lmap other $placed {
+            expr {[$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] ? [list [$other xMin] [$other xMax]] : [continue]}
+        }]
+        set first [expr {[$box xMin] + max(0, min(($x - [$box xMin]) / $site, ([$box xMax] - $width - [$box xMin]) / $site)) * $site}]
+        for {set step 0} {$step < 2000} {incr step} {
+            set left [expr {$first + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+            if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
+            set free 1
+            foreach span $taken {
+                if {[lindex $span 0] < $left + $width && $left < [lindex $span 1]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                $inst setOrient [$row getOrient]
+                $inst setLocation $left [$box yMin]
+                $inst setPlacementStatus FIRM
+                return
+            }
+        }
+    }
+    error "no free sites for [$inst getName] near [um $x] [um $y]"
+}
+
+# Mean of early and late clock arrival at a clock pin, in one scene.
+proc clock_arrival {pin scene} {
+    global ctl_clock
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp "\\($ctl_clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc get_name_of {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+# Every ctl_clk sink, registers and macro clock pins, in both rate modes.
+proc report_sink_latency {} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            foreach name {rclk wclk} {
+                if {[$inst findITerm $name] ne "NULL"} { lappend pins "[get_name_of $inst]/$name" }
+            }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend pins "[get_name_of $inst]/CLK"
+        }
+    }
+    foreach scene {slow slow_func_lo} {
+        set values {}
+        foreach pin $pins {
+            set arrival [clock_arrival [get_pins $pin] $scene]
+            if {$arrival ne ""} { lappend values $arrival }
+        }
+        if {![llength $values]} continue
+        set least [tcl::mathfunc::min {*}$values]
+        set most  [tcl::mathfunc::max {*}$values]
+        puts [format "ctl_clk sinks (%s): %d, arrival %.1f to %.1f ps, skew %.1f ps" \
+            $scene [llength $values] $least $most [expr {$most - $least}]]
+    }
+}
+
+proc is_register {inst} {
+    set master [$inst getMaster]
+    expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+
+# Registers at most three gates from a signal port, either way.
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set front [list $net]
+        for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
+            set next {}
+            foreach net $front {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[is_register $inst]} {
+                        set pin [[$iterm getMTerm] getName]
+                        if {([$bterm getIoType] eq "INPUT" && $pin eq "D") ||
+                            ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+                            dict set found $inst 1
+                        }
+                        continue
+                    }
+                    if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal]} {
+                        foreach out [$inst getITerms] {
+                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                        }
+                    } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                        foreach in [$inst getITerms] {
+                            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+    }
+    dict keys $found
+}
+
+proc port_latency_figures {registers scene} {
+    set values {}
+    foreach inst $registers {
+        set arrival [clock_arrival [get_pins -of_objects [get_cells [get_name_of $inst]] -filter "name == CLK"] $scene]
+        if {$arrival ne ""} { lappend values $arrival }
+    }
+    if {![llength $values]} {
+        error "no port register is clocked by ctl_clk in scene $scene"
+    }
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
+}
+
+proc report_port_latency {registers title} {
+    foreach scene {slow slow_func_lo} {
+        lassign [port_latency_figures $registers $scene] mean least most count
+        puts [format "port registers (%s, %s): %d, ctl_clk arrival mean %.1f ps, %.1f to %.1f" \
+            $title $scene $count $mean $least $most]
+    }
+}

@@ -1,0 +1,146 @@
+# =============================================================================
+# cts.tcl: clock trees and timing repair in both rate modes
+# =============================================================================
+
+source flow/common.tcl
+
+open_stage place_detail
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# The platform prices clock wires at the thin-layer value; the tree runs on M5.
+set_wire_rc -clock -layer $cts_clock_layer
+
+# A macro clock pin that hangs on a tree net comes off it while the tree is
+# built, or the tree builder balances such pins on a macro tree of their own.
+# Pins behind their own clock gate stay: the gate is a register-tree sink and
+# the builder counts the time behind it (taking those pins off too left the
+# macros 70 ps after the registers).
+proc behind_clock_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set macro_clocks {}
+set gated 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {rclk wclk} || [$iterm getNet] eq "NULL"} continue
+        if {[behind_clock_gate [$iterm getNet]]} {
+            incr gated
+            continue
+        }
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+puts "clock tree: $gated macro clock pins behind their gates, [expr {[llength $macro_clocks] / 2}] held off the tree"
+
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -max_skew $cts_max_skew
+
+foreach {iterm net} $macro_clocks {
+    $iterm connect $net
+}
+
+# -----------------------------------------------------------------------------
+# Constraints behind the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, which exists now.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+add_other_modes
+
+estimate_parasitics -placement
+
+report_sink_latency
+report_timing_summary "after the tree"
+
+# -----------------------------------------------------------------------------
+# Latency at the port registers
+# -----------------------------------------------------------------------------
+
+# The tree alone is faster than the budget, so buffers between the mux and the
+# root make up the rest; both rate modes see the same chain.
+proc insert_root_delay {count} {
+    global ctl_clock root_delay_cell
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $root_delay_cell]
+    set source [get_property [get_clocks $ctl_clock] sources]
+    set mux    [find_instance [get_full_name [get_cells -of_objects $source]]]
+    set output [$mux findITerm [get_property $source lib_pin_name]]
+    set root   [$output getNet]
+    lassign [$mux getLocation] x y
+    set first 1
+    while {[$block findInst "${ctl_clock}_delay_buffer_$first"] ne "NULL"} {
+        incr first
+    }
+    $output disconnect
+    set previous [odb::dbNet_create $block "${ctl_clock}_delay_$first"]
+    $output connect $previous
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master "${ctl_clock}_delay_buffer_$index"]
+        [$buffer findITerm A] connect $previous
+        if {$index < $first + $count - 1} {
+            set previous [odb::dbNet_create $block "${ctl_clock}_delay_[expr {$index + 1}]"]
+        } else {
+            set previous $root
+        }
+        [$buffer findITerm Y] connect $previous
+        place_fixed $buffer $x [expr {$y + ($index - $first + 1) * [dbu 0.270]}]
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+set registers [port_registers]
+report_port_latency $registers "tree"
+
+lassign [port_latency_figures $registers slow] mean
+set missing [expr {$port_latency - $mean}]
+if {$missing > $port_latency_band / 2.0} {
+    insert_root_delay 1
+    estimate_parasitics -placement
+    lassign [port_latency_figures $registers slow] one
+    set step  [expr {max(1.0, $one - $mean)}]
+    set count [expr {int(round($missing / $step))}]
+    puts [format "root delay: %.1f ps short, %.1f ps a buffer, %d buffers" $missing $step $count]
+    if {$count > 1} {
+        insert_root_delay [expr {$count - 1}]
+        estimate_parasitics -placement
+    }
+}
+report_port_latency $registers "root delay"
+report_sink_latency
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_port_latency $registers "after repair"
+report_sink_latency
+report_timing_summary "after repair"
+report_design_area
+
+save_stage cts

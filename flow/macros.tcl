@@ -1,0 +1,120 @@
+# =============================================================================
+# macros.tcl: macro row along the south edge
+# =============================================================================
+
+source flow/common.tcl
+
+open_stage pins
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_left   [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right  [um [$core xMax]]
+
+# R0 has its pins on the west edge, MY on the east edge.
+proc pins_west {orient} { expr {$orient eq "R0"} }
+proc pins_east {orient} { expr {$orient eq "MY"} }
+
+proc snap_to_site {x origin} {
+    global site_width
+    expr {$origin + ceil(($x - $origin) / $site_width - 1e-6) * $site_width}
+}
+
+# A pin edge is moved until its pins lie midway between two M5 tracks. On a
+# track the router drops its vias straight onto the pins, and their M4 ends
+# then break the end-of-line rules against the macro's supply rails.
+proc on_half_track {x inst orient} {
+    global track_start track_pitch
+    set master [$inst getMaster]
+    set mterm [$master findMTerm rclk]
+    foreach pin [$mterm getMPins] {
+        foreach box [$pin getGeometry] {
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    if {[pins_east $orient]} {
+        set centre [expr {[$master getWidth] - $centre}]
+    }
+    set x [dbu $x]
+    set shift [expr {($track_pitch / 2 - ($x + $centre - $track_start)) % $track_pitch}]
+    um [expr {$x + ($shift + $track_pitch) % $track_pitch}]
+}
+
+# Places of a group from its west end; a channel goes beside every pin edge.
+proc lay_out_group {group start} {
+    global macro_channel macro_back_gap
+    set places {}
+    set x $start
+    set previous ""
+    foreach entry $group {
+        lassign $entry name orient
+        set inst [find_instance $name]
+        if {$previous eq "" && [pins_west $orient]} {
+            set x [expr {$x + $macro_channel}]
+        } elseif {$previous ne "" && ([pins_east $previous] || [pins_west $orient])} {
+            set x [expr {$x + $macro_channel}]
+        } elseif {$previous ne ""} {
+            set x [expr {$x + $macro_back_gap}]
+        }
+        set x [on_half_track $x $inst $orient]
+        lappend places [list $inst $orient $x]
+        set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
+        set previous $orient
+    }
+    if {[pins_east $previous]} {
+        set x [expr {$x + $macro_channel}]
+    }
+    return [list $places [expr {$x - $start}]]
+}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set track_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_start [lindex [$track_grid getGridX] 0]
+set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_start}]
+
+# The east group ends at the east edge of the core, less what the track
+# alignment may add to each macro.
+lassign [lay_out_group $macro_row_west $core_left] west_places west_width
+lassign [lay_out_group $macro_row_east 0.0] east_places east_width
+set slack [expr {[llength $macro_row_east] * [um $track_pitch]}]
+set east_start [expr {$core_right - $east_width - $slack}]
+lassign [lay_out_group $macro_row_east $east_start] east_places east_width
+
+set centre_gap [expr {$east_start - ($core_left + $west_width)}]
+if {$centre_gap < $macro_channel} {
+    error [format "macro row: %.1f um for the centre gap, %.1f needed" $centre_gap $macro_channel]
+}
+
+foreach entry [concat $west_places $east_places] {
+    lassign $entry inst orient x
+    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+puts [format "macros: west group %.1f um, centre gap %.1f um, east group %.1f um" \
+    $west_width $centre_gap $east_width]
+
+# -----------------------------------------------------------------------------
+# Channels
+# -----------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the pin channels; repair buffers
+# may still land there, next to the macro pins that need them for hold.
+foreach entry [concat $west_places $east_places] {
+    lassign $entry inst orient
+    set box [$inst getBBox]
+    set top [expr {[um [$box yMax]] + $macro_halo_y}]
+    if {[pins_west $orient]} {
+        set x0 [expr {max($core_left, [um [$box xMin]] - $macro_channel)}]
+        set x1 [um [$box xMin]]
+    } else {
+        set x0 [um [$box xMax]]
+        set x1 [expr {min($core_right, [um [$box xMax]] + $macro_channel)}]
+    }
+    create_blockage -region [list $x0 $core_bottom $x1 $top] -soft
+}
+
+save_stage macros

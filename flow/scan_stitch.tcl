@@ -1,0 +1,209 @@
+# =============================================================================
+# scan_stitch.tcl: scan chains by location
+# =============================================================================
+
+source flow/common.tcl
+
+open_stage place_global
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Buffers, inverters and clock gates pass a clock or a signal on unchanged.
+proc passes_through {master} {
+    regexp {^(BUF|HB|INV|ICG|CKINV)} [$master getName]
+}
+
+proc input_of {inst} {
+    set master [$inst getMaster]
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+# The net that a clock pin or data pin comes from, past buffers and gates.
+proc source_net {net} {
+    while {$net ne ""} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![passes_through [[$driver getInst] getMaster]]} {
+            return $net
+        }
+        set net [input_of [$driver getInst]]
+    }
+    return $net
+}
+
+# -----------------------------------------------------------------------------
+# Scan flops by clock tree
+# -----------------------------------------------------------------------------
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [source_net [[$inst findITerm CLK] getNet]]
+    dict lappend domains [$root getName] $inst
+}
+
+# A flop whose data comes from an asynchronous port or from another clock's
+# register is the first stage of a synchronizer, and ends no chain.
+proc first_stage {inst root} {
+    global scan_async_inputs
+    set net [source_net [[$inst findITerm D] getNet]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in $scan_async_inputs} {
+            return 1
+        }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isSequential]} {
+        return 0
+    }
+    set clock [[$driver getInst] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    expr {[[source_net [$clock getNet]] getName] ne $root}
+}
+
+# -----------------------------------------------------------------------------
+# Chains per clock tree
+# -----------------------------------------------------------------------------
+
+# Each clock tree gets chains in proportion to its flops, at least one.
+set total 0
+dict for {root flops} $domains {
+    incr total [llength $flops]
+}
+set shares [dict create]
+set given 0
+dict for {root flops} $domains {
+    set share [expr {max(1, int(floor($scan_chain_count * [llength $flops] / double($total))))}]
+    dict set shares $root $share
+    incr given $share
+}
+set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing \
+    [dict map {root flops} $domains { llength $flops }]] 0]
+dict incr shares $largest [expr {$scan_chain_count - $given}]
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list $x $y
+}
+
+# Each chain takes a vertical strip of its tree's flops, runs north on the
+# strip's west half and back south on its east half, so it starts and ends
+# near the south edge where the scan pins are.
+set chains {}
+dict for {root flops} $domains {
+    set count  [dict get $shares $root]
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [location $a] 0] - [lindex [location $b] 0]}
+    }}} $flops]
+    set size [expr {double([llength $sorted]) / $count}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set strip [lrange $sorted [expr {int(round($chain * $size))}] [expr {int(round(($chain + 1) * $size)) - 1}]]
+        set half  [expr {[llength $strip] / 2}]
+        set by_y  {apply {{a b} { expr {[lindex [location $a] 1] - [lindex [location $b] 1]} }}}
+        set order [concat [lsort -command $by_y [lrange $strip 0 [expr {$half - 1}]]] \
+                          [lsort -decreasing -command $by_y [lrange $strip $half end]]]
+        if {[first_stage [lindex $order end] $root]} {
+            set index [lsearch -exact [lmap inst $order { first_stage $inst $root }] 0]
+            if {$index < 0} {
+                error "scan stitch: a chain of [llength $order] synchronizer stages"
+            }
+            set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        }
+        lappend chains [list $root $order]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Stitching
+# -----------------------------------------------------------------------------
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_net"]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set scan_mode [port_net $block scan_mode]
+set gate      [$db findMaster $scan_out_gate]
+
+# Chains are numbered west to east.
+set chains [lsort -command {apply {{a b} {
+    expr {[lindex [location [lindex $a 1 0]] 0] - [lindex [location [lindex $b 1 0]] 0]}
+}}} $chains]
+
+set index 0
+foreach chain $chains {
+    lassign $chain root order
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+
+    # The tied driver that synthesis left on the scan output gives way to the
+    # gate that shows the chain only in scan mode.
+    set out [port_net $block "scan_out\[$index\]"]
+    set driver [driver_of $out]
+    if {$driver ne ""} {
+        set old [$driver getInst]
+        $driver disconnect
+        if {[llength [[$old getMaster] getMTerms]] <= 4} {
+            odb::dbInst_destroy $old
+        }
+    }
+    set and [odb::dbInst_create $block $gate "scan_out_gate_$index"]
+    [$and findITerm A] connect $previous
+    [$and findITerm B] connect $scan_mode
+    [$and findITerm Y] connect $out
+    lassign [location [lindex $order end]] x y
+    $and setLocation $x $y
+    $and setPlacementStatus PLACED
+
+    puts [format "scan chain %2d: %5d flops on %s" $index [llength $order] $root]
+    incr index
+}
+
+# Ties and nets that fed only the old scan outputs go.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set iterm [lindex [$net getITerms] 0]
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+    }
+}
+
+global_connect
+
+save_stage scan_stitch

@@ -1,0 +1,159 @@
+# =============================================================================
+# settings.tcl: layout settings of the iecc block by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Inputs and outputs
+# -----------------------------------------------------------------------------
+
+set design_name    iecc
+set netlist_file   $::env(FLOW_NETLIST)
+set sdc_files      $::env(FLOW_SDC)
+# Modes added behind the clock tree, so that every repair holds in each of them.
+set other_modes    [list FUNC_LO $::env(FLOW_SDC_SECOND)]
+set out_dir        $::env(FLOW_OUT)
+set thread_count   $::env(FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set lib_dir        $platform_dir/lib/NLDM
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs     [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs     [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
+set site_name      asap7sc7p5t
+set row_height     0.270
+set site_width     0.054
+
+# Slow corner for setup, fast corner for hold; the macros have a typical view only.
+set corner_libs(slow) {}
+set corner_libs(fast) {}
+foreach vt {RVT LVT SLVT} {
+    foreach {corner tag} {slow SS fast FF} {
+        foreach file {AO_%s_211120.lib.gz OA_%s_211120.lib.gz SIMPLE_%s_211120.lib.gz INVBUF_%s_220122.lib.gz SEQ_%s_220123.lib} {
+            lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $file ${vt}_${tag}_nldm]
+        }
+    }
+}
+
+set rc_script      $platform_dir/setRC.tcl
+set track_script   $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set core_utilization   0.53
+set die_aspect         2.2
+set core_margin        2.16
+# Placed cells grow after synthesis by taps, the clock tree and repair.
+set growth_allowance   0.12
+set min_routing_layer  M2
+set max_routing_layer  M7
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_file           $::env(FLOW_PINS)
+set pin_length         0.240
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# West to east; a pair stands back to back, so its pins face outwards.
+set macro_row_west {
+    {u_req_queue/u_rq_ram/u_macro   MY}
+    {u_wbuf/u_be_ram/u_macro        R0}
+    {u_wbuf/u_data_ram_0/u_macro    MY}
+    {u_wbuf/u_data_ram_1/u_macro    R0}
+    {u_wbuf/u_data_ram_2/u_macro    MY}
+    {u_wbuf/u_data_ram_3/u_macro    R0}
+}
+set macro_row_east {
+    {u_merge/u_mb_ram_0/u_macro     R0}
+    {u_merge/u_mb_ram_1/u_macro     MY}
+    {u_merge/u_mb_ram_2/u_macro     R0}
+    {u_merge/u_mb_ram_3/u_macro     MY}
+    {u_ccache/u_data_ram_0/u_macro  R0}
+    {u_ccache/u_data_ram_1/u_macro  MY}
+    {u_ccache/u_data_ram_2/u_macro  R0}
+    {u_ccache/u_data_ram_3/u_macro  MY}
+    {u_ccache/u_dirty_ram/u_macro   R0}
+}
+set macro_channel      5.40
+# Backs of a pair stand apart by more than the spacing of their obstructions.
+set macro_back_gap     0.050
+set macro_halo_x       1.08
+set macro_halo_y       1.08
+
+# -----------------------------------------------------------------------------
+# Taps and power grid
+# -----------------------------------------------------------------------------
+
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+set rail_width         0.018
+set m5_width           0.120
+set m5_pitch           5.400
+set m6_width           0.288
+set m6_pitch           5.400
+set m7_width           0.544
+set m7_pitch           10.800
+set macro_m5_width     0.120
+set macro_m5_pitch     2.000
+set via67_cut_pitch    0.080
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_chain_count   16
+# The clock mux select flops and reset synchronizers stay plain flops.
+set scan_keep_plain    {u_clk_ctrl/*}
+set scan_async_inputs  {fc_req fc_lo rst_n}
+set scan_out_gate      AND2x2_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+set place_density      0.62
+set ctl_clock          ctl_clk
+set bus_clock          hclk
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set cts_buffers        {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer    BUFx16f_ASAP7_75t_SL
+set cts_clock_layer    M5
+set cts_max_skew       60
+# Port registers must see ctl_clk 320 ps after the PLL pin, within 25 ps.
+set port_latency       320
+set port_latency_band  25
+set root_delay_cell    BUFx2_ASAP7_75t_SL
+set hold_margin        10
+set setup_margin       0
+
+# -----------------------------------------------------------------------------
+# Routing and finish
+# -----------------------------------------------------------------------------
+
+set clock_layers       M5-M6
+set route_bottom_layer M1
+set route_top_layer    M7
+set route_adjustment   0.20
+
+set fill_cells         [concat {*}[lmap vt {R L SL} {
+    lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat ${cell}_ASAP7_75t_$vt }
+}]]
+set klayout_tech       $platform_dir/KLayout/asap7.lyt
+set final_dir          $out_dir/final
