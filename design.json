@@ -63,14 +63,25 @@
     "top": "iecc_tb",
     "files": [
       "tb/iecc_tb_pkg.sv",
+      "tb/iecc_ref_model.sv",
       "tb/iecc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=hazard",
+      "+test=miss_hit",
+      "+test=rate_switch +seed=4",
+      "+test=reset_ctl +seed=5",
+      "+test=reset_ahb +seed=6",
+      "+test=regs"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/iecc_ref_model.sv",
