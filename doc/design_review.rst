@@ -1,0 +1,259 @@
+==============================================
+iecc Design Review
+==============================================
+
+.. sectnum::
+   :suffix: .
+
+Findings
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported faults in ordinary operation (O), at limits, errors and mode
+changes (L) and against the budgets (B). A second review of the changed plan
+found the cases R2. Every fix below is part of the design, and the Interface
+specification and the Specification and Implementation Plan state it.
+
+The findings are listed in the following table, with the test or run that
+covers each one. Both Murphi models pass with every fix in place. Every
+testbench run named below passed on the RTL with all its units complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - O-1
+     - Sequential reads 8k+1 to 8k+7 reach the scheduler before the check
+       burst of 8k has returned. The entry is valid but not filled, so each
+       read fetches the check granule again, and 16 data beats take 32 DRAM
+       beats.
+     - serious
+     - A fill-pending bit. An entry whose fill is in flight is usable,
+       because returns come in issue order.
+     - bench run workload, passed with seq_read_beats_per_18 at 16.00
+   * - O-2
+     - A read of granule A is in flight and a full write to A issues behind
+       it. The write changes A's check bytes in the cache before the old data
+       returns, which is then decoded against the new check bytes.
+     - serious
+     - A read in flight to a data granule holds back later writes to that
+       granule until the read has taken its check bytes.
+     - bench run hazard, read then full write to one granule, passed. The
+       Murphi message model fails with the rule off.
+   * - O-3
+     - A full write to 8k allocates entry e without a fetch. A partial write to
+       8k+1 finds e valid and decodes its old data against stale check bytes,
+       so it poisons or miscorrects good data.
+     - serious
+     - A read or read-modify-write fetches the check granule unless all eight
+       of its own check bytes are filled or dirty, or a fill is in flight.
+     - bench run hazard, full then partial write in one check granule, passed.
+       The Murphi message model fails with the fetch rule off.
+   * - O-4
+     - A miss is followed by a hit. The miss's check word reaches the cache
+       one cycle too late for a cache read, and the hit leaves after seven
+       cycles.
+     - moderate
+     - Check beats are forwarded from the input register to the syndrome
+       stage of beats waiting in the merge buffer.
+     - bench run miss_hit, passed with hit_latency_cycles at 6, the
+       specification's limit
+   * - O-5
+     - The data read of a read-modify-write returns and unpins its entry while
+       the merge runs. A miss to the fully pinned set takes that way, and the
+       new check bytes land in the wrong entry.
+     - moderate
+     - The entry stays pinned from the data read of a read-modify-write until
+       its new check bytes are written.
+     - bench runs hazard and random, passed. The Murphi message model fails
+       with the pin off.
+   * - L-1
+     - The rate change stops ctl_clk while us_req_ready and us_rsp_valid are
+       1. The core, on its own clock, takes the same response twice and hands
+       over a request that no register captures.
+     - serious
+     - From the cycle in which fc_req is sampled at 1 until it is sampled at
+       0, us_req_ready, us_rsp_valid and ds_cmd_valid are 0 and their partners
+       are ignored. The controller changes its clock only while fc_ack is 1.
+     - bench run rate_switch, ten round trips under traffic, passed
+   * - L-2
+     - rst_n falls between two edges. The registered us_req_ready stays 1
+       until the next edge, and a posted write is accepted and lost.
+     - serious
+     - us_req_ready, us_rsp_valid and ds_cmd_valid are gated by the
+       synchronized reset after their port registers.
+     - bench run reset_ctl, rst_n asserted between edges in mid-traffic,
+       passed
+   * - L-3
+     - Reads are outstanding when rst_n pulses. Their stale data and check
+       bursts return after the release and are taken as the data of the first
+       new read.
+     - serious
+     - After the release no command is issued and ds_rsp beats are discarded
+       for a quiet time longer than the downstream's longest read latency.
+       Requests are accepted meanwhile.
+     - bench run reset_ctl, 35 and 34 data reads outstanding at the two resets
+       and a request in the first cycle after each release, passed
+   * - L-4
+     - After a change to ck_lo, rst_n alone resets the mux to ck_hi while the
+       controller stays at the low rate.
+     - serious
+     - The mux select resets to the clock that fc_lo names, and rst_n is not
+       asserted during a rate change.
+     - bench run reset_ctl, reset at ck_lo, passed. The project's ctl_clk
+       phase check over the rate_switch and reset_ctl runs passed, with no
+       phase under 533 ps.
+   * - L-5
+     - hresetn was asynchronous with a synchronizer, so an AHB transfer in the
+       first hclk cycle after the release was lost.
+     - serious
+     - hresetn is the AHB-Lite bus reset with synchronous release, used
+       without a synchronizer and timed as an AHB input.
+     - bench run reset_ahb, transfer in the first hclk cycle after the
+       release, passed
+   * - L-6
+     - SCAN_SHIFT defined only scan_clk, so the mux select flops and their
+       reset synchronizers had no clock and the constraints were incomplete.
+     - moderate
+     - SCAN_SHIFT also defines ck_hi and ck_lo.
+     - the sign-off constrained check, passed in the early sign-off runs on
+       the synthesized and the placed netlist
+   * - B-1
+     - The macros' Liberty charges 1.345 pJ on every edge of rclk and wclk,
+       76 mW for 15 ungated macros on top of the 21.9 mW of the macro
+       figures. The static drop is then about 4%.
+     - serious
+     - Every macro clock is gated by an ICG from its enable, and the grid is
+       sized from the workload's total power.
+     - the sign-off power and IR-drop checks, not yet run
+   * - B-2
+     - An ICG, an OR2 and an AO22 test mux in RVT take 139 ps at SS, which
+       leaves 206 ps for a 210 um tree to reach the port registers at 345 ps
+       or less.
+     - serious
+     - A two-cell SLVT mux chain with scan_clk entering the OR, budgeted at
+       90 ps, with the mux and the tree root at the die centre. A trial tree
+       before RTL freeze.
+     - the project's clock-tree check, passed at SS in both modes on the first
+       tree of the design
+   * - B-3
+     - Macro hold (55 ps derated) exceeds a scan flop's 37 ps clock-to-output
+       at FF, so about 1,200 macro inputs need hold cells. The repair budget
+       was 4,000 cells.
+     - moderate
+     - Repair budgeted at 6,000 cells. CC_ENTRIES and the outline are checked
+       again after the first full run.
+     - not yet covered, no run record gives the cell count after hold repair
+       yet
+   * - R2-1
+     - rst_n is asserted while the check cache holds dirty check bytes. They
+       are discarded, and the granules they belong to read back with errors.
+     - serious
+     - CTRL.FLUSH writes back every dirty entry, and STATUS.FLUSH_BUSY shows
+       it running. A planned rst_n is preceded by a FLUSH. After an unflushed
+       reset those granules read back with errors, as the Interface
+       specification states.
+     - bench run hazard, flushed and unflushed reset, passed. The Murphi
+       message model fails on a reset without FLUSH.
+   * - R2-2
+     - The downstream accepts a read after fc_req rises. Its data returns
+       during the clock switch and is lost.
+     - serious
+     - The controller holds ds_cmd_ready at 0, drains all reads, then raises
+       fc_req, and keeps ds_cmd_ready at 0 until fc_ack falls. The testbench's
+       controller model asserts it.
+     - bench run rate_switch, whose controller model asserts the sequence,
+       passed
+   * - R2-3
+     - A plain write does not pin its cache entry. A miss to the same set
+       evicts the entry before the write's check bytes and dirty mask are
+       written, and the check bytes are lost.
+     - serious
+     - Every write pins its entry from its lookup or allocation until its
+       check bytes and dirty mask are written.
+     - bench run hazard, pinned set and the model's sequences, passed. Both
+       Murphi models fail with the pin off.
+   * - R2-4
+     - A fill is in flight and a write makes some of its check bytes dirty.
+       The forwarded check beat carries the old bytes, and a waiting data beat
+       is decoded against them.
+     - serious
+     - Each forwarded check byte whose dirty bit is set is replaced by the
+       cached byte, and the fill writes only bytes that are not dirty.
+     - bench run hazard, forwarded check beat over dirty bytes, passed. The
+       Murphi message model fails with the rule off.
+   * - R2-5
+     - 64 data and 64 check bursts are outstanding when rst_n pulses, with a
+       refresh ahead of them. Their 256 beats and the refresh outlast a
+       256-cycle quiet time, and stale beats are taken as new data.
+     - serious
+     - The quiet time is the QUIET register, 1024 ctl_clk cycles after reset.
+       The integrator sets it to at least 256 plus the controller's longest
+       read latency.
+     - bench run reset_ctl, with QUIET at 1024 and at 300, passed
+   * - R2-6
+     - The ctl_clk reset was asserted asynchronously, so the gated handshake
+       outputs changed between clock edges and reached the core outside its
+       timing window.
+     - serious
+     - The ctl_clk reset is synchronized in assertion and release. The port
+       gating and the internal reset change on one ctl_clk edge, the third
+       that samples rst_n at 0, which is 2 to 3 cycles after rst_n falls.
+     - bench run reset_ctl, rst_n asserted between edges and the port timing
+       of each reset checked, passed
+
+
+Cases found by model checking
+=============================
+
+The Murphi models of the check-cache protocol found four further failing
+cases, which the design now handles. They are listed in the following table in
+the same form as the findings above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M-1
+     - A whole-word write to D1 issues its data write and frees its granule.
+       A read of D1 issues at once and fetches the check granule, whose DRAM
+       copy is still old, and decodes the new data against the old byte.
+     - serious
+     - A write or read-modify-write holds back later requests to its granule
+       until its new check bytes and dirty bits are written in the cache.
+     - bench run hazard, the model's sequence, passed
+   * - M-2
+     - A read fetches check granule C0, a write to D1 makes its byte dirty,
+       and FLUSH writes C0 back and clears the dirty bit. The fill then lands
+       and overwrites D1's byte with the older DRAM copy.
+     - serious
+     - FLUSH writes back an entry with a fill pending only after the fill has
+       landed.
+     - bench run hazard, the model's sequence, passed
+   * - M-3
+     - A write sets a dirty bit in the same cycle as a fill reads the dirty
+       mask. The macro returns the old row, and the fill overwrites the new
+       check byte.
+     - serious
+     - The fill's dirty mask includes a dirty bit written in the same cycle,
+       by bypass or by holding the write path's check write in that cycle.
+     - bench run hazard, the model's sequence, passed
+   * - M-4
+     - A read finds the fill of its entry pending and does not fetch. Its
+       check-cache read falls in the cycle in which the fill writes the entry,
+       and the macro returns the never-filled row.
+     - serious
+     - The fill's clean bytes are bypassed to a beat whose check-cache read
+       falls in the fill's write cycle.
+     - bench run hazard, the model's sequence, passed

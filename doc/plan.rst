@@ -1,0 +1,642 @@
+==============================================
+iecc Specification and Implementation Plan
+==============================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The iecc block translates host granule requests into DRAM commands for one
+LPDDR5 x32 channel and stores SECDED check bytes inline in the same DRAM rows
+as the data. The SoC has eight channels and one instance per channel. The
+controller core (arbiter and protocol engine) abuts the north edge of the
+block. What is seen at the ports and registers is given in the Interface
+specification, and the controller's obligations in the Integration Notes.
+
+Each 64-byte granule has eight check bytes, one per 64-bit word. A 2 KiB row
+holds 28 data granules in columns 0 to 27 and their check bytes in columns 28
+to 31, so 28 of every 32 columns carry data and 3.5 GiB of host space fits in
+a 4 GiB channel. A check cache of 64 check granules (four ways, 16 sets, tags
+in flops) lets sequential reads fetch one check burst for every eight data
+bursts.
+
+The block is implemented flat as one sign-off level, ``iecc``, with top module
+``iecc``. It contains about 52,000 placed cells (estimate) and fifteen 1R1W
+two-clock register-file macros of the ASAP7 kit. The instance and module names
+in this document are fixed, because the specification's limits and the layout
+scripts refer to them.
+
+Bandwidth
+---------
+
+At 937.5 MHz a 256-bit beat per cycle carries 30 GB/s, which is the peak rate
+of an LPDDR5-7500 x32 channel, so the block must accept one beat per cycle on
+every port. A DRAM burst (BL16 on x32) is 64 bytes, which is one granule and
+two beats. The derived throughput of sequential reads is the following.
+
+=================================  ============  ==========  ==========
+Access pattern                     Data beats    DRAM beats  Efficiency
+=================================  ============  ==========  ==========
+full group of eight granules       16            18          88.9%
+last group of a row, four          8             10          80.0%
+granules
+whole row, 28 granules             56            64          87.5%
+=================================  ============  ==========  ==========
+
+The figure that the testbench measures, 16 data beats per 18 DRAM beats, holds
+only if the scheduler issues one burst every two cycles without a gap, which
+the scheduler is built to do.
+
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The clocks are listed in the following table. The SDC writes the periods as
+1066.667, 2133.333, 2500 and 10000 ps.
+
+==========  ===================================  ===========  ================================
+Clock       Source                               Period       Domain
+==========  ===================================  ===========  ================================
+ck_hi       port, memory PLL (LPDDR5-7500 / 8)   1.066667 ns  mux select logic, high rate
+ck_lo       port, second PLL output              2.133333 ns  mux select logic, low rate,
+            (LPDDR5-3750 / 8)                                 fc_ack
+ctl_clk     generated at the clock-mux output,   as master    datapath, all 15 macros
+            master ck_hi or ck_lo
+hclk        port                                 2.5 ns       AHB-Lite registers
+scan_clk    port                                 10 ns        every scan flop, in shift only
+==========  ===================================  ===========  ================================
+
+ck_hi and ck_lo are treated as asynchronous to each other and to hclk. The
+glitch-free mux has one ICG for each PLL input, with its enable synchronized
+in that input's own clock, and an OR3 of the two gated clocks and scan_clk.
+scan_clk enters the OR through an AND2 with scan_mode, and scan_mode turns
+both ICG enables off. From either PLL pin to the tree root the chain is
+therefore two cells, an ICG and an OR3, both SLVT. The static selects are
+plain AND2 cells rather than ICGs, because a clock gate whose enable is held
+constant by case analysis passes no clock in static timing. The hclk tree root
+has the same kind of static mux between hclk and scan_clk. There is no reset
+synchronizer in ck_hi, because nothing in that domain needs a reset.
+
+Modes
+-----
+
+The block is signed off in three modes on one layout, given in the following
+table. FUNC_HI is the main mode.
+
+============  ====================================  ======================================
+Mode          Case analysis                         Clocks defined
+============  ====================================  ======================================
+FUNC_HI       scan_mode = 0, scan_en = 0,           ck_hi, ck_lo, ctl_clk from ck_hi, hclk
+              mux on ck_hi
+FUNC_LO       scan_mode = 0, scan_en = 0,           ck_hi, ck_lo, ctl_clk from ck_lo, hclk
+              mux on ck_lo
+SCAN_SHIFT    scan_mode = 1, scan_en = 1            scan_clk, and ck_hi and ck_lo for the
+                                                    mux select logic
+============  ====================================  ======================================
+
+Setup uncertainty is 32 ps in FUNC_HI, 64 ps in FUNC_LO and 300 ps in
+SCAN_SHIFT, on all clocks of the mode. Hold uncertainty is 8 ps. Derates are
+5% early and late on cells and nets, and 10% on the macros, because they have
+a typical view only. Setup is checked at SS (0.63 V, 100 C) and hold at SS and
+FF.
+
+Resets
+------
+
+The two resets are given in the following table.
+
+=========  ===========  ========================  ========================  ==============================
+Reset      Domain       Assertion                 Release                   Use
+=========  ===========  ========================  ========================  ==============================
+rst_n      ctl_clk      synchronous, through a    synchronous, same chain   synchronous, every datapath
+                        3-flop chain                                        flop
+rst_n      mux select   asynchronous              synchronous, 2 flops in   asynchronous, not scanned
+                                                  ck_lo
+hresetn    hclk         synchronous, by the       synchronous, by the       synchronous, no synchronizer,
+                        system                    system                    timed as an AHB input
+=========  ===========  ========================  ========================  ==============================
+
+The ctl_clk reset is synchronized in assertion as well as release, so the port
+gating of us_req_ready, us_rsp_valid and ds_cmd_valid and the internal reset
+change on the same ctl_clk edge. An asynchronous assertion would change those
+handshake outputs between edges. Because the datapath uses the reset
+synchronously, all functional flops can be scan flops. What a reset of each
+domain alone does is given in the Interface specification, section 12.
+
+
+Ports and budgets
+=================
+
+Pins
+----
+
+The wide interfaces lie on the north edge in the controller's order, west to
+east, bits ascending. The pin counts follow from the Interface specification,
+section 2, and are given in the following table.
+
+=======  ========================================  ======
+Edge     Group                                     Pins
+=======  ========================================  ======
+north 1  upstream request                          354
+north 2  upstream read return                      269
+north 3  downstream read return                    257
+north 4  downstream command and write data         317
+north 5  rate change                               3
+south    clocks and resets                         6
+south    AHB-Lite                                  86
+south    interrupt and test                        35
+=======  ========================================  ======
+
+The north edge carries 1,200 pins. M5 is vertical with a 0.048 um track pitch,
+so a pin pitch of 0.144 um (every third track) leaves two free tracks between
+neighbouring pins. The pins are placed at that pitch without gaps, centred on
+the edge, so they span 172.7 um of the 224 um edge and leave about 25 um free
+at each end. The south pins are placed the same way, with the clock and reset
+pins at the centre. The pin file is generated from the port list of the top
+module, and its format is given in the Integration Notes, section 6.
+
+Port budgets
+------------
+
+The port budgets count from the mean ctl_clk (or hclk) arrival at the port
+registers, and FUNC_LO keeps the same fractions of its period. The external
+share is the part of the period taken outside the block. The following table
+gives both shares in each mode, the internal one being what is left after the
+setup uncertainty of the mode.
+
+============  =========  =============  ============  ============  ============  ============
+Ports         Direction  Share          FUNC_HI       FUNC_HI       FUNC_LO       FUNC_LO
+                                        external      internal      external      internal
+============  =========  =============  ============  ============  ============  ============
+us_*          in, out    45%            480 ps        555 ps        960 ps        1109 ps
+ds_*          in         49.6875%       530 ps        505 ps        1060 ps       1009 ps
+ds_*          out        40.3125%       430 ps        605 ps        860 ps        1209 ps
+h*            in, out    1100 ps        1100 ps       1368 ps       1100 ps       1336 ps
+============  =========  =============  ============  ============  ============  ============
+
+In SCAN_SHIFT each port has 40% of the 10 ns scan_clk period outside the block
+(4 ns) and 5.7 ns inside it after the 300 ps uncertainty.
+
+ds inputs have the smallest inside share, 505 ps, for the wire from the pin to
+the port register and its setup. The port registers therefore sit in a band
+under the north pins (section 5). The inputs are driven by BUFx4_ASAP7_75t_R
+and the outputs drive 5 fF. fc_req, fc_lo, fc_ack, irq and rst_n are
+asynchronous and bounded by a maximum delay of 1.0 ns, as is every crossing
+between clock domains. scan_out is gated by scan_mode and is constant in the
+functional modes.
+
+
+Units and pipeline
+==================
+
+Units
+-----
+
+The units are listed in the following table in data-flow order. The cell
+figures are the plan's estimates for CC_ENTRIES = 64, scan included, and are
+replaced by the synthesized counts after the first synthesis.
+
+=====================  ==============================================  ======================  ======
+Module                 Function                                        Macros                  Cells
+=====================  ==============================================  ======================  ======
+iecc_req_in            request port registers, write-buffer slots                              3,000
+iecc_mapper            G / 28 and G mod 28, bank, row and column                               3,000
+iecc_req_queue         64 translated requests                          1 x 64x64               1,500
+iecc_wbuf              64-granule write buffer and byte enables        4 x 128x64, 1 x 64x64   3,000
+iecc_sched             hazard table, credits, issue, RMW and                                   6,000
+                       write-back sequencing
+iecc_ccache            16 sets of 4 ways, tags, valid, filled, fill    4 x 128x64, 1 x 64x64   7,000
+                       pending and LRU in flops
+iecc_wpath             RMW merge, four encoders per beat, ds write                             7,000
+                       data
+iecc_merge             merge buffer, 128 beats                         4 x 128x64              3,000
+iecc_rpath             four decoders per beat, error status, read                              9,000
+                       return
+iecc_regs              AHB-Lite registers, crossings to ctl_clk                                3,500
+iecc_clk_ctrl          clock mux, test mux, rate-change handshake,                             150
+                       reset synchronizers
+(top level)            port registers, clock gates, clock tree, hold                           6,000
+                       repair
+total                                                                  12 x 128x64, 3 x 64x64  52,150
+=====================  ==============================================  ======================  ======
+
+The macro instances have fixed names, because the floorplan script finds them
+by name. They are u_req_queue/u_rq_ram, u_wbuf/u_be_ram, u_wbuf/u_data_ram_0
+to 3, u_ccache/u_dirty_ram, u_ccache/u_data_ram_0 to 3 and u_merge/u_mb_ram_0
+to 3, each with the macro itself as u_macro inside its wrapper.
+
+Check-cache size
+----------------
+
+CC_ENTRIES (32 to 64, a multiple of 4) is the one sizing parameter. It is set
+after the first synthesis from the synthesized count plus the repair line of
+the table above, to the value that brings the placed count nearest 50,000, and
+checked again after the first full run. Fewer entries slow random partial
+writes, which fetch their check granule more often, and leave the sequential
+figures unchanged.
+
+A trial synthesis of the complete RTL at the slow corner, with CC_ENTRIES at 64,
+gave 34,990 cells and 8,081 registers. With the 6,000 cells of the repair line
+that makes about 41,000 placed cells, below the 50,000 estimate, so the rule
+keeps CC_ENTRIES at its largest value of 64. The unit estimates of the table
+above were therefore high, and the outline follows the synthesized area rather
+than the estimate (section 5.1).
+
+Mapper
+------
+
+The granule index G has 26 bits. s = G / 28 has 21 bits, with bank = s[3:0]
+and row = s[20:4]. The division is a multiplication by a constant in
+carry-save form over three pipeline stages, at one request per cycle. G of 28
+x 2\ :sup:`21` or more is out of range.
+
+Scheduler
+---------
+
+Translated requests leave the queue in order and issue against merge-buffer
+credits, because ds_rsp cannot stall. A read that misses writes back a dirty
+victim first, then issues its data read and check read back to back in one
+open row. A whole-word write issues a masked data write and updates its check
+bytes in the cache. A partial write is a read-modify-write. The hazard and
+pinning rules are stated in the Interface specification, section 9, and the
+model-checked protocol in section 8 of this document.
+
+Check cache
+-----------
+
+Each entry has a valid, a filled and a fill-pending bit in flops and a 64-bit
+dirty byte mask in the 64x64 macro. Data lies in four 128x64 macros, one
+64-bit word per macro row, two rows per entry. Check word w of entry e is in
+macro w mod 4, row 2e + w / 4, so a single read of the four macros gives the
+eight check bytes of one data granule. The return path has priority on the
+macro ports. Each macro clock (rclk and wclk) is gated by an ICG enabled from
+its own read or write enable.
+
+Read return
+-----------
+
+A beat whose check bytes are cached passes five stages: input register,
+check-cache read, syndrome, decode and correct, output register. The
+specification's limit is six cycles, so one cycle is spare. The check-cache
+read is expected to be the tightest stage, because it holds the macro's read
+access (218 ps in the typical model, 240 ps with the 10% derate, an estimate)
+and the wire from the macro row in the south to the syndrome registers. A beat
+waits in the merge buffer when its check burst has not arrived, when an older
+beat waits, or when us_rsp_ready is 0. Check beats are forwarded from the
+input register to the syndrome stage of waiting beats, so a hit directly after
+a miss still leaves within six cycles.
+
+
+Floorplan
+=========
+
+Area
+----
+
+The area estimate is given in the following table.
+
+=====================================================  ===============
+Item                                                   Area (um2)
+=====================================================  ===============
+standard cells, scan, clock tree, hold cells and taps  7,900 (estimate)
+12 macros 128x64, 8.36 x 33.6 um                       3,371
+3 macros 64x64, 8.36 x 28.0 um                         702
+placed area                                            11,973
+core area at 53% utilization                           22,590
+=====================================================  ===============
+
+At 2.2:1 with the long edge north, 22,590 um2 gives 223 x 101.4 um, which is
+rounded to a first die of about 224 x 102 um. Utilization is the placed
+standard cells, taps included, and macros over the core area, without fill or
+decap.
+
+The floorplan script derives the outline from the synthesized netlist rather
+than from this estimate. It adds the area of the scan flops swapped in later,
+allows 12% of growth for taps, clock tree and repair, divides by 53%, and
+solves for a die of aspect 2.2 with a 2.16 um core margin, snapped to the
+0.270 um rows and 0.054 um sites. The outline is fixed at RTL freeze from the
+area measured after clock-tree build and hold repair.
+
+Placement
+---------
+
+The north pin groups occupy the spans of the following table, for a die 224 um
+wide. They follow from the pin counts of section 3.1 at the 0.144 um pitch.
+
+===================================  ======  ================
+Group                                Pins    x (um)
+===================================  ======  ================
+upstream request                     354     25.7 to 76.6
+upstream read return                 269     76.7 to 115.3
+downstream read return               257     115.5 to 152.3
+downstream command and write data    317     152.5 to 198.0
+rate change                          3       198.1 to 198.4
+===================================  ======  ================
+
+The macros stand upright in one row along the south edge, flush with the core.
+Each macro has its pins on one long edge (M4), and each pin edge faces a
+channel of 5.4 um, which is kept free of standard cells during global
+placement. Neighbouring macros either face each other across one shared
+channel or stand back to back, so the row needs the channels of the following
+table.
+
+==========  ===================================  ======  ========  ========
+Group       Macros, west to east                 Count   Channels  Width
+==========  ===================================  ======  ========  ========
+west        request queue, byte enables,         6       3         66.4 um
+            write-buffer data 0 to 3
+east        merge buffer 0 to 3, check-cache     9       5         102.2 um
+            data 0 to 3, dirty masks
+==========  ===================================  ======  ========  ========
+
+With a core about 219.7 um wide (2.16 um margin on each side), the gap between
+the groups at the centre of the south edge is about 51 um. It holds the AHB
+registers and lies under the south pins. The east group lies under the
+downstream return and command pins. The clock mux and the root of the ctl_clk
+tree are placed at the centre of the die.
+
+Each macro is placed so that its M4 pins lie midway between two M5 tracks, and
+back-to-back macros stand 0.05 um apart. The kit's macro pins lie within the
+end-of-line distance of the macro's own M4 supply rails, so the router must
+reach each pin from the channel side, which the half-track position allows.
+
+Port registers sit in a band along the north edge. The decoders and the read
+return pipeline sit between the downstream-return and upstream-return pin
+groups, and the encoders and the ds write-data registers under the east pin
+groups. The write path enters at the west end and leaves at the east, so its
+256-bit bus crosses the macro field. It is routed on M6 with one register
+stage at the centre. Routing uses M1 to M7 only.
+
+
+Clock tree
+==========
+
+ctl_clk has one tree from the mux output at the centre of the die. It serves
+about 11,000 flops and the 30 gated macro clock pins. The budget from either
+PLL pin to the port registers is given in the following table.
+
+=====================================================  ========
+Segment                                                Delay
+=====================================================  ========
+input wire, south pin to the die centre (about 51 um)  30 ps
+mux, ICG and OR3 in SLVT at SS                         90 ps
+tree from the root to the port registers               200 ps
+total to port registers                                320 ps
+=====================================================  ========
+
+The mux budget holds only for a light load on the OR3. From the slow-corner
+Liberty, the chain from the ck_hi pin through the ICG and the OR3 takes 30 ps
+with 2 fF on the OR output, 52 ps with 10 fF and 74 ps with 20 fF, so the OR
+must drive less than about 25 fF once the 5% derate is added. The root buffer
+of the tree is therefore placed next to the OR, and the OR never drives a long
+net.
+
+The port registers must lie at 320 +/- 25 ps, every sink at 350 ps or less,
+and the skew between sinks at 80 ps or less, so every flop and macro clock pin
+falls between 270 and 350 ps. The same holds from the ck_hi pin and from the
+ck_lo pin, because the controller core balances against the port registers in
+both modes. The longest reach from the die centre is about 160 um (Manhattan,
+to a north corner). The tree is built with SLVT clock buffers, on M5 and M6,
+with a double-width, double-spacing rule on its trunk. A trial tree checks
+insertion before RTL freeze. Where the tree reaches the port registers before
+320 ps, delay buffers between the mux output and the tree root make up the
+difference. They sit behind the mux, so they add the same delay from ck_hi and
+from ck_lo. Each macro clock pin sits behind its own ICG, which is a sink of
+the tree and is balanced with the flops. The macros may be clocked up to 30 ps
+ahead of their driving flops within the skew limit to reduce hold repair. hclk
+has a small tree of its own from the south centre.
+
+The project's clock-tree check was run on the first tree built for the design,
+from RTL that was not yet final, with placement parasitics. It met every
+target at the slow corner, with the figures of the following table.
+
+=====================================  ===========  ============  ============
+Figure at SS                           Target       FUNC_HI       FUNC_LO
+=====================================  ===========  ============  ============
+sinks (flops and macro clock pins)                  7,938         7,938
+latest sink                            350 ps       344.5 ps      343.6 ps
+earliest sink                          270 ps       331.7 ps      330.9 ps
+skew                                   80 ps        12.8 ps       12.8 ps
+port registers                         295..345 ps  331.7..341.0  330.9..340.2
+                                                    ps            ps
+=====================================  ===========  ============  ============
+
+The latest sinks are macro clock pins, 5.5 ps inside the limit, so that limit
+is the one to watch as the design grows. The tree serves about 8,000 flops
+rather than the 11,000 first estimated.
+
+Hold repair
+-----------
+
+The macros need 50 ps of hold (55 ps derated), more than a scan flop's 37 ps
+clock-to-output at the fast corner, so about 1,200 macro inputs need a hold
+cell (estimate). With the 8 ps hold uncertainty each such path is about 26 ps
+short. The repair is budgeted at 6,000 cells in the top-level line of the unit
+table, together with the port registers, clock gates and tree. Hold is
+repaired at the fast corner in both functional modes, and a fix is kept only
+if it holds in both, because one tree serves both PLL inputs.
+
+
+Power grid
+==========
+
+The grid uses M1 and M2 follow-pin rails, vertical M5 straps, horizontal M6
+straps and vertical M7 straps, which carry the VDD and VSS pins. Each macro
+gets M5 straps across its M4 supply rails. The first grid has the straps of
+the following table.
+
+=====  ==========  ========  =========  =================================
+Layer  Direction   Width     Pitch      Use
+=====  ==========  ========  =========  =================================
+M1     horizontal  0.018 um  row        follow-pin rails
+M2     horizontal  0.018 um  row        follow-pin rails
+M5     vertical    0.120 um  5.4 um     core straps
+M5     vertical    0.120 um  2.0 um     over the macros, to their M4 rails
+M6     horizontal  0.288 um  5.4 um     core straps
+M7     vertical    0.544 um  10.8 um    straps and block supply pins
+=====  ==========  ========  =========  =================================
+
+The power estimate is given in the following table. The macro figures rest on
+the macros' typical-only model and are estimates.
+
+===================================================  ========
+Item                                                 Power
+===================================================  ========
+logic and clock tree                                 38 mW
+macros, 12 x 1.6 mW + 3 x 0.9 mW                     21.9 mW
+gated macro clock energy (1.345 pJ per clock edge)   about 20 mW
+total at 0.7 V                                       about 80 mW
+===================================================  ========
+
+An ungated macro clock pin costs 1.345 pJ x 2 x 937.5 MHz = 2.5 mW, or 76 mW
+for all 30, which is why the macro clocks are gated. The specification's limit
+is a static drop of 2% per rail, 14 mV at 0.7 V. At 80 mW the supply current
+is about 114 mA, so the grid resistance from the M7 pins to the farthest cell
+must stay under about 0.12 ohm on each rail. The strap pitches are set from
+the workload's power once the testbench gives its activity. The drop of the
+chip's own grid adds to the block's, so the 2% is the block's share of the
+chip's budget.
+
+
+Verification
+============
+
+The specification and a SystemVerilog reference model come before the RTL. The
+testbench is written from the Interface specification by a different author
+than the RTL, and checks each read against the reference model. Its runs are
+given in the following table.
+
+=============  ================================================================
+Run            Content
+=============  ================================================================
+workload       sustained sequential reads over sixteen rows, with writes and
+               a flush around them, and the activity for power
+random         random reads, whole-word and partial writes, injected single-
+               and double-bit errors
+backpressure   long stalls on us_rsp_ready and ds_cmd_ready, which use up the
+               merge-buffer credits
+hazard         read then write and full then partial write on one granule, a
+               set with every way pinned, a forwarded fill over dirty bytes,
+               flushed and unflushed resets
+miss_hit       hits directly after misses, for the latency figure
+rate_switch    ten rate-change round trips under traffic, and a request for
+               the rate already selected
+reset_ctl      rst_n alone in mid-traffic at each rate, with reads
+               outstanding and a request in the first cycle after the release
+reset_ahb      hresetn alone, in a data phase and with a transfer in the first
+               hclk cycle after the release
+regs           reset values, access rules, error log, counters, interrupt and
+               FLUSH
+=============  ================================================================
+
+The check-cache and read-modify-write protocol is model-checked in Murphi
+before the scheduler and cache RTL is written. One model covers the messages
+and one the scheduler pipeline cycle by cycle. Both check data, order,
+ownership of check bytes and deadlock at the smallest size at which requests
+collide. Their results are given in section 8.2.
+
+Testbench results
+-----------------
+
+All ten testbench runs passed on the RTL with all its units complete. The
+figures that the specification's limits bound are given in the following
+table.
+
+=============================  ============  ===========  =====================
+Figure                         Limit         Result       Run
+=============================  ============  ===========  =====================
+seq_read_beats_per_18          16 or more    16.00        workload
+hit_latency_cycles             6 or less     5            workload
+hit_latency_cycles             6 or less     6            miss_hit
+fc_handshake_ck_lo_cycles      24 or less    10           rate_switch
+rate_switch_round_trips        10 or more    10           rate_switch
+=============================  ============  ===========  =====================
+
+The hit latency reaches the limit in the miss_hit run, where hits directly
+follow misses, as the Interface specification, section 10.2, allows. The two
+random runs injected 278 and 272 errors. The reset_ctl run had 35 and 34 data
+reads outstanding at its two resets.
+
+Model results
+-------------
+
+Both models were run with the model target of the build, on four threads, and
+neither found an error. The figures are given in the following table.
+
+=============  ========================  ==========  ===========  ======
+Model          Scope                     States      Rules fired  Time
+=============  ========================  ==========  ===========  ======
+message model  requester, scheduler and  2,165,736   7,932,215    69 s
+               check cache, in-order
+               downstream, as agents
+cycle model    scheduler, cache tables,  870,639     4,983,596    135 s
+               write path and return
+               pipeline, per ctl_clk
+               cycle
+=============  ========================  ==========  ===========  ======
+
+The models check data, the check bytes used for each decode, return order,
+ownership of each check byte, unexpected messages and deadlock, and the cycle
+model also checks that held beats never exceed the credits taken and that a
+hit leaves within six cycles. The rules that they needed are listed below.
+Each rule is a switch in its model, and each model was seen to fail with each
+switch turned off, as the model description (Check-cache and RMW protocol
+models, section 6) records.
+
+#. A read or read-modify-write fetches the check granule unless the entry is
+   filled, all check bytes of its word are dirty, or a fill is pending (O-1,
+   O-3).
+#. A read in flight holds back later writes to its granule until it has taken
+   its check bytes (O-2).
+#. A write or read-modify-write holds back later requests to its granule until
+   its new check bytes and dirty bits are in the cache. The plan released them
+   when the data write was issued, and the message model showed a later read
+   decoding the new data against the old byte.
+#. Pins: a read from issue until it has taken its check bytes, a write or
+   read-modify-write from lookup or allocation until its check bytes and dirty
+   bits are written (O-5, R2-3). The victim is the least recently used way if
+   unpinned, else another unpinned way, else the request waits.
+#. A fill writes only clean bytes, and its dirty mask must include a dirty bit
+   written in the same cycle as the mask is read, because the dirty macro
+   returns the old row on a read during a write (found by the cycle model).
+#. A forwarded check beat gives the cached byte wherever the dirty bit is set
+   (R2-4).
+#. A beat whose check-cache read falls in the cycle in which a fill writes the
+   entry takes the fill's clean bytes by bypass, because the macro returns the
+   old row in that cycle (found by the cycle model).
+#. A write-back, on eviction or FLUSH, writes only dirty bytes.
+#. FLUSH stops issue, waits until no write is in progress, and writes back an
+   entry with a fill pending only after the fill has landed (found by the
+   message model). Entries stay valid.
+#. A reset follows a FLUSH with traffic stopped, or dirty check bytes are lost
+   (R2-1).
+
+The models are cut to the smallest size at which requests collide, and they
+leave out the following. One check byte stands for the eight of a check word,
+and data values are a single bit, so the SECDED code itself is not modelled.
+The cache is one set of two ways with three check granules, with two
+merge-buffer credits, a request queue of one entry and four requests per run
+(three in the cycle model). The cycle model takes the write path as three
+cycles from issue to the check-byte write, and the pins make the result
+independent of that number. Neither model covers the rate change, the reset in
+mid-traffic, the quiet time or the register crossing, which the testbench
+covers.
+
+Own checks
+----------
+
+Besides the sign-off command, the project's own scripts measure the ctl_clk
+phases during the rate change (at least 480 ps), clock insertion, skew and
+port-register latency, utilization, aspect ratio and pin sides, the SLVT share
+(at most 32% of cells), the scan shift through every chain, and the four-state
+outputs after reset. The results so far are the following.
+
+* The ctl_clk phase check over the rate_switch and reset_ctl runs passed, with
+  no phase shorter than 533 ps (a phase of ck_hi) across 24 rate changes.
+* The clock-tree check passed on the first tree, with the figures of section
+  6.
+* The scan-shift check passed on the first stitched placement (section 9).
+* The SLVT share was 0.6% of the cells in the first synthesis, which was made
+  before the RTL was complete.
+* The four-state check failed on the RTL, because us_rsp_last and us_rsp_err
+  were unknown after reset until the first read beat left. Their output
+  registers now have a reset, and the check has not been repeated since.
+
+
+Test
+====
+
+There are 16 scan chains, and no chain mixes the ctl_clk and hclk trees. The
+mux select flops and the reset synchronizers are not scanned. Clock gates are
+ICG cells whose SE is scan_en. Scan flops are swapped in after the floorplan
+and stitched by location after global placement. A shift simulation flushes
+every chain. The project's scan-shift check, run on the first stitched
+placement of the design, found 16 chains (15 of 526 or 527 flops on ctl_clk,
+one of 148 flops on hclk) and shifted each of them with no mismatch. The 29
+flops left off the chains are the mux select, handshake, reset synchronizer
+and synchronizer flops of the clock control, as intended.
