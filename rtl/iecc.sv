@@ -103,8 +103,6 @@ module iecc
   logic [3:0]            map_out_bank;
   logic [16:0]           map_out_row;
   logic [4:0]            map_out_col;
-  logic [4:0]            map_out_check_col;
-  logic [2:0]            map_out_check_word;
   logic                  map_out_range;
   request_t              queue_push;
   logic                  head_valid;
@@ -296,8 +294,8 @@ module iecc
     .out_bank       (map_out_bank),
     .out_row        (map_out_row),
     .out_col        (map_out_col),
-    .out_check_col  (map_out_check_col),
-    .out_check_word (map_out_check_word),
+    .out_check_col  (),
+    .out_check_word (),
     .out_range      (map_out_range)
   );
 

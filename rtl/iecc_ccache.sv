@@ -167,11 +167,12 @@ module iecc_ccache
     assign way_filled[w]       = filled_q[way_entry[w]];
     assign way_fill_pending[w] = pending_q[way_entry[w]];
     assign way_age[w]          = age_q[way_entry[w]];
-    assign way_free[w]         = pin_zero[way_entry[w]];
+    assign way_free[w]         = pin_zero[way_entry[w]] & ~pending_q[way_entry[w]];
   end
 
-  // An invalid way first, else the least recently used way that is not
-  // pinned. No victim when all four ways are pinned.
+  // An invalid way first, else the least recently used way that is neither
+  // pinned nor waiting for a fill. A read can finish, and unpin, before the
+  // second beat of its fill has arrived. No victim when no way is free.
   always_comb begin
     victim_found = 1'b0;
     victim_way   = 2'd0;
@@ -518,8 +519,8 @@ module iecc_ccache
         else $error("read unpins entry %0d with no pin", unpin_entry);
       assert (!(upd_grant && pin_zero[upd_entry]))
         else $error("check update of entry %0d with no pin", upd_entry);
-      assert (!(entry_alloc && !pin_zero[entry_select]))
-        else $error("pinned entry %0d reallocated", entry_select);
+      assert (!(entry_alloc && (!pin_zero[entry_select] || pending_q[entry_select])))
+        else $error("pinned or filling entry %0d reallocated", entry_select);
       assert (!(clearing && (upd_grant || wb_rd_grant || fill_valid || entry_touch)))
         else $error("check cache used before its dirty masks are cleared");
       assert (!(entry_fetch && (pending_q[entry_select] || (filled_q[entry_select] && !entry_alloc))))

@@ -39,7 +39,9 @@ module iecc_req_in
   logic         accept;
 
   logic         in_valid_q;
-  logic [63:0]  in_cmd_q;
+  logic [25:0]  in_index_q;
+  logic [7:0]   in_tag_q;
+  logic         in_write_q;
   logic [255:0] in_data_q;
   logic [31:0]  in_be_q;
 
@@ -84,9 +86,11 @@ module iecc_req_in
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      in_cmd_q  <= us_req_cmd;
-      in_data_q <= us_req_data;
-      in_be_q   <= us_req_be;
+      in_index_q <= us_req_cmd[25:0];
+      in_tag_q   <= us_req_cmd[39:32];
+      in_write_q <= us_req_cmd[40];
+      in_data_q  <= us_req_data;
+      in_be_q    <= us_req_be;
     end
   end
 
@@ -95,8 +99,8 @@ module iecc_req_in
   // ---------------------------------------------------------------------------
 
   assign first_beat      = in_valid_q & ~second_q;
-  assign is_read         = first_beat & ~in_cmd_q[40];
-  assign is_write_first  = first_beat & in_cmd_q[40];
+  assign is_read         = first_beat & ~in_write_q;
+  assign is_write_first  = first_beat & in_write_q;
   assign is_write_second = in_valid_q & second_q;
 
   for (genvar k = 0; k < 4; k++) begin : g_word
@@ -119,7 +123,7 @@ module iecc_req_in
   always_ff @(posedge clk) begin
     if (is_write_first) begin
       write_slot_q  <= next_slot_q;
-      write_index_q <= in_cmd_q[25:0];
+      write_index_q <= in_index_q;
       low_mixed_q   <= beat_mixed;
       low_any_q     <= |word_any;
     end
@@ -141,9 +145,9 @@ module iecc_req_in
 
   // side: {empty, partial, write, tag or slot}
   assign map_valid = is_read | is_write_second;
-  assign map_index = second_q ? write_index_q : in_cmd_q[25:0];
+  assign map_index = second_q ? write_index_q : in_index_q;
   assign map_side  = second_q ? {~low_any_q & ~(|word_any), low_mixed_q | beat_mixed, 1'b1, 2'b00, write_slot_q}
-                              : {3'b000, in_cmd_q[39:32]};
+                              : {3'b000, in_tag_q};
 
   // ---------------------------------------------------------------------------
   // Slot allocation

@@ -92,6 +92,7 @@ module iecc_rpath
   logic         issue_live;
   logic         issue_range;
   logic         issue_same_slot;
+  logic         issue_behind;
   logic         issue_arrived;
   logic         issue_fast;
   logic [1:0]   issue_check_phase;
@@ -110,6 +111,7 @@ module iecc_rpath
   logic         commit_beat_q;
   logic         commit;
   logic         squash;
+  logic         port_wait_q;
 
   // Syndrome stage
   logic         s1_valid_q;
@@ -162,6 +164,9 @@ module iecc_rpath
   logic [3:0]   leave_ce_q;
   logic [3:0]   leave_ue_q;
   logic         read_credit_q;
+  logic [1:0]   credit_held_q;
+  logic [2:0]   credit_due;
+  logic         credit_blocked;
 
   // Output port
   logic         out_valid_q;
@@ -276,24 +281,27 @@ module iecc_rpath
   // Delivery issue
   // ---------------------------------------------------------------------------
 
-  // The issue pointer never passes the return pointer, so a slot behind it
-  // has all of its beats in the merge buffer. A beat in the input register
-  // this cycle is not yet written there and is taken from the input register.
+  // A slot behind the return pointer has all of its beats in the merge
+  // buffer. The issue and commit pointers can be one slot ahead of it while
+  // it waits for the second check beat of a read already delivered, so slots
+  // are ordered by their distance from the allocation pointer. A beat in the
+  // input register is not yet in the merge buffer and is taken from there.
   assign issue_info      = info_q[issue_q[5:0]];
   assign issue_live      = issue_q != alloc_q;
   assign issue_range     = issue_info.kind == KIND_RANGE;
   assign issue_same_slot = issue_q == ret_q;
-  assign issue_arrived   = ~issue_same_slot | (ret_phase_q > {1'b0, issue_beat_q});
+  assign issue_behind    = (alloc_q - issue_q) > (alloc_q - ret_q);
+  assign issue_arrived   = issue_behind | (issue_same_slot & (ret_phase_q > {1'b0, issue_beat_q}));
   assign issue_fast      = issue_same_slot & ret_beat & (ret_phase_q == {1'b0, issue_beat_q});
 
   // A slot that fetched its check granule waits for the check beat holding
-  // its word. The check cache forwards that beat from its input register and
-  // from one register after it, until the fill has been written.
+  // its word, which the check cache forwards while it is in the input
+  // register.
   assign issue_check_phase = {1'b1, issue_info.word[2]};
   assign issue_check_ok    = ~issue_info.check
-                           | ~issue_same_slot
-                           | (ret_phase_q > issue_check_phase)
-                           | ((ret_phase_q == issue_check_phase) & ret_beat);
+                           | issue_behind
+                           | (issue_same_slot & (ret_phase_q > issue_check_phase))
+                           | (issue_same_slot & (ret_phase_q == issue_check_phase) & ret_beat);
 
   // The fill of a check beat is written one cycle after the beat, and a
   // cache read at that edge still gets the old row. A beat that needs the
@@ -319,7 +327,9 @@ module iecc_rpath
     prev_fill_half_q  <= ret_phase_q[0];
   end
 
-  assign issue_go    = issue_live & (issue_range | ((issue_arrived | issue_fast) & issue_check_ok & ~issue_fill_wait));
+  // After a squash nothing is issued until the port register has emptied, so
+  // a long stall upstream does not replay beats through the macros
+  assign issue_go    = issue_live & ~port_wait_q & (issue_range | ((issue_arrived | issue_fast) & issue_check_ok & ~issue_fill_wait));
   assign issue_start = issue_go & ~squash;
 
   assign mb_rd_valid = issue_go & ~issue_range & ~issue_fast;
@@ -328,7 +338,6 @@ module iecc_rpath
   assign cache_rd_valid = issue_go & ~issue_range;
   assign cache_rd_entry = issue_info.entry;
   assign cache_rd_word  = issue_info.word;
-
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -456,6 +465,16 @@ module iecc_rpath
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_wait_q <= 1'b0;
+    end else if (squash) begin
+      port_wait_q <= 1'b1;
+    end else if (!out_valid_q) begin
+      port_wait_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       commit_q      <= '0;
       commit_beat_q <= 1'b0;
     end else if (commit) begin
@@ -524,11 +543,22 @@ module iecc_rpath
   assign out_taken    = us_rsp_valid & us_rsp_ready;
   assign out_free     = ~out_valid_q | out_taken;
 
+  // The status outputs are reset so that they are never unknown
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
+      out_last_q  <= 1'b0;
+      out_err_q   <= 2'b00;
     end else if (s3_valid_q && s3_to_port && out_free) begin
       out_valid_q <= 1'b1;
+      out_last_q  <= s3_beat_q;
+      if ((s3_kind_q == KIND_RANGE) || (s3_ue_q != 4'h0)) begin
+        out_err_q <= 2'b10;
+      end else if (s3_ce_q != 4'h0) begin
+        out_err_q <= 2'b01;
+      end else begin
+        out_err_q <= 2'b00;
+      end
     end else if (out_taken) begin
       out_valid_q <= 1'b0;
     end
@@ -538,20 +568,26 @@ module iecc_rpath
     if (s3_valid_q && s3_to_port && out_free) begin
       out_data_q <= (s3_kind_q == KIND_RANGE) ? '0 : s3_data_q;
       out_tag_q  <= s3_tag_q;
-      out_last_q <= s3_beat_q;
-      if ((s3_kind_q == KIND_RANGE) || (s3_ue_q != 4'h0)) begin
-        out_err_q <= 2'b10;
-      end else if (s3_ce_q != 4'h0) begin
-        out_err_q <= 2'b01;
-      end else begin
-        out_err_q <= 2'b00;
-      end
     end
   end
 
   // A read gives its credit back when its second beat is taken upstream, an
-  // RMW when its second beat is merged
-  assign credit_return = 2'(read_credit_q) + 2'(rmw_done_valid);
+  // RMW when its second beat is merged. A credit is held while the return
+  // order still waits for the check beats of the last slot delivered, whose
+  // record must not be reallocated before then.
+  assign credit_blocked = (ret_q + 7'd1 == commit_q) & ret_phase_q[1];
+  assign credit_due     = 3'(credit_held_q) + 3'(read_credit_q) + 3'(rmw_done_valid);
+  assign credit_return  = credit_blocked ? 2'd0 : credit_due[1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_held_q <= '0;
+    end else if (credit_blocked) begin
+      credit_held_q <= credit_due[1:0];
+    end else begin
+      credit_held_q <= '0;
+    end
+  end
 
   assign us_rsp_data = out_data_q;
   assign us_rsp_tag  = out_tag_q;
@@ -625,9 +661,11 @@ module iecc_rpath
         else $error("downstream beat with no read outstanding");
       assert (!(slot_valid && slot_info.kind == KIND_RANGE && ret_live))
         else $error("out-of-range slot allocated with reads outstanding");
-      assert (!(slot_valid && (alloc_q - commit_q) == 7'(MB_CREDITS)))
+      assert (!(slot_valid && ((alloc_q - commit_q) == 7'(MB_CREDITS) || (alloc_q - ret_q) == 7'(MB_CREDITS))))
         else $error("merge-buffer slot allocated beyond the credits");
-      assert (!(issue_live && ((ret_q - commit_q) < (issue_q - commit_q))))
+      assert (credit_due < 3'd3)
+        else $error("more than two credits due at once");
+      assert (!(issue_live && !issue_behind && !issue_same_slot && !(issue_q == ret_q + 7'd1 && ret_phase_q[1])))
         else $error("delivery passed the return order: issue %0d ret %0d commit %0d alloc %0d", issue_q, ret_q,
                     commit_q, alloc_q);
     end

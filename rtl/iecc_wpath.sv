@@ -69,7 +69,7 @@ module iecc_wpath
   logic [31:0]  t1_check;
   logic [255:0] t1_wdata;
   logic [31:0]  t1_wmask;
-  logic [63:0]  wb_dirty_q;
+  logic [31:0]  wb_dirty_q;
   logic [31:0]  low_check_q;
   logic [3:0]   low_touched_q;
 
@@ -147,7 +147,7 @@ module iecc_wpath
   assign t1_wbuf  = t1_q.source == SOURCE_WBUF;
   assign t1_cache = t1_q.source == SOURCE_CACHE;
   assign t1_be    = t1_q.beat ? be_rd_data[63:32] : be_rd_data[31:0];
-  assign t1_dirty = t1_q.beat ? wb_dirty_q[63:32] : wb_rd_dirty[31:0];
+  assign t1_dirty = t1_q.beat ? wb_dirty_q : wb_rd_dirty[31:0];
 
   for (genvar k = 0; k < 4; k++) begin : g_word
     logic [7:0] check;
@@ -181,7 +181,7 @@ module iecc_wpath
 
   always_ff @(posedge clk) begin
     if (t1_valid_q && t1_cache && !t1_q.beat) begin
-      wb_dirty_q <= wb_rd_dirty;
+      wb_dirty_q <= wb_rd_dirty[63:32];
     end
   end
 

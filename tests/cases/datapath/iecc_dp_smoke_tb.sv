@@ -141,14 +141,11 @@ module iecc_dp_smoke_tb;
   logic [26:0]  last_cmd;
   logic [511:0] write_line;
   logic [63:0]  write_mask;
-  int           next_free = 0;
   logic [7:0]   next_tag = 0;
   int           max_latency = 0;
   int           data_beats = 0;
   int           first_beat_cycle = -1;
   int           last_beat_cycle = 0;
-  int           last_was_data = 0;
-  int           pending_hit = 0;
   int           inject_flip [int];
 
   function automatic logic [511:0] host_read(int g);
@@ -302,6 +299,13 @@ module iecc_dp_smoke_tb;
         $display("%0d S1 entry %0d word %0d fwd %b rep %b check %h", cycle, dut.u_ccache.s1_entry_q,
                  dut.u_ccache.s1_word_q, dut.u_ccache.s1_forward, dut.u_ccache.s1_repeat, dut.u_ccache.rd_check);
       end
+      if (dut.u_rpath.issue_start || dut.u_rpath.squash || dut.u_rpath.ret_beat) begin
+        $display("%0d RP issue %0d.%0d start %b fast %b behind %b same %b ret %0d.%0d beat %b commit %0d.%0d squash %b alloc %0d",
+                 cycle, dut.u_rpath.issue_q, dut.u_rpath.issue_beat_q, dut.u_rpath.issue_start, dut.u_rpath.issue_fast,
+                 dut.u_rpath.issue_behind, dut.u_rpath.issue_same_slot, dut.u_rpath.ret_q, dut.u_rpath.ret_phase_q,
+                 dut.u_rpath.ret_beat, dut.u_rpath.commit_q, dut.u_rpath.commit_beat_q, dut.u_rpath.squash,
+                 dut.u_rpath.alloc_q);
+      end
       if (dut.u_ccache.dirty_check_grant) begin
         $display("%0d DCHK entry %0d", cycle, dut.u_ccache.dirty_check_entry);
       end
@@ -358,7 +362,7 @@ module iecc_dp_smoke_tb;
         end
         last_data_beat_index = -1;
         for (int k = 0; k < 2; k++) begin
-          b.due = cycle + LATENCY + ((k == 0 && JITTER != 0) ? int'($urandom % JITTER) : 0);
+          b.due = cycle + LATENCY + ((JITTER != 0) ? int'($urandom % JITTER) : 0);
           if (beats.size() != 0 && beats[$].due >= b.due) begin
             b.due = beats[$].due + 1;
           end
