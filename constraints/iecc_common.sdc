@@ -6,7 +6,10 @@
 # Boundary
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Left out of the hand-off timing views, whose model would add the driver to every arc.
+if {![info exists ::views_no_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

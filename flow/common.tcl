@@ -44,50 +44,51 @@ proc set_layout_rc {} {
     source $rc_script
 }
 
-# Behind the tree the clocks are propagated, and the port budgets count from
-# the registers' mean arrival, which the constraints look up.
 proc open_stage {stage} {
     global out_dir design_name dont_use_cells min_routing_layer max_routing_layer
     read_libraries
     read_db $out_dir/$stage/$design_name.odb
-    set ::clock_tree_built [expr {$stage in {cts route_global route_detail finish}}]
-    read_constraints
-    if {$::clock_tree_built} {
-        set_propagated_clock [all_clocks]
-        free_scan_enable
+    if {$stage in {cts route_global route_detail finish}} {
+        read_modes
+    } else {
+        read_constraints
     }
     set_layout_rc
     set_dont_use $dont_use_cells
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
 
-# The shift mode is left out: its port budgets count from the scan clock's
-# registers, which a session of several modes does not find. Instead the scan
-# enable is left free in the functional modes, so that the shift paths into
-# the scan inputs get their hold repaired on the same tree.
-proc free_scan_enable {} {
-    unset_case_analysis [get_ports scan_en]
-}
-
-# Each mode gets a slow and a fast scene, named after the mode.
-proc add_other_modes {} {
-    global other_modes corner_libs macro_libs out_dir
-    foreach {mode sdc} $other_modes {
+# Each mode gets a slow and a fast scene before its constraints are read, so
+# that the port budgets find the registers' mean clock arrival in that mode.
+#
+# The shift mode is not loaded, because the port budgets of a mode whose clock
+# the others lack find no registers in such a session. The scan enable is left
+# free in the functional modes instead, so that the shift paths into the scan
+# inputs get their hold repaired on the same tree. The chip's scan inputs then
+# feed chains of either domain and are no functional paths, so they stay untimed.
+proc read_modes {} {
+    global timing_modes corner_libs macro_libs out_dir
+    set ::clock_tree_built 1
+    foreach {mode sdc} $timing_modes {
+        set_mode $mode
+        foreach corner {slow fast} {
+            define_scene ${corner}_[string tolower $mode] -mode $mode \
+                -liberty [concat $corner_libs($corner) $macro_libs]
+        }
         set wrapper $out_dir/[string tolower $mode].tcl
         set file [open $wrapper w]
         puts $file "source [file normalize $sdc]"
         puts $file "unset_case_analysis \[get_ports scan_en\]"
+        puts $file "set_false_path -from \[get_ports scan_in*\]"
         close $file
         with_output_to_variable messages { read_sdc -mode $mode $wrapper }
         puts -nonewline $messages
         if {[regexp -line {not found|does nothing} $messages]} {
             error "$sdc: constraints match nothing"
         }
-        foreach corner {slow fast} {
-            define_scene ${corner}_[string tolower $mode] -mode $mode -liberty [concat $corner_libs($corner) $macro_libs]
-        }
+        set_propagated_clock [all_clocks]
     }
-    set_propagated_clock [all_clocks]
+    set_scene slow_[string tolower [lindex $timing_modes 0]]
 }
 
 proc report_timing_summary {title} {
@@ -187,7 +188,7 @@ proc report_sink_latency {} {
             lappend pins "[get_name_of $inst]/CLK"
         }
     }
-    foreach scene {slow slow_func_lo} {
+    foreach scene {slow_func_hi slow_func_lo} {
         set values {}
         foreach pin $pins {
             set arrival [clock_arrival [get_pins $pin] $scene]
@@ -206,34 +207,38 @@ proc is_register {inst} {
     expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}
 }
 
-# Registers at most three gates from a signal port, either way.
+# Registers at most three gates from a signal port, either way; buffers and
+# hold cells that repair put in between are not counted as gates.
 proc port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
         set front [list $net]
         for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
             set next {}
-            foreach net $front {
-                foreach iterm [$net getITerms] {
+            for {set index 0} {$index < [llength $front]} {incr index} {
+                foreach iterm [[lindex $front $index] getITerms] {
                     set inst [$iterm getInst]
                     if {[is_register $inst]} {
                         set pin [[$iterm getMTerm] getName]
-                        if {([$bterm getIoType] eq "INPUT" && $pin eq "D") ||
-                            ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+                        if {($input && $pin eq "D") || (!$input && [$iterm isOutputSignal])} {
                             dict set found $inst 1
                         }
                         continue
                     }
-                    if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal]} {
-                        foreach out [$inst getITerms] {
-                            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
-                        }
-                    } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
-                        foreach in [$inst getITerms] {
-                            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next [$in getNet] }
+                    if {$input == [$iterm isOutputSignal]} continue
+                    set buffer [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+                    foreach other [$inst getITerms] {
+                        if {[$other getNet] eq "NULL" || [$other getNet] eq [lindex $front $index]} continue
+                        if {($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal])} {
+                            if {$buffer} {
+                                lappend front [$other getNet]
+                            } else {
+                                lappend next [$other getNet]
+                            }
                         }
                     }
                 }
@@ -258,7 +263,7 @@ proc port_latency_figures {registers scene} {
 }
 
 proc report_port_latency {registers title} {
-    foreach scene {slow slow_func_lo} {
+    foreach scene {slow_func_hi slow_func_lo} {
         lassign [port_latency_figures $registers $scene] mean least most count
         puts [format "port registers (%s, %s): %d, ctl_clk arrival mean %.1f ps, %.1f to %.1f" \
             $title $scene $count $mean $least $most]

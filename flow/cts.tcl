@@ -59,12 +59,7 @@ foreach {iterm net} $macro_clocks {
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the registers' mean clock arrival, which exists now.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-free_scan_enable
-
-add_other_modes
+read_modes
 
 estimate_parasitics -placement
 
@@ -78,7 +73,7 @@ report_timing_summary "after the tree"
 # The tree alone is faster than the budget, so buffers between the mux and the
 # root make up the rest; both rate modes see the same chain.
 proc insert_root_delay {count} {
-    global ctl_clock root_delay_cell
+    global ctl_clock root_delay_cell row_height
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $root_delay_cell]
     set source [get_property [get_clocks $ctl_clock] sources]
@@ -102,7 +97,7 @@ proc insert_root_delay {count} {
             set previous $root
         }
         [$buffer findITerm Y] connect $previous
-        place_fixed $buffer $x [expr {$y + ($index - $first + 1) * [dbu 0.270]}]
+        place_fixed $buffer $x [expr {$y + ($index - $first + 1) * [dbu $row_height]}]
         $buffer setPlacementStatus PLACED
     }
 }
@@ -110,12 +105,12 @@ proc insert_root_delay {count} {
 set registers [port_registers]
 report_port_latency $registers "tree"
 
-lassign [port_latency_figures $registers slow] mean
+lassign [port_latency_figures $registers slow_func_hi] mean
 set missing [expr {$port_latency - $mean}]
 if {$missing > $port_latency_band / 2.0} {
     insert_root_delay 1
     estimate_parasitics -placement
-    lassign [port_latency_figures $registers slow] one
+    lassign [port_latency_figures $registers slow_func_hi] one
     set step  [expr {max(1.0, $one - $mean)}]
     set count [expr {int(round($missing / $step))}]
     puts [format "root delay: %.1f ps short, %.1f ps a buffer, %d buffers" $missing $step $count]

@@ -16,11 +16,6 @@ set core_right  [um [$core xMax]]
 proc pins_west {orient} { expr {$orient eq "R0"} }
 proc pins_east {orient} { expr {$orient eq "MY"} }
 
-proc snap_to_site {x origin} {
-    global site_width
-    expr {$origin + ceil(($x - $origin) / $site_width - 1e-6) * $site_width}
-}
-
 # A pin edge is moved until its pins lie midway between two M5 tracks. On a
 # track the router drops its vias straight onto the pins, and their M4 ends
 # then break the end-of-line rules against the macro's supply rails.

@@ -50,9 +50,23 @@ foreach macro [$block getInsts] {
 }
 puts "clock roots: $gates macro clock gates beside their macros"
 
-set bus_mux [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports $bus_clock]] -filter "direction == input"]]
-place_fixed [odb_instance $bus_mux] $middle_x [expr {[[$block getCoreArea] yMin] + [dbu [expr {4 * $row_height}]]}]
-puts "clock roots: [get_full_name $mux] and [llength $feeders] feeders at the middle, [get_full_name $bus_mux] at the south edge"
+# The hclk test mux is two levels of gates behind the port.
+proc gates_behind {pins} {
+    set cells {}
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"]] {
+        if {![get_property $cell is_sequential]} {
+            lappend cells $cell
+        }
+    }
+    return $cells
+}
+set first_level [gates_behind [get_ports $bus_clock]]
+set bus_mux [concat $first_level [gates_behind [get_pins -of_objects $first_level -filter "direction == output"]]]
+set south_y [expr {[[$block getCoreArea] yMin] + [dbu [expr {4 * $row_height}]]}]
+foreach cell $bus_mux {
+    place_fixed [odb_instance $cell] $middle_x $south_y
+}
+puts "clock roots: [get_full_name $mux] and [llength $feeders] feeders at the middle, [llength $bus_mux] hclk mux gates at the south edge"
 
 # -----------------------------------------------------------------------------
 # Global placement

@@ -5,7 +5,6 @@
 source flow/common.tcl
 
 open_stage cts
-add_other_modes
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment

@@ -190,7 +190,9 @@ foreach chain $chains {
     $and setLocation $x $y
     $and setPlacementStatus PLACED
 
-    puts [format "scan chain %2d: %5d flops on %s" $index [llength $order] $root]
+    set driver [driver_of [$block findNet $root]]
+    set tree [expr {$driver eq "" ? $root : [get_name_of [$driver getInst]]}]
+    puts [format "scan chain %2d: %5d flops, clock from %s" $index [llength $order] $tree]
     incr index
 }
 

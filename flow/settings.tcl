@@ -6,27 +6,28 @@
 # Inputs and outputs
 # -----------------------------------------------------------------------------
 
-set design_name    iecc
-set netlist_file   $::env(FLOW_NETLIST)
-set sdc_files      $::env(FLOW_SDC)
-# Modes added behind the clock tree, so that every repair holds in each of them.
-set other_modes    [list FUNC_LO $::env(FLOW_SDC_SECOND)]
-set out_dir        $::env(FLOW_OUT)
-set thread_count   $::env(FLOW_THREADS)
+set design_name        iecc
+set netlist_file       $::env(FLOW_NETLIST)
+set sdc_files          $::env(FLOW_SDC)
+# Behind the clock tree both rate modes are timed together, so that every
+# repair holds in each of them.
+set timing_modes       [list FUNC_HI $::env(FLOW_SDC) FUNC_LO $::env(FLOW_SDC_SECOND)]
+set out_dir            $::env(FLOW_OUT)
+set thread_count       $::env(FLOW_THREADS)
 
 # -----------------------------------------------------------------------------
 # Platform
 # -----------------------------------------------------------------------------
 
-set platform_dir   $::env(FLOW_HOME)/platforms/asap7
-set lib_dir        $platform_dir/lib/NLDM
-set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs      [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set macro_lefs     [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
-set macro_libs     [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
-set site_name      asap7sc7p5t
-set row_height     0.270
-set site_width     0.054
+set platform_dir       $::env(FLOW_HOME)/platforms/asap7
+set lib_dir            $platform_dir/lib/NLDM
+set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs          [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs         [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs         [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib]
+set site_name          asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
 
 # Slow corner for setup, fast corner for hold; the macros have a typical view only.
 set corner_libs(slow) {}
@@ -39,9 +40,9 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 
-set rc_script      $platform_dir/setRC.tcl
-set track_script   $platform_dir/openRoad/make_tracks.tcl
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
+set rc_script          $platform_dir/setRC.tcl
+set track_script       $platform_dir/openRoad/make_tracks.tcl
+set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -67,7 +68,7 @@ set pin_length         0.240
 # -----------------------------------------------------------------------------
 
 # West to east; a pair stands back to back, so its pins face outwards.
-set macro_row_west {
+set macro_row_west     {
     {u_req_queue/u_rq_ram/u_macro   MY}
     {u_wbuf/u_be_ram/u_macro        R0}
     {u_wbuf/u_data_ram_0/u_macro    MY}
@@ -75,7 +76,7 @@ set macro_row_west {
     {u_wbuf/u_data_ram_2/u_macro    MY}
     {u_wbuf/u_data_ram_3/u_macro    R0}
 }
-set macro_row_east {
+set macro_row_east     {
     {u_merge/u_mb_ram_0/u_macro     R0}
     {u_merge/u_mb_ram_1/u_macro     MY}
     {u_merge/u_mb_ram_2/u_macro     R0}
@@ -155,5 +156,4 @@ set route_adjustment   0.20
 set fill_cells         [concat {*}[lmap vt {R L SL} {
     lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat ${cell}_ASAP7_75t_$vt }
 }]]
-set klayout_tech       $platform_dir/KLayout/asap7.lyt
 set final_dir          $out_dir/final
