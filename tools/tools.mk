@@ -89,7 +89,7 @@ final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_PINS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
@@ -109,7 +109,7 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_OUT)/pdn/iecc.odb))
 $(eval $(call layout_stage,place_global,$(FLOW_OUT)/scan_swap/iecc.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_OUT)/place_global/iecc.odb))
 $(eval $(call layout_stage,place_detail,$(FLOW_OUT)/scan_stitch/iecc.odb))
-$(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT)))
+$(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND)))
 $(eval $(call layout_stage,route_global,$(FLOW_OUT)/cts/iecc.odb))
 $(eval $(call layout_stage,route_detail,$(FLOW_OUT)/route_global/iecc.odb))
 $(eval $(call layout_stage,finish,$(FLOW_OUT)/route_detail/iecc.odb))
@@ -128,6 +128,102 @@ $(FLOW_OUT)/%/iecc.png: $(FLOW_OUT)/%/iecc.def flow/picture.tcl
 $(FLOW_OUT)/%/iecc.def: $(FLOW_OUT)/%/iecc.odb ;
 
 # -----------------------------------------------------------------------------
+# Hand-off views: laypnr on the final database, one session a corner
+# -----------------------------------------------------------------------------
+
+VIEWS_STAGE   ?= finish
+VIEWS_DIR     ?= $(FLOW_OUT)/views
+VIEWS_SDC_DIR ?= constraints
+VIEWS_THREADS ?= $(FLOW_THREADS)
+VIEWS_MODES   := func_hi func_lo scan_shift
+VIEWS_CORNERS := ss tt ff
+VIEWS_DB       = $(FLOW_OUT)/$(VIEWS_STAGE)/iecc.odb
+VIEWS_DEF      = $(FLOW_OUT)/$(VIEWS_STAGE)/iecc.def
+VIEWS_ROUTED   = $(filter $(VIEWS_STAGE),route_detail finish)
+VIEWS_LOGS     = $(VIEWS_DIR)/logs
+VIEWS_ENV      = VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF)
+VIEWS_RUN      = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+
+VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(wildcard $(VIEWS_SDC_DIR)/*.sdc)))
+VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/iecc_$(corner).spef)
+VIEWS_LIB     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/iecc_$(mode)_$(corner).lib))
+VIEWS_NETLIST := $(VIEWS_DIR)/iecc.v $(VIEWS_DIR)/iecc_physical.v
+
+.PHONY: views views-layout views-parasitics views-timing views-constraints views-clean
+
+views: $(VIEWS_DIR)/iecc.gds views-layout views-parasitics views-timing views-constraints
+	@ls -l $(VIEWS_DIR)/iecc.gds $(VIEWS_DIR)/iecc.lef $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
+	@cat $(VIEWS_LOGS)/corners.txt
+
+views-layout:      $(VIEWS_DIR)/iecc.lef $(VIEWS_NETLIST)
+views-parasitics:  $(VIEWS_SPEF)
+views-timing:      $(VIEWS_LIB) $(VIEWS_LOGS)/corners.txt
+views-constraints: $(VIEWS_SDC)
+
+views-clean:
+	rm -rf $(VIEWS_DIR)
+
+views_fail  = { rm -f $(1); echo "view $(notdir $(1)) failed: see $(2)"; exit 1; }
+views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing or empty"; exit 1; }
+
+# The layout stamp covers the database and the scripts, the timing stamp the
+# constraints as well; each is rewritten only when a checksum changes.
+$(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
+	@mkdir -p $(@D)
+	@{ md5sum flow/views.tcl flow/settings.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_LOGS)/timing.md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
+	@{ md5sum $< $(wildcard $(VIEWS_SDC_DIR)/*.sdc); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/iecc.gds: $(FLOW_OUT)/final/iecc.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(call views_check,$@)
+
+$(VIEWS_DIR)/iecc.lef: $(VIEWS_LOGS)/layout.md5
+	$(VIEWS_ENV) VIEWS_KIND=lef VIEWS_OUT=$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lef.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/lef.log)
+	@$(call views_check,$@)
+
+$(VIEWS_NETLIST) &: $(VIEWS_LOGS)/layout.md5
+	$(VIEWS_ENV) VIEWS_KIND=netlist VIEWS_CORNER=tt VIEWS_OUT=$(VIEWS_DIR)/iecc.v VIEWS_OUT_PHYSICAL=$(VIEWS_DIR)/iecc_physical.v \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/netlist.log flow/views.tcl > /dev/null || $(call views_fail,$(VIEWS_NETLIST),$(VIEWS_LOGS)/netlist.log)
+	@$(call views_check,$(VIEWS_DIR)/iecc.v)
+	@$(call views_check,$(VIEWS_DIR)/iecc_physical.v)
+
+$(VIEWS_DIR)/spef/iecc_%.spef: $(VIEWS_LOGS)/layout.md5
+	@mkdir -p $(@D)
+	$(VIEWS_ENV) VIEWS_KIND=spef VIEWS_CORNER=$* VIEWS_OUT=$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/spef_$*.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/spef_$*.log)
+	@$(call views_check,$@)
+
+# A routed database is timed with its extracted parasitics, a placed one with
+# the placement estimate.
+define views_lib
+$(VIEWS_DIR)/lib/iecc_$(1)_$(2).lib: $(VIEWS_LOGS)/timing.md5 $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef)
+	@mkdir -p $$(@D)
+	$(VIEWS_ENV) VIEWS_KIND=lib VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc \
+	  VIEWS_SPEF=$(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef) VIEWS_OUT=$$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lib_$(1)_$(2).log flow/views.tcl > /dev/null \
+	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/lib_$(1)_$(2).log)
+	@$$(call views_check,$$@)
+endef
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib,$(mode),$(corner)))))
+
+$(VIEWS_LOGS)/corners.txt: $(VIEWS_LIB)
+	VIEWS_KIND=compare VIEWS_MODES="$(VIEWS_MODES)" VIEWS_LIB_PATTERN=$(VIEWS_DIR)/lib/iecc_MODE_CORNER.lib VIEWS_OUT=$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/compare.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/compare.log)
+	@cat $@
+
+$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	@$(call views_check,$@)
+
+# -----------------------------------------------------------------------------
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
 
@@ -136,13 +232,16 @@ FLOOR_CHECK_STAGE ?= place_global
 floorplan-check: $(FLOW_OUT)/$(FLOOR_CHECK_STAGE)/iecc.odb
 	CHECK_DB=$< $(LAYOUT_RUN) flow/check_floorplan.tcl
 
-# Each case must fail the check.
+# Each case must fail the check on a target, not for want of running.
 floorplan-check-cases:
+	@mkdir -p $(FLOW_OUT)
 	@for case in tests/cases/floorplan/*.def; do \
 	  if CHECK_DEF=$$case $(LAYOUT_RUN) flow/check_floorplan.tcl > $(FLOW_OUT)/check_case.log 2>&1; then \
 	    echo "$$case: passed the floorplan check, but must fail"; exit 1; \
+	  elif ! grep -q "^FAIL " $(FLOW_OUT)/check_case.log; then \
+	    echo "$$case: the floorplan check did not run: see $(FLOW_OUT)/check_case.log"; exit 1; \
 	  else \
-	    echo "$$case: fails the floorplan check, as it must"; \
+	    echo "$$case: fails the floorplan check, as it must ($$(grep -c '^FAIL ' $(FLOW_OUT)/check_case.log) faults)"; \
 	  fi; \
 	done
 
