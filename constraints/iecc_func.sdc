@@ -18,9 +18,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 # Glitch-free mux
-set gate_out(ck_hi) [get_pins -of_objects [get_cells *u_clk_ctrl*u_gate_hi*] -filter "direction == output"]
-set gate_out(ck_lo) [get_pins -of_objects [get_cells *u_clk_ctrl*u_gate_lo*] -filter "direction == output"]
-set mux_out [get_pins -of_objects [get_cells *u_clk_ctrl*u_ctl_or*] -filter "direction == output"]
+set gate_out(ck_hi) [get_pins u_clk_ctrl/u_gate_hi/g_cell.u_cell/GCLK]
+set gate_out(ck_lo) [get_pins u_clk_ctrl/u_gate_lo/g_cell.u_cell/GCLK]
+set mux_out         [get_pins u_clk_ctrl/u_ctl_or/g_cell.u_cell/Y]
 
 # The mux is held on the master input. The idle gate's clock arc is cut, because the timer passes a
 # clock through a gate whose enable is held low.
@@ -74,15 +74,10 @@ set_output_delay {*}$bus_outside -min 0    $bus_outputs
 # Test ports
 # -----------------------------------------------------------------------------
 
-# The chains are idle here. Their ports keep the shift budget, so the layout
-# sees every endpoint constrained before and after stitching.
-set test_inputs  [get_ports {scan_in*}]
-set test_outputs [get_ports {scan_out*}]
-
-set_input_delay  {*}$outside -max [expr {0.4 * $ctl_period}] $test_inputs
-set_input_delay  {*}$outside -min 0                          $test_inputs
-set_output_delay {*}$outside -max [expr {0.4 * $ctl_period}] $test_outputs
-set_output_delay {*}$outside -min 0                          $test_outputs
+# The chains shift only in SCAN_SHIFT. Here scan_en is 0, so no SI pin is
+# selected, and the SoC ties scan_in low outside test. scan_out is held at 0
+# by scan_mode.
+set_case_analysis 0 [get_ports {scan_in*}]
 
 # -----------------------------------------------------------------------------
 # Asynchronous ports
