@@ -5,14 +5,16 @@
 include = "signoff/iecc.limits.toml"
 design  = "design.json"
 
-# A stage's database can stand in for the final one while working: -D stage=cts
+# A stage's database, or a saved copy of a run, can stand in while working:
+# -D stage=cts, or -D stage=snapshot -D synth=snapshot
 [vars]
 stage = "final"
+synth = "synth"
 
 [files]
-synth = "build/iecc/synth/iecc_synth.v"
+synth = "build/iecc/$synth/iecc_synth.v"
 def   = "build/iecc/$stage/iecc.def"
-gds   = "build/iecc/final/iecc.gds"
+gds   = "build/iecc/$stage/iecc.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
