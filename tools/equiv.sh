@@ -53,6 +53,11 @@ ports = re.sub(r"\bscan_out\s*,\s*", "", ports)
 body = re.sub(r"\boutput(\s+\[15:0\])?\s+scan_out\s*;", r"wire\1 scan_out;", rest[ports_end:], count=1)
 if "scan_out" in ports or not re.search(r"\bwire(\s+\[15:0\])?\s+scan_out;", body):
     sys.exit("scan_out was not taken off the port list of " + sys.argv[1])
+# Scan flops of a netlist from before stitching have no SI connection. With
+# scan_en held at 0 the pin selects nothing, so the copy ties it low.
+body = re.sub(r"(\bSDF\w+_ASAP7_75t_\w+\s+\S+\s*\()((?:(?!\);).)*?)\);",
+              lambda cell: cell.group(0) if ".SI(" in cell.group(2) else cell.group(1) + cell.group(2) + ",\n    .SI(1'b0));",
+              body, flags=re.S)
 open(sys.argv[2], "w").write(head + sep + ports + body)
 PYTHON
 

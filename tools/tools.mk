@@ -22,7 +22,7 @@ SYNTH_THREADS ?= 4
 SYNTH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST  = $(SYNTH_OUT)/$(SYNTH_TOP)_synth.v
 
-.PHONY: synth synth-report vt-share vt-share-cases equiv-synth
+.PHONY: synth synth-report vt-share vt-share-cases equiv-synth equiv-place
 
 synth: $(SYNTH_NETLIST) vt-share
 
@@ -64,6 +64,20 @@ EQUIV_BUDGET_S ?= 3600
 equiv-synth: $(SYNTH_NETLIST)
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
 	  tools/equiv.sh $(SYNTH_NETLIST) $(SYNTH_OUT)/files.f build/iecc/equiv/synth $(SYNTH_OUT)/stages
+
+# The last netlist of the CI flow: global placement, with the scan flops
+# swapped in and not yet stitched. The scan enable is held at 0.
+PLACED_NETLIST = build/iecc/place_global/iecc.v
+
+$(PLACED_NETLIST): build/iecc/place_global/iecc.odb flow/views.tcl
+	VIEWS_STAGE=place_global VIEWS_DB=$< VIEWS_DEF=build/iecc/place_global/iecc.def VIEWS_KIND=netlist \
+	  VIEWS_CORNER=tt VIEWS_OUT=$@ VIEWS_OUT_PHYSICAL=build/iecc/place_global/iecc_physical.v \
+	  $(PNR) -exit -no_init -no_splash -threads 4 -log build/iecc/place_global/netlist.log flow/views.tcl > /dev/null \
+	  || { rm -f $@; echo "netlist of global placement failed: see build/iecc/place_global/netlist.log"; exit 1; }
+
+equiv-place: $(PLACED_NETLIST) $(SYNTH_OUT)/files.f
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	  tools/equiv.sh $(PLACED_NETLIST) $(SYNTH_OUT)/files.f build/iecc/equiv/place $(SYNTH_OUT)/stages
 
 # -----------------------------------------------------------------------------
 # Layout: laypnr for the stages, openroad for pictures, KLayout for the GDS
