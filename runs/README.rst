@@ -1,0 +1,105 @@
+==============================================
+iecc Runs
+==============================================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+The iecc block is laid out flat, from one netlist with its 15 SRAM macros, in
+one floorplan for FUNC_HI, FUNC_LO and SCAN_SHIFT. The first layout runs used
+a trial netlist with the block's ports and 15 macros (30,719 cells), which was
+not the design and is not kept in the repository. They settled the floorplan,
+the macro pin access and the clock tree before the full netlist existed.
+
+Every synthesis, layout and sign-off run so far is listed in the following
+table. Slacks are the worst over the timed modes at the slow corner. Layout
+rows give the flow's own figures at the last stage that reported them, with
+placement or global-route parasitics (marked "est."), and sign-off rows give
+the sign-off report's figures with extracted parasitics. Cells is the
+synthesis count of the netlist, except in row F1, which gives the placed
+cells. A dash marks a figure that the stage does not produce, and "n/r" one
+that the run did not report.
+
+.. csv-table::
+   :header: "run", "netlist or commit", "stage reached", "WNS (ps)", "TNS (ps)", "hold (ps)", "overflow", "DRC count (router markers)", "area (um2)", "cells"
+   :widths: 5, 22, 17, 9, 8, 8, 8, 9, 9, 7
+
+   "S1", "partial RTL (10 of 15 macros), before ccb3f27", "synthesis", "+4.6 est.", "0 est.", "\-", "\-", "\-", "4,988", "15,729"
+   "S2", "partial RTL, RVT flops only, before ccb3f27", "synthesis", "+1 est.", "n/r", "\-", "\-", "\-", "4,989", "15,746"
+   "S3", "RTL e257064", "synthesis", "+3.9 est.", "n/r", "\-", "\-", "\-", "9,013.2", "34,986"
+   "E1", "S1 netlist", "early sign-off, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "15,729"
+   "E2", "S2 netlist", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "15,746"
+   "T1", "trial netlist", "place_detail", "-34 est.", "n/r", "n/r", "\-", "\-", "n/r", "30,719"
+   "T2", "trial netlist, macro x as it falls", "route_detail", "n/r", "n/r", "n/r", "n/r", "1,711", "n/r", "30,719"
+   "T3", "trial netlist, 8.1 um channels", "route_detail", "n/r", "n/r", "n/r", "n/r", "1,291", "n/r", "30,719"
+   "T4", "trial netlist, pins between M5 tracks", "route_detail", "n/r", "n/r", "n/r", "n/r", "25", "n/r", "30,719"
+   "T5", "trial netlist, T4 + 0.050 um back-to-back gap", "route_detail", "n/r", "n/r", "n/r", "n/r", "8", "n/r", "30,719"
+   "T6", "trial netlist, macro clock pins off the tree", "cts", "n/r", "n/r", "n/r", "\-", "\-", "n/r", "30,719"
+   "T7", "trial netlist, macro clock pins behind their gates", "cts", "n/r", "n/r", "n/r", "\-", "\-", "n/r", "30,719"
+   "T8", "trial netlist, SCAN_SHIFT as third repair mode", "cts, hold repair stopped", "n/r", "n/r", "-231", "\-", "\-", "n/r", "30,719"
+   "L1", "first full netlist, flow before b139108", "route_detail", "+74 est.", "n/r", "+7.6 est.", "4", "14", "10,303", "34,986"
+   "E3", "placement of a full netlist, guarded common SDC", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "n/r"
+   "L2", "second full netlist, flow before b139108", "route_detail, finish stopped", "n/r", "n/r", "n/r", "n/r", "14", "n/r", "34,990"
+   "L3", "RTL e257064, layout scripts before b139108", "finish, GDS", "+25.9 est.", "n/r", "+6.0 est.", "n/r", "35", "10,284", "34,986"
+   "F1", "L3 database", "sign-off, FAIL", "-215.4", "-215.4", "-129.0", "\-", "44", "6,110.6 + 4,073.0", "40,472"
+   "C1", "L3 netlist, b139108 + closure changes", "route_detail", "+13.3 est.", "0 est.", "+11.3 est.", "3", "2", "10,255", "34,986"
+   "C2", "C1, more congestion iterations", "route_global", "\-", "\-", "\-", "3", "\-", "\-", "34,986"
+   "C3", "C1, less capacity on M4 to M6 at the pin edges", "route_global, stopped", "\-", "\-", "\-", "312", "\-", "\-", "34,986"
+   "C4", "C1, less capacity on M6 over the read data", "route_global, not routed", "\-", "\-", "\-", "12 and 15", "\-", "\-", "34,986"
+   "C5", "C1 database, 2 nets rerouted", "eco", "\-", "\-", "\-", "\-", "2 opens", "\-", "34,986"
+   "C5b", "C1 database, 15 nearby nets rerouted", "eco, stopped", "\-", "\-", "\-", "\-", "15 opens", "\-", "34,986"
+   "C6", "C1 database, detailed routing resumed", "eco", "\-", "\-", "\-", "\-", "2", "\-", "34,986"
+   "C6b", "C1 database, the router's marker repair", "eco", "\-", "\-", "\-", "\-", "2", "\-", "34,986"
+   "C7", "C1, wires between tracks", "route_detail", "\-", "\-", "\-", "\-", "17", "\-", "34,986"
+   "E4", "L3 database, constraints of b7a4113", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
+   "E5", "placement of the L3 netlist, constraints before b7a4113", "early sign-off, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
+   "E6", "E5 with the exception reasons added", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
+
+Notes on the table
+==================
+
+Synthesis estimates (S1 to S3) include buffering of high-fanout nets.
+Without it the timer gave -158.9 ps and -3,914 ps on S1, -437 ps and
+-44,508 ps on S2, all from the read path's fan-out nets, and -61.5 ps and
+-1,818.0 ps on S3. In F1 the worst setup slack and the TNS come from a single
+FUNC_LO path from scan_in[8], and the worst FUNC_HI setup slack is +45.9 ps.
+The router markers of F1 are those counted by the sign-off routing check,
+while the router itself reported 35 on the same database. The area of F1 is
+the cell area plus the macro area of the sign-off report. The reports of each
+run lie under build/ (build/iecc/STAGE/, build/closure/ and build/signoff/),
+which is not committed.
+
+An early run times the constraints against a synthesized or placed design
+with ideal clocks. E1 failed on four scan-mode exceptions without a written
+reason, and E5 on two functional-mode exceptions without one. Both were fixed
+by adding the reasons. E2, E3, E4 and E6 passed every check that an early run
+makes (lock, constrained, exceptions and sdc, with placement where a DEF was
+given).
+
+Records
+=======
+
+The runs that decided something are described in the following records.
+
+================================ ========== ==================================================
+Record                           Runs       Decision
+================================ ========== ==================================================
+`first_synthesis.rst`_           S1 to S3   read-path fan-out and margins referred to the RTL
+`first_placement.rst`_           T1, L1     floorplan from the measured cell area
+`macro_pin_access.rst`_          T2 to T5   macro pin edges midway between M5 tracks
+`clock_tree_port_registers.rst`_ T6, T7, L1 macro clock pins behind their gates, root delay
+`two_mode_repair.rst`_           T8, L1     FUNC_HI and FUNC_LO repaired together
+`first_signoff.rst`_             L3, F1, E4 scan inputs held in the functional modes
+`closure_routing.rst`_           C1 to C7   no rows in the pin channels, one tie per macro
+================================ ========== ==================================================
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _first_placement.rst: first_placement.rst
+.. _macro_pin_access.rst: macro_pin_access.rst
+.. _clock_tree_port_registers.rst: clock_tree_port_registers.rst
+.. _two_mode_repair.rst: two_mode_repair.rst
+.. _first_signoff.rst: first_signoff.rst
+.. _closure_routing.rst: closure_routing.rst
