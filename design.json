@@ -79,7 +79,8 @@
       "+test=rate_switch +seed=4",
       "+test=reset_ctl +seed=5",
       "+test=reset_ahb +seed=6",
-      "+test=regs"
+      "+test=regs",
+      "+test=cache"
     ],
     "timescale": "1ns/1ps"
   },

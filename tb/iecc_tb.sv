@@ -163,6 +163,7 @@ module iecc_tb;
   int unsigned  request_gap_percent;
   int unsigned  write_gap_percent;
   bit           ds_hold;
+  int unsigned  rsp_pattern;
   bit           rsp_hold;
 
   // Figures
@@ -426,6 +427,10 @@ module iecc_tb;
   logic [255:0] write_data;
   logic [31:0]  write_mask;
 
+  int unsigned  data_read_cycle [int unsigned];
+  int unsigned  data_return_cycle [int unsigned];
+  int unsigned  data_first_beat_cycle [int unsigned];
+
   bit           beat_driven;
   dram_addr_t   beat_address;
   int unsigned  beat_index;
@@ -498,6 +503,9 @@ module iecc_tb;
         pop_order(granule_at(address, 0), 1'b1, data, mask);
       end else begin
         check_writes++;
+        if (mask == '1) fail($sformatf("check write-back to %h with every byte masked", address));
+        if (column_of(address) == 31 && mask[63:32] != '1)
+          fail($sformatf("check write-back to %h writes words 4 to 7 of column 31", address));
       end
       return;
     end
@@ -523,6 +531,7 @@ module iecc_tb;
     end
     if (is_data) begin
       ds_reads++;
+      data_read_cycle[granule_at(address, 0)] = cycle;
       data_reads_out++;
       if (data_reads_out > MB_CREDITS)
         fail($sformatf("%0d data reads outstanding on the downstream, more than the %0d merge-buffer credits",
@@ -559,7 +568,11 @@ module iecc_tb;
     int unsigned group = (column < 28) ? column / 8 : column - 28;
     dram_addr_t  key = {address[25:5], 5'(group)};
 
-    if (column < 28 && index == 1) data_reads_out--;
+    if (column < 28 && index == 0) data_first_beat_cycle[granule_at(address, 0)] = cycle;
+    if (column < 28 && index == 1) begin
+      data_reads_out--;
+      data_return_cycle[granule_at(address, 0)] = cycle;
+    end
 
     if (column >= 28) begin
       check_arrival[address][index] = cycle;
@@ -603,10 +616,6 @@ module iecc_tb;
     group_checks = 0;
   endfunction
 
-  function automatic int unsigned dram_reads_outstanding();
-    return return_queue.size();
-  endfunction
-
   // ===========================================================================
   // Reset of the ctl_clk domain
   // ===========================================================================
@@ -622,7 +631,6 @@ module iecc_tb;
   bit           reset_released = 1'b0;
   int unsigned  reset_rise;
   int unsigned  first_command_after_reset;
-  bit           half_write_cut;
 
   always @(negedge rst_n) begin
     if (checking) begin
@@ -650,10 +658,7 @@ module iecc_tb;
     reads_in_flight.delete();
     arrival_queue.delete();
     check_arrival.delete();
-    if (write_open) begin
-      half_write_cut = 1'b1;
-      note("a ds write lost its second transfer to the reset and is dropped by the DRAM model");
-    end
+    if (write_open) note("a ds write lost its second transfer to the reset and is dropped by the DRAM model");
     write_open = 1'b0;
     if (request_busy && request_second) request_busy = 1'b0;
     reference.reload(dram);
@@ -757,7 +762,12 @@ module iecc_tb;
 
   task automatic drive_inputs();
     drive_request();
-    us_rsp_ready = !rsp_hold && rng.chance(rsp_ready_percent);
+    case (rsp_pattern)
+      1:       us_rsp_ready = !rsp_hold && cycle % 2 == 0;
+      2:       us_rsp_ready = !rsp_hold && cycle % 4 != 0;
+      3:       us_rsp_ready = !rsp_hold && cycle % 7 >= 3;
+      default: us_rsp_ready = !rsp_hold && rng.chance(rsp_ready_percent);
+    endcase
     ds_cmd_ready = !ds_hold && rng.chance(cmd_ready_percent);
     drive_return();
   endtask
@@ -852,8 +862,6 @@ module iecc_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h1ECC_0100;
 
-  int unsigned ahb_transfers;
-
   task automatic ahb_idle();
     hsel = 1'b0;
     htrans = 2'b00;
@@ -906,7 +914,6 @@ module iecc_tb;
     if (error && !error_seen) fail($sformatf("AHB ERROR response to %03h without its first cycle", address));
     if (!error && wait_states != 0) fail($sformatf("AHB OKAY transfer to %03h took %0d wait states", address, wait_states));
     if (!write && !error && $isunknown(rdata)) fail($sformatf("AHB read of %03h returned unknown bits", address));
-    ahb_transfers++;
   endtask
 
   task automatic ahb_align();
@@ -1081,9 +1088,8 @@ module iecc_tb;
     return (row * 16 + bank) * ROW_GRANULES + column;
   endfunction
 
-  // Check granules in rows 4096 apart share bank and column, so they fall
-  // into one cache set for any set index taken from the low row bits, the
-  // bank and the column.
+  // Check granules of one bank and check column in rows 4096 apart share
+  // one cache set, whose index is the low bits of {s, c - 28}
   function automatic void build_address_set();
     address_set.delete();
     for (int i = 0; i < 6; i++)
@@ -1372,7 +1378,12 @@ module iecc_tb;
     range_percent = 2;
     inject_interval = 37;
     inject_on = 1'b1;
-    run_random(25000, "random traffic");
+    traffic_on = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(6000);
+      flush_cache("flush under traffic");
+    end
+    run_random(6000, "random traffic");
     flush_cache("random");
     check_dram_image(address_set, "random");
     note($sformatf("%0d errors injected", injections));
@@ -1399,6 +1410,15 @@ module iecc_tb;
     end
     set_traffic(100, 20, 2, 10, 0, 0, 0);
     wait_cycles(2000);
+
+    // Fixed patterns of us_rsp_ready under hits and misses
+    set_traffic(100, 100, 4, 12, 0, 0, 0);
+    read_percent = 80;
+    for (int pattern = 1; pattern <= 3; pattern++) begin
+      rsp_pattern = pattern;
+      wait_cycles(600);
+    end
+    rsp_pattern = 0;
     run_random(10, "back-pressure");
     flush_cache("back-pressure");
     check_dram_image(address_set, "back-pressure");
@@ -1498,8 +1518,7 @@ module iecc_tb;
     wait_until_idle(5000, "O-3 with some words");
   endtask
 
-  // Five check granules that fall into one set, at least under every set
-  // index taken from the low row bits, the bank and the column
+  // Five check granules of one set
   function automatic int unsigned pinned_granule(int unsigned way, int unsigned j, int unsigned base);
     return granule_of(6, 4096 * way + base, j);
   endfunction
@@ -1766,6 +1785,158 @@ module iecc_tb;
     model_cases();
     hazard_flush_reset();
     hazard_unflushed_reset();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cache ways, victims and capacity
+  // ---------------------------------------------------------------------------
+
+  // Check granule i of the set of (bank, group): rows 4096 apart
+  function automatic int unsigned set_granule(int unsigned bank, int unsigned group, int unsigned i, int unsigned j);
+    return granule_of(bank, 4096 * i + 200 + group, 8 * group + j);
+  endfunction
+
+  task automatic expect_fetch(int unsigned g, bit fetch, string what);
+    int unsigned count_before = check_reads;
+    send_read(g);
+    wait_until_idle(3000, what);
+    if ((check_reads != count_before) != fetch)
+      fail($sformatf("%s: read of G %0d issued %0d check reads, expected %0d", what, g, check_reads - count_before, fetch));
+  endtask
+
+  // Least recently used way is the victim
+  task automatic cache_lru(int unsigned bank, int unsigned group);
+    int unsigned a = set_granule(bank, group, 0, 0);
+    int unsigned b = set_granule(bank, group, 1, 0);
+    int unsigned c = set_granule(bank, group, 2, 0);
+    int unsigned d = set_granule(bank, group, 3, 0);
+    int unsigned e = set_granule(bank, group, 4, 0);
+    string what = $sformatf("LRU in bank %0d group %0d", bank, group);
+    expect_fetch(a, 1'b1, what);
+    expect_fetch(b, 1'b1, what);
+    expect_fetch(c, 1'b1, what);
+    expect_fetch(d, 1'b1, what);
+    expect_fetch(a + 1, 1'b0, what);
+    expect_fetch(e, 1'b1, what);
+    expect_fetch(a, 1'b0, what);
+    expect_fetch(c, 1'b0, what);
+    expect_fetch(d, 1'b0, what);
+    expect_fetch(b + 2, 1'b1, what);
+    expect_fetch(e, 1'b1, what);
+    expect_fetch(c + 1, 1'b0, what);
+    expect_fetch(a + 3, 1'b1, what);
+
+    // Five check granules in turn: with LRU victims every read misses, and
+    // every way is the victim in turn
+    for (int i = 0; i < 12; i++) expect_fetch(set_granule(bank, group, 10 + i % 5, 0), 1'b1, what);
+  endtask
+
+  // Three ways are pinned by slow reads and one, used in the given place of
+  // the order, is free after a whole-word write. A miss must take the free
+  // way at once, whatever its age, instead of waiting for a pin.
+  task automatic cache_free_way(int unsigned bank, int unsigned group, int unsigned free_place, int unsigned turn);
+    int unsigned ways [5];
+    int unsigned first_pinned;
+    string what = $sformatf("free way in place %0d, bank %0d group %0d", free_place, bank, group);
+    for (int i = 0; i < 5; i++) ways[i] = set_granule(bank, group, 5 + 5 * free_place + i, 2);
+    first_pinned = (free_place == 0) ? 1 : 0;
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+
+    // Extra misses first move the replacement order round the ways
+    for (int i = 0; i < turn; i++) send_read(granule_of(bank, 4096 * (25 + i) + 260 + 8 * free_place + group, 8 * group + 2));
+    for (int i = 0; i < 4; i++) send_read(ways[i]);
+    wait_until_idle(3000, what);
+    for (int i = 0; i < 4; i++) begin
+      if (i == free_place) begin
+        set_traffic(100, 100, 10, 10, 0, 0, 0);
+        send_write(ways[i] + 1, random_line(), '1);
+      end else begin
+        set_traffic(100, 100, 200, 200, 0, 0, 0);
+        send_read(ways[i] + 1);
+      end
+      wait_cycles(30);
+    end
+    send_read(ways[4]);
+    wait_until_idle(3000, what);
+    if (!data_read_cycle.exists(ways[4]) || data_read_cycle[ways[4]] > data_first_beat_cycle[ways[first_pinned] + 1])
+      fail($sformatf("%s: the miss waited for a pinned way", what));
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+    for (int i = 0; i < 4; i++) if (i != free_place) expect_fetch(ways[i], 1'b0, what);
+    expect_fetch(ways[free_place], 1'b1, what);
+  endtask
+
+  // With the downstream stopped, a write buffer of 64 granules can take no
+  // 65th write. Taking fewer is allowed, because us_req_ready may be 0 in any
+  // cycle, so the bench only reports it.
+  task automatic cache_capacity();
+    int unsigned count_before;
+    int unsigned taken;
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+    ds_hold = 1'b1;
+    count_before = writes_accepted;
+    for (int i = 0; i < 70; i++) send_write(granule_of(i % 16, 3000 + i, i % 28), random_line(), random_word_enables());
+    wait_cycles(400);
+    taken = writes_accepted - count_before + (request_busy && request_second);
+    if (taken > 64) fail($sformatf("%0d writes started with the downstream stopped, the write buffer holds 64", taken));
+    if (taken < 64) note($sformatf("%0d writes started with the downstream stopped, the write buffer holds 64", taken));
+    ds_hold = 1'b0;
+    wait_until_idle(5000, "write buffer full");
+    for (int i = 0; i < 70; i++) send_read(granule_of(i % 16, 3000 + i, i % 28));
+    wait_until_idle(5000, "write buffer read-back");
+
+    ds_hold = 1'b1;
+    count_before = reads_accepted;
+    for (int i = 0; i < 80; i++) send_read(granule_of(i % 16, 3100 + i, i % 28));
+    wait_cycles(400);
+    note($sformatf("%0d reads taken with the downstream stopped", reads_accepted - count_before));
+    ds_hold = 1'b0;
+    wait_until_idle(5000, "request queue full");
+  endtask
+
+  task automatic test_cache();
+    cache_capacity();
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int group = 0; group < 4; group++) cache_lru(bank, group);
+    for (int bank = 4; bank < 8; bank++)
+      for (int group = 0; group < 4; group++)
+        for (int place = 0; place < 4; place++) cache_free_way(bank, group, place, (bank + group + place) % 4);
+
+    // Every way pinned by a slow hit, in every set: the fifth check granule
+    // waits at least until the first hit has its data back
+    for (int bank = 8; bank < 12; bank++)
+      for (int group = 0; group < 4; group++) begin
+        int unsigned ways [5];
+        for (int i = 0; i < 5; i++) ways[i] = granule_of(bank, 400 + 4 * bank + group + 4096 * i, 8 * group);
+        set_traffic(100, 100, 10, 10, 0, 0, 0);
+        for (int i = 0; i < 4; i++) send_read(ways[i]);
+        wait_until_idle(3000, "set filled");
+        set_traffic(100, 100, 300, 300, 0, 0, 0);
+        for (int i = 0; i < 4; i++) send_read(ways[i] + 1);
+        send_read(ways[4]);
+        wait_until_idle(5000, "pinned set in every set");
+        if (!data_read_cycle.exists(ways[4]) || data_read_cycle[ways[4]] <= data_first_beat_cycle[ways[0] + 1])
+          fail($sformatf("bank %0d group %0d: a miss into a set with every way pinned was issued before any pin ended",
+                         bank, group));
+      end
+
+    // A whole-word write behind a slow read of its granule, in every way of
+    // every set
+    for (int bank = 12; bank < 16; bank++)
+      for (int group = 0; group < 4; group++) begin
+        int unsigned ways [4];
+        for (int i = 0; i < 4; i++) ways[i] = granule_of(bank, 500 + 4 * bank + group + 4096 * i, 8 * group);
+        set_traffic(100, 100, 10, 10, 0, 0, 0);
+        for (int i = 0; i < 4; i++) send_read(ways[i]);
+        wait_until_idle(3000, "set filled");
+        set_traffic(100, 100, 60, 60, 0, 0, 0);
+        for (int i = 0; i < 4; i++) begin
+          send_read(ways[i] + 1);
+          send_write(ways[i] + 1, random_line(), '1);
+        end
+        for (int i = 0; i < 4; i++) send_read(ways[i] + 1);
+        wait_until_idle(5000, "write behind a read in every way");
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2158,6 +2329,7 @@ module iecc_tb;
     bench_lo = 1'b0;
     ds_hold = 1'b0;
     rsp_hold = 1'b0;
+    rsp_pattern = 0;
     request_busy = 1'b0;
     request_second = 1'b0;
     next_tag = 8'h00;
@@ -2188,7 +2360,6 @@ module iecc_tb;
     reset_seen = 1'b0;
     reset_cut = 1'b0;
     reset_released = 1'b0;
-    half_write_cut = 1'b0;
     quiet_cycles = 1024;
     fc_rise_cycle = 0;
     injections = 0;
@@ -2198,7 +2369,6 @@ module iecc_tb;
     partial_percent = 30;
     range_percent = 0;
     inject_interval = 50;
-    ahb_transfers = 0;
     set_traffic(100, 100, 10, 10, 0, 0, 0);
 
     test_name = "workload";
@@ -2221,6 +2391,7 @@ module iecc_tb;
       "reset_ctl":    test_reset_ctl();
       "reset_ahb":    test_reset_ahb();
       "regs":         test_regs();
+      "cache":        test_cache();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

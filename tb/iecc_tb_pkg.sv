@@ -23,7 +23,6 @@ package iecc_tb_pkg;
 
   typedef logic [63:0]  word_t;
   typedef logic [7:0]   check_t;
-  typedef logic [255:0] beat_t;
   typedef logic [511:0] line_t;
   typedef logic [25:0]  dram_addr_t;
 
@@ -77,10 +76,6 @@ package iecc_tb_pkg;
     status = ERR_UE;
   endfunction
 
-  function automatic logic [1:0] worse(logic [1:0] a, logic [1:0] b);
-    return (a > b) ? a : b;
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Address map
   // ---------------------------------------------------------------------------
@@ -112,10 +107,6 @@ package iecc_tb_pkg;
     int unsigned column = address[4:0];
     if (column < 28) return s * ROW_GRANULES + column;
     return s * ROW_GRANULES + 8 * (column - 28) + w;
-  endfunction
-
-  function automatic dram_addr_t row_address(int unsigned bank, int unsigned row, int unsigned column);
-    return {row[16:0], bank[3:0], column[4:0]};
   endfunction
 
   // ---------------------------------------------------------------------------
