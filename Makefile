@@ -10,9 +10,10 @@ SIGNOFF_CORES  ?= 8
 
 include tools/tools.mk
 include flow/checks.mk
+include tools/own_checks.mk
 include model/model.mk
 
-.PHONY: ci function early signoff signoff-full own-checks views clean
+.PHONY: ci function early signoff own-checks own-check-cases clock-phase-check clock-phase-check-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -21,13 +22,25 @@ include model/model.mk
 ci: function place equiv-place early own-check-cases
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_OUT)/place_global/iecc.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
-own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases
+own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
+                 four-state-check-cases clock-phase-check-cases
+
+# ctl_clk phases over the rate-change and reset runs; a forced pulse must fail
+clock-phase-check:
+	tests/cases/clock_phase/run.sh
+
+clock-phase-check-cases:
+	@if tests/cases/clock_phase/run.sh +glitch_ns=3000 > build/clock_phase_case.log 2>&1; then \
+	  echo "forced short phase: passed the clock-phase check, but must fail"; exit 1; \
+	else \
+	  echo "forced short phase: fails the clock-phase check, as it must"; \
+	fi
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -36,7 +49,7 @@ own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases sca
 signoff: final own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
-own-checks: vt-share floorplan-check clock-tree-check scan-shift-check
+own-checks: vt-share floorplan-check clock-tree-check scan-shift-check four-state-check clock-phase-check
 
 clean:
 	rm -rf build/iecc build/signoff
