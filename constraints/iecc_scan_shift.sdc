@@ -20,8 +20,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports hclk]
 
 # Glitch-free mux
-set gate_out(ck_hi) [get_pins -of_objects [get_cells *u_clk_ctrl*u_gate_hi*] -filter "direction == output"]
-set gate_out(ck_lo) [get_pins -of_objects [get_cells *u_clk_ctrl*u_gate_lo*] -filter "direction == output"]
+set gate_out(ck_hi) [get_pins u_clk_ctrl/u_gate_hi/g_cell.u_cell/GCLK]
+set gate_out(ck_lo) [get_pins u_clk_ctrl/u_gate_lo/g_cell.u_cell/GCLK]
 
 # scan_mode holds both functional gates off. Their clock arcs are cut, because the timer passes a
 # clock through a gate whose enable is held low.

@@ -247,6 +247,16 @@ keeps CC_ENTRIES at its largest value of 64. The unit estimates of the table
 above were therefore high, and the outline follows the synthesized area rather
 than the estimate (section 5.1).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e257064. The first whole sign-off run of that
+netlist, on a routed layout, met setup in FUNC_HI at the slow corner by
+45.9 ps and passed the bench, coverage, equivalence, RTL and crossing checks.
+Its other misses lie in the layout flow and the testbench, so they call for no
+RTL change. A later RTL change needs a reason from a report, a review or a
+failing test, and is recorded with it.
+
 Mapper
 ------
 
