@@ -13,7 +13,7 @@ include flow/checks.mk
 include tools/own_checks.mk
 include model/model.mk
 
-.PHONY: ci function early signoff own-checks own-check-cases clock-phase-check clock-phase-check-cases clean
+.PHONY: ci function early signoff layout-picture own-checks own-check-cases clock-phase-check clock-phase-check-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -48,6 +48,12 @@ clock-phase-check-cases:
 
 signoff: final own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# The README's picture, committed, made from the final layout
+layout-picture: $(FLOW_OUT)/final/iecc.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/iecc_layout.png) PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/picture.tcl > build/layout_picture.log 2>&1
+	@test -s doc/iecc_layout.png || { echo "no picture: see build/layout_picture.log"; exit 1; }
 
 own-checks: vt-share floorplan-check clock-tree-check scan-shift-check four-state-check clock-phase-check
 

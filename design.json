@@ -43,7 +43,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -79,7 +79,7 @@
       "+test=rate_switch +seed=4",
       "+test=reset_ctl +seed=5",
       "+test=reset_ahb +seed=6",
-      "+test=regs",
+      "+test=regs +scan_registers",
       "+test=cache"
     ],
     "timescale": "1ns/1ps"

@@ -131,7 +131,10 @@ testbench run named below passed on the RTL with all its units complete.
      - serious
      - Every macro clock is gated by an ICG from its enable, and the grid is
        sized from the workload's total power.
-     - the sign-off power and IR-drop checks, not yet run
+     - the sign-off power and IR-drop checks of the first whole sign-off run
+       (runs, first sign-off): 47.5 mW with the macro clocks gated and a
+       static drop of 0.69% (4.8 mV), both estimates on the macros'
+       typical-only model
    * - B-2
      - An ICG, an OR2 and an AO22 test mux in RVT take 139 ps at SS, which
        leaves 206 ps for a 210 um tree to reach the port registers at 345 ps
@@ -149,8 +152,9 @@ testbench run named below passed on the RTL with all its units complete.
      - moderate
      - Repair budgeted at 6,000 cells. CC_ENTRIES and the outline are checked
        again after the first full run.
-     - not yet covered, no run record gives the cell count after hold repair
-       yet
+     - the first whole sign-off run: 40,472 placed cells after the clock
+       tree and about 2,000 hold buffers, from 34,971 synthesized, so the
+       repair line was within its budget and CC_ENTRIES stays at 64
    * - R2-1
      - rst_n is asserted while the check cache holds dirty check bytes. They
        are discarded, and the granules they belong to read back with errors.

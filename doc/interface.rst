@@ -118,6 +118,11 @@ scan_in     in   16     scan_clk    scan chain inputs
 scan_out    out  16     scan_clk    scan chain outputs, 0 while scan_mode is 0
 ==========  ===  =====  ==========  ==================================================
 
+While scan_mode is 1, scan_clk clocks both the ctl_clk domain and the hclk
+domain, and ck_hi, ck_lo and hclk are not used. With scan_en at 0, the
+registers are then served on the AHB-Lite port as in functional operation,
+with scan_clk in place of hclk.
+
 
 Upstream requests
 =================
@@ -184,8 +189,10 @@ us_rsp_err gives the worst status of the four words of the beat (section 8.3).
 Once us_rsp_valid is 1, the beat and its side signals are held until the beat
 is taken. us_rsp_valid can fall without a transfer only when a rate change
 begins (section 11) or the ctl_clk domain enters reset (section 12.1). After a
-rate change the same beat is presented again. The upstream may hold
-us_rsp_ready at 0 for any time. Returns then back up into the merge buffer,
+rate change the same beat is presented again. us_rsp_data and us_rsp_tag
+change only when the next beat is loaded. Outside a rate change and a reset of
+the ctl_clk domain, they keep the values of the last beat presented while
+us_rsp_valid is 0. The upstream may hold us_rsp_ready at 0 for any time. Returns then back up into the merge buffer,
 and the block stops issuing data reads when its merge-buffer credits run out
 (section 9.5).
 
@@ -804,6 +811,7 @@ Only aligned word transfers (hsize = 010, haddr[1:0] = 00) are served. Any
 other transfer gets the two-cycle ERROR response and changes nothing. OKAY
 transfers complete without wait states. Reads of unmapped offsets return 0,
 and writes to them or to read-only registers are ignored, both with OKAY.
+hrdata is 0 in every hclk cycle except in the data phase of a served read.
 
 STATUS, ERR_STATUS, ERR_ADDR, ERR_INFO and the counters are kept in the
 ctl_clk domain and mirrored to hclk through a handshake, so a read can show a

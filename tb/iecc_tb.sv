@@ -22,6 +22,12 @@ module iecc_tb;
   logic ck_lo;
   logic hclk;
   logic scan_clk;
+  logic bus_clk;
+  bit   scan_clocking = 1'b0;
+
+  // The bus runs on hclk, or on scan_clk in scan mode. Switch only after a
+  // falling edge, while both are low.
+  assign bus_clk = hclk | scan_clk;
 
   initial begin
     void'($value$plusargs("period_ns=%f", hi_period));
@@ -32,7 +38,11 @@ module iecc_tb;
     fork
       forever #(hi_period / 2.0) ck_hi = ~ck_hi;
       forever #(lo_period / 2.0) ck_lo = ~ck_lo;
-      forever #(h_period / 2.0) hclk = ~hclk;
+      forever begin
+        #(h_period / 2.0);
+        if (scan_clocking) scan_clk = ~scan_clk;
+        else hclk = ~hclk;
+      end
     join_none
   end
 
@@ -708,6 +718,9 @@ module iecc_tb;
 
   int unsigned  fc_rise_cycle;
 
+  bit           rsp_presented;
+  logic [263:0] rsp_presented_payload;
+
   function automatic void edge_update();
     if (!checking) return;
 
@@ -756,6 +769,16 @@ module iecc_tb;
     p_cmd_payload = {s_cmd, s_wdata, s_wmask};
 
     if (s_rsp_valid === 1'b1 && s_rsp_err === 2'b11) fail("us_rsp_err is 11");
+
+    // Between beats the data and tag keep the last beat presented. A beat can
+    // be loaded unseen while the port is gated, so that time only re-arms it.
+    if (s_rsp_valid === 1'b1 || s_fc_any || rst_n !== 1'b1 || ports_gated(s_cycle)) begin
+      rsp_presented = s_rsp_valid === 1'b1 || rsp_presented;
+      rsp_presented_payload = {s_rsp_data, s_rsp_tag};
+    end else if (rsp_presented && {s_rsp_data, s_rsp_tag} !== rsp_presented_payload) begin
+      fail("us_rsp_data or us_rsp_tag changed while us_rsp_valid is 0");
+      rsp_presented_payload = {s_rsp_data, s_rsp_tag};
+    end
 
     if (reset_seen && !reset_cut && cycle >= reset_fall + 3) cut_at_reset();
   endfunction
@@ -806,6 +829,7 @@ module iecc_tb;
     s_fc_any = 1'b0;
     p_rsp_hold = 1'b0;
     p_cmd_hold = 1'b0;
+    rsp_presented = 1'b0;
     @(posedge ck_hi);
     forever begin
       if (bench_lo) @(posedge ck_lo);
@@ -885,7 +909,7 @@ module iecc_tb;
     forever begin
       #(0.4 * h_period);
       ready = hreadyout;
-      @(posedge hclk);
+      @(posedge bus_clk);
       #(0.1 * h_period);
       if (ready === 1'b1) break;
     end
@@ -900,7 +924,7 @@ module iecc_tb;
       ready = hreadyout;
       response = hresp;
       rdata = hrdata;
-      @(posedge hclk);
+      @(posedge bus_clk);
       #(0.1 * h_period);
       if (ready === 1'b1) break;
       if (response === 1'b1) error_seen = 1'b1;
@@ -917,7 +941,7 @@ module iecc_tb;
   endtask
 
   task automatic ahb_align();
-    @(posedge hclk);
+    @(posedge bus_clk);
     #(0.1 * h_period);
   endtask
 
@@ -953,6 +977,16 @@ module iecc_tb;
     end
     fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
   endtask
+
+  // hrdata outside a read data phase
+  bit read_data_phase = 1'b0;
+
+  always @(negedge bus_clk) begin
+    if (checking && !read_data_phase && hrdata !== 32'h0)
+      fail($sformatf("hrdata is %08h outside the data phase of a read", hrdata));
+    read_data_phase = hresetn === 1'b1 && hsel === 1'b1 && htrans[1] === 1'b1 && hready === 1'b1
+                      && hwrite === 1'b0 && hsize === 3'b010 && haddr[1:0] === 2'b00;
+  end
 
   // Bus reset outputs
   always @(posedge hclk) begin
@@ -2296,6 +2330,31 @@ module iecc_tb;
     // Flush with nothing dirty still shows FLUSH for a moment and ends
     flush_cache("empty flush");
     clear_errors("ERR_STATUS at the end");
+
+    // Registers on scan_clk. The step toggles scan_clk, which the run list
+    // may do only once the design gives that clock its period.
+    if ($test$plusargs("scan_registers")) scan_mode_registers();
+  endtask
+
+  // With scan_mode at 1 and scan_en at 0, scan_clk clocks the bus and the
+  // ctl_clk domain, so a flush still ends with hclk stopped
+  task automatic scan_mode_registers();
+    @(negedge bus_clk);
+    scan_mode = 1'b1;
+    scan_clocking = 1'b1;
+    h_period = 10.0;
+    ahb_expect(REG_ID, ID_VALUE, '1, "ID on scan_clk");
+    ahb_write(REG_QUIET, 32'h0000_0321);
+    ahb_expect(REG_QUIET, 32'h0000_0321, '1, "QUIET written on scan_clk");
+    flush_cache("flush on scan_clk");
+    ahb_write(REG_QUIET, 32'h0000_0400);
+
+    @(negedge bus_clk);
+    scan_mode = 1'b0;
+    scan_clocking = 1'b0;
+    h_period = 2.5;
+    ahb_expect(REG_ID, ID_VALUE, '1, "ID on hclk after scan mode");
+    ahb_expect(REG_QUIET, 32'h0000_0400, '1, "QUIET on hclk after scan mode");
   endtask
 
   // ---------------------------------------------------------------------------
