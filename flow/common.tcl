@@ -48,7 +48,7 @@ proc open_stage {stage} {
     global out_dir design_name dont_use_cells min_routing_layer max_routing_layer
     read_libraries
     read_db $out_dir/$stage/$design_name.odb
-    if {$stage in {cts route_global route_detail finish}} {
+    if {$stage in {cts route_global route_detail eco finish}} {
         read_modes
     } else {
         read_constraints

@@ -36,9 +36,10 @@ proc on_half_track {x inst orient} {
     um [expr {$x + ($shift + $track_pitch) % $track_pitch}]
 }
 
-# Places of a group from its west end; a channel goes beside every pin edge.
+# Places of a group from its west end; a channel goes beside every pin edge,
+# and a wider one where two pin edges face each other.
 proc lay_out_group {group start} {
-    global macro_channel macro_back_gap
+    global macro_channel shared_channel macro_back_gap
     set places {}
     set x $start
     set previous ""
@@ -47,6 +48,8 @@ proc lay_out_group {group start} {
         set inst [find_instance $name]
         if {$previous eq "" && [pins_west $orient]} {
             set x [expr {$x + $macro_channel}]
+        } elseif {$previous ne "" && [pins_east $previous] && [pins_west $orient]} {
+            set x [expr {$x + $shared_channel}]
         } elseif {$previous ne "" && ([pins_east $previous] || [pins_west $orient])} {
             set x [expr {$x + $macro_channel}]
         } elseif {$previous ne ""} {
@@ -96,12 +99,13 @@ puts [format "macros: west group %.1f um, centre gap %.1f um, east group %.1f um
 # Channels
 # -----------------------------------------------------------------------------
 
-# Soft blockages keep global placement out of the pin channels; repair buffers
-# may still land there, next to the macro pins that need them for hold.
+# The channels have no rows (tapcell.tcl). Soft blockages keep global
+# placement out of each channel's mouth above the macro row, where its wires
+# turn north; the macro clock gates and ties may still stand there.
 foreach entry [concat $west_places $east_places] {
     lassign $entry inst orient
     set box [$inst getBBox]
-    set top [expr {[um [$box yMax]] + $macro_halo_y}]
+    set top [expr {[um [$box yMax]] + $macro_halo_y + $channel_mouth}]
     if {[pins_west $orient]} {
         set x0 [expr {max($core_left, [um [$box xMin]] - $macro_channel)}]
         set x1 [um [$box xMin]]

@@ -15,8 +15,10 @@ set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Wires are left out, so that the floorplan reads at the width of a page.
+foreach kind {Signal Clock Power Ground} {
+    gui::set_display_controls "Nets/$kind" visible false
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

@@ -8,26 +8,63 @@ open_stage scan_stitch
 
 estimate_parasitics -placement
 
-set block  [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
+set block [ord::get_db_block]
 
 # The scan enable reaches every scan flop, so this also builds its buffer tree.
 repair_design
 
-# Repair names the tie cells that it adds after a cell they feed, and such a
-# name can match a pattern of the constraints; they get names of their own.
-set ties 0
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] || ![string match TIE* [[$inst getMaster] getName]]} continue
-    while {[$block findInst "layout_tie_$ties"] ne "NULL"} {
-        incr ties
+# -----------------------------------------------------------------------------
+# Macro tie cells
+# -----------------------------------------------------------------------------
+
+# Repair gives each tied macro pin a tie cell of its own, 64 at each tied
+# write mask, and they crowded the pin edges. The tied pins of one macro share
+# one tie cell on the free site nearest to them instead, and the net is kept
+# out of later repairs, which would split it again.
+proc tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
     }
-    $inst rename "layout_tie_$ties"
+    return ""
 }
-puts "repair: tie cells added up to layout_tie_$ties"
+
+set joined 0
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+    set groups [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} continue
+        set tie [tie_driver $net]
+        if {$tie ne ""} {
+            dict lappend groups [[$tie getMaster] getName] $iterm
+        }
+    }
+
+    set box [$macro getBBox]
+    set half_channel [dbu [expr {$macro_channel / 2}]]
+    set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $half_channel : [$box xMin] - $half_channel}]
+    dict for {master iterms} $groups {
+        set shared [[lindex $iterms 0] getNet]
+        set total_y 0
+        foreach iterm $iterms {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            set total_y [expr {$total_y + $pin_y}]
+            set net [$iterm getNet]
+            if {$net eq $shared} continue
+            odb::dbInst_destroy [tie_driver $net]
+            $iterm disconnect
+            odb::dbNet_destroy $net
+            $iterm connect $shared
+            incr joined
+        }
+        place_fixed [tie_driver $shared] $x [expr {$total_y / [llength $iterms]}]
+        $shared setDoNotTouch 1
+    }
+}
+puts "macro ties: $joined tie cells joined"
 
 detailed_placement
 improve_placement

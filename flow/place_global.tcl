@@ -30,8 +30,8 @@ foreach cell $feeders {
     set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
 }
 
-# Each macro clock gate stands in the channel beside the clock pin it drives,
-# so that its gated clock has no wire to speak of.
+# Each macro clock gate stands on the free site nearest to the clock pin it
+# drives, at the mouth of the pin channel, so that its gated clock is short.
 set gates 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue

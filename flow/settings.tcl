@@ -88,10 +88,14 @@ set macro_row_east     {
     {u_ccache/u_dirty_ram/u_macro   R0}
 }
 set macro_channel      5.40
+# Two pin edges face a shared channel, with both read-data buses at one height.
+set shared_channel     8.10
 # Backs of a pair stand apart by more than the spacing of their obstructions.
 set macro_back_gap     0.050
 set macro_halo_x       1.08
 set macro_halo_y       1.08
+# Rows kept free above each pin channel, where its wires turn north.
+set channel_mouth      2.16
 
 # -----------------------------------------------------------------------------
 # Taps and power grid
