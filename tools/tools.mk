@@ -90,12 +90,13 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
-.PHONY: floorplan place cts route final floorplan-check floorplan-check-cases pinfile layout-clean
+.PHONY: floorplan place cts route eco final floorplan-check floorplan-check-cases pinfile layout-clean
 
 floorplan: $(FLOW_OUT)/pdn/iecc.odb
 place:     $(FLOW_OUT)/place_global/iecc.odb $(FLOW_OUT)/place_global/iecc.png floorplan-check
 cts:       $(FLOW_OUT)/cts/iecc.odb
 route:     $(FLOW_OUT)/route_detail/iecc.odb
+eco:       $(FLOW_OUT)/eco/iecc.odb
 final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
 
 # Each stage runs again only when the content of its inputs changes: the stamp
@@ -126,7 +127,8 @@ $(eval $(call layout_stage,place_detail,$(FLOW_OUT)/scan_stitch/iecc.odb))
 $(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND)))
 $(eval $(call layout_stage,route_global,$(FLOW_OUT)/cts/iecc.odb))
 $(eval $(call layout_stage,route_detail,$(FLOW_OUT)/route_global/iecc.odb))
-$(eval $(call layout_stage,finish,$(FLOW_OUT)/route_detail/iecc.odb))
+$(eval $(call layout_stage,eco,$(FLOW_OUT)/route_detail/iecc.odb))
+$(eval $(call layout_stage,finish,$(FLOW_OUT)/eco/iecc.odb))
 
 $(FLOW_OUT)/final/iecc.def: $(FLOW_OUT)/finish/iecc.odb ;
 
