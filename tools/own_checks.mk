@@ -33,6 +33,8 @@ four-state-check-cases: $(FOUR_STATE_OUT)/files.f
 	  > $(FOUR_STATE_OUT)/forced_x.log 2>&1; \
 	if grep -q '^FOUR STATE PASS' $(FOUR_STATE_OUT)/forced_x.log; then \
 	  echo "forced unknown on irq: passed the four-state check, but must fail"; exit 1; \
-	else \
+	elif grep -q '^FOUR STATE: irq is' $(FOUR_STATE_OUT)/forced_x.log; then \
 	  echo "forced unknown on irq: fails the four-state check, as it must"; \
+	else \
+	  echo "forced unknown on irq: the check did not run, see $(FOUR_STATE_OUT)/forced_x.log"; exit 1; \
 	fi

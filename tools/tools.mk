@@ -48,10 +48,12 @@ vt-share: $(SYNTH_NETLIST)
 
 # The fabricated netlist must fail the check.
 vt-share-cases:
-	@if tclsh flow/check/vt_share.tcl tests/cases/vt_share/too_much_slvt.v > /dev/null; then \
+	@if tclsh flow/check/vt_share.tcl tests/cases/vt_share/too_much_slvt.v > build/vt_share_case.log 2>&1; then \
 	  echo "tests/cases/vt_share/too_much_slvt.v: passed the SLVT check, but must fail"; exit 1; \
-	else \
+	elif grep -q '^FAIL: SLVT share' build/vt_share_case.log; then \
 	  echo "tests/cases/vt_share/too_much_slvt.v: fails the SLVT check, as it must"; \
+	else \
+	  echo "tests/cases/vt_share/too_much_slvt.v: the SLVT check did not run, see build/vt_share_case.log"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
