@@ -38,8 +38,10 @@ clock-phase-check:
 clock-phase-check-cases:
 	@if tests/cases/clock_phase/run.sh +glitch_ns=3000 > build/clock_phase_case.log 2>&1; then \
 	  echo "forced short phase: passed the clock-phase check, but must fail"; exit 1; \
-	else \
+	elif grep -q 'CLOCK PHASE FAIL: [0-9]* phases under' build/clock_phase_case.log; then \
 	  echo "forced short phase: fails the clock-phase check, as it must"; \
+	else \
+	  echo "forced short phase: the check did not run, see build/clock_phase_case.log"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
