@@ -57,7 +57,12 @@ layout-picture: $(FLOW_OUT)/final/iecc.def flow/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/picture.tcl > build/layout_picture.log 2>&1
 	@test -s doc/iecc_layout.png || { echo "no picture: see build/layout_picture.log"; exit 1; }
 
-own-checks: vt-share floorplan-check clock-tree-check scan-shift-check four-state-check clock-phase-check
+# The layout checks read the routed layout, the clock tree with its extracted parasitics.
+OWN_LAYOUT = CLOCK_CHECK_STAGE=final SCAN_CHECK_STAGE=final FLOOR_CHECK_STAGE=finish \
+             CHECK_SPEF=$(FLOW_OUT)/final/iecc.spef CHECK_OUT=$(FLOW_OUT)/checks/final
+
+own-checks: vt-share four-state-check clock-phase-check
+	$(MAKE) floorplan-check clock-tree-check scan-shift-check $(OWN_LAYOUT)
 
 clean:
 	rm -rf build/iecc build/signoff

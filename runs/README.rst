@@ -57,6 +57,9 @@ that the run did not report.
    "E4", "L3 database, constraints of b7a4113", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
    "E5", "placement of the L3 netlist, constraints before b7a4113", "early sign-off, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
    "E6", "E5 with the exception reasons added", "early sign-off, PARTIAL", "\-", "\-", "\-", "\-", "\-", "\-", "34,986"
+   "L4", "commit 7608233 (run 10 of the closure), RTL e257064", "finish and GDS", "+32.7", "n/r", "+6.6", "3 / 6", "14", "10,247", "34,971"
+   "F2", "L4 database, whole sign-off with --record", "sign-off, FAIL (routing, slack, electrical open)", "+47.0 (FUNC_HI)", "\-", "-130.5 (SCAN_SHIFT)", "\-", "18", "6,125.9 + 4,073.0", "40,159 placed"
+   "P1", "L4 netlist, port buffers and shift hold repair", "finish, slack/electrical/routing checks", "+111 (FUNC_HI)", "\-", "-1.8 (SCAN_SHIFT FF)", "\-", "21, 2 shorts", "n/r", "34,971"
 
 Notes on the table
 ==================
@@ -66,8 +69,9 @@ Without it the timer gave -158.9 ps and -3,914 ps on S1, -437 ps and
 -44,508 ps on S2, all from the read path's fan-out nets, and -61.5 ps and
 -1,818.0 ps on S3. In F1 the worst setup slack and the TNS come from a single
 FUNC_LO path from scan_in[8], and the worst FUNC_HI setup slack is +45.9 ps.
-The router markers of F1 are those counted by the sign-off routing check,
-while the router itself reported 35 on the same database. The area of F1 is
+F2 is the release sign-off run: its report lines are summarized in the README, and its figures are in
+runs/signoff.csv. The router markers of F1 and F2 are those counted by the sign-off routing check,
+while the router itself reported 35 (F1) and 14 (F2). The area of F1 is
 the cell area plus the macro area of the sign-off report. The reports of each
 run lie under build/ (build/iecc/STAGE/, build/closure/ and build/signoff/),
 which is not committed.
@@ -94,6 +98,7 @@ Record                           Runs       Decision
 `two_mode_repair.rst`_           T8, L1     FUNC_HI and FUNC_LO repaired together
 `first_signoff.rst`_             L3, F1, E4 scan inputs held in the functional modes
 `closure_routing.rst`_           C1 to C7   no rows in the pin channels, one tie per macro
+`port_buffers_shift_hold.rst`_   F2, P1     port buffers and shift hold not kept: shorts
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -103,3 +108,4 @@ Record                           Runs       Decision
 .. _two_mode_repair.rst: two_mode_repair.rst
 .. _first_signoff.rst: first_signoff.rst
 .. _closure_routing.rst: closure_routing.rst
+.. _port_buffers_shift_hold.rst: port_buffers_shift_hold.rst
