@@ -81,6 +81,28 @@ phases, floorplan and SLVT share.
 RTL freeze is at commit e257064. The Murphi models pass (`make model`). The
 hand-off views build from the final database with `make views`.
 
+## Known weaknesses
+
+- With the downstream stopped, the block accepts 63 writes, not the 64 that
+  the write buffer holds.
+- A whole-word write waits until no read or write pins its check-cache entry,
+  which is stricter than blocking per granule and slows mixed traffic on one
+  check granule. Each stall of us_rsp_ready costs a replay of a few cycles.
+- Mutants that no port-level test can see survive: the free-slot search of
+  the write buffer, the mux interlock (both gates open for about one ck_hi
+  cycle while the ports are blocked), extra reads of the byte-enable RAM
+  (power only), the reset value of the next-slot register and the output
+  wait flag of the read return (replays only).
+- The RTL equivalence check rests on random simulation for 81 of 27,080
+  compare points in the syndrome registers; the netlist-to-netlist check is
+  a full proof.
+- The macros have typical views only, so timing through them, power and IR
+  drop are estimates. ASAP7 has no sign-off DRC deck beyond the flow's and no
+  antenna rules.
+- The router markers at facing macro pin edges change with small changes of
+  the repair (2 to 29 markers on one floorplan), so the routing result is
+  not yet robust.
+
 ## Building and checking
 
 The test command, which CI runs through `.ci/run`:
