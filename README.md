@@ -74,9 +74,12 @@ The record check failed only because that run wrote runs/signoff.csv for the
 first time. Everything else passes: lock, design, bench, coverage, mutants,
 gatesim, structure, crossings, equivalence, RTL, placement, macros, grid,
 power, IR drop, DRC, LVS, parasitics, corners, clocks, sdc, constrained,
-exceptions and goals. The project's own checks pass on the same layout: clock
-tree, scan shift through all 16 chains, four-state outputs after reset, ctl_clk
-phases, floorplan and SLVT share.
+exceptions and goals. The project's own clock-tree and scan-shift checks (all 16
+chains) pass on the same layout. The four-state and ctl_clk phase checks pass
+on the frozen RTL, the SLVT share check on the synthesized netlist, and the
+floorplan check on the placed database of the CI flow. Its run on the routed
+layout did not finish, so the utilization and die figures above come from the
+sign-off placement check.
 
 RTL freeze is at commit e257064. The Murphi models pass (`make model`). The
 hand-off views build from the final database with `make views`.
