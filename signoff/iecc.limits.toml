@@ -137,3 +137,13 @@ max    = 24
 [[goal]]
 figure = "bench_max_rate_switch_round_trips"
 min    = 10
+
+# -----------------------------------------------------------------------------
+# Outline, frozen with the RTL
+# -----------------------------------------------------------------------------
+
+# 214.436 x 97.470 um, the 2.2:1 outline that 53% utilization gives for the
+# frozen netlist with its placement growth
+[[goal]]
+figure = "die_area_um2"
+max    = 20902
