@@ -14,6 +14,8 @@ set target_aspect       2.2
 set aspect_band         0.01
 set least_channel       5.0
 set least_pin_pitch     0.144
+# A macro turned top to bottom may stand up to one M4 track above the core edge.
+set most_macro_lift   0.048
 set top_layer           M7
 set pin_layer           M5
 set chain_count         16
@@ -133,22 +135,31 @@ foreach name $expected {
     }
 }
 
-# The pin edge of a macro is its west edge upright (R0) and its east edge
-# mirrored (MY); the channel in front of it runs to the next macro or the core.
+# The pin edge of a macro is its west edge in R0 and MX and its east edge in
+# MY and R180; each macro stands as the macro row of the settings gives it, and
+# the channel in front of its pins runs to the next macro or the core.
+set planned [dict create]
+foreach entry [concat $macro_row_west $macro_row_east] {
+    dict set planned [lindex $entry 0] [lindex $entry 1]
+}
 set channels_ok 1
 foreach inst $macros {
     set name   [string map {\\ {}} [$inst getName]]
     set orient [$inst getOrient]
     set box    [$inst getBBox]
-    if {$orient ni {R0 MY}} {
-        fault "macro $name stands $orient, not upright"
+    if {$orient ni {R0 MX MY R180}} {
+        fault "macro $name stands $orient, turned on its side"
         set channels_ok 0
         continue
     }
-    if {[$box yMin] != [$core yMin]} {
+    if {[dict exists $planned $name] && [dict get $planned $name] ne $orient} {
+        fault "macro $name stands $orient, not [dict get $planned $name] as planned"
+    }
+    set west [expr {$orient in {R0 MX}}]
+    if {[$box yMin] < [$core yMin] || [um [expr {[$box yMin] - [$core yMin]}]] > $most_macro_lift} {
         fault [format "macro %s is not flush with the south edge of the core (y = %.3f um)" $name [um [$box yMin]]]
     }
-    if {$orient eq "R0"} {
+    if {$west} {
         set room [expr {[$box xMin] - [$core xMin]}]
     } else {
         set room [expr {[$core xMax] - [$box xMax]}]
@@ -157,9 +168,9 @@ foreach inst $macros {
         if {$other eq $inst} continue
         set obox [$other getBBox]
         if {[$obox yMin] >= [$box yMax] || [$obox yMax] <= [$box yMin]} continue
-        if {$orient eq "R0" && [$obox xMax] <= [$box xMin]} {
+        if {$west && [$obox xMax] <= [$box xMin]} {
             set room [expr {min($room, [$box xMin] - [$obox xMax])}]
-        } elseif {$orient eq "MY" && [$obox xMin] >= [$box xMax]} {
+        } elseif {!$west && [$obox xMin] >= [$box xMax]} {
             set room [expr {min($room, [$obox xMin] - [$box xMax])}]
         }
     }
@@ -169,7 +180,7 @@ foreach inst $macros {
     }
 }
 if {$channels_ok && [llength $macros]} {
-    pass "[llength $macros] macros upright, with channels of $least_channel um or more at their pins"
+    pass "[llength $macros] macros as planned, with channels of $least_channel um or more at their pins"
 }
 
 # West group west of the east group.
@@ -287,7 +298,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set decoder [odb::dbWireDecoder]
         $decoder begin $wire
-        while {[set op [$decoder next]] != 8} {
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
             set layer [$decoder getLayer]
             if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
                 lappend high [$net getName]
@@ -329,23 +340,31 @@ if {[llength $plain]} {
     pass "[llength $scan_flops] scan flops, no other flop outside the plain list"
 }
 
-# Repair may have put buffers into the chain; they are walked through.
+# Repair may have put buffers into the chain, also beside buffers of the
+# functional fan-out, and the scan outputs have their port buffers; every
+# buffer branch is searched for the next scan input.
 proc past_buffers {net} {
-    while 1 {
-        set buffer ""
-        set si 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            if {[[$iterm getMTerm] getName] eq "SI"} { set si 1 }
-            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
+    set front [list $net]
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+        set next {}
+        foreach candidate $front {
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $candidate
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                    set out [$inst findITerm Y]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
             }
         }
-        if {$si || $buffer eq ""} {
-            return $net
-        }
-        set net [[$buffer findITerm Y] getNet]
+        set front $next
     }
+    return $net
 }
 
 proc reaches {net goal depth} {
@@ -357,8 +376,10 @@ proc reaches {net goal depth} {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set out [[$iterm getInst] findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches [$out getNet] $goal [expr {$depth - 1}]]} {
+        set inst [$iterm getInst]
+        set out  [$inst findITerm Y]
+        set left [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $depth : $depth - 1}]
+        if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches [$out getNet] $goal $left]} {
             return 1
         }
     }

@@ -91,6 +91,33 @@ proc read_modes {} {
     set_scene slow_[string tolower [lindex $timing_modes 0]]
 }
 
+# The shift mode joins the two rate modes once their repairs are done, for a
+# hold repair of its own. Both trees run from scan_clk there, so paths between
+# the hclk and ctl_clk registers, which cross clocks in the rate modes, become
+# timed paths of one clock.
+proc read_shift_mode {} {
+    global corner_libs macro_libs shift_sdc timing_modes
+    set_mode SCAN_SHIFT
+    foreach corner {slow fast} {
+        define_scene ${corner}_scan_shift -mode SCAN_SHIFT \
+            -liberty [concat $corner_libs($corner) $macro_libs]
+    }
+    with_output_to_variable messages { read_sdc -mode SCAN_SHIFT $shift_sdc }
+    puts -nonewline $messages
+    if {[regexp -line {not found|does nothing} $messages]} {
+        error "$shift_sdc: constraints match nothing"
+    }
+    set_propagated_clock [all_clocks]
+    set_scene slow_[string tolower [lindex $timing_modes 0]]
+}
+
+proc report_shift_hold {title} {
+    puts "-- $title"
+    foreach scene {slow_scan_shift fast_scan_shift} {
+        puts "$scene: worst hold slack [format %.1f [worst_slack -min -scene $scene]] ps"
+    }
+}
+
 proc report_timing_summary {title} {
     puts "-- $title"
     report_tns

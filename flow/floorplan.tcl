@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl: outline from the netlist area, rows and tracks
+# floorplan.tcl: frozen outline, rows and tracks
 # =============================================================================
 
 source flow/common.tcl
@@ -40,14 +40,16 @@ set core_target   [expr {($planned_cells + $macro_area) / $core_utilization}]
 # Outline
 # -----------------------------------------------------------------------------
 
-# Die height h from (aspect * h - 2 m) (h - 2 m) = core area, then snapped to rows.
+# Die height h from (aspect * h - 2 m) (h - 2 m) = core area, snapped to rows.
+# The outline is frozen with the RTL, so this only tells how far the netlist
+# has moved from it.
 set m $core_margin
 set a $die_aspect
 set b [expr {-2.0 * $m * ($a + 1.0)}]
 set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set derived_rows [expr {round(((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) - 2.0 * $m) / $row_height)}]
 
-set rows        [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+set rows        $core_rows
 set core_height [expr {$rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $m}]
 set die_width   [expr {round($a * $die_height * 250.0) / 250.0}]
@@ -63,8 +65,8 @@ initialize_floorplan \
 source $track_script
 
 puts [format "floorplan: cells %.1f um2 (scan swap +%.1f), macros %.1f um2" $cell_area $scan_extra $macro_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
-    $die_width $die_height $core_width $core_height $rows]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows (the netlist alone gives %d)" \
+    $die_width $die_height $core_width $core_height $rows $derived_rows]
 puts [format "floorplan: utilization now %.1f %%, planned %.1f %%" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
     [expr {100.0 * ($planned_cells + $macro_area) / ($core_width * $core_height)}]]

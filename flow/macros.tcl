@@ -12,9 +12,9 @@ set core_left   [um [$core xMin]]
 set core_bottom [um [$core yMin]]
 set core_right  [um [$core xMax]]
 
-# R0 has its pins on the west edge, MY on the east edge.
-proc pins_west {orient} { expr {$orient eq "R0"} }
-proc pins_east {orient} { expr {$orient eq "MY"} }
+# R0 and MX have their pins on the west edge, MY and R180 on the east edge.
+proc pins_west {orient} { expr {$orient in {R0 MX}} }
+proc pins_east {orient} { expr {$orient in {MY R180}} }
 
 # A pin edge is moved until its pins lie midway between two M5 tracks. On a
 # track the router drops its vias straight onto the pins, and their M4 ends
@@ -34,6 +34,24 @@ proc on_half_track {x inst orient} {
     set x [dbu $x]
     set shift [expr {($track_pitch / 2 - ($x + $centre - $track_start)) % $track_pitch}]
     um [expr {$x + ($shift + $track_pitch) % $track_pitch}]
+}
+
+# A macro turned top to bottom stands up to one M4 track above the core edge,
+# so that its pins, which the kit puts on the M4 tracks of an upright macro,
+# lie on the tracks again.
+proc on_row_track {y inst orient} {
+    global row_track_start row_track_pitch
+    if {$orient ni {MX R180}} {
+        return $y
+    }
+    set master [$inst getMaster]
+    foreach pin [[$master findMTerm rclk] getMPins] {
+        foreach box [$pin getGeometry] {
+            set centre [expr {[$master getHeight] - ([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set y [dbu $y]
+    um [expr {$y + ($row_track_start - ($y + $centre)) % $row_track_pitch}]
 }
 
 # Places of a group from its west end; a channel goes beside every pin edge,
@@ -70,6 +88,10 @@ proc lay_out_group {group start} {
 # Placement
 # -----------------------------------------------------------------------------
 
+set row_grid        [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set row_track_start [lindex [$row_grid getGridY] 0]
+set row_track_pitch [expr {[lindex [$row_grid getGridY] 1] - $row_track_start}]
+
 set track_grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set track_start [lindex [$track_grid getGridX] 0]
 set track_pitch [expr {[lindex [$track_grid getGridX] 1] - $track_start}]
@@ -89,11 +111,12 @@ if {$centre_gap < $macro_channel} {
 
 foreach entry [concat $west_places $east_places] {
     lassign $entry inst orient x
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation $orient -exact
+    set y [on_row_track $core_bottom $inst $orient]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
-puts [format "macros: west group %.1f um, centre gap %.1f um, east group %.1f um" \
-    $west_width $centre_gap $east_width]
+puts [format "macros: west group %.1f um, centre gap %.1f um (x %.3f to %.3f), east group %.1f um" \
+    $west_width $centre_gap [expr {$core_left + $west_width}] $east_start $east_width]
 
 # -----------------------------------------------------------------------------
 # Channels

@@ -15,10 +15,14 @@ set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
 
-# Wires are left out, so that the floorplan reads at the width of a page.
+# Fill and tap cells and the M7 layer are left out, so that the macro row, its
+# channels, the M5 and M6 straps and the wires below M7 read at the width of a
+# page.
 foreach kind {Signal Clock Power Ground} {
-    gui::set_display_controls "Nets/$kind" visible false
+    gui::set_display_controls "Nets/$kind" visible true
 }
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M7" visible false
+gui::set_display_controls "Layers/V6" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

@@ -45,7 +45,7 @@ foreach macro $macros {
 
     set box [$macro getBBox]
     set half_channel [dbu [expr {$macro_channel / 2}]]
-    set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + $half_channel : [$box xMin] - $half_channel}]
+    set x [expr {[$macro getOrient] in {MY R180} ? [$box xMax] + $half_channel : [$box xMin] - $half_channel}]
     dict for {master iterms} $groups {
         set shared [[lindex $iterms 0] getNet]
         set total_y 0

@@ -17,7 +17,7 @@ proc odb_instance {cell} {
 }
 
 # The ctl_clk mux and the gates that feed it stand at the middle of the die,
-# where the tree starts; the hclk test mux stands above the south pins.
+# where the tree starts; the hclk test mux stands above the hclk pin.
 set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -30,8 +30,10 @@ foreach cell $feeders {
     set offset [expr {$offset > 0 ? -$offset : 1 - $offset}]
 }
 
-# Each macro clock gate stands on the free site nearest to the clock pin it
-# drives, at the mouth of the pin channel, so that its gated clock is short.
+# Each macro clock gate stands at the mouth of the pin channel, on the free
+# site nearest to the clock pin that it drives, so that its gated clock is
+# short. The pins of a macro turned top to bottom lie at the foot of the
+# channel, which has no rows.
 set gates 0
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -42,7 +44,8 @@ foreach macro [$block getInsts] {
             set gate [$iterm getInst]
             if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
                 lassign [[$macro findITerm $pin] getAvgXY] found x y
-                place_fixed $gate $x $y
+                set mouth [expr {[[$macro getBBox] yMax] + [dbu $macro_halo_y]}]
+                place_fixed $gate $x [expr {max($y, $mouth)}]
                 incr gates
             }
         }
@@ -62,11 +65,21 @@ proc gates_behind {pins} {
 }
 set first_level [gates_behind [get_ports $bus_clock]]
 set bus_mux [concat $first_level [gates_behind [get_pins -of_objects $first_level -filter "direction == output"]]]
+set bus_pin [[$block findBTerm $bus_clock] getBBox]
+set south_x [expr {([$bus_pin xMin] + [$bus_pin xMax]) / 2}]
 set south_y [expr {[[$block getCoreArea] yMin] + [dbu [expr {4 * $row_height}]]}]
 foreach cell $bus_mux {
-    place_fixed [odb_instance $cell] $middle_x $south_y
+    place_fixed [odb_instance $cell] $south_x $south_y
 }
-puts "clock roots: [get_full_name $mux] and [llength $feeders] feeders at the middle, [llength $bus_mux] hclk mux gates at the south edge"
+puts "clock roots: [get_full_name $mux] and [llength $feeders] feeders at the middle, [llength $bus_mux] hclk mux gates above the hclk pin"
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching port meets one buffer next to its pin. The scan ports get
+# theirs once the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # -----------------------------------------------------------------------------
 # Global placement

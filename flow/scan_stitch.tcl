@@ -206,6 +206,34 @@ foreach net [$block getNets] {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Scan port buffers
+# -----------------------------------------------------------------------------
+
+# Stitching rewired the scan ports after the other ports got their buffers, so
+# each gets one here, in the first row inside its pin.
+proc only_buffer {net} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}
+}
+
+set core [$block getCoreArea]
+set inserted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {![regexp {^scan_(in|out|en|mode|clk)} $name] || $net eq "NULL"} continue
+    if {[$bterm getIoType] eq "INPUT" && [only_buffer $net]} continue
+    set pin [$bterm getBBox]
+    set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [um [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [dbu $row_height]}]]
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -net [get_nets [get_name_of $net]] -buffer_cell $port_buffer -location [list $x $y] \
+        -buffer_name ${base}_port_buffer -net_name ${base}_port
+    incr inserted
+}
+puts "scan ports: $inserted buffers next to their pins"
+
 global_connect
 
 save_stage scan_stitch

@@ -6,12 +6,13 @@ FLOW_DESIGN        ?= iecc
 FLOW_NETLIST       ?= build/iecc/synth/iecc_synth.v
 FLOW_SDC           ?= constraints/iecc_func_hi.sdc
 FLOW_SDC_SECOND    ?= constraints/iecc_func_lo.sdc
+FLOW_SDC_SHIFT     ?= constraints/iecc_scan_shift.sdc
 FLOW_PINS          ?= flow/iecc.pins
 FLOW_OUT           ?= build/iecc
 FLOW_THREADS       ?= 8
 FLOW_PICTURE_WIDTH ?= 1200
 
-export FLOW_NETLIST FLOW_SDC FLOW_SDC_SECOND FLOW_PINS FLOW_OUT FLOW_THREADS
+export FLOW_NETLIST FLOW_SDC FLOW_SDC_SECOND FLOW_SDC_SHIFT FLOW_PINS FLOW_OUT FLOW_THREADS
 
 # -----------------------------------------------------------------------------
 # Stages

@@ -12,6 +12,7 @@ set sdc_files          $::env(FLOW_SDC)
 # Behind the clock tree both rate modes are timed together, so that every
 # repair holds in each of them.
 set timing_modes       [list FUNC_HI $::env(FLOW_SDC) FUNC_LO $::env(FLOW_SDC_SECOND)]
+set shift_sdc          $::env(FLOW_SDC_SHIFT)
 set out_dir            $::env(FLOW_OUT)
 set thread_count       $::env(FLOW_THREADS)
 
@@ -49,6 +50,8 @@ set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ*}
 # -----------------------------------------------------------------------------
 
 set core_utilization   0.53
+# Outline frozen with the RTL: the rows that 53% gave for the frozen netlist.
+set core_rows          345
 set die_aspect         2.2
 set core_margin        2.16
 # Placed cells grow after synthesis by taps, the clock tree and repair.
@@ -67,25 +70,29 @@ set pin_length         0.240
 # Macros
 # -----------------------------------------------------------------------------
 
-# West to east; a pair stands back to back, so its pins face outwards.
+# West to east; a pair stands back to back, so its pins face outwards. Where
+# two pin edges face one channel, the east-pin macro of the two is turned top
+# to bottom (R180), so that its data buses leave at other heights than its
+# neighbour's. Both groups turn their backs to the centre gap, which holds the
+# south pins.
 set macro_row_west     {
-    {u_req_queue/u_rq_ram/u_macro   MY}
+    {u_req_queue/u_rq_ram/u_macro   R180}
     {u_wbuf/u_be_ram/u_macro        R0}
-    {u_wbuf/u_data_ram_0/u_macro    MY}
+    {u_wbuf/u_data_ram_0/u_macro    R180}
     {u_wbuf/u_data_ram_1/u_macro    R0}
-    {u_wbuf/u_data_ram_2/u_macro    MY}
+    {u_wbuf/u_data_ram_2/u_macro    R180}
     {u_wbuf/u_data_ram_3/u_macro    R0}
 }
 set macro_row_east     {
-    {u_merge/u_mb_ram_0/u_macro     R0}
-    {u_merge/u_mb_ram_1/u_macro     MY}
-    {u_merge/u_mb_ram_2/u_macro     R0}
-    {u_merge/u_mb_ram_3/u_macro     MY}
-    {u_ccache/u_data_ram_0/u_macro  R0}
-    {u_ccache/u_data_ram_1/u_macro  MY}
-    {u_ccache/u_data_ram_2/u_macro  R0}
-    {u_ccache/u_data_ram_3/u_macro  MY}
-    {u_ccache/u_dirty_ram/u_macro   R0}
+    {u_merge/u_mb_ram_0/u_macro     R180}
+    {u_merge/u_mb_ram_1/u_macro     R0}
+    {u_merge/u_mb_ram_2/u_macro     R180}
+    {u_merge/u_mb_ram_3/u_macro     R0}
+    {u_ccache/u_data_ram_0/u_macro  R180}
+    {u_ccache/u_data_ram_1/u_macro  R0}
+    {u_ccache/u_data_ram_2/u_macro  R180}
+    {u_ccache/u_data_ram_3/u_macro  R0}
+    {u_ccache/u_dirty_ram/u_macro   MY}
 }
 set macro_channel      5.40
 # Two pin edges face a shared channel, with both read-data buses at one height.
@@ -130,6 +137,7 @@ set scan_out_gate      AND2x2_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 
 set place_density      0.62
+set port_buffer        BUFx2_ASAP7_75t_R
 set ctl_clock          ctl_clk
 set bus_clock          hclk
 
@@ -146,6 +154,7 @@ set port_latency       320
 set port_latency_band  25
 set root_delay_cell    BUFx2_ASAP7_75t_SL
 set hold_margin        10
+set shift_hold_margin  10
 set setup_margin       0
 
 # -----------------------------------------------------------------------------
@@ -153,7 +162,10 @@ set setup_margin       0
 # -----------------------------------------------------------------------------
 
 set clock_layers       M5-M6
-set route_bottom_layer M1
+# The router draws no M1 wire, since its M1 beside a cell pin changes the
+# pin's width over the cell's V0 cuts, which the rule deck forbids; pins are
+# still reached from M2.
+set route_bottom_layer M2
 set route_top_layer    M7
 set route_adjustment   0.20
 

@@ -225,3 +225,20 @@ if {$kind eq "lib"} {
     }
     puts "views: [llength $lib_pins] pins in [file tail $output]"
 }
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# The integrator gets each mode's constraints as the timer reads them on the
+# routed block, with the port budgets resolved to numbers, so that they stand
+# without the project's helper procedures.
+if {$kind eq "sdc"} {
+    read_corner_libraries tt
+    set ::clock_tree_built 1
+    read_spef $::env(VIEWS_SPEF)
+    read_sdc $::env(VIEWS_SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $output
+    puts "views: constraints of [file tail $::env(VIEWS_SDC)] written"
+}
