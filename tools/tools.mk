@@ -106,7 +106,7 @@ final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_PINS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
@@ -126,8 +126,8 @@ $(eval $(call layout_stage,scan_swap,$(FLOW_OUT)/pdn/iecc.odb))
 $(eval $(call layout_stage,place_global,$(FLOW_OUT)/scan_swap/iecc.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_OUT)/place_global/iecc.odb))
 $(eval $(call layout_stage,place_detail,$(FLOW_OUT)/scan_stitch/iecc.odb))
-$(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND)))
-$(eval $(call layout_stage,route_global,$(FLOW_OUT)/cts/iecc.odb))
+$(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT)))
+$(eval $(call layout_stage,route_global,$(FLOW_OUT)/cts/iecc.odb $(FLOW_SDC_SHIFT)))
 $(eval $(call layout_stage,route_detail,$(FLOW_OUT)/route_global/iecc.odb))
 $(eval $(call layout_stage,eco,$(FLOW_OUT)/route_detail/iecc.odb))
 $(eval $(call layout_stage,finish,$(FLOW_OUT)/eco/iecc.odb))
@@ -162,7 +162,7 @@ VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_ENV      = VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF)
 VIEWS_RUN      = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
-VIEWS_SDC     := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(wildcard $(VIEWS_SDC_DIR)/*.sdc)))
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/iecc_$(mode).sdc)
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/iecc_$(corner).spef)
 VIEWS_LIB     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/iecc_$(mode)_$(corner).lib))
 VIEWS_NETLIST := $(VIEWS_DIR)/iecc.v $(VIEWS_DIR)/iecc_physical.v
@@ -236,9 +236,10 @@ $(VIEWS_LOGS)/corners.txt: $(VIEWS_LIB)
 	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/compare.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/compare.log)
 	@cat $@
 
-$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_SDC_DIR)/%.sdc
+$(VIEWS_DIR)/sdc/iecc_%.sdc: $(VIEWS_LOGS)/timing.md5 $(VIEWS_DIR)/spef/iecc_tt.spef
 	@mkdir -p $(@D)
-	cp $< $@
+	$(VIEWS_ENV) VIEWS_KIND=sdc VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$*.sdc VIEWS_SPEF=$(VIEWS_DIR)/spef/iecc_tt.spef VIEWS_OUT=$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/sdc_$*.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/sdc_$*.log)
 	@$(call views_check,$@)
 
 # -----------------------------------------------------------------------------
