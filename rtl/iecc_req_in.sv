@@ -186,8 +186,11 @@ module iecc_req_in
   // Ready
   // ---------------------------------------------------------------------------
 
-  // Both bounds assume a request is taken on the next edge and ignore pops
-  // and releases of this cycle, so that no port input reaches ready.
+  // Both bounds ignore pops and releases of this cycle to keep port inputs
+  // out of ready, and the queue bound keeps an entry for a request taken at
+  // the coming edge. The slot bound needs no such spare, because the beat
+  // after the first beat of a write is always its second, so two writes never
+  // start at consecutive edges.
   assign reserved_next = reserved_q + 7'(is_read | is_write_first) - 7'(queue_pop);
 
   assign queued_count = reserved_q + 7'(is_read | is_write_first);
@@ -199,7 +202,7 @@ module iecc_req_in
     end else begin
       reserved_q <= reserved_next;
       ready_q    <= (queued_count + 7'd2 <= 7'(RQ_DEPTH))
-                  & (free_count_q - 7'(is_write_first) >= 7'd2)
+                  & (free_count_q > 7'(is_write_first))
                   & ~wbuf_claim;
     end
   end
