@@ -80,7 +80,8 @@
       "+test=reset_ctl +seed=5",
       "+test=reset_ahb +seed=6",
       "+test=regs +scan_registers",
-      "+test=cache"
+      "+test=cache",
+      "+test=wbuf_fill +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -175,6 +175,8 @@ module iecc_tb;
   bit           ds_hold;
   int unsigned  rsp_pattern;
   bit           rsp_hold;
+  bit           write_stop_on;
+  int unsigned  write_stop_at;
 
   // Figures
   int unsigned  group_data_beats;
@@ -190,6 +192,7 @@ module iecc_tb;
   // Activity counters
   int unsigned  reads_accepted;
   int unsigned  writes_accepted;
+  int unsigned  write_starts;
   int unsigned  beats_taken;
   int unsigned  ds_reads;
   int unsigned  ds_writes;
@@ -332,6 +335,7 @@ module iecc_tb;
       request_busy = 1'b0;
     end else if (!request_second) begin
       request_second = 1'b1;
+      write_starts++;
     end else begin
       write_effect_t effect = reference.write(request.granule, request.data, request.enables);
       writes_accepted++;
@@ -409,6 +413,7 @@ module iecc_tb;
           if (latency > 6)
             note($sformatf("hit beat of G %0d took %0d cycles from ds_rsp to us_rsp", expected.granule, latency));
         end
+        if (replay_watch) replay_step(arrival, expected.granule);
       end
     end
 
@@ -419,9 +424,47 @@ module iecc_tb;
     expect_second = !expect_second;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Replay after a stall of us_rsp_ready
+  // ---------------------------------------------------------------------------
+
+  // A beat directly behind one that waited on us_rsp_ready, with its data and
+  // check bytes long in the merge buffer, is replayed. It is offered exactly
+  // one cycle after the waiting beat plus the five cycles of the replay, and
+  // is taken then unless us_rsp_ready is 0 at that edge.
+  localparam int unsigned REPLAY_CYCLES = 5;
+
+  bit           replay_watch;
+  bit           rsp_waited;
+  bit           rsp_offered;
+  int unsigned  offer_cycle;
+  bit           previous_waited;
+  int unsigned  previous_taken;
+  int unsigned  replays_checked;
+  int unsigned  replay_gap_max;
+
+  function automatic void replay_step(arrival_t arrival, int unsigned g);
+    if (previous_waited && arrival.hit && arrival.cycle + 6 < previous_taken) begin
+      int unsigned gap = offer_cycle - previous_taken;
+      replays_checked++;
+      if (gap > replay_gap_max) replay_gap_max = gap;
+      if (gap != 1 + REPLAY_CYCLES)
+        fail($sformatf("beat of G %0d behind a stalled beat was offered %0d cycles after it, expected %0d",
+                       g, gap, 1 + REPLAY_CYCLES));
+    end
+    previous_taken = cycle;
+    previous_waited = rsp_waited;
+  endfunction
+
   // ===========================================================================
   // Downstream DRAM model
   // ===========================================================================
+
+  // The downstream stops after a set number of data writes, never inside a
+  // write
+  function automatic bit write_stop_due();
+    return write_stop_on && ds_writes >= write_stop_at && !write_open;
+  endfunction
 
   typedef struct packed {
     dram_addr_t  address;
@@ -742,8 +785,20 @@ module iecc_tb;
     if (s_req_valid === 1'b1 && s_req_ready === 1'b1) accept_request();
     else if (s_req_valid === 1'b1 && $isunknown(s_req_ready)) fail("us_req_ready is unknown");
 
-    if (s_rsp_valid === 1'b1 && s_rsp_ready === 1'b1) take_beat(s_rsp_data, s_rsp_tag, s_rsp_err, s_rsp_last);
-    else if ($isunknown(s_rsp_valid)) fail("us_rsp_valid is unknown");
+    if (s_rsp_valid !== 1'b1) begin
+      rsp_offered = 1'b0;
+    end else if (!rsp_offered) begin
+      rsp_offered = 1'b1;
+      offer_cycle = cycle;
+    end
+    if (s_rsp_valid === 1'b1 && s_rsp_ready !== 1'b1) rsp_waited = 1'b1;
+    if (s_rsp_valid === 1'b1 && s_rsp_ready === 1'b1) begin
+      take_beat(s_rsp_data, s_rsp_tag, s_rsp_err, s_rsp_last);
+      rsp_offered = 1'b0;
+      rsp_waited = 1'b0;
+    end else if ($isunknown(s_rsp_valid)) begin
+      fail("us_rsp_valid is unknown");
+    end
 
     if (s_cmd_valid === 1'b1 && s_cmd_ready === 1'b1) begin
       take_command(s_cmd, s_wdata, s_wmask);
@@ -791,7 +846,7 @@ module iecc_tb;
       3:       us_rsp_ready = !rsp_hold && cycle % 7 >= 3;
       default: us_rsp_ready = !rsp_hold && rng.chance(rsp_ready_percent);
     endcase
-    ds_cmd_ready = !ds_hold && rng.chance(cmd_ready_percent);
+    ds_cmd_ready = !ds_hold && !write_stop_due() && rng.chance(cmd_ready_percent);
     drive_return();
   endtask
 
@@ -1294,6 +1349,8 @@ module iecc_tb;
   // rst_n falls and rises between controller edges
   task automatic pulse_rst_n(int unsigned hold);
     real period = bench_lo ? lo_period : hi_period;
+    if (hold * period < 16.0 * lo_period)
+      fail($sformatf("bench: rst_n pulse of %0d cycles (%0.1f ns) is under 16 ck_lo cycles", hold, hold * period));
     wait_cycles(1);
     #(0.3 * period);
     rst_n = 1'b0;
@@ -1454,8 +1511,38 @@ module iecc_tb;
     end
     rsp_pattern = 0;
     run_random(10, "back-pressure");
+    replay_after_stalls();
     flush_cache("back-pressure");
     check_dram_image(address_set, "back-pressure");
+  endtask
+
+  // Hits of one check group wait in the merge buffer while us_rsp_ready is
+  // held at 0, and then leave under each fixed pattern of stalls
+  task automatic replay_after_stalls();
+    int unsigned base = granule_of(14, 700, 0);
+    set_traffic(100, 100, 8, 8, 0, 0, 0);
+    send_read(base);
+    wait_until_idle(3000, "replay warm-up");
+    replays_checked = 0;
+    replay_gap_max = 0;
+    previous_waited = 1'b0;
+    rsp_waited = 1'b0;
+    track_latency = 1'b1;
+    replay_watch = 1'b1;
+    for (int pattern = 1; pattern <= 3; pattern++) begin
+      rsp_hold = 1'b1;
+      for (int j = 1; j < 8; j++) send_read(base + j);
+      wait_cycles(80);
+      rsp_hold = 1'b0;
+      rsp_pattern = pattern;
+      wait_until_idle(3000, "replay");
+      rsp_pattern = 0;
+    end
+    replay_watch = 1'b0;
+    track_latency = 1'b0;
+    note($sformatf("%0d replays checked, the longest offered %0d cycles after the stalled beat", replays_checked,
+                   replay_gap_max));
+    if (replays_checked < 10) fail($sformatf("only %0d replays behind a stalled beat were checked", replays_checked));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1632,7 +1719,7 @@ module iecc_tb;
     check_dram_image(granules, "flush then reset");
 
     quiet_cycles = 1024;
-    pulse_rst_n(20);
+    pulse_rst_n(48);
     wait_cycles(1100);
     ue_beats = 0;
     foreach (granules[i]) send_read(granules[i]);
@@ -1655,7 +1742,7 @@ module iecc_tb;
     if (stale == 0) note("every check granule was written back before the reset; no dirty byte was lost");
 
     quiet_cycles = 1024;
-    pulse_rst_n(20);
+    pulse_rst_n(48);
     wait_cycles(1100);
     ue_beats = 0;
     foreach (granules[i]) send_read(granules[i]);
@@ -2159,6 +2246,136 @@ module iecc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Write buffer capacity
+  // ---------------------------------------------------------------------------
+
+  int unsigned fill_count;
+  int unsigned fill_granules [$];
+  int unsigned starts_base;
+  int unsigned writes_base;
+  int unsigned accepted_base;
+
+  // Granules i and i + 16 share a check granule, and no two are equal
+  function automatic int unsigned fill_granule(int unsigned i);
+    return granule_of(i % 16, 3300 + i / 32, ((i / 16) % 2 == 1) ? 5 : 2);
+  endfunction
+
+  function automatic void send_fill_write();
+    int unsigned g = fill_granule(fill_count);
+    fill_granules.push_back(g);
+    if (fill_count % 4 == 0 || rng.chance(20)) send_write(g, random_line(), random_partial_enables());
+    else if (rng.chance(30)) send_write(g, random_line(), '1);
+    else send_write(g, random_line(), random_word_enables());
+    fill_count++;
+  endfunction
+
+  // Writes whose first beat was taken and whose data write has not been
+  // issued. Each fill write issues exactly one data write. A data write
+  // waiting on ds_cmd has left the write buffer and freed its slot, so it is
+  // not counted.
+  function automatic int unsigned writes_held();
+    bit presented = s_cmd_valid === 1'b1 && s_cmd[26] === 1'b1 && s_cmd[4:0] < 28 && !write_open;
+    return (write_starts - starts_base) - (ds_writes - writes_base) - presented;
+  endfunction
+
+  // With the downstream stopped, writes are offered until none is taken for
+  // a while. The write buffer must then hold exactly 64, and the next write
+  // must stay offered.
+  task automatic fill_until_full(string what);
+    int unsigned start = cycle;
+    last_progress = cycle;
+    while (cycle - last_progress < 300 && cycle - start < 3000) begin
+      while (request_queue.size() < 2) send_fill_write();
+      wait_cycles(1);
+    end
+    note($sformatf("%s: %0d writes held, the next one %0s", what, writes_held(),
+                   request_busy && request_second ? "half taken" : "offered"));
+    if (writes_held() < 64)
+      fail($sformatf("%s: the port took no write for 300 cycles with %0d writes held, the write buffer holds 64",
+                     what, writes_held()));
+    if (writes_held() > 64)
+      fail($sformatf("%s: the port took a write beyond the 64 that the write buffer holds", what));
+  endtask
+
+  // Partial writes keep their slots until their old data has returned, so
+  // whole-word writes behind them free theirs first. The slots are freed
+  // out of order only if a later write reached the downstream before an
+  // earlier one.
+  task automatic free_out_of_order(int unsigned count, string what);
+    int unsigned start = cycle;
+    int unsigned first_held;
+    bit          out_of_order;
+    set_traffic(100, 100, 60, 60, 0, 0, 0);
+    write_stop_at = ds_writes + count;
+    write_stop_on = 1'b1;
+    ds_hold = 1'b0;
+    while (ds_writes < write_stop_at && cycle - start < 3000) wait_cycles(1);
+    wait_cycles(40);
+    ds_hold = 1'b1;
+    write_stop_on = 1'b0;
+    if (ds_writes < write_stop_at) fail($sformatf("%s: only %0d of %0d data writes issued", what,
+                                                  count - (write_stop_at - ds_writes), count));
+    first_held = fill_granules.size();
+    out_of_order = 1'b0;
+    for (int i = 0; i < writes_accepted - accepted_base; i++) begin
+      bit held = order_queue.exists(fill_granules[i]) && order_queue[fill_granules[i]].size() != 0;
+      if (held && i < first_held) first_held = i;
+      if (!held && i > first_held) out_of_order = 1'b1;
+    end
+    if (!out_of_order) fail($sformatf("%s: bench: the data writes left in the order of their requests", what));
+  endtask
+
+  task automatic drain_and_check(string what);
+    ds_hold = 1'b0;
+    set_traffic(100, 100, 10, 30, 0, 0, 0);
+    wait_until_idle(10000, what);
+    flush_cache(what);
+    check_dram_image(fill_granules, what);
+    for (int i = 0; i < fill_granules.size(); i += 3) send_read(fill_granules[i]);
+    wait_until_idle(10000, {what, ", read-back"});
+  endtask
+
+  task automatic test_wbuf_fill();
+    int unsigned first_write;
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+    fill_count = 0;
+
+    // Fill, free out of order, refill
+    ds_hold = 1'b1;
+    accepted_base = writes_accepted;
+    starts_base = write_starts;
+    writes_base = ds_writes;
+    fill_until_full("first fill");
+    free_out_of_order(24, "out-of-order release");
+    fill_until_full("refill");
+    drain_and_check("first fill");
+
+    // Reset with the write buffer full. The write offered at the reset is
+    // taken at edge m + 4, the first at which the port can take one, and
+    // every slot is free again after the reset.
+    ds_hold = 1'b1;
+    fill_granules.delete();
+    accepted_base = writes_accepted;
+    starts_base = write_starts;
+    writes_base = ds_writes;
+    fill_until_full("fill before the reset");
+    if (!request_busy || request_second) fail("bench: no first write beat offered at the reset");
+    first_write = request.granule;
+    quiet_cycles = 1024;
+    pulse_rst_n(40);
+    starts_base = write_starts;
+    writes_base = ds_writes;
+    wait_cycles(20);
+    if (first_accept_after_reset != reset_rise + 5)
+      fail($sformatf("rst_n rose in cycle %0d, first write accepted at edge %0d, expected %0d",
+                     reset_rise, first_accept_after_reset, reset_rise + 5));
+    fill_until_full("fill after the reset");
+    drain_and_check("reset with the write buffer full");
+    send_read(first_write);
+    wait_until_idle(3000, "write in the first cycle after the reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Registers
   // ---------------------------------------------------------------------------
 
@@ -2389,6 +2606,16 @@ module iecc_tb;
     ds_hold = 1'b0;
     rsp_hold = 1'b0;
     rsp_pattern = 0;
+    write_stop_on = 1'b0;
+    write_stop_at = 0;
+    replay_watch = 1'b0;
+    rsp_waited = 1'b0;
+    rsp_offered = 1'b0;
+    offer_cycle = 0;
+    previous_waited = 1'b0;
+    previous_taken = 0;
+    replays_checked = 0;
+    replay_gap_max = 0;
     request_busy = 1'b0;
     request_second = 1'b0;
     next_tag = 8'h00;
@@ -2411,6 +2638,7 @@ module iecc_tb;
     round_trips = 0;
     reads_accepted = 0;
     writes_accepted = 0;
+    write_starts = 0;
     beats_taken = 0;
     ds_reads = 0;
     ds_writes = 0;
@@ -2451,6 +2679,7 @@ module iecc_tb;
       "reset_ahb":    test_reset_ahb();
       "regs":         test_regs();
       "cache":        test_cache();
+      "wbuf_fill":    test_wbuf_fill();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
