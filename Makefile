@@ -7,6 +7,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/iecc.toml
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?=
 
 include tools/tools.mk
 include flow/checks.mk
@@ -31,17 +32,25 @@ early: $(FLOW_OUT)/place_global/iecc.def
 own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
                  four-state-check-cases clock-phase-check-cases
 
-# ctl_clk phases over the rate-change and reset runs; a forced pulse must fail
+# ctl_clk phases and the mux gate interlock over the rate-change and reset
+# runs; a forced short pulse and overlapping gate enables must fail
 clock-phase-check:
 	tests/cases/clock_phase/run.sh
 
 clock-phase-check-cases:
 	@if tests/cases/clock_phase/run.sh +glitch_ns=3000 > build/clock_phase_case.log 2>&1; then \
 	  echo "forced short phase: passed the clock-phase check, but must fail"; exit 1; \
-	elif grep -q 'CLOCK PHASE FAIL: [0-9]* phases under' build/clock_phase_case.log; then \
+	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* phases under' build/clock_phase_case.log; then \
 	  echo "forced short phase: fails the clock-phase check, as it must"; \
 	else \
 	  echo "forced short phase: the check did not run, see build/clock_phase_case.log"; exit 1; \
+	fi
+	@if tests/cases/clock_phase/run.sh --interlock-case > build/clock_phase_interlock_case.log 2>&1; then \
+	  echo "gate enables overlapping: passed the clock-phase check, but must fail"; exit 1; \
+	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* interlock violations' build/clock_phase_interlock_case.log; then \
+	  echo "gate enables overlapping: fails the clock-phase check, as it must"; \
+	else \
+	  echo "gate enables overlapping: the check did not run, see build/clock_phase_interlock_case.log"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
@@ -49,7 +58,7 @@ clock-phase-check-cases:
 # -----------------------------------------------------------------------------
 
 signoff: final own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The README's picture, committed, made from the final layout
 layout-picture: $(FLOW_OUT)/final/iecc.def flow/picture.tcl
