@@ -14,7 +14,7 @@ include flow/checks.mk
 include tools/own_checks.mk
 include model/model.mk
 
-.PHONY: ci function early signoff layout-picture own-checks own-check-cases clock-phase-check clock-phase-check-cases clean
+.PHONY: ci function early signoff layout-picture own-checks own-check-cases clock-phase-check clock-phase-check-cases lef-pins-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -30,7 +30,7 @@ early: $(FLOW_OUT)/place_global/iecc.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
 own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
-                 four-state-check-cases clock-phase-check-cases
+                 four-state-check-cases clock-phase-check-cases lef-pins-cases
 
 # ctl_clk phases and the mux gate interlock over the rate-change and reset
 # runs; a forced short pulse and overlapping gate enables must fail
@@ -53,11 +53,23 @@ clock-phase-check-cases:
 	  echo "gate enables overlapping: the check did not run, see build/clock_phase_interlock_case.log"; exit 1; \
 	fi
 
+# The hand-off abstract must place every pin where the pin file does; a pin
+# moved by one pitch must fail
+lef-pins-cases:
+	@mkdir -p build
+	@if tclsh flow/check/lef_pins.tcl tests/cases/views/moved_pin.lef tests/cases/views/moved_pin.pins > build/lef_pins_case.log 2>&1; then \
+	  echo "tests/cases/views/moved_pin.lef: passed the LEF pin check, but must fail"; exit 1; \
+	elif grep -q '^FAIL: pin us_req_ready stands' build/lef_pins_case.log; then \
+	  echo "tests/cases/views/moved_pin.lef: fails the LEF pin check, as it must"; \
+	else \
+	  echo "tests/cases/views/moved_pin.lef: the LEF pin check did not run, see build/lef_pins_case.log"; exit 1; \
+	fi
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: final own-checks
+signoff: final own-checks views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The README's picture, committed, made from the final layout
