@@ -200,10 +200,12 @@ $(VIEWS_DIR)/iecc.gds: $(FLOW_OUT)/final/iecc.gds
 	cp $< $@
 	@$(call views_check,$@)
 
-$(VIEWS_DIR)/iecc.lef: $(VIEWS_LOGS)/layout.md5
+$(VIEWS_DIR)/iecc.lef: $(VIEWS_LOGS)/layout.md5 $(FLOW_PINS) flow/check/lef_pins.tcl
 	$(VIEWS_ENV) VIEWS_KIND=lef VIEWS_OUT=$@ \
 	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lef.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/lef.log)
 	@$(call views_check,$@)
+	@tclsh flow/check/lef_pins.tcl $@ $(FLOW_PINS) > $(VIEWS_LOGS)/lef_pins.txt || { cat $(VIEWS_LOGS)/lef_pins.txt; rm -f $@; exit 1; }
+	@tail -1 $(VIEWS_LOGS)/lef_pins.txt
 
 $(VIEWS_NETLIST) &: $(VIEWS_LOGS)/layout.md5
 	$(VIEWS_ENV) VIEWS_KIND=netlist VIEWS_CORNER=tt VIEWS_OUT=$(VIEWS_DIR)/iecc.v VIEWS_OUT_PHYSICAL=$(VIEWS_DIR)/iecc_physical.v \
