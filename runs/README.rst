@@ -60,6 +60,14 @@ that the run did not report.
    "L4", "commit 7608233 (run 10 of the closure), RTL e257064", "finish and GDS", "+32.7", "n/r", "+6.6", "3 / 6", "14", "10,247", "34,971"
    "F2", "L4 database, whole sign-off with --record", "sign-off, FAIL (routing, slack, electrical open)", "+47.0 (FUNC_HI)", "\-", "-130.5 (SCAN_SHIFT)", "\-", "18", "6,125.9 + 4,073.0", "40,159 placed"
    "P1", "L4 netlist, port buffers and shift hold repair", "finish, slack/electrical/routing checks", "+111 (FUNC_HI)", "\-", "-1.8 (SCAN_SHIFT FF)", "\-", "21, 2 shorts", "n/r", "34,971"
+   "A1", "S3 netlist, west-pin macros turned (MX), port buffers, shift hold repair", "route_global", "+15.1 est.", "0 est.", "+9.0 est.", "11", "\-", "10,470", "34,971"
+   "B1", "S3 netlist, east-pin macros turned (R180), backs to the centre gap", "route_detail, stopped (pins off track)", "+32.1 est.", "0 est.", "+9.5 est.", "8", "\-", "n/r", "34,971"
+   "B2", "B1 with turned macros half an M4 track up", "finish, routing/drc/slack/electrical checks", "+124.3", "\-", "+8.0", "5", "2 (sign-off: 2 and 2 DRC)", "n/r", "34,971"
+   "B3", "B2 routed from M2 up", "finish, routing/drc/lvs/slack/electrical checks", "+122.3", "\-", "+6.0", "5", "0", "n/r", "34,971"
+   "S4", "RTL with the 64-slot write buffer", "synthesis", "+2 est.", "n/r", "\-", "\-", "\-", "9,013.6", "35,019"
+   "L5", "S4 netlist, flow of commit e57b75a", "finish and GDS", "+38.0", "0", "+5.5", "25", "0", "10,366", "35,019"
+   "X1", "L5 database, routing/drc/slack/electrical checks", "sign-off, these checks pass", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "n/r", "35,019"
+   "F3", "L5 database (files of commit 004d463), whole sign-off with --record", "sign-off, PASS", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "6,238.3 + 4,073.0", "41,725 placed"
 
 Notes on the table
 ==================
@@ -69,8 +77,9 @@ Without it the timer gave -158.9 ps and -3,914 ps on S1, -437 ps and
 -44,508 ps on S2, all from the read path's fan-out nets, and -61.5 ps and
 -1,818.0 ps on S3. In F1 the worst setup slack and the TNS come from a single
 FUNC_LO path from scan_in[8], and the worst FUNC_HI setup slack is +45.9 ps.
-F2 is the release sign-off run: its report lines are summarized in the README, and its figures are in
-runs/signoff.csv. The router markers of F1 and F2 are those counted by the sign-off routing check,
+F2 was the first whole sign-off run of the frozen RTL. F3 is the whole
+sign-off run of the closed layout: its report lines are summarized in the
+README, and its figures are in runs/signoff.csv. The router markers of F1 and F2 are those counted by the sign-off routing check,
 while the router itself reported 35 (F1) and 14 (F2). The area of F1 is
 the cell area plus the macro area of the sign-off report. The reports of each
 run lie under build/ (build/iecc/STAGE/, build/closure/ and build/signoff/),
@@ -99,6 +108,8 @@ Record                           Runs       Decision
 `first_signoff.rst`_             L3, F1, E4 scan inputs held in the functional modes
 `closure_routing.rst`_           C1 to C7   no rows in the pin channels, one tie per macro
 `port_buffers_shift_hold.rst`_   F2, P1     port buffers and shift hold not kept: shorts
+`closure_signoff.rst`_           A1 to X1   staggered macro buses, routing from M2, shift mode
+                                            repaired with its own parasitics, every port buffered
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -109,3 +120,4 @@ Record                           Runs       Decision
 .. _first_signoff.rst: first_signoff.rst
 .. _closure_routing.rst: closure_routing.rst
 .. _port_buffers_shift_hold.rst: port_buffers_shift_hold.rst
+.. _closure_signoff.rst: closure_signoff.rst
