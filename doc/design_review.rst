@@ -12,7 +12,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and reported faults in ordinary operation (O), at limits, errors and mode
 changes (L) and against the budgets (B). A second review of the changed plan
-found the cases R2. Every fix below is part of the design, and the Interface
+found the cases R2, the Murphi models the cases M, and a review of the
+design and its testbench after the first whole sign-off run the cases V. Every
+fix below is part of the design, and the Interface
 specification and the Specification and Implementation Plan state it.
 
 The findings are listed in the following table, with the test or run that
@@ -261,3 +263,33 @@ the same form as the findings above.
      - The fill's clean bytes are bypassed to a beat whose check-cache read
        falls in the fill's write cycle.
      - bench run hazard, the model's sequence, passed
+   * - V-1
+     - With the downstream stopped, the block takes 63 writes and the 64th
+       waits, although the write buffer holds 64 granules.
+     - moderate
+     - The ready bound of the request port is made exact, since a write's
+       second beat always follows its first (RTL freeze moved to bd5ab7d).
+     - bench run wbuf_fill, passed; it fails on the former RTL
+   * - V-2
+     - The Interface specification gives a replay three cycles per stall of
+       us_rsp_ready, and the RTL takes five.
+     - minor
+     - The specification states five cycles, and the beat behind a stalled
+       beat is offered six cycles after it.
+     - bench run backpressure, exact check, passed
+   * - V-3
+     - The specification frees a write-buffer slot when the data write "has
+       been issued", which leaves open whether a write that waits in the
+       downstream command queue still holds its slot.
+     - minor
+     - The specification frees the slot when the write enters that queue,
+       as the RTL does.
+     - bench run wbuf_fill, passed
+   * - V-4
+     - The specification says ck_hi, ck_lo and hclk are unused in scan mode,
+       but the mux clock gates take scan_mode only in a low phase of their
+       clock, and hclk must be held low.
+     - minor
+     - The specification and the integration notes state the test-mode
+       setup that the SCAN_SHIFT constraints use.
+     - scan shift check, 16 chains, passed

@@ -9,7 +9,8 @@ Design
 ======
 
 One iecc block serves each LPDDR5 x32 channel, between the controller's
-arbiter (upstream) and its protocol engine (downstream). The controller core
+arbiter (upstream) and its protocol engine (downstream). It is delivered as a
+hard block of 214.436 x 97.470 um, routed on M1 to M7. The controller core
 abuts the north edge, where all wide interfaces lie. The clocks, resets,
 AHB-Lite registers and scan ports are on the south edge. The ports, their
 protocols and the registers are specified in the Interface specification. This
@@ -84,9 +85,16 @@ Quiet time
 ==========
 
 After rst_n is released, the block issues no downstream command and discards
-all ds_rsp beats for QUIET ctl_clk cycles (reset value 1024). Each read that
-the downstream accepted before the reset must return within that time.
-Otherwise a late beat is taken as data of a new read.
+all ds_rsp beats for QUIET ctl_clk cycles. Each read that the downstream
+accepted before the reset must return within that time. Otherwise a late beat
+is taken as data of a new read. The register is given in the following table.
+
+========  =======  ======  ======  ==========  ==================================
+Register  Offset   Bits    Access  Reset       Content
+========  =======  ======  ======  ==========  ==================================
+QUIET     0x020    [15:0]  RW      1024        quiet time after rst_n, in ctl_clk
+                                               cycles, values under 64 act as 64
+========  =======  ======  ======  ==========  ==================================
 
 At most 64 data reads and 64 check reads can be outstanding, which is 256
 beats. The downstream returns at most one beat per cycle, so the rule for the
@@ -117,7 +125,7 @@ chip must meet the following rules.
 * Both PLL clocks run while rst_n is 0, because the ctl_clk reset is
   synchronous and needs ctl_clk edges, and the mux select settles in ck_lo.
   fc_lo names the rate in use, so that the reset does not change the rate.
-* rst_n stays 0 for at least 16 ck_lo cycles (about 35 ns), at power-up and at
+* rst_n stays 0 for at least 16 ck_lo cycles (about 34 ns), at power-up and at
   every later reset. At power-up the mux enables have no reset and settle
   within that time, and ctl_clk can carry both clocks until they have.
 
@@ -146,46 +154,155 @@ domain then returns to the reset configuration (for example QUIET = 1024), so
 a non-default QUIET must be written again after an hresetn.
 
 
-Timing at the boundary
-======================
+Clocks and timing at the boundary
+=================================
+
+Clocks
+------
+
+The clock ports are given in the following table. ctl_clk is made inside the
+block by a glitch-free mux of ck_hi and ck_lo, and ck_hi, ck_lo and hclk are
+asynchronous to each other.
+
+==========  ===========  ==========  ==================================  ==========================
+Port        Period       Frequency   Clocks inside the block             Modes
+==========  ===========  ==========  ==================================  ==========================
+ck_hi       1.066667 ns  937.5 MHz   ctl_clk in FUNC_HI, mux select      every mode
+ck_lo       2.133333 ns  468.75 MHz  ctl_clk in FUNC_LO, mux select,     every mode
+                                     fc_ack
+hclk        2.5 ns       400 MHz     AHB-Lite registers                  FUNC_HI and FUNC_LO, held
+                                                                         low in SCAN_SHIFT
+scan_clk    10 ns        100 MHz     every scan flop, in shift only      SCAN_SHIFT, held low
+                                                                         otherwise
+==========  ===========  ==========  ==================================  ==========================
+
+The controller core balances its own clock against the block's port
+registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
+320 +/- 25 ps after the ck_lo pin in FUNC_LO, as one tree behind the mux
+serves both PLL inputs. The targets of the ctl_clk tree at SS and the figures
+measured on the layout of run F3 with extracted parasitics are given in the
+following table. The ctl_clk figures come from the project's clock-tree check,
+the hclk figure from the sign-off run F3.
+
+=======================================  ===============  ==========  ==========
+Figure at SS                             Target           FUNC_HI     FUNC_LO
+=======================================  ===============  ==========  ==========
+port-register latency from the PLL pin   295 to 345 ps    312.7 to    314.6 to
+                                                           320.1 ps    322.0 ps
+insertion delay to the latest sink       350 ps or less   325.7 ps    327.6 ps
+skew between sinks                       80 ps or less    16.6 ps     16.6 ps
+hclk mean arrival at the AHB registers                    111.8 ps    111.8 ps
+=======================================  ===============  ==========  ==========
+
+The sinks are every flop and macro clock pin on the ctl_clk tree. The hclk
+figure is counted from the hclk pin, and the AHB-Lite master balances against
+it as the controller does against ctl_clk.
 
 Budgets
 -------
 
-The port budgets are shares of the ctl_clk period, counted from the mean
-ctl_clk arrival at the block's port registers, which lies 320 +/- 25 ps after
-the ck_hi pin in FUNC_HI and after the ck_lo pin in FUNC_LO. The controller
-core balances its own clock against that arrival. The part of each period
-given to the controller is the following.
+The port budgets are shares of the clock period, counted from the mean
+arrival of the port's clock at the block's port registers (ctl_clk for us_*
+and ds_*, hclk for the AHB-Lite ports and scan_clk in SCAN_SHIFT). The part of
+each period given to the outside of the block is the following.
 
-===============  =========  ============  ============  ===========================
-Ports            Direction  FUNC_HI       FUNC_LO       Controller's part
-===============  =========  ============  ============  ===========================
-us_*             in         480 ps        960 ps        launch and wire to the pin
-us_*             out        480 ps        960 ps        wire from the pin and setup
-ds_*             in         530 ps        1060 ps       launch and wire to the pin
-ds_*             out        430 ps        860 ps        wire from the pin and setup
-h*               in, out    1100 ps       1100 ps       as for us_*, on hclk
-every port,      in, out    4 ns          4 ns          tester, on scan_clk
-SCAN_SHIFT
-===============  =========  ============  ============  ===========================
+==========================  =========  =======  =======  ==========  ===========================
+Ports                       Direction  FUNC_HI  FUNC_LO  SCAN_SHIFT  Outside the block
+==========================  =========  =======  =======  ==========  ===========================
+us_*                        in         480 ps   960 ps   4 ns        launch and wire to the pin
+us_*                        out        480 ps   960 ps   4 ns        wire from the pin and setup
+ds_*                        in         530 ps   1060 ps  4 ns        launch and wire to the pin
+ds_*                        out        430 ps   860 ps   4 ns        wire from the pin and setup
+AHB-Lite ports, hresetn     in, out    1100 ps  1100 ps  4 ns        as for us_*
+scan_in, scan_out           in, out                      4 ns        tester
+==========================  =========  =======  =======  ==========  ===========================
 
-The block assumes that each input is driven by a BUFx4_ASAP7_75t_R and each
-output drives 5 fF. Setup uncertainty is 32 ps at 937.5 MHz and 64 ps at
-468.75 MHz, and hold uncertainty 8 ps.
+The minimum delay is 0 on every port, so an input may change right after the
+reference edge, and an output holds its value until that edge. The block
+assumes that each input is driven by a BUFx4_ASAP7_75t_R and that each output
+drives 5 fF. Setup uncertainty is 32 ps in FUNC_HI, 64 ps in FUNC_LO and 300 ps
+in SCAN_SHIFT on every clock, and hold uncertainty is 8 ps.
 
-Asynchronous ports
-------------------
+Asynchronous and static ports
+-----------------------------
 
 fc_req, fc_lo and rst_n are sampled through synchronizers, and fc_ack and irq
-come from registers (fc_ack in ck_lo, irq in hclk). Their delays are bounded
-at 1.0 ns inside the block and have no timing relation to any clock at the
-boundary. scan_mode and scan_en are static in the functional modes and must be
-0 there.
+come from registers (fc_ack in ck_lo, irq in hclk). Their delays inside the
+block are bounded at 1.0 ns in every mode and have no timing relation to any
+clock at the boundary, so the top times them only up to its own synchronizers.
+scan_mode and scan_en are static, as section 7.1 gives.
 
+Hold at the top
+---------------
+
+Hold is checked inside the block at SS and FF in FUNC_HI and FUNC_LO. Hold
+paths inside a block read a few picoseconds worse when the top is timed flat
+than in the block's own sign-off, and 4 to 6 ps has been seen on ASAP7 tops.
+The top should therefore keep at least 6 ps of hold margin on its paths to
+and from the block's ports, in both rate modes.
+
+
+Outline and pins
+================
+
+Outline
+-------
+
+The outline is frozen. Its figures are given in the following table, with
+coordinates in um from the south-west corner of the die.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+die               214.436 x 97.470 um (20,901 um2), long edge north
+core              210.114 x 93.150 um, 345 rows of 0.270 um, 2.16 um inside
+                  the die edge
+routing layers    M1 to M7, blocked over the whole outline in the LEF
+signal pins       M5, 0.024 x 0.240 um, 0.144 um apart, on the north and
+                  south edges only
+supply pins       VDD and VSS on alternate vertical M7 straps, 0.544 um wide,
+                  each net at a 10.8 um pitch (VDD at x 13.014 to 207.414,
+                  VSS at x 7.614 to 202.014), from the south to the north edge
+macros            15 along the south edge of the core, in a west group up to
+                  x 76.9 and an east group from x 98.4
+================  ===========================================================
+
+Pin placement
+-------------
+
+The pin groups are given in the following table, west to east, with the x of
+the first and the last pin centre. The north groups follow the core's order,
+and the south pins lie in the gap between the two macro groups. Within a group
+the ports follow the order of the table and the bits ascend.
+
+=======  =================================  ======  ==================  ===============================
+Edge     Group                              Pins    x (um)              Ports, west to east
+=======  =================================  ======  ==================  ===============================
+north    upstream request                   354     20.940 to 71.772    us_req_valid, us_req_ready,
+                                                                        us_req_cmd, us_req_data,
+                                                                        us_req_be
+north    upstream read return               269     71.916 to 110.508   us_rsp_valid, us_rsp_ready,
+                                                                        us_rsp_data, us_rsp_tag,
+                                                                        us_rsp_err, us_rsp_last
+north    downstream read return             257     110.652 to 147.516  ds_rsp_valid, ds_rsp_data
+north    downstream command and write data  317     147.660 to 193.164  ds_cmd_valid, ds_cmd_ready,
+                                                                        ds_cmd, ds_wdata, ds_wmask
+north    rate change                        3       193.308 to 193.596  fc_req, fc_lo, fc_ack
+south    AHB-Lite                           86      78.588 to 90.828    hsel, haddr, htrans, hwrite,
+                                                                        hsize, hwdata, hready,
+                                                                        hrdata, hreadyout, hresp
+south    interrupt                          1       90.972              irq
+south    clocks and resets                  6       91.116 to 91.836    ck_hi, ck_lo, hclk, scan_clk,
+                                                                        rst_n, hresetn
+south    test                               34      91.980 to 96.732    scan_mode, scan_en, scan_in,
+                                                                        scan_out
+=======  =================================  ======  ==================  ===============================
+
+The north edge carries 1,200 pins and the south edge 127. The pin centres lie
+0.120 um inside the die edge.
 
 Pin file
-========
+--------
 
 The pin file lists all signal pins of the block, one line per pin, with four
 fields separated by spaces. Lines that begin with # are comments. The fields
@@ -201,39 +318,133 @@ offset     centre of the pin along the edge, in um from the middle of the
            edge, negative to the west, with three decimals
 =========  ==================================================================
 
-The offsets are whole multiples of 0.144 um, so every pin lies on an M5 track
-once the middle of the edge is snapped to a track. The north pins follow the
-order west to east: upstream request, upstream read return, downstream read
-return, downstream command and write data, rate change, with bits ascending
-within each port. The south pins hold, west to east, the AHB-Lite ports, irq,
-the clock and reset pins (centred on the edge) and the test pins. The file is
-generated from the port list of the top module, and the layout places the pins
-from it. The supply pins are on M7 and are given by the LEF.
+The layout snaps the middle of the edge to the nearest M5 track, which is
+x = 107.196 um, and adds the offset. Every offset is a whole number of
+0.048 um tracks, so every pin lies on a track. Neighbouring pins are three
+tracks apart, and the south pins are moved 407 tracks (19.536 um) west of the
+middle, into the gap between the macro groups. The file is generated from the
+port list of the top module, and the layout places the pins from it.
+
+
+Test
+====
+
+Test-mode setup
+---------------
+
+Only scan shift is constrained and signed off (SCAN_SHIFT). The test ports and
+the clocks must be held as in the following table.
+
+==========  ==========================  ======================================
+Port        FUNC_HI and FUNC_LO         SCAN_SHIFT
+==========  ==========================  ======================================
+scan_mode   0                           1
+scan_en     0                           1
+scan_clk    held low                    10 ns, shifts every chain
+scan_in     tied to 0                   tester data, 4 ns budget
+scan_out    reads 0                     chain outputs, 4 ns budget
+hclk        running, 2.5 ns             held low
+ck_hi       running, 1.066667 ns        running
+ck_lo       running, 2.133333 ns        running
+==========  ==========================  ======================================
+
+While scan_mode is 1, scan_clk clocks both the ctl_clk and the hclk trees.
+Both PLL clocks must still run, because the mux select logic stays on them,
+and because each clock-mux gate takes the scan_mode gating only in a low
+phase of its own clock. A gate whose clock stopped high would hold ctl_clk
+high and block scan_clk. scan_out is gated by scan_mode, so it reads 0 in
+functional operation.
+
+Scan chains
+-----------
+
+The chains are given in the following table. No chain mixes the two trees.
+
+=======  ==========  ===================================================
+Chains   Tree        Flops per chain
+=======  ==========  ===================================================
+15       ctl_clk     526 or 527
+1        hclk        148
+=======  ==========  ===================================================
+
+The 29 flops of the clock control are left off the chains (mux select,
+rate-change handshake, reset and crossing synchronizers). The chains are
+stitched by location, each over a vertical strip of its tree's flops, north on
+the west half of the strip and back south on its east half, so both ends lie
+near the south pins. They are numbered 0 to 15 west to east by their first
+flop, and chain i runs from scan_in[i] to scan_out[i]. The hclk chain serves
+the AHB-Lite registers near the centre and takes a middle number (6 in the
+stitched placement of the current netlist). Each flop passes its QN output to
+the next, so a bit is inverted at every stage. The order and inversion of
+every chain follow from the delivered netlist.
+
+
+Power and IR drop
+=================
+
+The power and the static IR drop of the block are given in the following
+table. The figures come from the sign-off run F3, in FUNC_HI at TT
+(0.7 V), with the switching activity of the testbench's workload run, which
+is sustained sequential reads over sixteen rows with writes and a flush around
+them. The register files have typical-only views, so the figures are
+estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and 0.9 mW
+for each 64x64 macro.
+
+==========================  ==============  ===============
+Figure                      Limit           Value
+==========================  ==============  ===============
+power, whole block                          47.7 mW
+power in the 15 macros                      32.3 mW
+static IR drop, VDD         2% (14 mV)      0.68% (4.8 mV)
+static IR drop, VSS         2% (14 mV)      0.30% (2.1 mV)
+==========================  ==============  ===============
+
+The drop is measured from the block's M7 pins. The drop of the chip's grid up
+to those pins adds to it, so the chip's IR budget must hold both, with the 2%
+counted as the block's share.
 
 
 Hand-off views
 ==============
 
-The block is delivered with the following views, built from one routed
-database.
+The block is delivered with the views of the following table, all built from
+the final routed database by the hand-off target of the build (make views).
 
-=========================  ====================================================
-View                       Content
-=========================  ====================================================
-GDS                        layout, with the macros merged
-LEF                        abstract with pins and routing blockages
-Liberty                    one timing model per mode (FUNC_HI, FUNC_LO,
-                           SCAN_SHIFT) and corner (SS, TT, FF)
-Verilog netlist            final netlist with scan, without taps, fill and
-                           decap, and a physical netlist with all cells and
-                           supply connections
-SPEF                       extracted parasitics, one per corner
-SDC                        the block's constraints of each mode
-pin file                   section 6
-=========================  ====================================================
+================  ===================================  ==========================================
+View              Files                                Content
+================  ===================================  ==========================================
+GDS               iecc.gds                             layout merged with the kit's cell
+                                                       layouts, with the register files as
+                                                       empty cells, because the kit has no
+                                                       layout for them
+LEF               iecc.lef                             abstract with the outline, the signal
+                                                       pins as the pin file places them, the
+                                                       M7 supply pins and blockages on M1 to M7
+netlist           iecc.v                               final netlist with scan, without taps,
+                                                       fill and decap
+physical netlist  iecc_physical.v                      every cell, with supply connections
+SPEF              iecc_ss.spef, iecc_tt.spef,          extracted parasitics, one file per
+                  iecc_ff.spef                         corner
+SDC               iecc_func_hi.sdc,                    constraints of FUNC_HI, FUNC_LO and
+                  iecc_func_lo.sdc,                    SCAN_SHIFT, with iecc_func.sdc and
+                  iecc_scan_shift.sdc                  iecc_common.sdc, which they read
+Liberty           iecc_MODE_CORNER.lib                 timing model of each mode (FUNC_HI,
+                                                       FUNC_LO, SCAN_SHIFT) and corner (SS,
+                                                       TT, FF), nine files
+================  ===================================  ==========================================
 
-The Liberty models carry the block's own on-chip variation derates (5% on
-cells and nets, 10% on the macros), so the top level must not derate the
-block's arcs again. The models leave out timing exceptions given with -through
-or -to, which are the 1.0 ns bounds on the crossings and on the paths to fc_ack
-and irq. Those bounds are met inside the block and need no check at the top.
+Each Liberty view is written in a session of its own, with the libraries of
+one corner loaded, the SPEF of that corner and the SDC of its mode without
+set_driving_cell, so that the top's own driver is timed at each input. The
+register files have a typical view only, which serves all three corners. The
+kit's extraction rules hold one model, so the three SPEF files carry the same
+parasitics. The build checks that the clock-to-output delay of every mode
+grows from FF over TT to SS, and that each Liberty view has every signal pin
+of the layout.
+
+The SDC of each mode sets the block's on-chip variation derates (5% on cells
+and nets, 10% on the macros), and the Liberty views are timed with them, so
+the top must not derate the block's arcs again. The SDC files find the mean
+clock arrival with the helper of the sign-off command (at_mean_arrival), so a
+top that reads them needs that helper. The pin file of section 6.3 is
+delivered with the views.

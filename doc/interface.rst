@@ -119,7 +119,8 @@ scan_out    out  16     scan_clk    scan chain outputs, 0 while scan_mode is 0
 ==========  ===  =====  ==========  ==================================================
 
 While scan_mode is 1, scan_clk clocks both the ctl_clk domain and the hclk
-domain, and ck_hi, ck_lo and hclk are not used. With scan_en at 0, the
+domain. hclk must be held low, and ck_hi and ck_lo must keep running, because
+the clock gates of the mux take scan_mode only in a low phase of their clock. With scan_en at 0, the
 registers are then served on the AHB-Lite port as in functional operation,
 with scan_clk in place of hclk.
 
@@ -534,7 +535,10 @@ Request queue and write buffer
 
 The request queue holds 64 translated requests and the write buffer holds 64
 granules. A write takes a slot with its first beat and frees it when its data
-write has been issued. us_req_ready is 0 when the next beat cannot be stored.
+write enters the downstream command queue, whose last entry drives ds_cmd.
+With the downstream stopped, exactly 64 writes are accepted. A write that
+waits in that queue is outstanding at the ports but holds no slot.
+us_req_ready is 0 when the next beat cannot be stored.
 Which resource ran out is not visible at the ports.
 
 Macro ports
@@ -573,7 +577,8 @@ directly follows a miss, because a returning check beat is forwarded to the
 syndrome stage of beats waiting in the merge buffer. Hits after a miss can
 take n + 6 until a gap in ds_rsp lets the pipeline catch up. When us_rsp_ready
 falls, the beats behind the stalled one are replayed from the merge buffer,
-which costs three cycles for each stall.
+which costs five cycles for each stall. The beat directly behind a stalled
+beat is offered six cycles after it.
 
 Measured figures
 ----------------

@@ -155,9 +155,10 @@ south    interrupt and test                        35
 The north edge carries 1,200 pins. M5 is vertical with a 0.048 um track pitch,
 so a pin pitch of 0.144 um (every third track) leaves two free tracks between
 neighbouring pins. The pins are placed at that pitch without gaps, centred on
-the edge, so they span 172.7 um of the 224 um edge and leave about 25 um free
-at each end. The south pins are placed the same way, with the clock and reset
-pins at the centre. The pin file is generated from the port list of the top
+the edge, so they span 172.7 um of the 214.4 um edge and leave about 21 um
+free at each end. The south pins are placed at the same pitch in the gap
+between the two macro groups (section 5.2), 19.5 um west of the middle of the
+edge. The pin file is generated from the port list of the top
 module, and its format is given in the Integration Notes, section 6.
 
 Port budgets
@@ -197,33 +198,53 @@ Units and pipeline
 Units
 -----
 
-The units are listed in the following table in data-flow order. The cell
-figures are the plan's estimates for CC_ENTRIES = 64, scan included, and are
-replaced by the synthesized counts after the first synthesis.
+The units are listed in the following table in data-flow order. The planned
+cells are the plan's estimates for CC_ENTRIES = 64, scan included. The
+synthesized cells are counted in a synthesis of the current RTL at the slow
+corner, with the settings of the flow and each unit kept as a module, before
+scan, clock tree and repair. Macros are not counted as cells.
 
-=====================  ==============================================  ======================  ======
-Module                 Function                                        Macros                  Cells
-=====================  ==============================================  ======================  ======
-iecc_req_in            request port registers, write-buffer slots                              3,000
-iecc_mapper            G / 28 and G mod 28, bank, row and column                               3,000
-iecc_req_queue         64 translated requests                          1 x 64x64               1,500
-iecc_wbuf              64-granule write buffer and byte enables        4 x 128x64, 1 x 64x64   3,000
-iecc_sched             hazard table, credits, issue, RMW and                                   6,000
+=====================  ==============================================  ======================  =======  ===========
+Module                 Function                                        Macros                  Planned  Synthesized
+=====================  ==============================================  ======================  =======  ===========
+iecc_req_in            request port registers, write-buffer slots                              3,000    1,672
+iecc_mapper            G / 28 and G mod 28, bank, row and column                               3,000    821
+iecc_req_queue         64 translated requests                          1 x 64x64               1,500    366
+iecc_wbuf              64-granule write buffer and byte enables        4 x 128x64, 1 x 64x64   3,000    543
+iecc_sched             hazard table, credits, issue, RMW and                                   6,000    3,066
                        write-back sequencing
-iecc_ccache            16 sets of 4 ways, tags, valid, filled, fill    4 x 128x64, 1 x 64x64   7,000
+iecc_ccache            16 sets of 4 ways, tags, valid, filled, fill    4 x 128x64, 1 x 64x64   7,000    12,161
                        pending and LRU in flops
-iecc_wpath             RMW merge, four encoders per beat, ds write                             7,000
+iecc_wpath             RMW merge, four encoders per beat, ds write                             7,000    3,614
                        data
-iecc_merge             merge buffer, 128 beats                         4 x 128x64              3,000
-iecc_rpath             four decoders per beat, error status, read                              9,000
+iecc_merge             merge buffer, 128 beats                         4 x 128x64              3,000    8
+iecc_rpath             four decoders per beat, error status, read                              9,000    11,797
                        return
-iecc_regs              AHB-Lite registers, crossings to ctl_clk                                3,500
-iecc_clk_ctrl          clock mux, test mux, rate-change handshake,                             150
+iecc_regs              AHB-Lite registers, crossings to ctl_clk                                3,500    1,511
+iecc_clk_ctrl          clock mux, test mux, rate-change handshake,                             150      84
                        reset synchronizers
-(top level)            port registers, clock gates, clock tree, hold                           6,000
+(top level)            port registers, clock gates, clock tree, hold                           6,000    66
                        repair
-total                                                                  12 x 128x64, 3 x 64x64  52,150
-=====================  ==============================================  ======================  ======
+total                                                                  12 x 128x64, 3 x 64x64  52,150   35,709
+=====================  ==============================================  ======================  =======  ===========
+
+The estimate was furthest off for the check cache, with 12,161 cells against
+7,000, because the tags and state of its 64 entries take 2,219 flops, and each
+flop of the kit comes with an inverter on its QN output and an AO32 that loads
+or holds it. The port registers and clock gates were written inside the units,
+so the top level holds only 66 cells of glue until the clock tree and hold
+repair are added. The flat netlist that the layout takes names only registers
+and macros by unit, so it is counted as a whole in the following table. It has
+705 cells fewer than the synthesis with kept units, because logic is optimized
+across their borders, and the same 8,081 registers.
+
+=============================================  ======  ======
+Netlist                                        Cells   Macros
+=============================================  ======  ======
+synthesis with the units kept as modules       35,709  15
+synthesis, flat                                35,004  15
+placed, after clock tree and hold repair       41,725  15
+=============================================  ======  ======
 
 The macro instances have fixed names, because the floorplan script finds them
 by name. They are u_req_queue/u_rq_ram, u_wbuf/u_be_ram, u_wbuf/u_data_ram_0
@@ -250,12 +271,24 @@ than the estimate (section 5.1).
 RTL freeze
 ----------
 
-The RTL is frozen at commit e257064. The first whole sign-off run of that
-netlist, on a routed layout, met setup in FUNC_HI at the slow corner by
+The RTL was first frozen at commit e257064. The first whole sign-off run of
+that netlist, on a routed layout, met setup in FUNC_HI at the slow corner by
 45.9 ps and passed the bench, coverage, equivalence, RTL and crossing checks.
 Its other misses lie in the layout flow and the testbench, so they call for no
-RTL change. A later RTL change needs a reason from a report, a review or a
-failing test, and is recorded with it.
+RTL change.
+
+A review then found that the block took only 63 writes with the downstream
+stopped, although the write buffer holds 64 granules. Because us_req_ready is
+registered from internal state alone, its slot bound kept a spare slot for a
+write taken at the edge that loads it. That spare is not needed, because the
+beat after the first beat of a write is always its second, and two writes
+never start at consecutive edges. The bound was made exact, and the freeze
+moved to commit bd5ab7d, which carries this change. The bench, synthesis and
+the equivalence of the synthesized netlist were run again on that commit, and
+the whole sign-off run F3 of the Runs record was made on its layout.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is recorded with it.
 
 Mapper
 ------
@@ -325,53 +358,89 @@ rounded to a first die of about 224 x 102 um. Utilization is the placed
 standard cells, taps included, and macros over the core area, without fill or
 decap.
 
-The floorplan script derives the outline from the synthesized netlist rather
-than from this estimate. It adds the area of the scan flops swapped in later,
-allows 12% of growth for taps, clock tree and repair, divides by 53%, and
-solves for a die of aspect 2.2 with a 2.16 um core margin, snapped to the
-0.270 um rows and 0.054 um sites. The outline is fixed at RTL freeze from the
-area measured after clock-tree build and hold repair.
+The outline was derived from the synthesized netlist rather than from this
+estimate: the area of the scan flops swapped in later is added, 12% is allowed
+for taps, clock tree and repair, the sum is divided by 53%, and a die of aspect
+2.2 with a 2.16 um core margin is solved for and snapped to the 0.270 um rows
+and 0.054 um sites. At RTL freeze this gave 345 rows, a die of 214.436 x
+97.470 um (20,901 um2) and a core of 210.114 x 93.150 um, which is now frozen.
+The floorplan script builds that outline and reports how many rows the current
+netlist alone would give.
 
 Placement
 ---------
 
-The north pin groups occupy the spans of the following table, for a die 224 um
-wide. They follow from the pin counts of section 3.1 at the 0.144 um pitch.
+The north pin groups occupy the spans of the following table, on the die
+214.436 um wide. They follow from the pin counts of section 3.1 at the
+0.144 um pitch, centred on the edge.
 
 ===================================  ======  ================
 Group                                Pins    x (um)
 ===================================  ======  ================
-upstream request                     354     25.7 to 76.6
-upstream read return                 269     76.7 to 115.3
-downstream read return               257     115.5 to 152.3
-downstream command and write data    317     152.5 to 198.0
-rate change                          3       198.1 to 198.4
+upstream request                     354     20.9 to 71.8
+upstream read return                 269     71.9 to 110.5
+downstream read return               257     110.7 to 147.5
+downstream command and write data    317     147.7 to 193.2
+rate change                          3       193.3 to 193.6
 ===================================  ======  ================
 
-The macros stand upright in one row along the south edge, flush with the core.
-Each macro has its pins on one long edge (M4), and each pin edge faces a
-channel of 5.4 um, which is kept free of standard cells during global
-placement. Neighbouring macros either face each other across one shared
-channel or stand back to back, so the row needs the channels of the following
-table.
+The macros stand in one row along the south edge of the core. Each macro has
+its pins on one long edge (M4), and each pin edge faces a channel that has no
+rows, so that no cell stands in front of the pins. Neighbouring macros either
+face each other across one shared channel or stand back to back, in the order
+that the data flow sets: the request queue and the write buffer in the west
+group, under the upstream pins, and the merge buffer and the check cache in
+the east group, under the downstream pins. The two groups turn their backs to
+the centre gap, which holds the south pins. The row is given in the following
+table, west to east.
 
-==========  ===================================  ======  ========  ========
-Group       Macros, west to east                 Count   Channels  Width
-==========  ===================================  ======  ========  ========
-west        request queue, byte enables,         6       3         66.4 um
-            write-buffer data 0 to 3
-east        merge buffer 0 to 3, check-cache     9       5         102.2 um
-            data 0 to 3, dirty masks
-==========  ===================================  ======  ========  ========
+==========  ============================================  ==========================
+Group       Macros and orientation                        Channels
+==========  ============================================  ==========================
+west        request queue R180, byte enables R0,          3 shared, 8.1 um
+            write data 0 R180, 1 R0, 2 R180, 3 R0
+east        merge buffer 0 R180, 1 R0, 2 R180, 3 R0,      4 shared, 8.1 um,
+            check-cache data 0 R180, 1 R0, 2 R180, 3 R0,  1 at the east edge, 5.4 um
+            dirty masks MY
+==========  ============================================  ==========================
 
-With a core about 219.7 um wide (2.16 um margin on each side), the gap between
-the groups at the centre of the south edge is about 51 um. It holds the AHB
-registers and lies under the south pins. The east group lies under the
-downstream return and command pins. The clock mux and the root of the ctl_clk
-tree are placed at the centre of the die.
+The groups are 74.7 um and 113.5 um wide, so the centre gap is 21.5 um
+(x 76.9 to 98.4 um). The 127 south pins span 18.1 um at the 0.144 um pitch and
+are centred in the gap, so that no pin lies under a macro or in a pin channel.
+
+Channel widths follow from the pins of one edge. A 128x64 macro has 146
+signal pins on its edge (64 read data, 64 write data, 14 address, 2 enables
+and 2 clocks) at the 0.144 um pitch, and its 64 write-mask pins share one tie
+net. Every pin is reached on M4 from the first M5 track outside the edge,
+from where its net either climbs to M6 and leaves sideways, or runs north in
+the channel on M5 and M7. The free tracks are given in the following table.
+
+==========================================  ==========  =========  ==========
+Tracks                                      M5          M6         M7
+==========================================  ==========  =========  ==========
+pitch                                       0.048 um    0.064 um   0.064 um
+core strap, width and pitch (um)            0.12/5.4    0.288/5.4  0.544/10.8
+free tracks in a 5.4 um channel             108         \-         74 to 84
+free tracks in an 8.1 um channel            159 to 163  \-         116 to 126
+free M6 tracks per 0.144 um of edge height  \-          2.1        \-
+==========================================  ==========  =========  ==========
+
+A channel of 5.4 um gives one edge's 146 nets about 184 vertical tracks
+(80% used), and a shared channel of 8.1 um gives two edges' 292 nets about 285
+vertical tracks, so in a shared channel part of the nets must leave sideways
+on M6. Where two facing macros stand the same way up, both read-data buses
+leave at the same heights and need two of the 2.1 free M6 tracks at every
+pin height, which left the router no room for the stubs of neighbouring pins
+(run record Closure Routing). The east-pin macro of each facing pair is
+therefore turned top to bottom (R180). Its read data then leave at 24.5 to
+33.6 um and its write data at 14.9 to 24.0 um, against 0 to 9.1 um and 9.6
+to 18.7 um for its neighbour, so the two data buses overlap only over
+3.8 um, and elsewhere each pin height carries one bus on 2.1 free tracks.
 
 Each macro is placed so that its M4 pins lie midway between two M5 tracks, and
-back-to-back macros stand 0.05 um apart. The kit's macro pins lie within the
+back-to-back macros stand 0.05 um apart. A macro turned top to bottom stands
+0.024 um above the core edge, so that its pins lie on the M4 tracks, as they
+do on an upright macro at the edge. The kit's macro pins lie within the
 end-of-line distance of the macro's own M4 supply rails, so the router must
 reach each pin from the channel side, which the half-track position allows.
 
@@ -387,7 +456,7 @@ Clock tree
 ==========
 
 ctl_clk has one tree from the mux output at the centre of the die. It serves
-about 11,000 flops and the 30 gated macro clock pins. The budget from either
+about 7,900 flops and the 30 gated macro clock pins. The budget from either
 PLL pin to the port registers is given in the following table.
 
 =====================================================  ========
@@ -523,6 +592,19 @@ reset_ahb      hresetn alone, in a data phase and with a transfer in the first
 regs           reset values, access rules, error log, counters, interrupt and
                FLUSH
 =============  ================================================================
+
+The wbuf_fill run stops the downstream and offers whole-word and partial writes
+to distinct granules until the upstream port takes no more. Exactly 64 writes
+must then be held, and the next one must stay offered. The run then lets 24
+data writes through, so that read-modify-writes keep their slots while the
+whole-word writes behind them free theirs, and fills the freed slots again to
+64. The fill is repeated before a reset of the ctl_clk domain, and the write
+offered through the reset must be taken at the first edge at which the port
+can take one. The data and check bytes of every write are checked against the
+reference model, and a third of the granules is read back. The backpressure
+run also checks that the beat directly behind a stalled beat is offered
+exactly six cycles after it, which is the five-cycle replay of the Interface
+specification, section 10.2.
 
 The check-cache and read-modify-write protocol is model-checked in Murphi
 before the scheduler and cache RTL is written. One model covers the messages
