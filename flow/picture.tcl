@@ -22,7 +22,8 @@ foreach kind {Signal Clock Power Ground} {
     gui::set_display_controls "Nets/$kind" visible true
 }
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/M7" visible false
-gui::set_display_controls "Layers/V6" visible false
+foreach layer {V6 M7} {
+    gui::set_display_controls "Layers/$layer" visible false
+}
 gui::set_display_controls "Misc/Instances/Names" visible false
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
