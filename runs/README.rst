@@ -68,6 +68,7 @@ that the run did not report.
    "L5", "S4 netlist, flow of commit e57b75a", "finish and GDS", "+38.0", "0", "+5.5", "25", "0", "10,366", "35,019"
    "X1", "L5 database, routing/drc/slack/electrical checks", "sign-off, these checks pass", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "n/r", "35,019"
    "F3", "L5 database (files of commit 004d463), whole sign-off with --record", "sign-off, PASS", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "6,238.3 + 4,073.0", "41,725 placed"
+   "R1", "clean clone of commit 5e77ce8, make signoff with --release", "release sign-off, PASS", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "6,238.3 + 4,073.0", "41,725 placed"
 
 Notes on the table
 ==================
@@ -108,8 +109,9 @@ Record                           Runs       Decision
 `first_signoff.rst`_             L3, F1, E4 scan inputs held in the functional modes
 `closure_routing.rst`_           C1 to C7   no rows in the pin channels, one tie per macro
 `port_buffers_shift_hold.rst`_   F2, P1     port buffers and shift hold not kept: shorts
-`closure_signoff.rst`_           A1 to X1   staggered macro buses, routing from M2, shift mode
+`closure_signoff.rst`_           A1 to F3   staggered macro buses, routing from M2, shift mode
                                             repaired with its own parasitics, every port buffered
+`release_1_0.rst`_               R1         release 1.0 signed off from a clean checkout
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -121,3 +123,4 @@ Record                           Runs       Decision
 .. _closure_routing.rst: closure_routing.rst
 .. _port_buffers_shift_hold.rst: port_buffers_shift_hold.rst
 .. _closure_signoff.rst: closure_signoff.rst
+.. _release_1_0.rst: release_1_0.rst

@@ -91,6 +91,18 @@ stands where the pin file puts it, each Liberty view has every signal pin of
 the layout, and each mode's clock-to-output grows from FF over TT to SS. The
 Liberty views were not compared with flat timing at a top level.
 
+## Release
+
+Release 1.0 is commit 5e77ce8. Run R1 (runs/release_1_0.rst) built it from a
+clean clone with `make signoff SIGNOFF_FLAGS=--release` in 28 minutes and
+ended **SIGNOFF PASS** under the release bars, with every own check passing
+and the record check within its bounds of runs/signoff.csv. Its layout is
+the same file as that of run F3, so the figures above hold for the release.
+Closed in it: the macro-row routing, SCAN_SHIFT and output hold, port
+buffers, the 64-write buffer capacity, the mutant tests, the floorplan check
+on the routed layout, the hand-off views and the integration notes. Nothing
+is open in signoff/pending. The weaknesses below stay listed.
+
 ## Known weaknesses
 
 - A whole-word write waits until no read or write pins its check-cache entry,
