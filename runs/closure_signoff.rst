@@ -128,3 +128,10 @@ Not checked
 
 B3 and X1 ran only the checks named above. The sign-off DRC deck ran on 44 of
 the die's 220 windows in every run. B3 was not taken to a whole sign-off run.
+
+L5 went to detailed routing with 25 global-route edges over capacity, each by
+one track (10 on M2, 8 on M4, 7 on M6), near the channel mouths of
+u_merge/u_mb_ram_2 and u_mb_ram_3 and of u_ccache/u_data_ram_0 (x 139 to
+153 um, y 36 to 45 um). Detailed routing cleared them without a marker, so no
+further change was made for them; the M5 and M6 usage along each pin edge was
+not read out of the congestion report for L5.
