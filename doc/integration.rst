@@ -180,9 +180,10 @@ The controller core balances its own clock against the block's port
 registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
 320 +/- 25 ps after the ck_lo pin in FUNC_LO, as one tree behind the mux
 serves both PLL inputs. The targets of the ctl_clk tree at SS and the figures
-measured on the layout of run F3 with extracted parasitics are given in the
-following table. The ctl_clk figures come from the project's clock-tree check,
-the hclk figure from the sign-off run F3.
+measured on the layout of release 1.0 (runs F3 and R1, which built the same
+layout) with extracted parasitics are given in the following table. The
+ctl_clk figures come from the project's clock-tree check, the hclk figure
+from the sign-off runs.
 
 =======================================  ===============  ==========  ==========
 Figure at SS                             Target           FUNC_HI     FUNC_LO
@@ -383,8 +384,9 @@ Power and IR drop
 =================
 
 The power and the static IR drop of the block are given in the following
-table. The figures come from the sign-off run F3, in FUNC_HI at TT
-(0.7 V), with the switching activity of the testbench's workload run, which
+table. The figures come from the sign-off runs F3 and R1 of release 1.0, in
+FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
+workload run, which
 is sustained sequential reads over sixteen rows with writes and a flush around
 them. The register files have typical-only views, so the figures are
 estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and 0.9 mW
