@@ -386,9 +386,8 @@ Power and IR drop
 The power and the static IR drop of the block are given in the following
 table. The figures come from the sign-off runs F3 and R1 of release 1.0, in
 FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
-workload run, which
-is sustained sequential reads over sixteen rows with writes and a flush around
-them. The register files have typical-only views, so the figures are
+workload run, which is sustained sequential reads over sixteen rows with
+writes and a flush around them. The register files have typical-only views, so the figures are
 estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and 0.9 mW
 for each 64x64 macro.
 
