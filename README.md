@@ -150,8 +150,8 @@ its bad input, which must fail. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner and the SLVT share check |
 | `make place`, `make cts`, `make route`, `make final` | the layout flow, one saved database per stage, to the GDS and picture |
-| `make signoff` | the layout to GDS, the whole sign-off run and the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty per mode and corner, netlists, SPEF per corner, SDC per mode |
+| `make signoff` | the layout to GDS, the project's own checks, the hand-off views and the whole sign-off run; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews runs/signoff.csv |
+| `make views` | hand-off views: GDS, LEF (checked against the pin file), Liberty per mode and corner, netlists, SPEF per corner, SDC per mode |
 | `make own-checks` | SLVT share, floorplan, clock tree, scan shift, four-state and clock-phase checks |
 | `make model` | the Murphi models of the check-cache protocol (outside CI; needs the rumur package) |
 
