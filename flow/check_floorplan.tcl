@@ -317,14 +317,18 @@ if {[llength $high]} {
 # Scan
 # -----------------------------------------------------------------------------
 
+# Spare cells are counted apart, and their flops belong on no chain.
 set scan_flops {}
 set plain {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    set name   [string map {\\ {}} [$inst getName]]
+    if {[string match $spare_pattern $name]} {
+        if {![string match TIE* $master]} { lappend spares $inst }
+    } elseif {[string match SDFH* $master]} {
         lappend scan_flops $inst
     } elseif {[regexp {^DFF} $master]} {
-        set name [string map {\\ {}} [$inst getName]]
         set kept 0
         foreach pattern $scan_keep_plain {
             if {[string match $pattern $name]} { set kept 1 }
@@ -421,20 +425,146 @@ if {![llength $stitched]} {
             dict set on_chain $next $index
             incr length
             set net [[$next findITerm QN] getNet]
+            if {$net eq "NULL"} break
         }
         set out [$block findBTerm "scan_out\[$index\]"]
-        if {$out eq "NULL" || [$out getNet] eq "NULL" || ![reaches $net [$out getNet] 4]} {
+        if {$net eq "NULL" || $out eq "NULL" || [$out getNet] eq "NULL" || ![reaches $net [$out getNet] 4]} {
             fault "scan chain $index does not end on scan_out\[$index\] through its gate"
             continue
         }
         incr chains
         puts [format "      chain %2d: %5d flops" $index $length]
     }
-    if {[dict size $on_chain] != [llength $scan_flops]} {
-        fault "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
+    set off_chain [llength [lmap inst $scan_flops { expr {[dict exists $on_chain $inst] ? [continue] : $inst} }]]
+    if {$off_chain} {
+        fault "$off_chain scan flops are on no chain"
     }
-    if {$chains == $chain_count && [dict size $on_chain] == [llength $scan_flops]} {
+    foreach inst $spares {
+        if {[dict exists $on_chain $inst]} {
+            fault "spare cell [$inst getName] is on scan chain [dict get $on_chain $inst]"
+        }
+    }
+    if {$chains == $chain_count && !$off_chain && [dict size $on_chain] == [llength $scan_flops]} {
         pass "$chains scan chains hold all [llength $scan_flops] scan flops"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spares are added right after the chains are stitched, so a stitched design
+# must hold every planned cell.
+set spare_plan [dict create]
+foreach {kind master} $spare_cells {
+    dict incr spare_plan $master $spare_clusters
+}
+set spare_found [dict create]
+set clusters    [dict create]
+foreach inst $spares {
+    set name [string map {\\ {}} [$inst getName]]
+    dict incr spare_found [[$inst getMaster] getName]
+    foreach {kind master} $spare_cells {
+        if {[string match *_$kind $name]} {
+            dict set clusters [string range $name 0 end-[string length _$kind]] 1
+        }
+    }
+}
+if {![llength $spares] && ![llength $stitched]} {
+    pass "spare cells not placed yet"
+} else {
+    set counts_ok 1
+    foreach master [lsort -unique [concat [dict keys $spare_plan] [dict keys $spare_found]]] {
+        set want [expr {[dict exists $spare_plan $master] ? [dict get $spare_plan $master] : 0}]
+        set have [expr {[dict exists $spare_found $master] ? [dict get $spare_found $master] : 0}]
+        if {$have != $want} {
+            fault "$have spare $master, $want planned"
+            set counts_ok 0
+        }
+    }
+    if {[dict size $clusters] != $spare_clusters} {
+        fault "[dict size $clusters] spare clusters, $spare_clusters planned"
+        set counts_ok 0
+    }
+    if {$counts_ok} {
+        pass "[llength $spares] spare cells in [dict size $clusters] clusters as planned"
+    }
+
+    # The keep-outs of the macro stage: each pin channel from the core edge up
+    # through its mouth, and each macro with its halo.
+    set keep_outs {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set top [expr {[$box yMax] + round(($macro_halo_y + $channel_mouth) * $units)}]
+        if {[$inst getOrient] in {R0 MX}} {
+            set x0 [expr {max([$core xMin], [$box xMin] - round($macro_channel * $units))}]
+            set x1 [$box xMin]
+        } else {
+            set x0 [$box xMax]
+            set x1 [expr {min([$core xMax], [$box xMax] + round($macro_channel * $units))}]
+        }
+        lappend keep_outs [list "the pin channel of [$inst getName]" $x0 [$core yMin] $x1 $top]
+        lappend keep_outs [list "the halo of [$inst getName]" \
+            [expr {[$box xMin] - round($macro_halo_x * $units)}] [$box yMin] \
+            [expr {[$box xMax] + round($macro_halo_x * $units)}] [expr {[$box yMax] + round($macro_halo_y * $units)}]]
+    }
+
+    set misplaced 0
+    set untied    0
+    set read      0
+    set ties      [dict create]
+    foreach inst $spares {
+        set name [string map {\\ {}} [$inst getName]]
+        set box  [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            if {[incr misplaced] <= 5} { fault "spare cell $name is not placed inside the core" }
+            continue
+        }
+        foreach keep_out $keep_outs {
+            lassign $keep_out what x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                if {[incr misplaced] <= 5} { fault "spare cell $name stands in $what" }
+                break
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tie ""
+                if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                            set tie [$other getInst]
+                        }
+                    }
+                }
+                if {$tie eq ""} {
+                    if {[incr untied] <= 5} { fault "spare input $name/[$mterm getName] is not tied" }
+                } else {
+                    dict set ties $tie 1
+                }
+            } elseif {$net ne "NULL"} {
+                set loads [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : $other} }]
+                if {[llength $loads] || [llength [$net getBTerms]]} {
+                    if {[incr read] <= 5} { fault "spare output $name/[$mterm getName] is read" }
+                }
+            }
+        }
+    }
+    foreach {count text} [list $misplaced "spare cells are misplaced" $untied "spare inputs are not tied" \
+                               $read "spare outputs are read"] {
+        if {$count > 5} {
+            fault "$count $text in all"
+        }
+    }
+    if {[llength $spares] && !$misplaced} {
+        pass "spare cells inside the core, clear of the pin channels, their mouths and the macro halos"
+    }
+    if {[llength $spares] && !$untied && !$read} {
+        pass "spare inputs tied to [dict size $ties] tie cells, spare outputs unread"
     }
 }
 

@@ -31,6 +31,8 @@ CHAIN_COUNT = 16
 EXTRA_BITS = 32
 SEED = 0x1ECC5CA9
 
+SPARE = "spare_*"
+
 # Flops that stay out of the chains, each group with its reason.
 UNSCANNED = [
     ("clock mux select, in ck_hi and ck_lo",
@@ -41,6 +43,8 @@ UNSCANNED = [
      ["u_clk_ctrl/u_rst_sync_lo/*", "u_clk_ctrl/u_rst_sync_ctl/*"]),
     ("clock-domain synchronizer",
      ["u_clk_ctrl/u_*_sync_lo/*", "u_clk_ctrl/u_*_sync_hi/*", "u_clk_ctrl/u_*_sync_ctl/*"]),
+    ("spare flop for metal-only changes, inputs tied",
+     [SPARE]),
 ]
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
@@ -48,6 +52,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 PASSING = re.compile(r"^(BUF|HB\d|CKBUF)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_GATE = re.compile(r"^AND2x")
+TIE = re.compile(r"^TIE(HI|LO)")
 
 
 class Fault(Exception):
@@ -296,6 +301,12 @@ def trace_chains(netlist, outputs):
     for name in scan_flops:
         cell, pins = netlist.cells[name]
         source, inversions = back(pins.get("SI"))
+        if fnmatch.fnmatchcase(name, SPARE):
+            tied = source == "constant" or (isinstance(source, tuple) and source[0] in netlist.cells
+                                            and TIE.match(netlist.cells[source[0]][0]))
+            if not tied:
+                faults.append(f"SI of spare flop {name} is not tied")
+            continue
         if isinstance(source, str):
             faults.append(f"SI of {name} is {source}")
             continue

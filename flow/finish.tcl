@@ -15,6 +15,7 @@ set ties 0
 set renamed 0
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_pattern [$inst getName]]} continue
     while {[$block findInst "layout_tie_$ties"] ne "NULL"} {
         incr ties
     }

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-open_stage scan_stitch
+open_stage spares
 
 estimate_parasitics -placement
 

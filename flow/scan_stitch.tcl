@@ -234,6 +234,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan ports: $inserted buffers next to their pins"
 
+# scan_mode reaches the test muxes and scan-out gates all over the die, a net
+# of about 275 um that one port buffer drives beyond the slew limit once it is
+# extracted. Each quarter of the die gets a buffer of its own at the middle of
+# its loads.
+set port_buffer_inst [[lindex [[[$block findBTerm scan_mode] getNet] getITerms] 0] getInst]
+set mode_net [[$port_buffer_inst findITerm Y] getNet]
+set die_width [[$block getDieArea] dx]
+set quarters [dict create]
+foreach iterm [$mode_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend quarters [expr {min(3, 4 * $x / $die_width)}] $iterm
+}
+dict for {quarter iterms} $quarters {
+    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set pins [lmap iterm $iterms { get_pins "[get_name_of [$iterm getInst]]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -net [get_nets [get_name_of $mode_net]] -load_pins $pins -buffer_cell $port_buffer \
+        -location [list $x $y] -buffer_name scan_mode_buffer_$quarter -net_name scan_mode_$quarter
+}
+puts "scan mode: [dict size $quarters] buffers, one for each quarter of the die"
+
 global_connect
 
 save_stage scan_stitch

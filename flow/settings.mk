@@ -20,8 +20,8 @@ export FLOW_NETLIST FLOW_SDC FLOW_SDC_SECOND FLOW_SDC_SHIFT FLOW_PINS FLOW_OUT F
 
 FLOW_FLOORPLAN_STAGES = floorplan pins macros tapcell pdn
 FLOW_PLACE_STAGES     = scan_swap place_global
-FLOW_CTS_STAGES       = scan_stitch place_detail cts
-FLOW_ROUTE_STAGES     = route_global route_detail eco
+FLOW_CTS_STAGES       = scan_stitch spares place_detail cts
+FLOW_ROUTE_STAGES     = route_global route_detail timing_eco eco
 FLOW_FINAL_STAGES     = finish
 FLOW_STAGES           = $(FLOW_FLOORPLAN_STAGES) $(FLOW_PLACE_STAGES) $(FLOW_CTS_STAGES) \
                         $(FLOW_ROUTE_STAGES) $(FLOW_FINAL_STAGES)

@@ -133,6 +133,34 @@ set scan_async_inputs  {fc_req fc_lo rst_n}
 set scan_out_gate      AND2x2_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Every unit gets one cluster and the rest go by its count of named cells. The
+# kit has no 2:1 mux, so an AO22 with a spare inverter on its select stands in.
+set spare_clusters     32
+set spare_cells        {
+    nand2_0  NAND2x1_ASAP7_75t_R
+    nand2_1  NAND2x1_ASAP7_75t_R
+    nor2_0   NOR2x1_ASAP7_75t_R
+    nor2_1   NOR2x1_ASAP7_75t_R
+    inv_0    INVx2_ASAP7_75t_R
+    inv_1    INVx2_ASAP7_75t_R
+    buf      BUFx2_ASAP7_75t_R
+    aoi22    AOI22x1_ASAP7_75t_R
+    oai22    OAI22x1_ASAP7_75t_R
+    ao22     AO22x1_ASAP7_75t_R
+    xor2     XOR2x1_ASAP7_75t_R
+    flop     SDFHx1_ASAP7_75t_R
+}
+set spare_tie          TIELOx1_ASAP7_75t_R
+# Cells are named spare_<unit>_<cluster>_<kind>, the tie spare_<unit>_<cluster>_tie.
+set spare_pattern      spare_*
+# A cluster stands this far from macro halos, pin channels and their mouths,
+# so that legalization cannot push it in.
+set spare_clearance    2.16
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
