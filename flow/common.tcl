@@ -296,3 +296,88 @@ proc report_port_latency {registers title} {
             $title $scene $count $mean $least $most]
     }
 }
+
+# -----------------------------------------------------------------------------
+# Extracted timing of the routed layout
+# -----------------------------------------------------------------------------
+
+proc timing_scenes {} {
+    set scenes {}
+    foreach mode {func_hi func_lo scan_shift} {
+        foreach corner {slow fast} {
+            lappend scenes ${corner}_$mode
+        }
+    }
+    return $scenes
+}
+
+proc read_scene_parasitics {file} {
+    foreach scene [timing_scenes] {
+        read_spef -corner $scene $file
+    }
+}
+
+# The kit's rules hold one model, so one extraction serves the slow and the
+# fast scene of every mode. The cut resistances come from the platform's RC
+# settings, which open_stage has applied.
+proc extract_routed {file} {
+    global platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $file
+    read_scene_parasitics $file
+}
+
+proc report_scene_slack {title} {
+    puts "-- $title"
+    puts [format "%-18s %12s %12s" scene "setup (ps)" "hold (ps)"]
+    foreach scene [timing_scenes] {
+        puts [format "%-18s %12.1f %12.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+    }
+}
+
+proc hold_buffers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+
+# Hold buffers on the worst setup path of a scene, and the delay they add
+proc report_worst_path_hold_delay {scene title} {
+    set path [lindex [find_timing_paths -path_delay max -scene $scene -sort_by_slack] 0]
+    set cells {}
+    set delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set name [get_full_name [get_cells -quiet -of_objects $pin]]
+        if {[regexp {^hold[0-9]+$} $name] && [get_property $pin direction] eq "output"} {
+            lappend cells $name
+            set delay [expr {$delay + $arrival - $previous}]
+        }
+        set previous $arrival
+    }
+    puts [format "worst setup path (%s, %s): %s to %s, slack %.1f ps, %d hold buffers with %.1f ps: %s" \
+        $title $scene [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] [llength $cells] $delay $cells]
+}
+
+proc report_worst_hold_ends {count} {
+    foreach scene [timing_scenes] {
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count $count -endpoint_path_count 1] {
+            lappend ends [list [get_property $path slack] [get_full_name [get_property $path endpoint]] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+        foreach end [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
+            lassign $end slack endpoint startpoint
+            puts [format "hold end %-16s %8.1f ps  %s from %s" $scene $slack $endpoint $startpoint]
+        }
+    }
+}

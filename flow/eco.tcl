@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-open_stage route_detail
+open_stage timing_eco
 
 file mkdir $out_dir/eco
 
@@ -12,10 +12,10 @@ file mkdir $out_dir/eco
 # Markers
 # -----------------------------------------------------------------------------
 
-set report [open $out_dir/route_detail/drc.rpt]
+set report [open $out_dir/timing_eco/drc.rpt]
 set markers [regexp -all -inline {violation type} [read $report]]
 close $report
-puts "eco: [llength $markers] markers left by detailed routing"
+puts "eco: [llength $markers] markers left by the routing of the timing eco"
 
 # -----------------------------------------------------------------------------
 # Reroute

@@ -34,18 +34,15 @@ write_def $final_dir/$design_name.def
 write_verilog $final_dir/${design_name}.v
 
 # Extraction drops the router's patches, so it comes after the files are written.
-# Extraction stops on a short that the router left; the figures then come from
-# the global routes, and the report says so.
+# The shift mode is loaded too, so that the figures cover all three modes.
+read_shift_mode
 file delete $final_dir/$design_name.spef
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-    puts "extraction refused ($message): figures below from global routes"
-    estimate_parasitics -global_routing
-} else {
-    write_spef $final_dir/$design_name.spef
-    read_spef $final_dir/$design_name.spef
-}
+extract_routed $final_dir/$design_name.spef
 
-report_timing_summary "extracted"
+report_scene_slack "extracted"
+report_worst_path_hold_delay slow_func_hi "final"
+report_worst_hold_ends 3
+puts "hold buffers: [llength [hold_buffers]]"
 report_port_latency [port_registers] "extracted"
 report_sink_latency
 report_design_area

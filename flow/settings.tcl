@@ -186,6 +186,19 @@ set shift_hold_margin  10
 set setup_margin       0
 
 # -----------------------------------------------------------------------------
+# Timing ECO on the routed layout
+# -----------------------------------------------------------------------------
+
+# The margins are read on the extraction of the unfilled layout, which reads
+# hold up to 2 ps better than the sign-off extraction of the filled one.
+set eco_hold_margin    14
+set eco_setup_margin   45
+# Hold buffers come off the FUNC_HI paths with less setup slack than this, and
+# the first repair pass keeps setup above it.
+set eco_critical_slack 120
+set eco_critical_paths 5000
+
+# -----------------------------------------------------------------------------
 # Routing and finish
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,171 @@
+# =============================================================================
+# timing_eco.tcl: hold repair on the extracted routed layout
+# =============================================================================
+
+source flow/common.tcl
+
+open_stage route_detail
+read_shift_mode
+
+set block [ord::get_db_block]
+file mkdir $out_dir/timing_eco
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+extract_routed $out_dir/timing_eco/routed.spef
+report_scene_slack "routed layout, extracted"
+puts "hold buffers: [llength [hold_buffers]]"
+
+# -----------------------------------------------------------------------------
+# Hold delay on the worst setup paths
+# -----------------------------------------------------------------------------
+
+# Hold repair on the estimated wires put its delay in front of the end that
+# missed, also where a late path of another input joins that end, such as the
+# enable of a port register's load mux. The buffers on the worst FUNC_HI paths
+# come out, and the repair below, which keeps the setup margin, puts the delay
+# back on the branch whose hold check needs it.
+set critical_paths [find_timing_paths -path_delay max -scene slow_func_hi \
+    -group_path_count $eco_critical_paths -endpoint_path_count 1 -slack_max $eco_critical_slack]
+set critical_buffers {}
+foreach path $critical_paths {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[regexp {^hold[0-9]+$} $name] && $name ni $critical_buffers} {
+            lappend critical_buffers $name
+        }
+    }
+}
+puts [format "worst setup paths: %d under %.0f ps in slow_func_hi, %d hold buffers on them" \
+    [llength $critical_paths] $eco_critical_slack [llength $critical_buffers]]
+report_worst_path_hold_delay slow_func_hi "before"
+
+# The hold check that each of them serves: its worst one over every scene
+puts [format "%-10s %-16s %9s  %s" buffer scene "hold (ps)" "end, start"]
+foreach name $critical_buffers {
+    set worst ""
+    foreach scene [timing_scenes] {
+        set path [lindex [find_timing_paths -path_delay min -scene $scene -through [get_pins $name/Y]] 0]
+        if {$path eq ""} continue
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+            set worst [list $scene $slack [get_full_name [get_property $path endpoint]] \
+                [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    if {$worst eq ""} {
+        puts [format "%-10s no hold check" $name]
+        continue
+    }
+    lassign $worst scene slack endpoint startpoint
+    puts [format "%-10s %-16s %9.1f  %s, %s" $name $scene $slack $endpoint $startpoint]
+}
+
+# -----------------------------------------------------------------------------
+# Hold repair
+# -----------------------------------------------------------------------------
+
+# Masters and pins of every cell and net before the changes
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    dict set connections [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+if {[llength $critical_buffers]} {
+    remove_buffers $critical_buffers
+}
+
+# Nets that the repair changes are estimated from the placement; the others
+# keep their extracted parasitics.
+estimate_parasitics -placement
+read_scene_parasitics $out_dir/timing_eco/routed.spef
+report_scene_slack "without the buffers of the worst setup paths"
+
+# The first pass keeps every path of the worst setup group above its bound,
+# so that the delay goes on branches with setup slack to spare. A second pass,
+# down to the setup margin, runs only for ends that the first could not mend,
+# because the repair also pads ends that meet the margin narrowly.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack
+report_scene_slack "after hold repair, setup kept above [format %.0f $eco_critical_slack] ps"
+
+set least_hold [tcl::mathfunc::min {*}[lmap scene [timing_scenes] { worst_slack -min -scene $scene }]]
+if {$least_hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    report_scene_slack "after hold repair, setup kept above [format %.0f $eco_setup_margin] ps"
+}
+
+# Only new and resized cells move: the others are locked while the rows are
+# legalized, and placed again afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Incremental routing
+# -----------------------------------------------------------------------------
+
+# A net whose pins changed, or that reaches a resized cell, loses its wires
+# and is routed again; every other wire stays.
+set rerouted {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
+    lappend rerouted $net
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $rerouted} {
+            lappend rerouted $net
+        }
+    }
+}
+foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "timing eco: [llength $rerouted] nets routed again"
+
+global_route -end_incremental -congestion_report_file $out_dir/timing_eco/congestion.rpt
+
+detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $out_dir/timing_eco/drc.rpt \
+    -verbose 1
+
+save_stage timing_eco
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+extract_routed $out_dir/timing_eco/iecc.spef
+report_scene_slack "after the eco, extracted"
+report_worst_path_hold_delay slow_func_hi "after"
+report_worst_hold_ends 5
+puts "hold buffers: [llength [hold_buffers]]"
