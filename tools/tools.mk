@@ -92,12 +92,13 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
-.PHONY: floorplan place cts route eco final floorplan-check floorplan-check-cases pinfile layout-clean
+.PHONY: floorplan place cts route timing-eco eco final floorplan-check floorplan-check-cases pinfile layout-clean
 
 floorplan: $(FLOW_OUT)/pdn/iecc.odb
 place:     $(FLOW_OUT)/place_global/iecc.odb $(FLOW_OUT)/place_global/iecc.png floorplan-check
 cts:       $(FLOW_OUT)/cts/iecc.odb
 route:     $(FLOW_OUT)/route_detail/iecc.odb
+timing-eco: $(FLOW_OUT)/timing_eco/iecc.odb
 eco:       $(FLOW_OUT)/eco/iecc.odb
 final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
 
@@ -125,11 +126,13 @@ $(eval $(call layout_stage,pdn,$(FLOW_OUT)/tapcell/iecc.odb))
 $(eval $(call layout_stage,scan_swap,$(FLOW_OUT)/pdn/iecc.odb))
 $(eval $(call layout_stage,place_global,$(FLOW_OUT)/scan_swap/iecc.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_OUT)/place_global/iecc.odb))
-$(eval $(call layout_stage,place_detail,$(FLOW_OUT)/scan_stitch/iecc.odb))
+$(eval $(call layout_stage,spares,$(FLOW_OUT)/scan_stitch/iecc.odb))
+$(eval $(call layout_stage,place_detail,$(FLOW_OUT)/spares/iecc.odb))
 $(eval $(call layout_stage,cts,$(FLOW_OUT)/place_detail/iecc.odb $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT)))
 $(eval $(call layout_stage,route_global,$(FLOW_OUT)/cts/iecc.odb $(FLOW_SDC_SHIFT)))
 $(eval $(call layout_stage,route_detail,$(FLOW_OUT)/route_global/iecc.odb))
-$(eval $(call layout_stage,eco,$(FLOW_OUT)/route_detail/iecc.odb))
+$(eval $(call layout_stage,timing_eco,$(FLOW_OUT)/route_detail/iecc.odb))
+$(eval $(call layout_stage,eco,$(FLOW_OUT)/timing_eco/iecc.odb))
 $(eval $(call layout_stage,finish,$(FLOW_OUT)/eco/iecc.odb))
 
 $(FLOW_OUT)/final/iecc.def: $(FLOW_OUT)/finish/iecc.odb ;
