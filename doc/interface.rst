@@ -538,7 +538,10 @@ granules. A write takes a slot with its first beat and frees it when its data
 write enters the downstream command queue, whose last entry drives ds_cmd.
 With the downstream stopped, exactly 64 writes are accepted. A write that
 waits in that queue is outstanding at the ports but holds no slot.
-us_req_ready is 0 when the next beat cannot be stored.
+us_req_ready is 0 when the next beat cannot be stored. A second beat offered
+in the cycle after its first is always taken. Offered later, the second beat
+of the write that took the last free slot waits until a slot is freed, and
+us_req_ready stays 0 until then.
 Which resource ran out is not visible at the ports.
 
 Macro ports

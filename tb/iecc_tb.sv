@@ -155,6 +155,7 @@ module iecc_tb;
   int unsigned  error_count = 0;
   bit           checking = 1'b0;
   bit           finishing = 1'b0;
+  bit           fill_watch = 1'b0;
 
   // Controller clock: ck_hi, or ck_lo after a change to the low rate
   bit           bench_lo = 1'b0;
@@ -247,6 +248,7 @@ module iecc_tb;
   request_t     request;
   bit           request_busy;
   bit           request_second;
+  bit           second_driven = 1'b0;
   logic [7:0]   next_tag;
 
   function automatic logic [63:0] command_word(request_t r);
@@ -269,11 +271,16 @@ module iecc_tb;
       request_busy = 1'b1;
       request_second = 1'b0;
     end
-    if (us_req_valid !== 1'b1 && request_second && rng.chance(write_gap_percent)) begin
+    if (request_second && second_beat_held()) begin
+      us_req_valid = 1'b0;
+      return;
+    end
+    if (request_second && !second_driven && rng.chance(write_gap_percent)) begin
       us_req_valid = 1'b0;
       return;
     end
     us_req_valid = 1'b1;
+    second_driven = request_second;
     us_req_cmd = request_second ? 64'hFFFF_FFFF_FFFF_FFFF : command_word(request);
     us_req_data = request_second ? request.data[511:256] : request.data[255:0];
     us_req_be = request_second ? request.enables[63:32] : request.enables[31:0];
@@ -336,9 +343,11 @@ module iecc_tb;
     end else if (!request_second) begin
       request_second = 1'b1;
       write_starts++;
+      late_first_beat();
     end else begin
       write_effect_t effect = reference.write(request.granule, request.data, request.enables);
       writes_accepted++;
+      late_second_beat(effect.partial);
       if (request.granule < GRANULE_LIMIT) begin
         if (effect.empty) begin
           push_order(request.granule, ORDER_EMPTY_WRITE, '0, '1);
@@ -781,6 +790,8 @@ module iecc_tb;
       if (s_rsp_valid !== 1'b0) fail("us_rsp_valid is not 0 during a rate change");
       if (s_cmd_valid !== 1'b0) fail("ds_cmd_valid is not 0 during a rate change");
     end
+
+    if (fill_watch) wbuf_ready_step();
 
     if (s_req_valid === 1'b1 && s_req_ready === 1'b1) accept_request();
     else if (s_req_valid === 1'b1 && $isunknown(s_req_ready)) fail("us_req_ready is unknown");
@@ -2335,10 +2346,133 @@ module iecc_tb;
     wait_until_idle(10000, {what, ", read-back"});
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Late second beat of the write that takes the last slot
+  // ---------------------------------------------------------------------------
+
+  bit          late_armed = 1'b0;
+  bit          late_waiting = 1'b0;
+  bit          late_partial;
+  int unsigned late_delay;
+  int unsigned late_first;
+  int unsigned late_offer;
+  int unsigned late_taken;
+  int unsigned late_writes;
+  int unsigned late_ready_high;
+  int unsigned late_ready_low;
+
+  // The write whose first beat brings the held writes to 64 keeps its second
+  // beat back for late_delay cycles
+  function automatic void late_first_beat();
+    if (!late_armed || writes_held() < 64) return;
+    late_armed = 1'b0;
+    late_waiting = 1'b1;
+    late_first = cycle;
+    late_offer = cycle + late_delay;
+    late_ready_high = 0;
+    late_ready_low = 0;
+  endfunction
+
+  function automatic void late_second_beat(bit partial);
+    if (!late_waiting) return;
+    late_waiting = 1'b0;
+    late_partial = partial;
+    late_taken = cycle;
+    late_writes = ds_writes;
+  endfunction
+
+  function automatic bit second_beat_held();
+    return late_waiting && cycle < late_offer;
+  endfunction
+
+  // With the downstream stopped and 64 writes held, the next beat cannot be
+  // stored unless it is the second beat of a held write. While that beat
+  // waits, us_req_ready may take either value and is only counted.
+  function automatic void wbuf_ready_step();
+    bit half = request_busy && request_second && request.write;
+    bit stopped = ds_hold && s_cmd_ready === 1'b0 && !write_open;
+
+    // A reset withdraws the data write on ds_cmd, so the count of held
+    // writes means nothing until the fill starts again
+    if (reset_seen && (!reset_released || s_cycle <= reset_rise + 3)) return;
+
+    if ($isunknown(s_req_ready)) begin
+      fail("us_req_ready is unknown");
+      return;
+    end
+    if (late_waiting) begin
+      if (s_req_ready === 1'b1) late_ready_high++;
+      else late_ready_low++;
+    end
+    if (stopped && writes_held() > 64)
+      fail($sformatf("%0d writes held with the downstream stopped, the write buffer holds 64", writes_held()));
+    else if (stopped && writes_held() == 64 && !half && s_req_ready !== 1'b0)
+      fail("us_req_ready is 1 with 64 whole writes held and the downstream stopped");
+  endfunction
+
+  // The downstream is released release_after cycles after the first beat of
+  // the write that takes the last slot. With let_through set, it stops again
+  // after that many data writes and the buffer is filled to 64 once more.
+  task automatic late_second_beat_case(int unsigned delay, int unsigned release_after, int unsigned let_through,
+                                       string what);
+    int unsigned start = cycle;
+    int unsigned release_cycle;
+    int unsigned writes_at_release;
+    ds_hold = 1'b1;
+    fill_granules.delete();
+    accepted_base = writes_accepted;
+    starts_base = write_starts;
+    writes_base = ds_writes;
+    late_delay = delay;
+    late_armed = 1'b1;
+
+    // Fill up to the write that takes the last slot
+    while (late_armed && cycle - start < 3000) begin
+      while (request_queue.size() < 2) send_fill_write();
+      wait_cycles(1);
+    end
+    if (late_armed) begin
+      fail($sformatf("%s: the port took no write beyond %0d held", what, writes_held()));
+      late_armed = 1'b0;
+    end
+    while (cycle < late_first + release_after) wait_cycles(1);
+
+    // Release
+    release_cycle = cycle;
+    writes_at_release = ds_writes;
+    if (let_through != 0) begin
+      write_stop_at = ds_writes + let_through;
+      write_stop_on = 1'b1;
+    end
+    ds_hold = 1'b0;
+    while (late_waiting && cycle - release_cycle < 2000) wait_cycles(1);
+    if (late_waiting) begin
+      fail($sformatf("%s: second beat not taken 2000 cycles after the release", what));
+    end else begin
+      int unsigned passed = late_writes - writes_at_release;
+      string       plural = (passed == 1) ? "" : "s";
+      note($sformatf("%s: %0s write, second beat taken %0d cycles after its first and %0d after the release, behind %0d data write%0s",
+                     what, late_partial ? "partial" : "whole-word", late_taken - late_first,
+                     int'(late_taken) - int'(release_cycle), passed, plural));
+      note($sformatf("%s: us_req_ready was 1 in %0d and 0 in %0d cycles between the two beats",
+                     what, late_ready_high, late_ready_low));
+    end
+
+    if (let_through != 0) begin
+      while (ds_writes < write_stop_at && cycle - release_cycle < 3000) wait_cycles(1);
+      wait_cycles(40);
+      ds_hold = 1'b1;
+      write_stop_on = 1'b0;
+      fill_until_full({what, ", refill"});
+    end
+    drain_and_check(what);
+  endtask
+
   task automatic test_wbuf_fill();
     int unsigned first_write;
     set_traffic(100, 100, 10, 10, 0, 0, 0);
     fill_count = 0;
+    fill_watch = 1'b1;
 
     // Fill, free out of order, refill
     ds_hold = 1'b1;
@@ -2373,6 +2507,15 @@ module iecc_tb;
     drain_and_check("reset with the write buffer full");
     send_read(first_write);
     wait_until_idle(3000, "write in the first cycle after the reset");
+
+    // Second beat of the write that takes the last slot kept back, offered
+    // before the release or only after it
+    late_second_beat_case(1, 40, 0, "second beat 1 cycle late");
+    late_second_beat_case(3, 40, 0, "second beat 3 cycles late");
+    late_second_beat_case(10, 60, 0, "second beat 10 cycles late");
+    late_second_beat_case(40, 100, 0, "second beat 40 cycles late");
+    late_second_beat_case(40, 100, 6, "second beat 40 cycles late, 6 writes let through");
+    late_second_beat_case(130, 100, 0, "second beat offered after the release");
   endtask
 
   // ---------------------------------------------------------------------------
