@@ -346,10 +346,13 @@ if {[llength $plain]} {
 
 # Repair may have put buffers into the chain, also beside buffers of the
 # functional fan-out, and the scan outputs have their port buffers; every
-# buffer branch is searched for the next scan input.
+# buffer branch is searched for the next scan input. Hold repair of a shift
+# path between the two trees can string 20 and more buffers, and setup repair
+# can drive a scan input through a pair of inverters, one of them shared with
+# the functional fan-out.
 proc past_buffers {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $front]} {incr depth} {
         set next {}
         foreach candidate $front {
             foreach iterm [$candidate getITerms] {
@@ -358,7 +361,7 @@ proc past_buffers {net} {
                     return $candidate
                 }
                 set inst [$iterm getInst]
-                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
                     set out [$inst findITerm Y]
                     if {$out ne "NULL" && [$out getNet] ne "NULL"} {
                         lappend next [$out getNet]
@@ -382,7 +385,7 @@ proc reaches {net goal depth} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set out  [$inst findITerm Y]
-        set left [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] ? $depth : $depth - 1}]
+        set left [expr {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] ? $depth : $depth - 1}]
         if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches [$out getNet] $goal $left]} {
             return 1
         }

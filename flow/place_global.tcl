@@ -81,6 +81,25 @@ puts "clock roots: [get_full_name $mux] and [llength $feeders] feeders at the mi
 # theirs once the chains are stitched.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# The buffers stay in the rows at their pins, so that the top sees one buffer
+# pin at each port whatever the placement of the logic behind it. Left free,
+# the placer drew 480 of them 20 um and more into the die, with the port's
+# own wire behind them.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $port_buffer} continue
+        place_fixed $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $inst setDoNotTouch 1
+        incr port_buffers
+    }
+}
+puts "port buffers: $port_buffers beside their pins"
+
 # -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------

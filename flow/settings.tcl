@@ -197,6 +197,8 @@ set eco_setup_margin   45
 # the first repair pass keeps setup above it.
 set eco_critical_slack 120
 set eco_critical_paths 5000
+# Options of the router's own for the ECO's hold repair, from the make include
+set eco_hold_args      [expr {[info exists ::env(FLOW_HOLD_ARGS)] ? $::env(FLOW_HOLD_ARGS) : ""}]
 
 # -----------------------------------------------------------------------------
 # Routing and finish

@@ -11,11 +11,56 @@ set block [ord::get_db_block]
 file mkdir $out_dir/timing_eco
 
 # -----------------------------------------------------------------------------
+# Hold ends by kind
+# -----------------------------------------------------------------------------
+
+# Ends under the hold margin in the fast scenes, by the kind of end
+proc hold_end_class {path} {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell ne "" && [get_property $cell is_macro]} {
+        return "macro input"
+    }
+    set pin [get_property $end lib_pin_name]
+    set from_port [expr {[get_cells -quiet -of_objects $start] eq ""}]
+    if {$pin eq "SI"} {
+        return [expr {$from_port ? "scan input port to SI" : "flop to SI"}]
+    }
+    if {[get_property $end direction] eq "output" && $cell eq ""} {
+        return "output port"
+    }
+    return [expr {$from_port ? "input port to flop" : "flop to flop"}]
+}
+
+proc report_hold_classes {margin} {
+    puts [format "%-18s %-22s %6s %10s" scene "kind of end" ends "worst (ps)"]
+    foreach scene [timing_scenes] {
+        if {![string match fast_* $scene]} continue
+        set classes [dict create]
+        foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set class [hold_end_class $path]
+            set slack [get_property $path slack]
+            dict incr counts $class
+            if {![dict exists $classes $class] || $slack < [dict get $classes $class]} {
+                dict set classes $class $slack
+            }
+        }
+        dict for {class slack} $classes {
+            puts [format "%-18s %-22s %6d %10.1f" $scene $class [dict get $counts $class] $slack]
+        }
+        unset -nocomplain counts
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
 
 extract_routed $out_dir/timing_eco/routed.spef
 report_scene_slack "routed layout, extracted"
+report_hold_classes $eco_hold_margin
 puts "hold buffers: [llength [hold_buffers]]"
 
 # -----------------------------------------------------------------------------
@@ -93,14 +138,13 @@ report_scene_slack "without the buffers of the worst setup paths"
 
 # The first pass keeps every path of the worst setup group above its bound,
 # so that the delay goes on branches with setup slack to spare. A second pass,
-# down to the setup margin, runs only for ends that the first could not mend,
-# because the repair also pads ends that meet the margin narrowly.
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack
+# down to the setup margin, runs only for ends that the first could not mend.
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack {*}$eco_hold_args
 report_scene_slack "after hold repair, setup kept above [format %.0f $eco_critical_slack] ps"
 
 set least_hold [tcl::mathfunc::min {*}[lmap scene [timing_scenes] { worst_slack -min -scene $scene }]]
 if {$least_hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_args
     report_scene_slack "after hold repair, setup kept above [format %.0f $eco_setup_margin] ps"
 }
 
@@ -167,5 +211,6 @@ save_stage timing_eco
 extract_routed $out_dir/timing_eco/iecc.spef
 report_scene_slack "after the eco, extracted"
 report_worst_path_hold_delay slow_func_hi "after"
+report_hold_classes [expr {$eco_hold_margin + 5}]
 report_worst_hold_ends 5
 puts "hold buffers: [llength [hold_buffers]]"
