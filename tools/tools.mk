@@ -89,6 +89,11 @@ include flow/settings.mk
 
 LAYOUT_TOOL  ?= $(PNR)
 LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# The router's hold repair also pads ends that already meet the margin; on the
+# extracted layout the timing ECO asks it to mend only the ends that miss.
+FLOW_HOLD_ARGS ?= -hold_missed_only
+export FLOW_HOLD_ARGS
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
@@ -107,7 +112,7 @@ final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
