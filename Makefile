@@ -14,7 +14,7 @@ include flow/checks.mk
 include tools/own_checks.mk
 include model/model.mk
 
-.PHONY: ci function early signoff layout-picture own-checks own-check-cases clock-phase-check clock-phase-check-cases lef-pins-cases clean
+.PHONY: ci function early signoff layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases lef-pins-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -72,11 +72,26 @@ lef-pins-cases:
 signoff: final own-checks views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# The README's picture, committed, made from the final layout
+# The integrator's views are committed, so that sign-off can hold them against
+# views rebuilt from a clean checkout. GDS, SPEF and netlists stay in build/.
+views-commit: views-layout views-timing views-constraints
+	@mkdir -p views/lef views/lib views/sdc
+	rm -f views/lef/*.lef views/lib/*.lib views/sdc/*.sdc
+	cp $(VIEWS_DIR)/iecc.lef views/lef/
+	cp $(VIEWS_LIB) views/lib/
+	cp $(VIEWS_SDC) views/sdc/
+	@ls -l views/lef views/lib views/sdc
+
+# The README's picture and a larger one for the run records, both committed and
+# made from the final layout
 layout-picture: $(FLOW_OUT)/final/iecc.def flow/picture.tcl
+	@rm -f doc/iecc_layout.png runs/iecc_layout_large.png
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/iecc_layout.png) PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash flow/picture.tcl > build/layout_picture.log 2>&1
+	  $(PICTURE_RUN) flow/picture.tcl > build/layout_picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath runs/iecc_layout_large.png) PICTURE_WIDTH=1600 \
+	  $(PICTURE_RUN) flow/picture.tcl >> build/layout_picture.log 2>&1
 	@test -s doc/iecc_layout.png || { echo "no picture: see build/layout_picture.log"; exit 1; }
+	@test -s runs/iecc_layout_large.png || { echo "no large picture: see build/layout_picture.log"; exit 1; }
 
 # The layout checks read the routed layout, the clock tree with its extracted parasitics.
 OWN_LAYOUT = CLOCK_CHECK_STAGE=final SCAN_CHECK_STAGE=final FLOOR_CHECK_STAGE=finish \

@@ -6,15 +6,16 @@ include = "signoff/iecc.limits.toml"
 design  = "design.json"
 
 # A stage's database, or a saved copy of a run, can stand in while working:
-# -D stage=cts, or -D stage=snapshot -D synth=snapshot
+# -D stage=cts, or -D stage=snapshot -D synth=snapshot, or -D flow=build/trial
 [vars]
+flow  = "build/iecc"
 stage = "final"
 synth = "synth"
 
 [files]
-synth = "build/iecc/$synth/iecc_synth.v"
-def   = "build/iecc/$stage/iecc.def"
-gds   = "build/iecc/$stage/iecc.gds"
+synth = "$flow/$synth/iecc_synth.v"
+def   = "$flow/$stage/iecc.def"
+gds   = "$flow/$stage/iecc.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -108,3 +109,19 @@ reason = "mux enables and select, port-block acknowledge, ctl_clk reset status a
 scheme = "qualified"
 from   = ["u_regs.command_q", "u_regs.snapshot_q"]
 reason = "command and status words are held while the handshake request is high and taken after its synchronizer"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lef/iecc.lef"
+built     = "$flow/views/iecc.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built     = "$flow/views/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built     = "$flow/views/sdc/*.sdc"
