@@ -44,16 +44,23 @@ proc set_layout_rc {} {
     source $rc_script
 }
 
-proc open_stage {stage} {
-    global out_dir design_name dont_use_cells min_routing_layer max_routing_layer
+# With a SPEF file named, a routed stage is extracted into it before the
+# constraints are read, so that the port budgets take their reference register
+# from the extracted clock arrivals, as sign-off does.
+proc open_stage {stage {spef ""}} {
+    global out_dir design_name dont_use_cells min_routing_layer max_routing_layer platform_dir
     read_libraries
     read_db $out_dir/$stage/$design_name.odb
+    set_layout_rc
+    if {$spef ne ""} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+    }
     if {$stage in {cts route_global route_detail eco finish}} {
-        read_modes
+        read_modes $spef
     } else {
         read_constraints
     }
-    set_layout_rc
     set_dont_use $dont_use_cells
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
 }
@@ -66,7 +73,7 @@ proc open_stage {stage} {
 # free in the functional modes instead, so that the shift paths into the scan
 # inputs get their hold repaired on the same tree. The chip's scan inputs then
 # feed chains of either domain and are no functional paths, so they stay untimed.
-proc read_modes {} {
+proc read_modes {{spef ""}} {
     global timing_modes corner_libs macro_libs out_dir
     set ::clock_tree_built 1
     foreach {mode sdc} $timing_modes {
@@ -74,6 +81,9 @@ proc read_modes {} {
         foreach corner {slow fast} {
             define_scene ${corner}_[string tolower $mode] -mode $mode \
                 -liberty [concat $corner_libs($corner) $macro_libs]
+            if {$spef ne ""} {
+                read_spef -corner ${corner}_[string tolower $mode] $spef
+            }
         }
         set wrapper $out_dir/[string tolower $mode].tcl
         set file [open $wrapper w]
@@ -95,12 +105,15 @@ proc read_modes {} {
 # hold repair of its own. Both trees run from scan_clk there, so paths between
 # the hclk and ctl_clk registers, which cross clocks in the rate modes, become
 # timed paths of one clock.
-proc read_shift_mode {} {
+proc read_shift_mode {{spef ""}} {
     global corner_libs macro_libs shift_sdc timing_modes
     set_mode SCAN_SHIFT
     foreach corner {slow fast} {
         define_scene ${corner}_scan_shift -mode SCAN_SHIFT \
             -liberty [concat $corner_libs($corner) $macro_libs]
+        if {$spef ne ""} {
+            read_spef -corner ${corner}_scan_shift $spef
+        }
     }
     with_output_to_variable messages { read_sdc -mode SCAN_SHIFT $shift_sdc }
     puts -nonewline $messages

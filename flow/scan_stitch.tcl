@@ -211,7 +211,8 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 
 # Stitching rewired the scan ports after the other ports got their buffers, so
-# each gets one here, in the first row inside its pin.
+# each gets one here, in the first row inside its pin. Setup repair took the
+# buffer of a scan input out, so they are dont_touch like the others.
 proc only_buffer {net} {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}
@@ -228,8 +229,9 @@ foreach bterm [$block getBTerms] {
     set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
     set y [um [expr {[$pin yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [dbu $row_height]}]]
     set base [string map {[ _ ] {}} $name]
-    insert_buffer -net [get_nets [get_name_of $net]] -buffer_cell $port_buffer -location [list $x $y] \
-        -buffer_name ${base}_port_buffer -net_name ${base}_port
+    set buffer [insert_buffer -net [get_nets [get_name_of $net]] -buffer_cell $port_buffer -location [list $x $y] \
+        -buffer_name ${base}_port_buffer -net_name ${base}_port]
+    set_dont_touch $buffer
     incr inserted
 }
 puts "scan ports: $inserted buffers next to their pins"

@@ -4,11 +4,11 @@
 
 source flow/common.tcl
 
-open_stage route_detail
-read_shift_mode
+file mkdir $out_dir/timing_eco
+open_stage route_detail $out_dir/timing_eco/routed.spef
+read_shift_mode $out_dir/timing_eco/routed.spef
 
 set block [ord::get_db_block]
-file mkdir $out_dir/timing_eco
 
 # -----------------------------------------------------------------------------
 # Hold ends by kind
@@ -55,10 +55,9 @@ proc report_hold_classes {margin} {
 }
 
 # -----------------------------------------------------------------------------
-# Extraction
+# Extracted timing
 # -----------------------------------------------------------------------------
 
-extract_routed $out_dir/timing_eco/routed.spef
 report_scene_slack "routed layout, extracted"
 report_hold_classes $eco_hold_margin
 puts "hold buffers: [llength [hold_buffers]]"
