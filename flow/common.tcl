@@ -163,7 +163,8 @@ proc dbu {microns} {
 }
 
 # A cell is fixed on the free sites nearest to a point, in the nearest rows.
-proc place_fixed {inst x y} {
+# Each row is searched up to reach sites either way before the next one.
+proc place_fixed {inst x y {reach 2000}} {
     set block  [ord::get_db_block]
     set width  [[$inst getMaster] getWidth]
     set placed [lmap other [$block getInsts] { expr {[$other isPlaced] ? [$other getBBox] : [continue]} }]
@@ -179,7 +180,7 @@ proc place_fixed {inst x y} {
             expr {[$other yMin] < [$box yMax] && [$box yMin] < [$other yMax] ? [list [$other xMin] [$other xMax]] : [continue]}
         }]
         set first [expr {[$box xMin] + max(0, min(($x - [$box xMin]) / $site, ([$box xMax] - $width - [$box xMin]) / $site)) * $site}]
-        for {set step 0} {$step < 2000} {incr step} {
+        for {set step 0} {$step < 2 * $reach} {incr step} {
             set left [expr {$first + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
             if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
             set free 1

@@ -84,7 +84,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # The buffers stay in the rows at their pins, so that the top sees one buffer
 # pin at each port whatever the placement of the logic behind it. Left free,
 # the placer drew 480 of them 20 um and more into the die, with the port's
-# own wire behind them.
+# own wire behind them. Where the pins are dense, a buffer goes to a lower row
+# rather than far along the edge row.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -93,7 +94,8 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] ne $port_buffer} continue
-        place_fixed $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        place_fixed $inst [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] \
+            $port_buffer_reach
         $inst setDoNotTouch 1
         incr port_buffers
     }

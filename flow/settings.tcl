@@ -166,6 +166,8 @@ set spare_clearance    2.16
 
 set place_density      0.62
 set port_buffer        BUFx2_ASAP7_75t_R
+# Sites searched either way along a row for a port buffer, 2.16 um
+set port_buffer_reach  40
 set ctl_clock          ctl_clk
 set bus_clock          hclk
 
