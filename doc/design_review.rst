@@ -12,8 +12,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and reported faults in ordinary operation (O), at limits, errors and mode
 changes (L) and against the budgets (B). A second review of the changed plan
-found the cases R2, the Murphi models the cases M, and a review of the
-design and its testbench after the first whole sign-off run the cases V. Every
+found the cases R2, the Murphi models the cases M, a review of the
+design and its testbench after the first whole sign-off run the cases V, and
+a reading of release 1.0 from the side of chip integration the cases I. Every
 fix below is part of the design, and the Interface
 specification and the Specification and Implementation Plan state it.
 
@@ -293,3 +294,62 @@ the same form as the findings above.
      - The specification and the integration notes state the test-mode
        setup that the SCAN_SHIFT constraints use.
      - scan shift check, 16 chains, passed
+   * - I-1
+     - Release 1.0 keeps 3.4 ps of hold in SCAN_SHIFT and 4.1 ps in the
+       rate modes at FF. Hold inside a block reads 4 to 6 ps worse when the
+       chip is timed flat, and the top cannot repair paths inside the block.
+     - serious
+     - A timing ECO stage after detailed routing repairs hold on the
+       extracted layout in all three modes to 14 ps, since the earlier
+       repairs worked on estimated wires and extraction took 6 to 7 ps of
+       their 10 ps margin.
+     - whole sign-off runs F6 and R2, hold at least 10 ps in every mode
+   * - I-2
+     - The worst FUNC_HI setup path of release 1.0 (ds_rsp_valid to
+       u_rpath/r1_data_q[245]) carries five hold buffers, about 175 ps,
+       placed ahead of the enable fan-out and in front of the D pin for the
+       hold checks of other branches.
+     - moderate
+     - The timing ECO takes the hold buffers off the FUNC_HI paths with less
+       than 120 ps of setup slack and repairs hold again with those paths
+       kept above 120 ps, so that the delay goes on the branch that needs it.
+     - timing ECO report of run L12, no hold buffer on the worst setup path
+   * - I-3
+     - The layout has no spare gates, so a functional change after tape-out
+       needs new base layers.
+     - moderate
+     - 32 clusters of 12 spare gates and a tie cell, near the logic of each
+       unit and out of the pin channels (section 5.3 of the Specification and
+       Implementation Plan).
+     - floorplan check on the routed layout, and its bad input bad_spares.def
+   * - I-4
+     - The hand-off views are built but not committed, so sign-off cannot
+       compare them with a rebuild and the integrator gets none from the
+       repository.
+     - moderate
+     - LEF, Liberty and SDC views are committed with a fixed header and
+       named under [[rebuilt]]. Netlists, SPEF and GDS stay build products,
+       because the repository holds no netlist or layout data.
+     - rebuilt check of runs F6 and R2
+   * - I-5
+     - No testbench run sends the second beat of the 64th write later than
+       the cycle after its first, and the specification did not say what
+       happens then.
+     - minor
+     - The Interface specification states that such a beat waits until a
+       slot is freed. wbuf_fill holds the beat back by 1 to 130 cycles.
+     - bench run wbuf_fill, passed
+   * - I-6
+     - The testbench never put an idle cycle between the two beats of a
+       write, because its gap setting was never drawn.
+     - minor
+     - The bench draws the gap, so the random runs offer second beats late.
+     - bench runs random, backpressure, rate_switch and reset runs, passed
+   * - I-7
+     - Global placement drew 495 of the port buffers of release 1.0 20 um
+       and more into the die, so those ports show their own wire to the top.
+     - minor
+     - The port buffers are placed in the rows at their pins, within 2.16 um
+       along each row, and kept there.
+     - run L12, 2 port buffers 21 um from their pins, every other within
+       20 um; slack and electrical checks of run F6

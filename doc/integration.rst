@@ -180,19 +180,18 @@ The controller core balances its own clock against the block's port
 registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
 320 +/- 25 ps after the ck_lo pin in FUNC_LO, as one tree behind the mux
 serves both PLL inputs. The targets of the ctl_clk tree at SS and the figures
-measured on the layout of release 1.0 (runs F3 and R1, which built the same
-layout) with extracted parasitics are given in the following table. The
-ctl_clk figures come from the project's clock-tree check, the hclk figure
-from the sign-off runs.
+measured on the layout of release 1.1 (run F6) with extracted parasitics are
+given in the following table. The ctl_clk figures come from the project's
+clock-tree check, the hclk figure from the sign-off run.
 
 =======================================  ===============  ==========  ==========
 Figure at SS                             Target           FUNC_HI     FUNC_LO
 =======================================  ===============  ==========  ==========
-port-register latency from the PLL pin   295 to 345 ps    312.7 to    314.6 to
-                                                           320.1 ps    322.0 ps
-insertion delay to the latest sink       350 ps or less   325.7 ps    327.6 ps
-skew between sinks                       80 ps or less    16.6 ps     16.6 ps
-hclk mean arrival at the AHB registers                    111.8 ps    111.8 ps
+port-register latency from the PLL pin   295 to 345 ps    321.2 to    319.1 to
+                                                           327.2 ps    325.1 ps
+insertion delay to the latest sink       350 ps or less   333.7 ps    331.6 ps
+skew between sinks                       80 ps or less    19.4 ps     19.4 ps
+hclk mean arrival at the AHB registers                    112.4 ps    112.4 ps
 =======================================  ===============  ==========  ==========
 
 The sinks are every flop and macro clock pin on the ctl_clk tree. The hclk
@@ -233,14 +232,31 @@ block are bounded at 1.0 ns in every mode and have no timing relation to any
 clock at the boundary, so the top times them only up to its own synchronizers.
 scan_mode and scan_en are static, as section 7.1 gives.
 
-Hold at the top
----------------
+Hold at the block's ports and inside it
+---------------------------------------
 
-Hold is checked inside the block at SS and FF in FUNC_HI and FUNC_LO. Hold
-paths inside a block read a few picoseconds worse when the top is timed flat
-than in the block's own sign-off, and 4 to 6 ps has been seen on ASAP7 tops.
-The top should therefore keep at least 6 ps of hold margin on its paths to
-and from the block's ports, in both rate modes.
+Hold is checked inside the block at SS and FF in FUNC_HI, FUNC_LO and
+SCAN_SHIFT. Hold paths inside a block read 4 to 6 ps worse when the chip is
+timed flat than in the block's own sign-off, and the top cannot repair them,
+so the block carries that margin itself. Its layout is repaired to 14 ps on
+the extracted routed layout, and the sign-off run of the release gives the
+least hold slack of the following table.
+
+==========  =========  ===========  ================================================
+Mode        Corner     Hold slack   Worst end
+==========  =========  ===========  ================================================
+FUNC_HI     FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
+FUNC_HI     SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
+FUNC_LO     FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
+FUNC_LO     SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
+SCAN_SHIFT  FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
+SCAN_SHIFT  SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
+==========  =========  ===========  ================================================
+
+The worst end at FF is a write-data pin of a register file, which asks 50 ps
+of hold. Every port has a buffer in the rows at its pin, so the top's hold
+paths to and from the block end at one buffer pin, whose timing the Liberty
+views give. The top needs no hold margin beyond its own for the block.
 
 
 Outline and pins
@@ -301,6 +317,10 @@ south    test                               34      91.980 to 96.732    scan_mod
 
 The north edge carries 1,200 pins and the south edge 127. The pin centres lie
 0.120 um inside the die edge.
+
+Every switching port has a BUFx2_ASAP7_75t_R in the rows next to its pin,
+within a few micrometres of it, so an input presents one buffer input and its
+short wire, and an output is driven by one buffer.
 
 Pin file
 --------
@@ -384,7 +404,7 @@ Power and IR drop
 =================
 
 The power and the static IR drop of the block are given in the following
-table. The figures come from the sign-off runs F3 and R1 of release 1.0, in
+table. The figures come from the sign-off run F6 of release 1.1, in
 FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
 workload run, which is sustained sequential reads over sixteen rows with
 writes and a flush around them. The register files have typical-only views, so the figures are
@@ -394,10 +414,10 @@ for each 64x64 macro.
 ==========================  ==============  ===============
 Figure                      Limit           Value
 ==========================  ==============  ===============
-power, whole block                          47.7 mW
+power, whole block                          47.6 mW
 power in the 15 macros                      32.3 mW
 static IR drop, VDD         2% (14 mV)      0.68% (4.8 mV)
-static IR drop, VSS         2% (14 mV)      0.30% (2.1 mV)
+static IR drop, VSS         2% (14 mV)      0.32% (2.2 mV)
 ==========================  ==============  ===============
 
 The drop is measured from the block's M7 pins. The drop of the chip's grid up
@@ -410,28 +430,36 @@ Hand-off views
 
 The block is delivered with the views of the following table, all built from
 the final routed database by the hand-off target of the build (make views).
+The LEF, Liberty and SDC views are committed in the folder views/ of the
+repository, each headed as generated by make views, and the sign-off run of
+every release rebuilds them from a clean checkout and compares them with the
+committed files. The GDS, the SPEF and the netlists are build products of
+make views, under build/iecc/views/, because the repository holds no layout
+or netlist data. Their sizes are given in the table.
 
 ================  ===================================  ==========================================
 View              Files                                Content
 ================  ===================================  ==========================================
-GDS               iecc.gds                             layout merged with the kit's cell
-                                                       layouts, with the register files as
-                                                       empty cells, because the kit has no
-                                                       layout for them
-LEF               iecc.lef                             abstract with the outline, the signal
+LEF               views/lef/iecc.lef                   abstract with the outline, the signal
                                                        pins as the pin file places them, the
                                                        M7 supply pins and blockages on M1 to M7
-netlist           iecc.v                               final netlist with scan, without taps,
-                                                       fill and decap
-physical netlist  iecc_physical.v                      every cell, with supply connections
-SPEF              iecc_ss.spef, iecc_tt.spef,          extracted parasitics, one file per
-                  iecc_ff.spef                         corner
-SDC               iecc_func_hi.sdc,                    constraints of FUNC_HI, FUNC_LO and
-                  iecc_func_lo.sdc,                    SCAN_SHIFT, with iecc_func.sdc and
-                  iecc_scan_shift.sdc                  iecc_common.sdc, which they read
-Liberty           iecc_MODE_CORNER.lib                 timing model of each mode (FUNC_HI,
-                                                       FUNC_LO, SCAN_SHIFT) and corner (SS,
-                                                       TT, FF), nine files
+Liberty           views/lib/iecc_MODE_CORNER.lib       timing model of each mode (func_hi,
+                                                       func_lo, scan_shift) and corner (ss,
+                                                       tt, ff), nine files
+SDC               views/sdc/iecc_func_hi.sdc,          constraints of FUNC_HI, FUNC_LO and
+                  views/sdc/iecc_func_lo.sdc,          SCAN_SHIFT as the timer reads them on
+                  views/sdc/iecc_scan_shift.sdc        the routed block
+GDS               build/iecc/views/iecc.gds            layout merged with the kit's cell
+                  (62 MB)                              layouts, with the register files as
+                                                       empty cells, because the kit has no
+                                                       layout for them
+netlist           build/iecc/views/iecc.v              final netlist with scan and spare
+                  (5 MB)                               cells, without taps, fill and decap
+physical netlist  build/iecc/views/iecc_physical.v     every cell, with supply connections
+                  (10 MB)
+SPEF              build/iecc/views/spef/iecc_ss.spef,  extracted parasitics, one file per
+                  iecc_tt.spef, iecc_ff.spef           corner
+                  (62 MB each)
 ================  ===================================  ==========================================
 
 Each Liberty view is written in a session of its own, with the libraries of
@@ -443,9 +471,20 @@ parasitics. The build checks that the clock-to-output delay of every mode
 grows from FF over TT to SS, and that each Liberty view has every signal pin
 of the layout.
 
-The SDC of each mode sets the block's on-chip variation derates (5% on cells
-and nets, 10% on the macros), and the Liberty views are timed with them, so
-the top must not derate the block's arcs again. The SDC files find the mean
-clock arrival with the helper of the sign-off command (at_mean_arrival), so a
-top that reads them needs that helper. The pin file of section 6.3 is
-delivered with the views.
+The SDC views are written by the timer from the block's constraints on the
+routed layout, so the port budgets stand as numbers against a reference
+register (-reference_pin) and need no helper procedure. They set the block's
+on-chip variation derates (5% on cells and nets, 10% on the macros), and the
+Liberty views are timed with them, so the top must not derate the block's
+arcs again. The pin file of section 6.3 is delivered with the views.
+
+
+Spare cells
+===========
+
+The block carries 384 spare gates in 32 clusters near the logic of each unit,
+for changes in the metal layers alone after tape-out (section 5.3 of the
+Specification and Implementation Plan). Their inputs are tied low and their
+outputs are open, so they draw only leakage, and they are named spare_*.
+The spare flops are on no clock tree and no scan chain. The netlists carry
+them, and a tool that removes unread logic must keep them.

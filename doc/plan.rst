@@ -243,7 +243,8 @@ Netlist                                        Cells   Macros
 =============================================  ======  ======
 synthesis with the units kept as modules       35,709  15
 synthesis, flat                                35,004  15
-placed, after clock tree and hold repair       41,725  15
+placed, release 1.0                            41,725  15
+placed, release 1.1, with 416 spare cells      42,033  15
 =============================================  ======  ======
 
 The macro instances have fixed names, because the floorplan script finds them
@@ -444,12 +445,93 @@ do on an upright macro at the edge. The kit's macro pins lie within the
 end-of-line distance of the macro's own M4 supply rails, so the router must
 reach each pin from the channel side, which the half-track position allows.
 
+Every switching port has a BUFx2 in the rows at its pin, placed before
+global placement and kept there, so that the top sees one buffer pin at each
+port whatever the placement behind it. The scan ports get theirs after
+stitching, and scan_mode, which reaches every scan-out gate and test mux, has
+one more buffer for each quarter of the die.
+
 Port registers sit in a band along the north edge. The decoders and the read
 return pipeline sit between the downstream-return and upstream-return pin
 groups, and the encoders and the ds write-data registers under the east pin
 groups. The write path enters at the west end and leaves at the east, so its
 256-bit bus crosses the macro field. It is routed on M6 with one register
 stage at the centre. Routing uses M1 to M7 only.
+
+Spare cells
+-----------
+
+The block carries spare gates, so that a functional change found after
+tape-out can be made in the metal layers alone. They are placed after global
+placement and scan stitching, in 32 clusters near the logic of each unit. A
+cluster holds the gates of the following table and one TIELOx1, 13 cells, and
+every cluster is the same.
+
+================  ======================  ===========  =========
+Gate              Cell                    Per cluster  Total
+================  ======================  ===========  =========
+NAND2             NAND2x1_ASAP7_75t_R     2            64
+NOR2              NOR2x1_ASAP7_75t_R      2            64
+inverter          INVx2_ASAP7_75t_R       2            64
+buffer            BUFx2_ASAP7_75t_R       1            32
+AOI22             AOI22x1_ASAP7_75t_R     1            32
+OAI22             OAI22x1_ASAP7_75t_R     1            32
+AND-OR (mux)      AO22x1_ASAP7_75t_R      1            32
+XOR2              XOR2x1_ASAP7_75t_R      1            32
+scan flop         SDFHx1_ASAP7_75t_R      1            32
+tie low           TIELOx1_ASAP7_75t_R     1            32
+================  ======================  ===========  =========
+
+The 384 gates are 0.9% of the placed cells. The kit has no 2:1 mux, so an AO22
+with a spare inverter on its select stands in for one. Each unit gets one
+cluster, and the rest go by the unit's share of named cells (registers and
+clock gates, since the logic between them carries no unit name). A unit's
+cells are halved along the longer side of their spread until there is one
+group for each of its clusters, and a cluster stands at the cell of its group
+nearest the group's median, 2.16 um clear of the macro halos, the pin channels
+and their mouths. The clusters per unit and the spare cells per region of the
+routed layout are given in the following tables.
+
+=============  ========
+Unit           Clusters
+=============  ========
+u_rpath        9
+u_ccache       7
+u_wpath        3
+u_sched        3
+u_mapper       2
+u_regs         2
+u_req_in       2
+u_req_queue    1
+u_clk_ctrl     1
+u_merge        1
+u_wbuf         1
+=============  ========
+
+======  ====  ======  ====
+Region  West  Centre  East
+======  ====  ======  ====
+north   91    136     92
+south   39    58      0
+======  ====  ======  ====
+
+The south-east holds none, because the east macro group and its channel
+mouths fill it. Every input of a spare gate, the flop's clock, scan input and
+scan enable included, is tied to the cluster's tie cell, and every output is
+left open. The gates are dont_touch, so that repair and the clock tree keep
+them. The flops are not, since a dont_touch flop stops the tree builder, and
+they stay off the tree and off the scan chains because their clock, scan
+input and enable are tied. Cells and nets are named spare_UNIT_N_KIND
+(spare_u_rpath_3_nand2_0, tie spare_u_rpath_3_tie on net spare_u_rpath_3_low).
+
+A metal-only patch uses the cluster nearest the logic that it changes. The
+inputs of the chosen gates are cut from the tie net and joined to the nets of
+the patch, and the gate outputs drive the loads that the patch moves, all in
+the layers from M1 up; the cells and their places stay. A spare flop gets its
+clock from the nearest leaf of the ctl_clk tree and, where it joins a chain,
+its scan input and enable from its neighbours. The patch is routed on the
+routed database with the unchanged nets held, and signed off with a
+configuration that freezes the base layers.
 
 
 Clock tree
@@ -519,6 +601,38 @@ short. The repair is budgeted at 6,000 cells in the top-level line of the unit
 table, together with the port registers, clock gates and tree. Hold is
 repaired at the fast corner in both functional modes, and a fix is kept only
 if it holds in both, because one tree serves both PLL inputs.
+
+Hold is repaired three times. After the clock tree and after global routing
+the repair works on estimated wires, with 10 ps of margin in FUNC_HI, FUNC_LO
+and SCAN_SHIFT. Extraction of the routed layout takes 6 to 7 ps of that margin
+away, which left release 1.0 with 3.4 ps. A timing ECO stage after detailed
+routing therefore extracts the routed layout, reads the parasitics into the
+slow and fast scene of all three modes and repairs hold to 14 ps, which is the
+10 ps that the chip needs at the block's ends for flat timing, plus up to 2 ps
+between this extraction of the unfilled layout and the sign-off extraction,
+plus 2 ps in hand. It mends only ends that miss the margin. Only new and
+resized cells are legalized, and only the nets whose pins changed are routed
+again.
+
+Hold repair on estimated wires puts its delay in front of the end that
+misses, also where that end is shared with a late path that has no hold
+problem of its own. In release 1.0 the worst FUNC_HI path, from ds_rsp_valid
+through the enable fan-out of the read-return input register, carried five
+such buffers (about 175 ps): two ahead of the fan-out for the hold check of
+another bit's enable branch, and three in front of the D pin for the check
+from that bit's own data input. The timing ECO takes the hold buffers off
+every FUNC_HI path with less than 120 ps of setup slack and repairs hold
+first with those paths kept above 120 ps, so that the delay goes on the
+branch that needs it. Ends that only a setup-critical path can mend are
+repaired in a second pass, down to 45 ps of setup slack.
+
+The ends that miss fall into three kinds, each with its own cause. Macro
+write-data and address pins need 50 ps of hold at every corner, because the
+register files have a typical view only. Scan and AHB inputs have a minimum
+input delay of 0 at the mean clock arrival, so a register clocked after the
+mean needs the difference as delay. Shift paths between flops of the hclk and
+ctl_clk trees are timed in SCAN_SHIFT from one scan_clk, with the two trees'
+insertion difference as skew.
 
 
 Power grid
@@ -600,8 +714,14 @@ data writes through, so that read-modify-writes keep their slots while the
 whole-word writes behind them free theirs, and fills the freed slots again to
 64. The fill is repeated before a reset of the ctl_clk domain, and the write
 offered through the reset must be taken at the first edge at which the port
-can take one. The data and check bytes of every write are checked against the
-reference model, and a third of the granules is read back. The backpressure
+can take one. A last phase fills the buffer again with the downstream
+stopped and holds the 64th write's second beat back by 1, 3, 10, 40 and 130
+cycles, once with six writes let through and a refill, before the downstream
+runs again. us_req_ready is checked in every cycle of the run, and must be 0
+while 64 whole writes are held. The data and check bytes of every write are
+checked against the reference model, and a third of the granules is read
+back. The random runs leave idle cycles between the two beats of a write at
+the rate that the run's traffic setting gives. The backpressure
 run also checks that the beat directly behind a stalled beat is offered
 exactly six cycles after it, which is the five-cycle replay of the Interface
 specification, section 10.2.

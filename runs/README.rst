@@ -69,6 +69,18 @@ that the run did not report.
    "X1", "L5 database, routing/drc/slack/electrical checks", "sign-off, these checks pass", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "n/r", "35,019"
    "F3", "L5 database (files of commit 004d463), whole sign-off with --record", "sign-off, PASS", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "6,238.3 + 4,073.0", "41,725 placed"
    "R1", "clean clone of commit 5e77ce8, make signoff with --release", "release sign-off, PASS", "+49.3 (FUNC_HI)", "\-", "+3.4 (SCAN_SHIFT FF)", "\-", "0", "6,238.3 + 4,073.0", "41,725 placed"
+   "H1", "L5 database (release 1.0), first timing ECO stage", "finish, slack/electrical/routing checks", "+57.3 (FUNC_HI)", "\-", "+13.7 (FUNC_HI FF)", "\-", "0", "n/r", "35,004"
+   "SP1", "S4 netlist, spares stage and the first timing ECO", "finish, structure/placement/equiv/rtl checks pass, electrical fails", "+60.7 (FUNC_HI)", "\-", "+15.5 (SCAN_SHIFT FF)", "21", "0", "10,415 est.", "35,004"
+   "L6", "S4 netlist, spares, scan_mode buffers, ECO bound 60 ps", "finish", "+79.0 est.", "0 est.", "+14.1 est.", "n/r", "0", "n/r", "35,004"
+   "L7", "L6 with ECO bound 120 ps, second repair pass always", "finish", "+80.3 est.", "0 est.", "+14.1 est.", "n/r", "0", "n/r", "35,004"
+   "L8", "L7 with the second pass only for ends that miss", "finish", "+99.6 est.", "0 est.", "+14.1 est.", "n/r", "0", "10,488", "35,004"
+   "L9", "L8 with port buffers at their pins", "finish, own checks", "+84.8 est.", "0 est.", "+14.9 est.", "n/r", "0", "10,494", "35,004"
+   "L10", "L9 with hold repair of missed ends only (commit 5a7634b)", "finish and GDS", "+84.9 est.", "0 est.", "+14.2 est.", "8", "0", "n/r", "35,004"
+   "F4", "L10 database, whole sign-off with --record", "sign-off, FAIL (electrical: scan_in[6] unbuffered)", "+91.2 (FUNC_HI)", "\-", "+10.7 (SCAN_SHIFT FF)", "\-", "0", "6,252.4 + 4,073.0", "n/r"
+   "L11", "commit 42756e0: scan port buffers kept, ECO extracts first", "finish and GDS", "+49.3 est.", "0 est.", "+14.1 est.", "7", "0", "10,364", "35,004"
+   "F5", "L11 database, whole sign-off with --record", "sign-off, PASS", "+56.9 (FUNC_HI)", "\-", "+12.3 (SCAN_SHIFT FF)", "\-", "0", "6,237.2 + 4,073.0", "41,751 placed"
+   "L12", "commit 700d8b1: port buffers within 2.16 um along a row", "finish and GDS", "+43.8 est.", "0 est.", "+14.3 est.", "3", "0", "10,377", "35,004"
+   "F6", "L12 database (files of commit 700d8b1), whole sign-off with --record", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
 
 Notes on the table
 ==================
@@ -112,6 +124,9 @@ Record                           Runs       Decision
 `closure_signoff.rst`_           A1 to F3   staggered macro buses, routing from M2, shift mode
                                             repaired with its own parasitics, every port buffered
 `release_1_0.rst`_               R1         release 1.0 signed off from a clean checkout
+`hold_eco_spares.rst`_           H1 to F6   hold repaired on the extracted layout, hold delay
+                                            off the worst setup paths, spare cells, port
+                                            buffers at their pins
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -124,3 +139,4 @@ Record                           Runs       Decision
 .. _port_buffers_shift_hold.rst: port_buffers_shift_hold.rst
 .. _closure_signoff.rst: closure_signoff.rst
 .. _release_1_0.rst: release_1_0.rst
+.. _hold_eco_spares.rst: hold_eco_spares.rst

@@ -3,16 +3,16 @@ iecc,bench_fc_handshake_ck_lo_cycles,10
 iecc,bench_hit_latency_cycles,5
 iecc,bench_rate_switch_round_trips,10
 iecc,bench_seq_read_beats_per_18,16
-iecc,cell_area_um2,6238.26
+iecc,cell_area_um2,6249.85
 iecc,core_area_um2,19567.1
 iecc,die_area_um2,20901.1
 iecc,excepted_endpoints,502
 iecc,exceptions,37
-iecc,hold_slack_ns,0.003392
+iecc,hold_slack_ns,0.012573
 iecc,max_delays_ns,1
 iecc,period_ns,1.06667
-iecc,power_mw,47.6552
-iecc,setup_slack_ns,0.049333
+iecc,power_mw,47.639
+iecc,setup_slack_ns,0.051628
 iecc,synth_cells,35004
 iecc,timed_endpoints,55773
-iecc,wire_length_um,396096
+iecc,wire_length_um,404007
