@@ -81,6 +81,7 @@ that the run did not report.
    "F5", "L11 database, whole sign-off with --record", "sign-off, PASS", "+56.9 (FUNC_HI)", "\-", "+12.3 (SCAN_SHIFT FF)", "\-", "0", "6,237.2 + 4,073.0", "41,751 placed"
    "L12", "commit 700d8b1: port buffers within 2.16 um along a row", "finish and GDS", "+43.8 est.", "0 est.", "+14.3 est.", "3", "0", "10,377", "35,004"
    "F6", "L12 database (files of commit 700d8b1), whole sign-off with --record", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "R2", "clean clone of commit 3f85f24, make signoff with --release", "release sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
 
 Notes on the table
 ==================
@@ -127,6 +128,7 @@ Record                           Runs       Decision
 `hold_eco_spares.rst`_           H1 to F6   hold repaired on the extracted layout, hold delay
                                             off the worst setup paths, spare cells, port
                                             buffers at their pins
+`release_1_1.rst`_               R2         release 1.1 signed off from a clean checkout
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -140,3 +142,4 @@ Record                           Runs       Decision
 .. _closure_signoff.rst: closure_signoff.rst
 .. _release_1_0.rst: release_1_0.rst
 .. _hold_eco_spares.rst: hold_eco_spares.rst
+.. _release_1_1.rst: release_1_1.rst

@@ -85,7 +85,7 @@ Hold is repaired a third time on the extracted routed layout, in FUNC_HI,
 FUNC_LO and SCAN_SHIFT, by a timing ECO stage, which also takes hold delay
 off the worst FUNC_HI setup paths and puts it on the branches that need it.
 The layout carries 384 spare gates for metal-only changes, and every port
-buffer stands at its pin. The LEF, Liberty and SDC views are committed in
+buffer stands in the rows at its pin, all but two within 20 um of it. The LEF, Liberty and SDC views are committed in
 views/ and judged by the sign-off command's rebuilt check. The runs that led
 there are recorded in runs/hold_eco_spares.rst.
 
@@ -101,8 +101,17 @@ Implementation Plan, section RTL freeze. The Murphi models pass (`make model`).
 
 ## Release
 
-Release 1.1 is the commit tagged release-1.1. It keeps the RTL of release
-1.0 and rebuilds the layout from placement on: hold is repaired on the
+Release 1.1 is commit 3f85f24 (tag release-1.1). Run R2
+(runs/release_1_1.rst) built it from a clean clone with
+`make signoff SIGNOFF_FLAGS=--release` in 31 minutes and ended
+**SIGNOFF PASS** under the release bars, with the rebuilt check passing on all
+13 committed views, every own check passing and the record check within its
+bounds of runs/signoff.csv. Its layout is the same file as that of run F6, so
+the figures above hold for the release. The commits after it change only the
+README, the tool notes and the run records.
+
+The release keeps the RTL of release 1.0 and rebuilds the layout from
+placement on: hold is repaired on the
 extracted routed layout to keep at least 10 ps in every mode, the hold delay
 comes off the worst setup paths, 384 spare gates are placed, the port buffers
 stand at their pins, and the hand-off views are committed. The testbench run
@@ -149,7 +158,7 @@ database (run H1). Release 1.0 stays buildable from its tag.
   inside the design), extra reads of the byte-enable RAM (power only, twice)
   and the reset value of one next-slot register bit, which is reloaded before
   any write can be taken.
-- The RTL equivalence check rests on random simulation for 83 of 27,080
+- The RTL equivalence check rests on random simulation for 82 of 27,080
   compare points in the syndrome registers; the netlist-to-netlist check is a
   full proof. The equivalence of the 64-write change to the former RTL was not
   proved, since it differs only after 64 writes of history; the bench shows
