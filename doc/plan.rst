@@ -490,7 +490,7 @@ cells are halved along the longer side of their spread until there is one
 group for each of its clusters, and a cluster stands at the cell of its group
 nearest the group's median, 2.16 um clear of the macro halos, the pin channels
 and their mouths. The clusters per unit and the spare cells per region of the
-routed layout are given in the following tables.
+routed layout of release 1.1 (run L12) are given in the following tables.
 
 =============  ========
 Unit           Clusters

@@ -91,9 +91,14 @@ Without it the timer gave -158.9 ps and -3,914 ps on S1, -437 ps and
 -44,508 ps on S2, all from the read path's fan-out nets, and -61.5 ps and
 -1,818.0 ps on S3. In F1 the worst setup slack and the TNS come from a single
 FUNC_LO path from scan_in[8], and the worst FUNC_HI setup slack is +45.9 ps.
-F2 was the first whole sign-off run of the frozen RTL. F3 is the whole
-sign-off run of the closed layout: its report lines are summarized in the
-README, and its figures are in runs/signoff.csv. The router markers of F1 and F2 are those counted by the sign-off routing check,
+F2 was the first whole sign-off run of the frozen RTL. F3 was the whole
+sign-off run of the layout of release 1.0. F6 is the whole sign-off run of
+the layout of release 1.1: its report lines are summarized in the README,
+and its figures are in runs/signoff.csv. R2 built the same layout from a
+clean checkout and gave the same figures. In rows H1 to L12 the flow's
+figures come from the extraction of the routed layout in the timing ECO
+stage, not from estimates, and the hold column gives the fast corner. SP1's
+area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,
 while the router itself reported 35 (F1) and 14 (F2). The area of F1 is
 the cell area plus the macro area of the sign-off report. The reports of each
 run lie under build/ (build/iecc/STAGE/, build/closure/ and build/signoff/),

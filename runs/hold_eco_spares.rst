@@ -252,6 +252,16 @@ port buffers 20 um or more from their pin      495             2
 router markers                                 0               0
 =============================================  ==============  ==============
 
+Counts made for this record
+===========================
+
+Three sets of figures come from short queries made for this record and not
+from the flow or a check: the port buffers 20 um and more from their pins
+(495 in the final DEF of release 1.0, 186 in L11, 2 in L12), the spare cells
+by region of the die (L12), and the path of release 1.0 read by the flow's
+timer with the sign-off run's parasitics (section 5). The floorplan check
+itself counts the spare cells and checks their places against the channels.
+
 Not checked
 ===========
 

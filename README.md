@@ -55,7 +55,7 @@ timing and power views and are estimates.
 | cells (estimate of about 50,000) | 150,000 ceiling | 35,004 synthesized, 42,033 placed | |
 | spare cells (own floorplan check) | about 1% | 384 gates and 32 ties in 32 clusters | yes |
 | router markers, shorts, opens | 0 | 0 | yes |
-| ports with a buffer in the rows at the pin | every switching port | all 1,327, all but 2 within 20 um | yes |
+| ports with a buffer in the rows at the pin | every switching port | all 1,327; all but 2 within 20 um (count of run L12, runs/hold_eco_spares.rst) | yes |
 | DRC (flow deck) and LVS | clean | clean | yes |
 | hand-off views rebuilt equal to the committed ones | LEF, 9 Liberty, 3 SDC | 13 of 13 | yes |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | yes |
@@ -107,8 +107,8 @@ Release 1.1 is commit 3f85f24 (tag release-1.1). Run R2
 **SIGNOFF PASS** under the release bars, with the rebuilt check passing on all
 13 committed views, every own check passing and the record check within its
 bounds of runs/signoff.csv. Its layout is the same file as that of run F6, so
-the figures above hold for the release. The commits after it change only the
-README, the tool notes and the run records.
+the figures above hold for the release. The commits after it change only
+text: the README, the plan, the tool notes and the run records.
 
 The release keeps the RTL of release 1.0 and rebuilds the layout from
 placement on: hold is repaired on the
@@ -131,7 +131,7 @@ table.
 | hold delay on the worst FUNC_HI setup path | 5 buffers, 172.8 ps | none |
 | placed cells | 41,725 | 42,033 |
 | spare cells | none | 384 gates and 32 ties |
-| port buffers 20 um or more from their pin | 495 | 2 (scan outputs, 21 um) |
+| port buffers 20 um or more from their pin (counted for runs/hold_eco_spares.rst) | 495 | 2 (scan outputs, 21 um) |
 | utilization (own floorplan check) | 53.0% | 53.0% |
 | cell area | 6,238.3 um2 | 6,249.8 um2 |
 | power (estimate) | 47.7 mW | 47.6 mW |
@@ -139,8 +139,10 @@ table.
 | mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | committed hand-off views | none | LEF, 9 Liberty, 3 SDC |
 
-The hold delay of release 1.0 is that of the flow's timer on its routed
-database (run H1). Release 1.0 stays buildable from its tag.
+The hold buffer counts and hold delays are the flow's (run H1 on the routed
+database of release 1.0, run L12 for release 1.1), and the utilization is the
+own floorplan check's; every other figure is the sign-off run's. Release 1.0
+stays buildable from its tag.
 
 ## Known weaknesses
 
