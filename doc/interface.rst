@@ -538,11 +538,30 @@ granules. A write takes a slot with its first beat and frees it when its data
 write enters the downstream command queue, whose last entry drives ds_cmd.
 With the downstream stopped, exactly 64 writes are accepted. A write that
 waits in that queue is outstanding at the ports but holds no slot.
-us_req_ready is 0 when the next beat cannot be stored. A second beat offered
-in the cycle after its first is always taken. Offered later, the second beat
-of the write that took the last free slot waits until a slot is freed, and
-us_req_ready stays 0 until then.
-Which resource ran out is not visible at the ports.
+us_req_ready is 0 when the next beat cannot be stored. Which resource ran out
+is not visible at the ports.
+
+A write holds its slot and its queue entry from its first beat, so its second
+beat needs neither a free slot nor a free entry, and it never waits for the
+downstream. Between the two beats of a write, from the cycle after the first
+beat is taken until the second is taken, us_req_ready is 1 in every cycle
+except where every beat waits:
+
+* the ctl_clk domain is in reset (section Resets),
+* a rate change holds the port (section Rate change),
+* a beat of a read-modify-write is merged into the write buffer at the next
+  edge, which takes the write-buffer port for one cycle.
+
+Each merged beat holds the second beat back for one cycle. With ds_cmd_ready
+at 0, no new read-modify-write starts, so the second beat waits for at most
+two beats of each read-modify-write whose data read the downstream has
+accepted and whose merge is still to come, and at most 128 cycles in all.
+With no such read outstanding, a second beat is taken in the cycle in which
+it is offered.
+
+This is the behaviour from release 1.2 on. In releases 1.0 and 1.1, the second
+beat of the write that took the last free slot, offered later than the cycle
+after its first, waited until a slot was freed, with us_req_ready at 0.
 
 Macro ports
 -----------
