@@ -512,6 +512,17 @@ if {![llength $spares] && ![llength $stitched]} {
             [expr {[$box xMax] + round($macro_halo_x * $units)}] [expr {[$box yMax] + round($macro_halo_y * $units)}]]
     }
 
+    # A metal patch names the spares that it uses: their inputs must be driven
+    # by logic and their outputs read, while every other spare stays tied.
+    set used [dict create]
+    if {[info exists ::env(CHECK_SPARES_USED)]} {
+        foreach name $::env(CHECK_SPARES_USED) {
+            dict set used $name 1
+        }
+    }
+    set in_use    0
+    set unused_in 0
+
     set misplaced 0
     set untied    0
     set read      0
@@ -530,6 +541,21 @@ if {![llength $spares] && ![llength $stitched]} {
                 if {[incr misplaced] <= 5} { fault "spare cell $name stands in $what" }
                 break
             }
+        }
+        if {[dict exists $used $name]} {
+            dict unset used $name
+            incr in_use
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set others [expr {$net eq "NULL" ? {} : [lmap other [$net getITerms] { expr {$other eq $iterm ? [continue] : $other} }]}]
+                set tied [llength [lmap other $others { expr {[string match TIE* [[[$other getInst] getMaster] getName]] ? $other : [continue]} }]]
+                if {$net eq "NULL" || (![llength $others] && ![llength [$net getBTerms]]) || $tied} {
+                    if {[incr unused_in] <= 5} { fault "patch spare $name/[$mterm getName] is not in the logic" }
+                }
+            }
+            continue
         }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -568,6 +594,15 @@ if {![llength $spares] && ![llength $stitched]} {
     }
     if {[llength $spares] && !$untied && !$read} {
         pass "spare inputs tied to [dict size $ties] tie cells, spare outputs unread"
+    }
+    foreach name [dict keys $used] {
+        fault "patch spare $name is not a spare cell of this layout"
+    }
+    if {$unused_in > 5} {
+        fault "$unused_in pins of patch spares are not in the logic in all"
+    }
+    if {$in_use && !$unused_in && ![dict size $used]} {
+        pass "$in_use spare cells in the patch, every pin in the logic"
     }
 }
 
