@@ -14,7 +14,8 @@ it and reported faults in ordinary operation (O), at limits, errors and mode
 changes (L) and against the budgets (B). A second review of the changed plan
 found the cases R2, the Murphi models the cases M, a review of the
 design and its testbench after the first whole sign-off run the cases V, and
-a reading of release 1.0 from the side of chip integration the cases I. Every
+a reading of release 1.0 from the side of chip integration the cases I, and
+a review of the metal patch of release 1.2 the cases P. Every
 fix below is part of the design, and the Interface
 specification and the Specification and Implementation Plan state it.
 
@@ -353,3 +354,56 @@ the same form as the findings above.
        along each row, and kept there.
      - run L12, 2 port buffers 21 um from their pins, every other within
        20 um; slack and electrical checks of run F6
+   * - P-1
+     - The second beat of the write that took the last free slot, offered
+       later than the cycle after its first, waited until a slot was freed,
+       although the write holds its slot from its first beat. With the
+       downstream stopped, as before every rate change, the upstream stayed
+       stopped in the middle of a write.
+     - moderate
+     - Release 1.2 adds write_open & ~merge_due to the request port's ready,
+       as a metal patch on eight spare gates of release 1.1's layout.
+     - wbuf_fill cases with the beat 1, 3, 10 and 40 cycles late and six
+       writes let through: fail on release 1.1 (run B1), pass on release 1.2
+       (run B2); sign-off of the patch
+   * - P-2
+     - The specification of release 1.1 said that a second beat offered in
+       the cycle after its first is always taken, but a read-modify-write
+       beat that merges at the next edge holds every beat for one cycle.
+     - minor
+     - The Interface specification names the merge wait and bounds it: two
+       cycles for each read-modify-write still to merge, 128 cycles at most
+       with ds_cmd_ready at 0.
+     - late_beat merge case in wbuf_fill (run B2: 4 of 6 second beats waited,
+       within the bound)
+   * - P-3
+     - An open write can meet a rate change, during which the port is held
+       at 0.
+     - minor
+     - The wait ends with the rate change's port hold; the second beat is
+       taken in the first cycle after it.
+     - late_beat rate-change cases in wbuf_fill (run B2)
+   * - P-4
+     - The patch's path from the request port's registers to us_req_ready
+       crosses 50 um between the two clusters. The first mappings left
+       -80.9 and -31.4 ps on the 480 ps output budget at SS.
+     - serious
+     - The early term second_q | in_write_q crosses on an inverter of twice
+       the drive, and the late in_valid_q enters at the far cluster from an
+       inverter already there, one XOR and one AO22 ahead of the port gate.
+     - patch trials EC1 to EC8; slack check of the patch's sign-off
+   * - P-5
+     - Joining in_valid_q's QN net, which has wires on M5, made the router
+       rebuild it below M5, so V4 and M5 would change as well.
+     - minor
+     - in_valid_q is taken from its inverter, whose net stays below M5. The
+       patch changes V1 to M4 only.
+     - mask check of the patched GDS, and its case with V3 and M4 left off
+       the list
+   * - P-6
+     - Read from the patched DEF, the supply terminals came first, which
+       reordered the pins of the LEF abstract.
+     - minor
+     - The finish stage of the patch makes the supply terminals again after
+       the signal pins, so the LEF is the same file as release 1.1's.
+     - rebuilt check of the patch's sign-off

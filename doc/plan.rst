@@ -533,6 +533,48 @@ its scan input and enable from its neighbours. The patch is routed on the
 routed database with the unchanged nets held, and signed off with a
 configuration that freezes the base layers.
 
+Metal patch of release 1.2
+--------------------------
+
+Release 1.2 is the first such patch. It lets a write's second beat in without
+a free slot or queue entry (Interface specification, section Request queue
+and write buffer), which takes one more term in the request port's ready and
+no register:
+
+.. code-block:: systemverilog
+
+   assign us_req_ready = (ready_q | (write_open & ~merge_due)) & ~rst & ~fc_block;
+
+write_open is 1 between the two beats of a write, and merge_due marks the
+read-modify-write beat in the decode stage of the return path, which merges
+into the write buffer at the next edge. The RTL and bench changes are patches
+in eco/ that the build applies to a copy, so the RTL and scripts of release
+1.1 stay as they are and still build its database.
+
+The patch joins eight spare gates of two clusters: two of spare_u_req_in_0,
+beside second_q and in_write_q, and six of spare_u_sched_0, 5 um from the
+port gate and next to ready_q and the decode-stage registers. The near cluster
+sends second_q | in_write_q across the 50 um between the clusters with an
+inverter of twice the drive, and the far cluster forms the port gate's new
+input in one AO22 behind the XOR of in_valid_q and second_q, because
+in_valid_q arrives last. The OR3 in front of the us_req_ready port buffer
+takes the new net in place of ready_q. No cell is added, moved or resized,
+and the clock tree and scan chains stay as they are.
+
+The patch stages run on the routed DEF of release 1.1. They connect the
+gates, route the 17 changed nets on M2 to M4 in a session in which every other
+net is a special net whose shapes are fixed, and copy only those nets'
+wiring into the patched layout, so that every other wire keeps its shape. The
+layout then differs from release 1.1 in six masks, V1, M2, V2, M3, V3 and M4,
+which a metal-only revision remakes; a build check compares the two GDS files
+layer by layer. The patch has its own sign-off configuration with the same
+limits, a frozen table that holds the ports, pins, outline, placement, base
+layers, clock tree and the unchanged layers to the layout of release 1.1, and
+its own targets: no cell added, moved, removed or resized, no more rerouted
+nets than the patch's 17, FUNC_HI setup at SS of at least 47 ps and hold of at
+least 10 ps in every mode. The trials and figures are in the run record
+Release 1.2: Spare-Cell Metal Patch.
+
 
 Clock tree
 ==========
@@ -753,6 +795,14 @@ The hit latency reaches the limit in the miss_hit run, where hits directly
 follow misses, as the Interface specification, section 10.2, allows. The two
 random runs injected 278 and 272 errors. The reset_ctl run had 35 and 34 data
 reads outstanding at its two resets.
+
+The bench of release 1.2 (eco/tb.patch) runs the same twelve runs on the
+patched RTL, and its wbuf_fill run also checks the second beat of a write
+that meets a rate change or a read-modify-write merge. Every write of every
+run is checked between its two beats against the wait that the Interface
+specification allows. All twelve runs pass on the patched RTL, and the new
+cases fail on the RTL of release 1.1 (run record Late Second Beat: Bench
+Runs).
 
 Model results
 -------------

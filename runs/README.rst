@@ -82,6 +82,20 @@ that the run did not report.
    "L12", "commit 700d8b1: port buffers within 2.16 um along a row", "finish and GDS", "+43.8 est.", "0 est.", "+14.3 est.", "3", "0", "10,377", "35,004"
    "F6", "L12 database (files of commit 700d8b1), whole sign-off with --record", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
    "R2", "clean clone of commit 3f85f24, make signoff with --release", "release sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "B1", "release 1.1 RTL with the release 1.2 bench", "bench in the simulator, FAIL (wbuf_fill, late_beat)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "B2", "release 1.2 RTL and bench", "bench in the simulator and Verilator, PASS", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "S5", "release 1.2 RTL", "synthesis (files.synth of the patch)", "-28.5 est.", "-938 est.", "\-", "\-", "\-", "9,005.8", "34,880"
+   "EC1", "R2 layout, first spare mapping, joined wires kept", "patch routed", "\-", "\-", "\-", "\-", "0", "\-", "\-"
+   "EC2", "R2 layout, XOR near the request port", "patch routed and timed", "-80.9 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC3", "EC2 with an INVx2 on the long wire", "patch routed and timed", "-31.4 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC4", "EC3 from the QN net of in_valid_q", "patch routed and timed", "+39.9 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC5", "EC4 routed on M2 to M5", "patch routed and timed", "+41.1 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC6", "XOR at the far cluster", "patch routed and timed", "-5.1 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC7", "EC6 with a BUF on the long wire", "patch routed and timed", "+24.9 (us_req_ready)", "n/r", "+14.3", "\-", "0", "\-", "\-"
+   "EC8", "final mapping (commit 02be4e0)", "patch routed, timed, GDS", "+43.7 (+43.9 us_req_ready)", "n/r", "+14.3", "\-", "0", "10,377", "\-"
+   "F8a", "patch layout before commit 02be4e0", "sign-off, FAIL (design: 13 bench runs; frozen: M1 listed; rebuilt; record)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "F7", "commit 02be4e0, make signoff with --record: configuration of release 1.1", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "F8", "the same make run of commit 02be4e0: configuration of the release 1.2 patch", "sign-off, PASS (frozen passes)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
 
 Notes on the table
 ==================
@@ -91,7 +105,9 @@ Without it the timer gave -158.9 ps and -3,914 ps on S1, -437 ps and
 -44,508 ps on S2, all from the read path's fan-out nets, and -61.5 ps and
 -1,818.0 ps on S3. In F1 the worst setup slack and the TNS come from a single
 FUNC_LO path from scan_in[8], and the worst FUNC_HI setup slack is +45.9 ps.
-F2 was the first whole sign-off run of the frozen RTL. F3 was the whole
+Rows EC1 to EC8 give the flow's figures of the extracted patched layout
+(slow FUNC_HI setup, with the slack of us_req_ready where it binds, and fast
+hold); their router markers are those of the patch's routing session. F2 was the first whole sign-off run of the frozen RTL. F3 was the whole
 sign-off run of the layout of release 1.0. F6 is the whole sign-off run of
 the layout of release 1.1: its report lines are summarized in the README,
 and its figures are in runs/signoff.csv. R2 built the same layout from a
@@ -134,6 +150,10 @@ Record                           Runs       Decision
                                             off the worst setup paths, spare cells, port
                                             buffers at their pins
 `release_1_1.rst`_               R2         release 1.1 signed off from a clean checkout
+`late_second_beat.rst`_          B1, B2     the new bench cases fail on release 1.1 and pass
+                                            on release 1.2
+`spare_patch.rst`_               EC1 to F8  spare-gate mapping, held wiring, six masks
+`release_1_2.rst`_               R3         release 1.2 signed off from a clean checkout
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -148,3 +168,6 @@ Record                           Runs       Decision
 .. _release_1_0.rst: release_1_0.rst
 .. _hold_eco_spares.rst: hold_eco_spares.rst
 .. _release_1_1.rst: release_1_1.rst
+.. _late_second_beat.rst: late_second_beat.rst
+.. _spare_patch.rst: spare_patch.rst
+.. _release_1_2.rst: release_1_2.rst

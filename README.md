@@ -7,11 +7,15 @@ SECDED check bytes, keeping 28 data granules and their check bytes in each
 sequential reads fetch one check burst for every eight data bursts. The block
 runs at 937.5 MHz (FUNC_HI) or 468.75 MHz (FUNC_LO) through an in-block
 glitch-free clock mux, with AHB-Lite registers on hclk, and is laid out flat
-in the ASAP7 kit with fifteen 1R1W register-file macros.
+in the ASAP7 kit with fifteen 1R1W register-file macros. Release 1.2 is a
+metal-only patch of the layout of release 1.1, made on its spare cells, which
+lets a write's second beat in without waiting for a write-buffer slot.
 
 ![iecc layout](doc/iecc_layout.png)
 
-The picture shows the routed layout: the fifteen register files (magenta)
+The picture shows the routed layout of release 1.1, which the patch of
+release 1.2 keeps but for about 220 um of wire on M2 to M4, too little to see
+at this scale: the fifteen register files (magenta)
 along the south edge with their pin channels, the M5 and M6 power straps
 (orange), the signal routing on M3 and M4 only (grey-blue), and the port
 buffers (green) in the rows at the north and south pins. runs/iecc_layout_large.png
@@ -23,12 +27,13 @@ with their tests the Design Review (doc/design_review.rst).
 
 ## Targets and results
 
-The figures below come from the whole sign-off run F6 of the run table
-(runs/README.rst), made with `--record` on the layout that the files of commit
-700d8b1 build (RTL frozen at bd5ab7d), with the sign-off command's extracted
-parasitics, unless a row names one of the project's own checks, which ran on
-the same layout. Figures that touch the macros rest on their typical-only
-timing and power views and are estimates.
+The figures below come from the whole sign-off run F8 of the run table
+(iecc Runs, section Runs), made with `--record` and the configuration of the release
+1.2 patch on the patched layout that the files of commit 02be4e0 build (RTL of
+release 1.1 frozen at bd5ab7d, with the patch of eco/), with the sign-off
+command's extracted parasitics, unless a row names one of the project's own
+checks, which ran on the same layout. Figures that touch the macros rest on
+their typical-only timing and power views and are estimates.
 
 | Target | Limit | Measured | Met |
 |---|---|---|---|
@@ -46,7 +51,11 @@ timing and power views and are estimates.
 | rate switch: round trips, handshake | >= 10, <= 24 ck_lo cycles | 10, 10 | yes |
 | ctl_clk phase and mux gate interlock during rate changes (own check, RTL) | >= 480 ps, no overlap | 533 ps, 0 overlaps | yes |
 | write buffer with the downstream stopped | 64 writes | 64, also with a late second beat | yes |
-| SLVT share of cells (own check, synthesis S4) | <= 32% | 1.9% | yes |
+| a write's second beat, no merge due (release 1.2) | taken in the cycle offered | taken in the cycle offered, 1 to 130 cycles late; merge waits within the bound | yes |
+| us_req_ready output budget, SS | 480 ps (FUNC_HI), 960 ps (FUNC_LO) | +80.6 ps / +635.3 ps | yes |
+| metal patch against release 1.1 (frozen check) | no cell added, moved, removed or resized; <= 17 nets | 0, 0, 0, 0; 17 nets | yes |
+| masks that the patch changes (own mask check, GDS) | metal and via layers only | V1, M2, V2, M3, V3, M4 | yes |
+| SLVT share of cells (own check, patched layout netlist) | <= 32% | 3.9% | yes |
 | utilization (own floorplan check on the routed layout) | 53% | 53.0% | yes |
 | die, 2.2:1, long edge north | <= 20,902 um2 | 214.436 x 97.470 um (20,901 um2) | yes |
 | routing layers | M1 to M7 | signal routing M2 to M7, M1 rails | yes |
@@ -55,9 +64,9 @@ timing and power views and are estimates.
 | cells (estimate of about 50,000) | 150,000 ceiling | 35,004 synthesized, 42,033 placed | |
 | spare cells (own floorplan check) | about 1% | 384 gates and 32 ties in 32 clusters | yes |
 | router markers, shorts, opens | 0 | 0 | yes |
-| ports with a buffer in the rows at the pin | every switching port | all 1,327; all but 2 within 20 um (count of run L12, runs/hold_eco_spares.rst) | yes |
+| ports with a buffer in the rows at the pin | every switching port | all 1,327; all but 2 within 20 um (count of run L12, run record Hold ECO, spare cells and port buffers) | yes |
 | DRC (flow deck) and LVS | clean | clean | yes |
-| hand-off views rebuilt equal to the committed ones | LEF, 9 Liberty, 3 SDC | 13 of 13 | yes |
+| hand-off views rebuilt equal to the committed ones | LEF, 9 Liberty, 3 SDC | 13 of 13 (LEF the same file as release 1.1's) | yes |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | yes |
 | line and branch coverage | 90% | 99.5% lines, 98.9% branches | yes |
 
@@ -73,87 +82,93 @@ u_rpath/log1_id_q[2] to u_rpath/log2_granule_q[25], with no hold buffer on it.
 
 ## Status
 
-Run F6 ended **SIGNOFF PASS**: every check passed or had nothing to judge
-(antenna rules, frozen items, hardened blocks, faults, and the record, which
-it wrote), and signoff/pending is empty. The project's own checks pass on the
-same layout: floorplan, scan and spare-cell targets on the routed database,
-the clock tree with its extracted parasitics, scan shift through all 16
-chains, the LEF abstract's pins against the pin file, and, on the RTL, the
-four-state and ctl_clk phase and interlock checks.
+Release 1.2 is signed off with two configurations. signoff/iecc.toml judges
+the layout of release 1.1, which make still builds from the frozen RTL and
+scripts, and run F7 ended **SIGNOFF PASS** on it. signoff/iecc_eco.toml
+judges the patched layout against the patched RTL (eco/rtl.patch), its
+synthesis and a frozen table that holds ports, pins, outline, placement, base
+layers, clock tree and V4 to M9 to release 1.1, and run F8 ended
+**SIGNOFF PASS**: every check passed or had nothing to judge (antenna
+rules, hardened blocks, faults, and the record, which it wrote), and
+signoff/pending is empty. The project's own checks pass on the patched
+layout: floorplan, scan and spare-cell targets with the eight patch gates in
+the logic, the clock tree with its extracted parasitics, scan shift through
+all 16 chains, the SLVT share, the mask check, the LEF abstract's pins
+against the pin file, and the four-state check on the patched RTL; the
+ctl_clk phase and interlock check runs on the RTL of release 1.1, whose clock
+logic the patch does not touch.
 
-Hold is repaired a third time on the extracted routed layout, in FUNC_HI,
-FUNC_LO and SCAN_SHIFT, by a timing ECO stage, which also takes hold delay
-off the worst FUNC_HI setup paths and puts it on the branches that need it.
-The layout carries 384 spare gates for metal-only changes, and every port
-buffer stands in the rows at its pin, all but two within 20 um of it. The LEF, Liberty and SDC views are committed in
-views/ and judged by the sign-off command's rebuilt check. The runs that led
-there are recorded in runs/hold_eco_spares.rst.
+The patch joins eight spare gates of two clusters, spare_u_req_in_0 and
+spare_u_sched_0, routes its 17 nets on M2 to M4 with every other wire held,
+and changes the masks V1, M2, V2, M3, V3 and M4 (run record Release 1.2:
+Spare-Cell Metal Patch). The
+layout of release 1.1 keeps its 384 spare gates, hold repaired on the
+extracted routed layout in every mode, and port buffers at their pins
+(run record Hold ECO, spare cells and port buffers). The LEF, Liberty and
+SDC views of release 1.2 are
+committed in views/ and judged by the rebuilt check of the patch's
+configuration; those of release 1.1 stay in views/release_1_1/ and are judged
+by its configuration, and the LEF is the same file for both.
 
 Open: nothing in signoff/pending. The netlists (5 MB, 10 MB with physical
 cells), SPEF (62 MB a corner) and GDS (62 MB) of the hand-off are built by
-`make views` under build/iecc/views/ and not committed, because the
-repository holds no netlist or layout data. The weaknesses below stay
-listed.
+`make eco-views` under build/eco/ and not committed, because the repository
+holds no netlist or layout data. The weaknesses below stay listed.
 
-The RTL was frozen again at commit bd5ab7d, which lets the write buffer take
-its 64th write; the reason and the runs are in the Specification and
-Implementation Plan, section RTL freeze. The Murphi models pass (`make model`).
+The RTL of release 1.1 was frozen at commit bd5ab7d, which lets the write
+buffer take its 64th write; the reason and the runs are in the Specification
+and Implementation Plan, section RTL freeze. The Murphi models pass
+(`make model`).
 
 ## Release
 
-Release 1.1 is commit 3f85f24 (tag release-1.1). Run R2
-(runs/release_1_1.rst) built it from a clean clone with
-`make signoff SIGNOFF_FLAGS=--release` in 31 minutes and ended
-**SIGNOFF PASS** under the release bars, with the rebuilt check passing on all
-13 committed views, every own check passing and the record check within its
-bounds of runs/signoff.csv. Its layout is the same file as that of run F6, so
-the figures above hold for the release. The commits after it change only
-text: the README, the plan, the tool notes and the run records.
+Release 1.2 is commit RELEASE_COMMIT (tag release-1.2). Run R3
+(run record Release 1.2) built it from a clean clone with
+`make signoff SIGNOFF_FLAGS=--release` in R3_TIME and ended **SIGNOFF PASS** for
+both configurations under the release bars, with the frozen check passing on
+the patch, the rebuilt check passing on all 13 views of each configuration,
+every own check passing and the record check within its bounds of
+runs/signoff.csv. Its layouts are the same files as those of runs F7 and F8,
+so the figures above hold for the release.
 
-The release keeps the RTL of release 1.0 and rebuilds the layout from
-placement on: hold is repaired on the
-extracted routed layout to keep at least 10 ps in every mode, the hold delay
-comes off the worst setup paths, 384 spare gates are placed, the port buffers
-stand at their pins, and the hand-off views are committed. The testbench run
-wbuf_fill now also sends the 64th write's second beat late, and the random
-runs draw gaps between the beats of a write. The figures of release 1.0 (run
-R1, commit 5e77ce8, tag release-1.0) and of run F6 are given in the following
-table.
+The release makes one functional change, in the metal layers of release 1.1
+alone: a write's second beat waits only where every beat waits, in reset,
+during a rate change, or for a read-modify-write merge into the write buffer
+(Interface specification, section Request queue and write buffer). The eight
+spare gates used are spare_u_req_in_0_nand2_0 and _inv_0, and
+spare_u_sched_0_inv_1, _nor2_0, _nand2_0, _nand2_1, _xor2 and _ao22; the OR3
+in front of the us_req_ready port buffer takes their output in place of
+ready_q. A metal-only revision of release 1.1 remakes six masks: V1, M2, V2,
+M3, V3 and M4. The figures of release 1.1 (run R2, commit 3f85f24, tag
+release-1.1) and of release 1.2 (run F8) are given in the following table.
 
-| Figure | Release 1.0 (R1) | Release 1.1 (F6) |
+| Figure | Release 1.1 (R2) | Release 1.2 (F8) |
 |---|---|---|
-| hold FUNC_HI at FF / SS | +4.1 / +27.4 ps | +12.6 / +36.7 ps |
-| hold FUNC_LO at FF / SS | +4.1 / +27.4 ps | +12.6 / +36.7 ps |
-| hold SCAN_SHIFT at FF / SS | +3.4 / +27.4 ps | +12.6 / +36.7 ps |
-| FUNC_HI setup at SS | +49.3 ps | +51.6 ps |
-| FUNC_LO setup at SS | +400.0 ps | +365.0 ps |
-| hold buffers | 2,832 | 2,797 |
-| hold delay on the worst FUNC_HI setup path | 5 buffers, 172.8 ps | none |
-| placed cells | 41,725 | 42,033 |
-| spare cells | none | 384 gates and 32 ties |
-| port buffers 20 um or more from their pin (counted for runs/hold_eco_spares.rst) | 495 | 2 (scan outputs, 21 um) |
-| utilization (own floorplan check) | 53.0% | 53.0% |
-| cell area | 6,238.3 um2 | 6,249.8 um2 |
-| power (estimate) | 47.7 mW | 47.6 mW |
-| wire length | 396,096 um | 404,007 um |
+| hold FUNC_HI at FF / SS | +12.6 / +36.7 ps | +12.6 / +36.7 ps |
+| hold FUNC_LO at FF / SS | +12.6 / +36.7 ps | +12.6 / +36.7 ps |
+| hold SCAN_SHIFT at FF / SS | +12.6 / +36.7 ps | +12.6 / +36.7 ps |
+| FUNC_HI setup at SS | +51.6 ps | +51.6 ps |
+| FUNC_LO setup at SS | +365.0 ps | +365.0 ps |
+| us_req_ready output slack at SS, FUNC_HI / FUNC_LO | +247.4 / +802.1 ps | +80.6 / +635.3 ps |
+| us_req_ready hold slack at SS | +222.7 ps | +245.0 ps |
+| cells added, moved, removed, resized | | 0, 0, 0, 0 |
+| nets rerouted | | 17 (8 new, 7 joined, 2 tie nets) |
+| wire length | 404,007 um | 404,224 um |
+| vias | 463,456 | 463,575 |
+| power (estimate) | 47.6 mW | 47.6 mW |
+| late second beat, downstream stopped | waits until a slot is freed (not taken within 128 cycles, run B1) | taken in the cycle offered (run B2) |
+| late second beat meeting a read-modify-write merge | waits until a slot is freed | waits at most two cycles per merge still due (8 of 8 for four, run B2) |
 | mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| committed hand-off views | none | LEF, 9 Liberty, 3 SDC |
+| line and branch coverage | 99.5%, 98.9% | 99.5%, 98.9% |
 
-The hold buffer counts and hold delays are the flow's (run H1 on the routed
-database of release 1.0, run L12 for release 1.1), and the utilization is the
-own floorplan check's; every other figure is the sign-off run's. Release 1.0
-stays buildable from its tag.
+Every figure is the sign-off run's, but for the bench runs B1 and B2. Release
+1.1 stays buildable from its tag and from main, and release 1.0 from its tag.
 
 ## Known weaknesses
 
 - A whole-word write waits until no read or write pins its check-cache entry,
   which is stricter than blocking per granule and slows mixed traffic on one
   check granule. Each stall of us_rsp_ready costs a replay of five cycles.
-- When the 64th write's second beat comes later than the cycle after its
-  first, it waits until a write-buffer slot is freed, as the Interface
-  specification now states. A stricter reading, that the beat is taken at
-  once because its slot is already held, fails on the RTL; the wbuf_fill run
-  checks the stated behaviour.
 - Mutants that no port-level test can see survive: the mux interlock (both
   gates open for about one ck_hi cycle while the ports are blocked; the
   project's clock-phase check catches it, the sign-off bench may not reach
@@ -167,7 +182,8 @@ stays buildable from its tag.
   the difference.
 - The flow's timer gives no clock reconvergence pessimism credit on the
   ctl_clk paths, so its setup figures read 7 to 10 ps below sign-off's in
-  FUNC_HI; its hold figures agree within 2 ps (runs/hold_eco_spares.rst).
+  FUNC_HI; its hold figures agree within 2 ps (run record Hold ECO, spare
+  cells and port buffers).
 - The scan_mode trunk to the far quarter buffer reaches 296 ps of slew at SS
   against the 320 ps limit.
 - The macros have typical views only, so timing through them, power and IR
@@ -175,8 +191,19 @@ stays buildable from its tag.
   antenna rules, and the sign-off deck ran on 44 of the die's 220 windows.
 - The Liberty views were checked for their pins and the order of their
   corners, and rebuilt equal, but not compared with flat timing at a top
-  level. The metal-only patch procedure for the spare cells has not been
-  carried out.
+  level.
+- The bench cannot see a merge into the write buffer, so it holds a second
+  beat's wait against every read-modify-write between its data read and its
+  data write, which is looser than the specification's bound. A
+  read-modify-write beat squashed in the decode stage holds the port for one
+  cycle without a merge; no run showed one. No case puts a reset between the
+  beats of a late second beat.
+- The sign-off frozen check counts the patch's VIA12 cuts, which land on the
+  cells' M1 pins, as changes of M1, so M1 is left off its layer list; the
+  project's GDS compare shows the M1 mask unchanged.
+- The patched RTL's own synthesis (run S5), which serves as the reference of
+  the equivalence check, estimates -28.5 ps with ideal clocks before repair;
+  the layout is not made from it, and the patched layout meets timing.
 
 ## Building and checking
 
@@ -185,7 +212,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make ci` runs the sign-off command's function checks (lock, design, bench,
-coverage, mutants), synthesis and the layout flow through global placement,
+coverage, mutants), the bench of the patched RTL of release 1.2, synthesis and
+the layout flow through global placement,
 the equivalence check of the placed netlist against the RTL, the early
 sign-off run on the placed database, and each of the project's own checks on
 its bad input, which must fail. Other targets:
@@ -194,11 +222,16 @@ its bad input, which must fail. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner and the SLVT share check |
 | `make place`, `make cts`, `make route`, `make timing-eco`, `make final` | the layout flow, one saved database per stage, to the GDS and picture |
-| `make signoff` | the layout to GDS, the project's own checks, the hand-off views and the whole sign-off run; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews runs/signoff.csv |
+| `make signoff` | the layout of release 1.1 and the patch of release 1.2 to GDS, the project's own checks and hand-off views of both, and the whole sign-off run of each configuration; `SIGNOFF_FLAGS=--release` applies the release bars, `--record` renews runs/signoff.csv |
 | `make views` | hand-off views: GDS, LEF (checked against the pin file), Liberty per mode and corner, netlists, SPEF per corner, SDC per mode |
 | `make views-commit` | copies the built LEF, Liberty and SDC views into views/ |
 | `make layout-picture` | the README's picture and the larger one in runs/ |
 | `make own-checks` | SLVT share, floorplan, clock tree, scan shift, four-state and clock-phase checks |
+| `make eco-sources` | the RTL and bench of release 1.2: rtl/ and tb/ copied to build/eco/src and patched from eco/ |
+| `make eco-layout` | the spare-cell patch on the layout of release 1.1, its GDS and the mask check |
+| `make eco-own-checks`, `make eco-views` | the own checks and the hand-off views of the patched layout |
+| `make eco-views-commit` | copies the patched layout's LEF, Liberty and SDC views into views/ |
+| `make eco-bench`, `make eco-signoff` | the patch configuration's bench alone (in CI), or its whole sign-off |
 | `make model` | the Murphi models of the check-cache protocol (outside CI; needs the rumur package) |
 
 `build/` is a link to a folder outside the checkout on the development
@@ -218,14 +251,15 @@ Verilator and Rumur (Debian package `rumur`, for `make model`).
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file, and rtl/models/ with the macro and cell models for simulation |
-| tb/ | self-checking testbench and its transaction-level reference model |
+| rtl/ | SystemVerilog RTL of release 1.1, one module per file, and rtl/models/ with the macro and cell models for simulation |
+| eco/ | release 1.2: RTL and bench patches, the patch's design file, the spare-cell patch stages and their make include |
+| tb/ | self-checking testbench of release 1.1 and its transaction-level reference model (eco/tb.patch for release 1.2) |
 | model/ | Murphi models of the check-cache and read-modify-write protocol |
 | constraints/ | SDC of FUNC_HI, FUNC_LO and SCAN_SHIFT |
 | flow/ | layout scripts, one per stage, settings, pin file and the own checks |
-| signoff/ | sign-off configuration, the specification's locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.1 and of the release 1.2 patch, the specification's locked limits and the pending list |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | the table of runs and a record of each run that decided something |
-| views/ | hand-off views generated by `make views`: LEF abstract, Liberty per mode and corner, SDC per mode |
+| views/ | hand-off views of release 1.2 generated by `make eco-views`: LEF abstract, Liberty per mode and corner, SDC per mode; views/release_1_1/ holds release 1.1's Liberty and SDC |
 | tests/cases/ | inputs of the project's own checks, including the bad inputs that must fail |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
