@@ -96,6 +96,7 @@ that the run did not report.
    "F8a", "patch layout before commit 02be4e0", "sign-off, FAIL (design: 13 bench runs; frozen: M1 listed; rebuilt; record)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
    "F7", "commit 02be4e0, make signoff with --record: configuration of release 1.1", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
    "F8", "the same make run of commit 02be4e0: configuration of the release 1.2 patch", "sign-off, PASS (frozen passes)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "R3", "clean clone of commit b3a30b5, make signoff with --release", "release sign-off, PASS (iecc and iecc-eco)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
 
 Notes on the table
 ==================
@@ -111,7 +112,9 @@ hold); their router markers are those of the patch's routing session. F2 was the
 sign-off run of the layout of release 1.0. F6 is the whole sign-off run of
 the layout of release 1.1: its report lines are summarized in the README,
 and its figures are in runs/signoff.csv. R2 built the same layout from a
-clean checkout and gave the same figures. In rows H1 to L12 the flow's
+clean checkout and gave the same figures. F7 and F8 are the two
+configurations of one whole sign-off run of release 1.2, and R3 built both
+layouts again from a clean checkout of the release and gave the same figures. In rows H1 to L12 the flow's
 figures come from the extraction of the routed layout in the timing ECO
 stage, not from estimates, and the hold column gives the fast corner. SP1's
 area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,

@@ -23,25 +23,32 @@ ds_cmd_ready at 0 throughout, the wait must also stay within 128 cycles.
 
 The following cases were added or changed.
 
-================================== ======================================================
-Case                               Check
-================================== ======================================================
-wbuf_fill, second beat 1, 3, 10,  the write takes the last slot with the downstream
-40 cycles late                     stopped; its second beat is taken in the cycle in
-                                   which it is offered, a 65th write is still refused,
-                                   then the downstream is released and memory is checked
-wbuf_fill, 40 late, 6 let through  as above, then six writes leave, the buffer is filled
-                                   again and a second late beat is checked the same way
-wbuf_fill, offered after release   the beat is offered 130 cycles late, after the release
-late_beat, rate change             the open write meets a change to ck_lo (beat offered
-                                   while fc_ack is 1) and one back to ck_hi (beat offered
-                                   five cycles after fc_req rose); it must be taken by the
-                                   first cycle in which fc_req and fc_ack are both 0
-late_beat, merge                   four partial writes have their data reads taken, then
-                                   ds_cmd_ready falls; the 64th write covers the first
-                                   partial write's granule, and its second beat is offered
-                                   1 to 11 cycles after the old data returns
-================================== ======================================================
+============================= ======================================================
+Case                          Check
+============================= ======================================================
+wbuf_fill, 1 to 40 late       the write takes the last slot with the downstream
+                              stopped, its second beat comes 1, 3, 10 or 40 cycles
+                              late and is taken in the cycle in which it is offered,
+                              a 65th write is still refused, then the downstream is
+                              released and memory is checked
+wbuf_fill, 6 let through      as above with 40 cycles, then six writes leave, the
+                              buffer is filled again and a second late beat is
+                              checked the same way
+wbuf_fill, after the release  the beat is offered 130 cycles late, after the release
+late beat, rate change        the open write meets a change to ck_lo (beat offered
+                              while fc_ack is 1) and one back to ck_hi (beat offered
+                              five cycles after fc_req rose); it must be taken by the
+                              first cycle in which fc_req and fc_ack are both 0
+late beat, merge              four partial writes have their data reads taken, then
+                              ds_cmd_ready falls; the 64th write covers the first
+                              partial write's granule, and its second beat is offered
+                              1 to 11 cycles after the old data returns
+============================= ======================================================
+
+The late-beat cases are the test late_beat, which the run wbuf_fill also
+calls, since the sign-off bench takes at most twelve runs. Runs B1 and B2
+below ran late_beat as a test of its own, before it joined wbuf_fill; run F8
+ran it within wbuf_fill.
 
 Runs
 ====

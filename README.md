@@ -122,12 +122,15 @@ and Implementation Plan, section RTL freeze. The Murphi models pass
 
 ## Release
 
-Release 1.2 is the commit tagged release-1.2. Its release run from a clean
-checkout, `make signoff SIGNOFF_FLAGS=--release`, builds the layout of release
-1.1, applies the patch and runs both configurations under the release bars;
-it is recorded as run R3 in the run record Release 1.2 and in this README in
-the commits after the tag. The figures below are those of runs F7 and F8 of
-commit 02be4e0, whose layouts the release builds again.
+Release 1.2 is commit b3a30b5 (tag release-1.2). Run R3 (run record Release
+1.2) built it from a clean clone with `make signoff SIGNOFF_FLAGS=--release`
+in 70 minutes and ended **SIGNOFF PASS** for both configurations under the
+release bars, with the frozen check passing on the patch, the rebuilt check
+passing on all 13 views of each configuration, every own check passing and
+the record check of each configuration within its bounds of runs/signoff.csv.
+Its layouts are the same files as those of runs F7 and F8, so the figures
+above hold for the release. The commits after it change only text: the
+README, the review table and the run records.
 
 The release makes one functional change, in the metal layers of release 1.1
 alone: a write's second beat waits only where every beat waits, in reset,
