@@ -21,7 +21,9 @@ specification and the Specification and Implementation Plan state it.
 
 The findings are listed in the following table, with the test or run that
 covers each one. Both Murphi models pass with every fix in place. Every
-testbench run named below passed on the RTL with all its units complete.
+testbench run named below passed on the RTL with all its units complete, but
+run B1, which puts the bench of release 1.2 on the RTL of release 1.1 and
+fails there, as it must.
 
 .. list-table::
    :header-rows: 1
