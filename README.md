@@ -15,11 +15,11 @@ lets a write's second beat in without waiting for a write-buffer slot.
 
 The picture shows the routed layout of release 1.1, which the patch of
 release 1.2 keeps but for about 220 um of wire on M2 to M4, too little to see
-at this scale: the fifteen register files (magenta)
-along the south edge with their pin channels, the M5 and M6 power straps
-(orange), the signal routing on M3 and M4 only (grey-blue), and the port
-buffers (green) in the rows at the north and south pins. runs/iecc_layout_large.png
-is the same picture at twice the width. The specification is the
+at this scale: the fifteen register files (magenta) along the south edge
+with their pin channels, the M5 and M6 power straps (orange), the signal
+routing on M3 and M4 only (grey-blue), and the port buffers (green) in the
+rows at the north and south pins. runs/iecc_layout_large.png is the same
+picture at twice the width. The specification is the
 Specification and Implementation Plan (doc/plan.rst), the port and register
 behaviour the Interface specification (doc/interface.rst), the integrator's
 notes the Integration Notes (doc/integration.rst), and the review findings
@@ -28,8 +28,8 @@ with their tests the Design Review (doc/design_review.rst).
 ## Targets and results
 
 The figures below come from the whole sign-off run F8 of the run table
-(iecc Runs, section Runs), made with `--record` and the configuration of the release
-1.2 patch on the patched layout that the files of commit 02be4e0 build (RTL of
+(iecc Runs, section Runs), made with `--record` and the configuration of the
+release 1.2 patch on the patched layout that the files of commit 02be4e0 build (RTL of
 release 1.1 frozen at bd5ab7d, with the patch of eco/), with the sign-off
 command's extracted parasitics, unless a row names one of the project's own
 checks, which ran on the same layout. Figures that touch the macros rest on
@@ -44,12 +44,12 @@ their typical-only timing and power views and are estimates.
 | SCAN_SHIFT hold | >= 10 ps for flat timing | +12.6 ps (FF) | yes |
 | port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | from the mean clock arrival | sdc, slack and clocks checks pass | yes |
 | ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | 333.7 / 331.6 ps | yes |
-| port registers, SS (own check) | 320 +/- 25 ps | 321.2 to 327.2 / 319.1 to 325.1 ps | yes |
+| port registers, SS (own check) | 320 +/- 25 ps | 321.2 to 327.2 / 319.2 to 325.1 ps | yes |
 | ctl_clk skew, SS (own check) | <= 80 ps | 19.4 ps | yes |
 | read return to corrected beat, check-cache hit | <= 6 cycles | 5, and 6 right after a miss | yes |
 | sequential reads | >= 16 data beats per 18 | 16 | yes |
 | rate switch: round trips, handshake | >= 10, <= 24 ck_lo cycles | 10, 10 | yes |
-| ctl_clk phase and mux gate interlock during rate changes (own check, RTL) | >= 480 ps, no overlap | 533 ps, 0 overlaps | yes |
+| ctl_clk phase and mux gate interlock during rate changes (own check, RTL of release 1.1) | >= 480 ps, no overlap | 533 ps, 0 overlaps | yes |
 | write buffer with the downstream stopped | 64 writes | 64, also with a late second beat | yes |
 | a write's second beat, no merge due (release 1.2) | taken in the cycle offered | taken in the cycle offered, 1 to 130 cycles late; merge waits within the bound | yes |
 | us_req_ready output budget, SS | 480 ps (FUNC_HI), 960 ps (FUNC_LO) | +80.6 ps / +635.3 ps | yes |
@@ -61,7 +61,7 @@ their typical-only timing and power views and are estimates.
 | routing layers | M1 to M7 | signal routing M2 to M7, M1 rails | yes |
 | static IR drop per rail at TT (estimate) | <= 2% | 0.68% VDD (4.8 mV), 0.32% VSS | yes |
 | power with the workload's activity (estimate) | | 47.6 mW, 32.3 mW of it macros | |
-| cells (estimate of about 50,000) | 150,000 ceiling | 35,004 synthesized, 42,033 placed | |
+| cells (estimate of about 50,000) | 150,000 ceiling | 35,004 synthesized (release 1.1), 34,865 in the patched RTL's synthesis, 42,033 placed | |
 | spare cells (own floorplan check) | about 1% | 384 gates and 32 ties in 32 clusters | yes |
 | router markers, shorts, opens | 0 | 0 | yes |
 | ports with a buffer in the rows at the pin | every switching port | all 1,327; all but 2 within 20 um (count of run L12, run record Hold ECO, spare cells and port buffers) | yes |
@@ -101,14 +101,13 @@ logic the patch does not touch.
 The patch joins eight spare gates of two clusters, spare_u_req_in_0 and
 spare_u_sched_0, routes its 17 nets on M2 to M4 with every other wire held,
 and changes the masks V1, M2, V2, M3, V3 and M4 (run record Release 1.2:
-Spare-Cell Metal Patch). The
-layout of release 1.1 keeps its 384 spare gates, hold repaired on the
-extracted routed layout in every mode, and port buffers at their pins
-(run record Hold ECO, spare cells and port buffers). The LEF, Liberty and
-SDC views of release 1.2 are
-committed in views/ and judged by the rebuilt check of the patch's
-configuration; those of release 1.1 stay in views/release_1_1/ and are judged
-by its configuration, and the LEF is the same file for both.
+Spare-Cell Metal Patch). The layout of release 1.1 keeps its 384 spare
+gates, hold repaired on the extracted routed layout in every mode, and port
+buffers at their pins (run record Hold ECO, spare cells and port buffers).
+The LEF, Liberty and SDC views of release 1.2 are committed in views/ and
+judged by the rebuilt check of the patch's configuration; those of release
+1.1 stay in views/release_1_1/ and are judged by its configuration, and the
+LEF is the same file for both.
 
 Open: nothing in signoff/pending. The netlists (5 MB, 10 MB with physical
 cells), SPEF (62 MB a corner) and GDS (62 MB) of the hand-off are built by
@@ -158,7 +157,7 @@ release-1.1) and of release 1.2 (run F8) are given in the following table.
 | vias | 463,456 | 463,575 |
 | power (estimate) | 47.6 mW | 47.6 mW |
 | late second beat, downstream stopped | waits until a slot is freed (not taken within 128 cycles, run B1) | taken in the cycle offered (run B2) |
-| late second beat meeting a read-modify-write merge | waits until a slot is freed | waits at most two cycles per merge still due (8 of 8 for four, run B2) |
+| late second beat meeting a read-modify-write merge | waits until a slot is freed | at most two cycles per read-modify-write still to merge (8 cycles with four, run B2) |
 | mutants caught | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | line and branch coverage | 99.5%, 98.9% | 99.5%, 98.9% |
 
