@@ -777,7 +777,8 @@ collide. Their results are given in section 8.2.
 Testbench results
 -----------------
 
-All ten testbench runs passed on the RTL with all its units complete. The
+All twelve testbench runs passed on the RTL with all its units complete
+(run R3 of release 1.2, which ran them on the RTL of release 1.1). The
 figures that the specification's limits bound are given in the following
 table.
 

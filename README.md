@@ -176,7 +176,7 @@ Every figure is the sign-off run's, but for the bench runs B1 and B2. Release
   and the reset value of one next-slot register bit, which is reloaded before
   any write can be taken.
 - The RTL equivalence check rests on random simulation for 82 of 27,080
-  compare points in the syndrome registers; the netlist-to-netlist check is a
+  compare points in the syndrome registers (both configurations of run R3); the netlist-to-netlist check is a
   full proof. The equivalence of the 64-write change to the former RTL was not
   proved, since it differs only after 64 writes of history; the bench shows
   the difference.
@@ -185,10 +185,11 @@ Every figure is the sign-off run's, but for the bench runs B1 and B2. Release
   FUNC_HI; its hold figures agree within 2 ps (run record Hold ECO, spare
   cells and port buffers).
 - The scan_mode trunk to the far quarter buffer reaches 296 ps of slew at SS
-  against the 320 ps limit.
+  against the 320 ps limit (runs F6 and R3).
 - The macros have typical views only, so timing through them, power and IR
   drop are estimates. ASAP7 has no sign-off DRC deck beyond the flow's and no
-  antenna rules, and the sign-off deck ran on 44 of the die's 220 windows.
+  antenna rules, and the sign-off deck ran on 44 of the die's 220 windows
+  (runs F8 and R3).
 - The Liberty views were checked for their pins and the order of their
   corners, and rebuilt equal, but not compared with flat timing at a top
   level.
@@ -196,11 +197,12 @@ Every figure is the sign-off run's, but for the bench runs B1 and B2. Release
   beat's wait against every read-modify-write between its data read and its
   data write, which is looser than the specification's bound. A
   read-modify-write beat squashed in the decode stage holds the port for one
-  cycle without a merge; no run showed one. No case puts a reset between the
-  beats of a late second beat.
+  cycle without a merge; no run showed one (runs B2 and F8). No case puts a
+  reset between the beats of a late second beat.
 - The sign-off frozen check counts the patch's VIA12 cuts, which land on the
-  cells' M1 pins, as changes of M1, so M1 is left off its layer list; the
-  project's GDS compare shows the M1 mask unchanged.
+  cells' M1 pins, as changes of M1 (run F8a), so M1 is left off its layer
+  list; the project's GDS compare shows the M1 mask unchanged (runs F8 and
+  R3).
 - The patched RTL's own synthesis (run S5), which serves as the reference of
   the equivalence check, estimates -28.5 ps with ideal clocks before repair;
   the layout is not made from it, and the patched layout meets timing.
