@@ -129,7 +129,7 @@ passing on all 13 views of each configuration, every own check passing and
 the record check of each configuration within its bounds of runs/signoff.csv.
 Its layouts are the same files as those of runs F7 and F8, so the figures
 above hold for the release. The commits after it change only text: the
-README, the review table and the run records.
+README, the plan, the review table and the run records.
 
 The release makes one functional change, in the metal layers of release 1.1
 alone: a write's second beat waits only where every beat waits, in reset,
