@@ -13,8 +13,6 @@ include tools/tools.mk
 include flow/checks.mk
 include tools/own_checks.mk
 include model/model.mk
-include eco/eco.mk
-include tools/eco_tools.mk
 
 .PHONY: ci function early signoff layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases lef-pins-cases clean
 
@@ -22,7 +20,7 @@ include tools/eco_tools.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function place equiv-place early own-check-cases eco-bench
+ci: function place equiv-place early own-check-cases
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
@@ -71,25 +69,19 @@ lef-pins-cases:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Release 1.1's layout and its configuration first, then the release 1.2 patch
-# on that layout and the patch's configuration; both runs always take place.
-signoff: final own-checks views eco-sources eco-synth eco-layout eco-own-checks eco-views
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+# The layout, its own checks and views, then the sign-off configuration.
+signoff: final own-checks views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The integrator's views are committed, so that sign-off can hold them against
 # views rebuilt from a clean checkout. GDS, SPEF and netlists stay in build/.
-# Release 1.1's Liberty and SDC views stay in views/release_1_1/; the current
-# release's come from make eco-views-commit.
 views-commit: views-layout views-timing views-constraints
-	@mkdir -p views/lef views/release_1_1/lib views/release_1_1/sdc
-	rm -f views/lef/*.lef views/release_1_1/lib/*.lib views/release_1_1/sdc/*.sdc
+	@mkdir -p views/lef views/lib views/sdc
+	rm -f views/lef/*.lef views/lib/*.lib views/sdc/*.sdc
 	cp $(VIEWS_DIR)/iecc.lef views/lef/
-	cp $(VIEWS_LIB) views/release_1_1/lib/
-	cp $(VIEWS_SDC) views/release_1_1/sdc/
-	@ls -l views/lef views/release_1_1/lib views/release_1_1/sdc
+	cp $(VIEWS_LIB) views/lib/
+	cp $(VIEWS_SDC) views/sdc/
+	@ls -l views/lef views/lib views/sdc
 
 # The README's picture and a larger one for the run records, both committed and
 # made from the final layout

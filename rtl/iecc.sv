@@ -89,6 +89,7 @@ module iecc
   logic [255:0]          wbuf_fill_data;
   logic [31:0]           wbuf_fill_be;
   logic                  wbuf_claim;
+  logic                  merge_due;
   logic                  drop_valid;
   logic [5:0]            drop_slot;
   logic                  done_valid;
@@ -269,6 +270,7 @@ module iecc
     .wbuf_wr_data  (wbuf_fill_data),
     .wbuf_wr_be    (wbuf_fill_be),
     .wbuf_claim    (wbuf_claim),
+    .merge_due     (merge_due),
     .drop_valid    (drop_valid),
     .drop_slot     (drop_slot),
     .done_valid    (done_valid),
@@ -527,6 +529,7 @@ module iecc
     .merge_be_rd_slot  (merge_be_rd_slot),
     .be_rd_data        (be_rd_data),
     .wbuf_claim        (wbuf_claim),
+    .merge_due         (merge_due),
     .err_ce            (err_ce),
     .err_ue            (err_ue),
     .err_syndrome      (err_syndrome),

@@ -21,6 +21,7 @@ module iecc_req_in
   output logic [255:0] wbuf_wr_data,
   output logic [31:0]  wbuf_wr_be,
   input  logic         wbuf_claim,
+  input  logic         merge_due,
 
   input  logic         drop_valid,
   input  logic [5:0]   drop_slot,
@@ -36,6 +37,7 @@ module iecc_req_in
 );
 
   logic         ready_q;
+  logic         write_open;
   logic         accept;
 
   logic         in_valid_q;
@@ -73,7 +75,11 @@ module iecc_req_in
   // Port registers
   // ---------------------------------------------------------------------------
 
-  assign us_req_ready = ready_q & ~rst & ~fc_block;
+  // The second beat of a write holds its slot and queue entry from the first
+  // beat, so it only waits for a merge that takes the write-buffer port at the
+  // edge after it is taken.
+  assign write_open   = in_valid_q ? (in_write_q & ~second_q) : second_q;
+  assign us_req_ready = (ready_q | (write_open & ~merge_due)) & ~rst & ~fc_block;
   assign accept       = us_req_valid & us_req_ready;
 
   always_ff @(posedge clk) begin

@@ -57,6 +57,7 @@ module iecc_rpath
   output logic [5:0]            merge_be_rd_slot,
   input  logic [63:0]           be_rd_data,
   output logic                  wbuf_claim,
+  output logic                  merge_due,
 
   output logic [3:0]            err_ce,
   output logic [3:0]            err_ue,
@@ -534,6 +535,10 @@ module iecc_rpath
   // The write buffer is claimed from the syndrome stage, two cycles ahead of
   // the merge, which is as far ahead as the registered request ready needs.
   assign wbuf_claim = s1_valid_q & (s1_kind_q == KIND_RMW);
+
+  // A beat of a read-modify-write in the decode stage merges at the next edge
+  // unless a squash drops it.
+  assign merge_due = s2_valid_q & (s2_kind_q == KIND_RMW);
 
   // ---------------------------------------------------------------------------
   // Output port

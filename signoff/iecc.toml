@@ -118,13 +118,10 @@ reason = "command and status words are held while the handshake request is high 
 committed = "views/lef/iecc.lef"
 built     = "$flow/views/iecc.lef"
 
-# Release 1.2 changes the timing of us_req_ready and the SDC's reference
-# registers, so release 1.1 keeps its Liberty and SDC views apart; the LEF is
-# the same for both.
 [[rebuilt]]
-committed = "views/release_1_1/lib/*.lib"
+committed = "views/lib/*.lib"
 built     = "$flow/views/lib/*.lib"
 
 [[rebuilt]]
-committed = "views/release_1_1/sdc/*.sdc"
+committed = "views/sdc/*.sdc"
 built     = "$flow/views/sdc/*.sdc"
