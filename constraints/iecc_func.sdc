@@ -6,11 +6,11 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name ck_hi -period 1066.667 [get_ports ck_hi]
-create_clock -name ck_lo -period 2133.333 [get_ports ck_lo]
+create_clock -name ck_hi -period $ck_hi_period [get_ports ck_hi]
+create_clock -name ck_lo -period $ck_lo_period [get_ports ck_lo]
 
 # hclk keeps its port clock through the test mux, so its latency counts from the pin.
-create_clock -name hclk -period 2500 [get_ports hclk]
+create_clock -name hclk -period $hclk_period [get_ports hclk]
 
 # Test logic is idle in both rate modes, and the tester holds scan_clk low.
 set_case_analysis 0 [get_ports scan_mode]
@@ -86,11 +86,11 @@ set_case_analysis 0 [get_ports {scan_in*}]
 # The rate-change handshake and rst_n enter through synchronizers, so only their wire delay is
 # bounded. The input delay on ck_lo only makes the first stages count as timed.
 set_input_delay 0 -clock ck_lo [get_ports {fc_req fc_lo rst_n}]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {fc_req fc_lo rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {fc_req fc_lo rst_n}]
 set_false_path -hold -from [get_ports {fc_req fc_lo rst_n}]
 
 # fc_ack and irq are sampled by synchronizers outside, so only their wire delay is bounded.
-set_max_delay -ignore_clock_latency 1000 -to [get_ports {fc_ack irq}]
+set_max_delay -ignore_clock_latency $crossing_bound -to [get_ports {fc_ack irq}]
 set_false_path -hold -to [get_ports {fc_ack irq}]
 
 # -----------------------------------------------------------------------------
@@ -99,28 +99,28 @@ set_false_path -hold -to [get_ports {fc_ack irq}]
 
 # Register handshakes from hclk to ctl_clk pass synchronizers and hold their data stable, so the
 # data delay is bounded instead of timed.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks ctl_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks ctl_clk]
 
 # Status handshakes from ctl_clk to hclk pass synchronizers and hold their data stable, so the
 # data delay is bounded instead of timed.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ctl_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ctl_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks hclk]
 
 # The rate-change handshake passes its own synchronizers between ck_lo, ck_hi and ctl_clk, so each
 # crossing is bounded instead of timed. ctl_clk runs from one of the PLL inputs but its mux select
 # logic does not, so the crossings stay in both rate modes.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_lo] -to [get_clocks ck_hi]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_lo] -to [get_clocks ck_hi]
 set_false_path -hold -from [get_clocks ck_lo] -to [get_clocks ck_hi]
 
 # Enable state of the ck_hi gate, synchronized into ck_lo.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_hi] -to [get_clocks ck_lo]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_hi] -to [get_clocks ck_lo]
 set_false_path -hold -from [get_clocks ck_hi] -to [get_clocks ck_lo]
 
 # Mux select, synchronized into ctl_clk as the rate status.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_lo] -to [get_clocks ctl_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_lo] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks ck_lo] -to [get_clocks ctl_clk]
 
 # Port blocking acknowledge, synchronized into ck_lo.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ctl_clk] -to [get_clocks ck_lo]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ctl_clk] -to [get_clocks ck_lo]
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks ck_lo]

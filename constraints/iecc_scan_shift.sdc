@@ -6,11 +6,13 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+source [file join [file dirname [info script]] iecc_grade.sdc]
+
+create_clock -name scan_clk -period $scan_clk_period [get_ports scan_clk]
 
 # The mux select logic keeps running on both PLL inputs while the chains shift.
-create_clock -name ck_hi -period 1066.667 [get_ports ck_hi]
-create_clock -name ck_lo -period 2133.333 [get_ports ck_lo]
+create_clock -name ck_hi -period $ck_hi_period [get_ports ck_hi]
+create_clock -name ck_lo -period $ck_lo_period [get_ports ck_lo]
 
 # The chains shift with every scan flop and clock gate in test.
 set_case_analysis 1 [get_ports scan_mode]
@@ -58,11 +60,11 @@ set_output_delay {*}$outside -min 0    $tester_outputs
 # The rate-change handshake and rst_n enter through synchronizers, so only their wire delay is
 # bounded. The input delay on ck_lo only makes the first stages count as timed.
 set_input_delay 0 -clock ck_lo $asynchronous_inputs
-set_max_delay -ignore_clock_latency 1000 -from $asynchronous_inputs
+set_max_delay -ignore_clock_latency $crossing_bound -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # fc_ack and irq are sampled by synchronizers outside, so only their wire delay is bounded.
-set_max_delay -ignore_clock_latency 1000 -to $asynchronous_outputs
+set_max_delay -ignore_clock_latency $crossing_bound -to $asynchronous_outputs
 set_false_path -hold -to $asynchronous_outputs
 
 # -----------------------------------------------------------------------------
@@ -71,18 +73,18 @@ set_false_path -hold -to $asynchronous_outputs
 
 # The rate-change handshake passes its own synchronizers between ck_lo and ck_hi, so each crossing
 # is bounded instead of timed.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_lo] -to [get_clocks ck_hi]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_lo] -to [get_clocks ck_hi]
 set_false_path -hold -from [get_clocks ck_lo] -to [get_clocks ck_hi]
 
 # Enable state of the ck_hi gate, synchronized into ck_lo.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_hi] -to [get_clocks ck_lo]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_hi] -to [get_clocks ck_lo]
 set_false_path -hold -from [get_clocks ck_hi] -to [get_clocks ck_lo]
 
 # scan_clk drives the ctl_clk tree here, so the mux select into the rate status synchronizer is a
 # crossing from ck_lo to scan_clk.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks ck_lo] -to [get_clocks scan_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ck_lo] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks ck_lo] -to [get_clocks scan_clk]
 
 # Port blocking acknowledge, from the scan_clk tree into its ck_lo synchronizer.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks scan_clk] -to [get_clocks ck_lo]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks scan_clk] -to [get_clocks ck_lo]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ck_lo]
