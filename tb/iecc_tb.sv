@@ -31,6 +31,7 @@ module iecc_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", hi_period));
+    void'($value$plusargs("ck_lo_period_ns=%f", lo_period));
     ck_hi = 1'b0;
     ck_lo = 1'b0;
     hclk = 1'b0;
@@ -3081,7 +3082,8 @@ module iecc_tb;
     rng = new(seed);
     dram = new();
     reference = new();
-    note($sformatf("test %s, seed %0d, ck_hi period %0.6f ns", test_name, seed, hi_period));
+    note($sformatf("test %s, seed %0d, ck_hi period %0.6f ns, ck_lo period %0.6f ns", test_name, seed, hi_period,
+                   lo_period));
 
     reset_all();
     case (test_name)
