@@ -44,6 +44,27 @@ proc set_layout_rc {} {
     source $rc_script
 }
 
+# The router's own extraction reads about 12% more capacitance than the
+# sign-off extraction of the same routes, so routed layouts are extracted by
+# OpenROAD from their DEF, with the platform's rules and cut resistances.
+proc extract_def {def spef} {
+    global thread_count
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+                    openroad -exit -no_init -no_splash -threads $thread_count flow/extract.tcl >& $log}]
+        || ![file exists $spef]} {
+        error "extraction of $def failed: see $log"
+    }
+}
+
+# Settings of the timer that the tools' make include names, so that its
+# figures read as sign-off's do.
+proc set_timer_options {} {
+    if {[info exists ::env(FLOW_TIMER_HOOK)] && $::env(FLOW_TIMER_HOOK) ne ""} {
+        source $::env(FLOW_TIMER_HOOK)
+    }
+}
+
 # With a SPEF file named, a routed stage is extracted into it before the
 # constraints are read, so that the port budgets take their reference register
 # from the extracted clock arrivals, as sign-off does.
@@ -52,9 +73,10 @@ proc open_stage {stage {spef ""}} {
     read_libraries
     read_db $out_dir/$stage/$design_name.odb
     set_layout_rc
+    set_timer_options
     if {$spef ne ""} {
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef
+        file delete $spef
+        extract_def $out_dir/$stage/$design_name.def $spef
     }
     if {$stage in {cts route_global route_detail eco finish}} {
         read_modes $spef
@@ -332,12 +354,12 @@ proc read_scene_parasitics {file} {
 }
 
 # The kit's rules hold one model, so one extraction serves the slow and the
-# fast scene of every mode. The cut resistances come from the platform's RC
-# settings, which open_stage has applied.
+# fast scene of every mode.
 proc extract_routed {file} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $file
+    set def [file rootname $file]_extract.def
+    write_def $def
+    file delete $file
+    extract_def $def $file
     read_scene_parasitics $file
 }
 

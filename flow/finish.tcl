@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-open_stage eco
+open_stage eco $out_dir/finish/eco.spef
 
 # Repair names the tie cells that it adds after a cell they feed, such as
 # u_clk_ctrl/u_gate_lo/g_cell.u_cell_4765 on the SE pin of the clock gate, and

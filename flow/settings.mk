@@ -26,4 +26,4 @@ FLOW_FINAL_STAGES     = finish
 FLOW_STAGES           = $(FLOW_FLOORPLAN_STAGES) $(FLOW_PLACE_STAGES) $(FLOW_CTS_STAGES) \
                         $(FLOW_ROUTE_STAGES) $(FLOW_FINAL_STAGES)
 
-FLOW_COMMON           = flow/common.tcl flow/settings.tcl flow/settings.mk
+FLOW_COMMON           = flow/common.tcl flow/settings.tcl flow/settings.mk flow/extract.tcl

@@ -160,6 +160,9 @@ if {$kind eq "compare"} {
 # -----------------------------------------------------------------------------
 
 read_db $::env(VIEWS_DB)
+if {[info exists ::env(FLOW_TIMER_HOOK)] && $::env(FLOW_TIMER_HOOK) ne ""} {
+    source $::env(FLOW_TIMER_HOOK)
+}
 
 # -----------------------------------------------------------------------------
 # LEF abstract
@@ -201,8 +204,13 @@ if {$kind eq "spef"} {
         error "[file tail $::env(VIEWS_DB)]: no routed nets, so there is nothing to extract"
     }
     puts "views: $routed routed nets"
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $output
+    set log [file rootname $output]_extract.log
+    file delete $output
+    if {[catch {exec env EXTRACT_DEF=$::env(VIEWS_DEF) EXTRACT_SPEF=$output \
+                    openroad -exit -no_init -no_splash -threads $thread_count flow/extract.tcl >& $log}]
+        || ![file exists $output]} {
+        error "extraction of $::env(VIEWS_DEF) failed: see $log"
+    }
 }
 
 # -----------------------------------------------------------------------------
