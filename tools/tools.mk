@@ -94,6 +94,10 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS
 # extracted layout the timing ECO asks it to mend only the ends that miss.
 FLOW_HOLD_ARGS ?= -hold_missed_only
 export FLOW_HOLD_ARGS
+
+# The router's timer reads gates' inputs as OpenSTA in sign-off does.
+FLOW_TIMER_HOOK ?= tools/timer_hook.tcl
+export FLOW_TIMER_HOOK
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
@@ -105,14 +109,14 @@ cts:       $(FLOW_OUT)/cts/iecc.odb
 route:     $(FLOW_OUT)/route_detail/iecc.odb
 timing-eco: $(FLOW_OUT)/timing_eco/iecc.odb
 eco:       $(FLOW_OUT)/eco/iecc.odb
-final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png
+final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png $(FLOW_OUT)/final/timing.txt
 
 # Each stage runs again only when the content of its inputs changes: the stamp
 # holds their checksums and is rewritten only when these differ.
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(FLOW_TIMER_HOOK) $(wildcard constraints/*.sdc) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
@@ -141,6 +145,26 @@ $(eval $(call layout_stage,eco,$(FLOW_OUT)/timing_eco/iecc.odb))
 $(eval $(call layout_stage,finish,$(FLOW_OUT)/eco/iecc.odb))
 
 $(FLOW_OUT)/final/iecc.def: $(FLOW_OUT)/finish/iecc.odb ;
+
+# Final timing, one mode and corner a session as sign-off times them; the
+# finish stage writes the extracted parasitics beside the DEF.
+REPORT_MODES   := FUNC_HI FUNC_LO SCAN_SHIFT
+REPORT_CORNERS := slow fast
+REPORT_FILES   := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(FLOW_OUT)/final/timing_$(mode)_$(corner).txt))
+
+define timing_report
+$(FLOW_OUT)/final/timing_$(1)_$(2).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DEF=$(FLOW_OUT)/final/iecc.def REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef \
+	  REPORT_OUT=$$@ FLOW_THREADS=2 openroad -exit -no_init -no_splash -threads 2 flow/report_timing.tcl \
+	  > $(FLOW_OUT)/final/timing_$(1)_$(2).log 2>&1 \
+	  || { rm -f $$@; echo "timing report $(1) $(2) failed: see $(FLOW_OUT)/final/timing_$(1)_$(2).log"; exit 1; }
+endef
+
+$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+
+$(FLOW_OUT)/final/timing.txt: $(REPORT_FILES)
+	@for file in $^; do head -1 $$file; done > $@
+	@cat $@
 
 $(FLOW_OUT)/final/iecc.gds: $(FLOW_OUT)/final/iecc.def flow/merge_gds.py flow/settings.tcl
 	FLOW_DEF=$< FLOW_GDS=$@ $(KLAYOUT_RUN) -r flow/merge_gds.py > $(FLOW_OUT)/final/merge_gds.log 2>&1 \
@@ -196,7 +220,7 @@ views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing
 # constraints as well; each is rewritten only when a checksum changes.
 $(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
 	@mkdir -p $(@D)
-	@{ md5sum flow/views.tcl flow/settings.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
+	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(FLOW_TIMER_HOOK) $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_LOGS)/timing.md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
