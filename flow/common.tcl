@@ -57,14 +57,6 @@ proc extract_def {def spef} {
     }
 }
 
-# Settings of the timer that the tools' make include names, so that its
-# figures read as sign-off's do.
-proc set_timer_options {} {
-    if {[info exists ::env(FLOW_TIMER_HOOK)] && $::env(FLOW_TIMER_HOOK) ne ""} {
-        source $::env(FLOW_TIMER_HOOK)
-    }
-}
-
 # With a SPEF file named, a routed stage is extracted into it before the
 # constraints are read, so that the port budgets take their reference register
 # from the extracted clock arrivals, as sign-off does.
@@ -73,7 +65,6 @@ proc open_stage {stage {spef ""}} {
     read_libraries
     read_db $out_dir/$stage/$design_name.odb
     set_layout_rc
-    set_timer_options
     if {$spef ne ""} {
         file delete $spef
         extract_def $out_dir/$stage/$design_name.def $spef

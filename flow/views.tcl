@@ -160,9 +160,6 @@ if {$kind eq "compare"} {
 # -----------------------------------------------------------------------------
 
 read_db $::env(VIEWS_DB)
-if {[info exists ::env(FLOW_TIMER_HOOK)] && $::env(FLOW_TIMER_HOOK) ne ""} {
-    source $::env(FLOW_TIMER_HOOK)
-}
 
 # -----------------------------------------------------------------------------
 # LEF abstract
