@@ -94,10 +94,6 @@ LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS
 # extracted layout the timing ECO asks it to mend only the ends that miss.
 FLOW_HOLD_ARGS ?= -hold_missed_only
 export FLOW_HOLD_ARGS
-
-# The router's timer reads gates' inputs as OpenSTA in sign-off does.
-FLOW_TIMER_HOOK ?= tools/timer_hook.tcl
-export FLOW_TIMER_HOOK
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
@@ -116,7 +112,7 @@ final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png $(FLOW_OUT)/fin
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(FLOW_TIMER_HOOK) $(wildcard constraints/*.sdc) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
@@ -220,7 +216,7 @@ views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing
 # constraints as well; each is rewritten only when a checksum changes.
 $(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
 	@mkdir -p $(@D)
-	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(FLOW_TIMER_HOOK) $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
+	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS_LOGS)/timing.md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
