@@ -260,6 +260,26 @@ dict for {quarter iterms} $quarters {
 }
 puts "scan mode: [dict size $quarters] buffers, one for each quarter of the die"
 
+# From the pin to the far quarter buffers the trunk still reached 330 ps of
+# slew at SS, so the port buffer drives one buffer in each half of the die,
+# which drives the two quarter buffers there.
+set halves [dict create]
+foreach iterm [$mode_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend halves [expr {min(1, 2 * $x / $die_width)}] $iterm
+}
+dict for {half iterms} $halves {
+    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set pins [lmap iterm $iterms { get_pins "[get_name_of [$iterm getInst]]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -net [get_nets [get_name_of $mode_net]] -load_pins $pins -buffer_cell $port_buffer \
+        -location [list $x $y] -buffer_name scan_mode_half_buffer_$half -net_name scan_mode_half_$half
+}
+puts "scan mode: [dict size $halves] buffers, one for each half of the die"
+
 global_connect
 
 save_stage scan_stitch
