@@ -158,8 +158,9 @@ endef
 
 $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
 
-$(FLOW_OUT)/final/timing.txt: $(REPORT_FILES)
-	@for file in $^; do head -1 $$file; done > $@
+$(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	@$(MAKE) --no-print-directory -j 6 $(REPORT_FILES)
+	@for file in $(REPORT_FILES); do head -1 $$file; done > $@
 	@cat $@
 
 $(FLOW_OUT)/final/iecc.gds: $(FLOW_OUT)/final/iecc.def flow/merge_gds.py flow/settings.tcl
