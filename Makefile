@@ -5,26 +5,33 @@
 SHELL          := /bin/bash
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/iecc.toml
+SIGNOFF_CONFIG_8533 := signoff/iecc_8533.toml
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_CORES  ?= 8
 SIGNOFF_FLAGS  ?=
 
+include flow/grade.mk
 include tools/tools.mk
 include flow/checks.mk
 include tools/own_checks.mk
 include model/model.mk
 
-.PHONY: ci function early signoff layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases lef-pins-cases clean
+.PHONY: ci function function-8533 early signoff gap-report layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases clock-phase-grade-case lef-pins-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function place equiv-place early own-check-cases
+ci: function function-8533 place equiv-place early own-check-cases
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/function
+
+# The bench at the LPDDR5X-8533 clocks
+function-8533:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_8533) -j $(SIGNOFF_CORES) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/function_8533
 
 early: $(FLOW_OUT)/place_global/iecc.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
@@ -32,25 +39,59 @@ early: $(FLOW_OUT)/place_global/iecc.def
 own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
                  four-state-check-cases clock-phase-check-cases lef-pins-cases
 
+clock_phase_args = $(call grade_periods,$(1)) +least_phase_ns=$(call grade_least_phase,$(1))
+# The periods are plusargs, so one build serves both grades.
+clock_phase_out  = $(call grade_known,$(1))build/clock_phase
+
 # ctl_clk phases and the mux gate interlock over the rate-change and reset
 # runs; a forced short pulse and overlapping gate enables must fail
 clock-phase-check:
-	tests/cases/clock_phase/run.sh
+	CLOCK_PHASE_OUT=$(call clock_phase_out,$(GRADE)) tests/cases/clock_phase/run.sh $(call clock_phase_args,$(GRADE))
 
-clock-phase-check-cases:
-	@if tests/cases/clock_phase/run.sh +glitch_ns=3000 > build/clock_phase_case.log 2>&1; then \
-	  echo "forced short phase: passed the clock-phase check, but must fail"; exit 1; \
-	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* phases under' build/clock_phase_case.log; then \
-	  echo "forced short phase: fails the clock-phase check, as it must"; \
+clock-phase-check-cases: $(foreach grade,$(GRADES),clock-phase-check-case-$(grade)) clock-phase-grade-case
+
+clock-phase-check-case-%: SHORT_LOG = build/clock_phase_case$(call grade_suffix,$*).log
+clock-phase-check-case-%: INTERLOCK_LOG = build/clock_phase_interlock_case$(call grade_suffix,$*).log
+clock-phase-check-case-%:
+	@if CLOCK_PHASE_OUT=$(call clock_phase_out,$*) tests/cases/clock_phase/run.sh $(call clock_phase_args,$*) +glitch_ns=3000 \
+	    > $(SHORT_LOG) 2>&1; then \
+	  echo "forced short phase$(call grade_label,$*): passed the clock-phase check, but must fail"; exit 1; \
+	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* phases under' $(SHORT_LOG); then \
+	  echo "forced short phase$(call grade_label,$*): fails the clock-phase check, as it must"; \
 	else \
-	  echo "forced short phase: the check did not run, see build/clock_phase_case.log"; exit 1; \
+	  echo "forced short phase$(call grade_label,$*): the check did not run, see $(SHORT_LOG)"; exit 1; \
 	fi
-	@if tests/cases/clock_phase/run.sh --interlock-case > build/clock_phase_interlock_case.log 2>&1; then \
-	  echo "gate enables overlapping: passed the clock-phase check, but must fail"; exit 1; \
-	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* interlock violations' build/clock_phase_interlock_case.log; then \
-	  echo "gate enables overlapping: fails the clock-phase check, as it must"; \
+	@if CLOCK_PHASE_OUT=build/clock_phase_interlock \
+	    tests/cases/clock_phase/run.sh --interlock-case $(call clock_phase_args,$*) > $(INTERLOCK_LOG) 2>&1; then \
+	  echo "gate enables overlapping$(call grade_label,$*): passed the clock-phase check, but must fail"; exit 1; \
+	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* interlock violations' $(INTERLOCK_LOG); then \
+	  echo "gate enables overlapping$(call grade_label,$*): fails the clock-phase check, as it must"; \
 	else \
-	  echo "gate enables overlapping: the check did not run, see build/clock_phase_interlock_case.log"; exit 1; \
+	  echo "gate enables overlapping$(call grade_label,$*): the check did not run, see $(INTERLOCK_LOG)"; exit 1; \
+	fi
+
+# A low phase of 0.45 ns lies between the least phases of the two grades, so
+# it must fail at 7500 and pass at 8533. Each run must see it as its shortest
+# low phase, or the pulse missed the measured ck_hi phases.
+GRADE_CASE_PULSE := +glitch_ns=3000 +glitch_width_ns=0.45
+
+clock-phase-grade-case:
+	@if CLOCK_PHASE_OUT=$(call clock_phase_out,7500) tests/cases/clock_phase/run.sh $(call clock_phase_args,7500) \
+	    $(GRADE_CASE_PULSE) > build/clock_phase_grade_case.log 2>&1; then \
+	  echo "0.45 ns phase at grade 7500: passed the clock-phase check, but must fail"; exit 1; \
+	elif grep -q '^CLOCK PHASE FAIL: [1-9][0-9]* phases under 0.480 ns$$' build/clock_phase_grade_case.log \
+	    && [ "$$(grep -c 'shortest low 0.450 ns' build/clock_phase_grade_case.log)" = 2 ]; then \
+	  echo "0.45 ns phase at grade 7500: fails the clock-phase check, as it must"; \
+	else \
+	  echo "0.45 ns phase at grade 7500: the check did not run as set, see build/clock_phase_grade_case.log"; exit 1; \
+	fi
+	@if ! CLOCK_PHASE_OUT=$(call clock_phase_out,8533) tests/cases/clock_phase/run.sh $(call clock_phase_args,8533) \
+	    $(GRADE_CASE_PULSE) > build/clock_phase_grade_case_8533.log 2>&1; then \
+	  echo "0.45 ns phase at grade 8533: fails the clock-phase check, but must pass, see build/clock_phase_grade_case_8533.log"; exit 1; \
+	elif [ "$$(grep -c 'shortest low 0.450 ns' build/clock_phase_grade_case_8533.log)" = 2 ]; then \
+	  echo "0.45 ns phase at grade 8533: passes the clock-phase check, as it must"; \
+	else \
+	  echo "0.45 ns phase at grade 8533: the pulse was not measured, see build/clock_phase_grade_case_8533.log"; exit 1; \
 	fi
 
 # The hand-off abstract must place every pin where the pin file does; a pin
@@ -69,9 +110,40 @@ lef-pins-cases:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The layout, its own checks and views, then the sign-off configuration.
+# The layout, its own checks and views, then the sign-off of the same layout at
+# the base grade and at LPDDR5X-8533; both runs always take place.
 signoff: final own-checks views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_8533) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Ends of the final layout at LPDDR5X-8533 that fail or lie within a margin,
+# by class, on the parasitics of the last sign-off run of that grade
+GAP_OUT            = $(FLOW_OUT)/gap_8533
+GAP_PARASITICS     = $(SIGNOFF_OUT)/iecc_8533/parasitics
+GAP_SETUP_MARGIN   = 50
+GAP_HOLD_MARGIN    = 20
+
+gap-report: $(FLOW_OUT)/final/iecc.def
+	@test -s $(GAP_PARASITICS)/SS.spef && test -s $(GAP_PARASITICS)/FF.spef \
+	  || { echo "no sign-off parasitics in $(GAP_PARASITICS): run make signoff first"; exit 1; }
+	@rm -rf $(GAP_OUT); mkdir -p $(GAP_OUT)
+	@status=0; \
+	for mode in FUNC_HI FUNC_LO SCAN_SHIFT; do \
+	  for corner in slow fast; do \
+	    spef=$(GAP_PARASITICS)/$$([ $$corner = slow ] && echo SS || echo FF).spef; \
+	    IECC_GRADE=8533 GAP_MODE=$$mode GAP_CORNER=$$corner GAP_SPEF=$$spef GAP_DEF=$< GAP_OUT=$(GAP_OUT) \
+	      GAP_SETUP_MARGIN_PS=$(GAP_SETUP_MARGIN) GAP_HOLD_MARGIN_PS=$(GAP_HOLD_MARGIN) FLOW_THREADS=2 \
+	      openroad -exit -no_init -no_splash -threads 2 flow/gap.tcl > $(GAP_OUT)/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^gap ' $(GAP_OUT)/*.log; \
+	[ $$status = 0 ] || { echo "gap report failed: see $(GAP_OUT)/*.log"; exit 1; }
+	python3 flow/gap_classes.py $(GAP_OUT) $< --setup-margin $(GAP_SETUP_MARGIN) --hold-margin $(GAP_HOLD_MARGIN) \
+	  > $(GAP_OUT)/classes.txt || { cat $(GAP_OUT)/classes.txt; exit 1; }
+	@cat $(GAP_OUT)/classes.txt
 
 # The integrator's views are committed, so that sign-off can hold them against
 # views rebuilt from a clean checkout. GDS, SPEF and netlists stay in build/.

@@ -25,27 +25,33 @@ SCAN_CASE          := tests/cases/scan/small_chains.v
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# The mode constraints take their periods from the grade in IECC_GRADE.
+clock-tree-check: CLOCK_TREE_LOG = $(CHECK_OUT)/clock_tree$(call grade_suffix,$(GRADE)).log
 clock-tree-check: $(CLOCK_CHECK_DEF)
 	@mkdir -p $(CHECK_OUT)
-	@CHECK_DEF=$< $(CLOCK_CHECK_RUN) > $(CHECK_OUT)/clock_tree.log 2>&1; \
-	  status=$$?; sed -n '/^mode  *corner/,$$p' $(CHECK_OUT)/clock_tree.log; \
-	  grep -q '^mode  *corner' $(CHECK_OUT)/clock_tree.log || tail -20 $(CHECK_OUT)/clock_tree.log; \
-	  echo "log: $(CHECK_OUT)/clock_tree.log"; exit $$status
+	@IECC_GRADE=$(GRADE) CHECK_DEF=$< $(CLOCK_CHECK_RUN) > $(CLOCK_TREE_LOG) 2>&1; \
+	  status=$$?; sed -n '/^mode  *corner/,$$p' $(CLOCK_TREE_LOG); \
+	  grep -q '^mode  *corner' $(CLOCK_TREE_LOG) || tail -20 $(CLOCK_TREE_LOG); \
+	  echo "log: $(CLOCK_TREE_LOG)"; exit $$status
 
 # The case's port registers hang 14 buffers below a register at the mux, so
-# insertion, skew and port latency miss their targets in both modes.
-clock-tree-check-cases:
+# insertion, skew and port latency miss their targets in both modes and at
+# every grade.
+clock-tree-check-cases: $(foreach grade,$(GRADES),clock-tree-check-case-$(grade))
+
+clock-tree-check-case-%: CLOCK_CASE_LOG = $(CHECK_OUT)/clock_tree_case$(call grade_suffix,$*).log
+clock-tree-check-case-%:
 	@mkdir -p $(CHECK_OUT)
-	@if CHECK_DEF=$(CLOCK_CASE).def CHECK_SDC_FUNC_HI=$(CLOCK_CASE)_hi.sdc CHECK_SDC_FUNC_LO=$(CLOCK_CASE)_lo.sdc \
-	    CHECK_CORNERS=SS $(CLOCK_CHECK_RUN) > $(CHECK_OUT)/clock_tree_case.log 2>&1; then \
-	  echo "$(CLOCK_CASE).def: passed the clock-tree check, but must fail"; exit 1; \
+	@if IECC_GRADE=$* CHECK_DEF=$(CLOCK_CASE).def CHECK_SDC_FUNC_HI=$(CLOCK_CASE)_hi.sdc CHECK_SDC_FUNC_LO=$(CLOCK_CASE)_lo.sdc \
+	    CHECK_CORNERS=SS $(CLOCK_CHECK_RUN) > $(CLOCK_CASE_LOG) 2>&1; then \
+	  echo "$(CLOCK_CASE).def$(call grade_label,$*): passed the clock-tree check, but must fail"; exit 1; \
 	fi; \
-	if grep -q 'clock-tree targets missed' $(CHECK_OUT)/clock_tree_case.log; then \
-	  grep -E '^(FUNC|FAIL)' $(CHECK_OUT)/clock_tree_case.log | grep -E 'FAIL'; \
-	  echo "$(CLOCK_CASE).def: fails the clock-tree check, as it must"; \
+	if grep -q 'clock-tree targets missed' $(CLOCK_CASE_LOG); then \
+	  grep -E '^(FUNC|FAIL)' $(CLOCK_CASE_LOG) | grep -E 'FAIL'; \
+	  echo "$(CLOCK_CASE).def$(call grade_label,$*): fails the clock-tree check, as it must"; \
 	else \
-	  tail -20 $(CHECK_OUT)/clock_tree_case.log; \
-	  echo "$(CLOCK_CASE).def: the check did not run to its figures"; exit 1; \
+	  tail -20 $(CLOCK_CASE_LOG); \
+	  echo "$(CLOCK_CASE).def$(call grade_label,$*): the check did not run to its figures"; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------

@@ -20,6 +20,12 @@ module iecc_clock_phase;
 
   always @(bench.bench_lo) rate_changes++;
 
+  // Least high or low phase of ctl_clk, 0.45 of the grade's ck_hi period
+  real least_phase = 0.0;
+  bit  least_phase_given;
+
+  initial least_phase_given = $value$plusargs("least_phase_ns=%f", least_phase);
+
   // Gate enables of the ctl_clk mux, at the enable pins of the two cells
   iecc_clock_interlock_monitor u_interlock (
     .enable_hi (bench.dut.u_clk_ctrl.u_gate_hi.g_cell.u_cell.ENA),
@@ -33,15 +39,17 @@ module iecc_clock_phase;
     bit  interlock_fail;
     violations = u_interlock.violations;
     if (u_interlock.armed && u_interlock.overlap && $realtime > u_interlock.overlap_start) violations++;
-    phase_fail = short_phases != 0 || monitors != 1 || high_phases < 1000 || rate_changes < 2;
+    phase_fail = !least_phase_given || short_phases != 0 || monitors != 1 || high_phases < 1000 || rate_changes < 2;
     interlock_fail = violations != 0 || !u_interlock.armed || u_interlock.rises_hi < 1 || u_interlock.rises_lo < 1;
 
     $display("clock phases: %0d high, %0d low, shortest high %0.3f ns, shortest low %0.3f ns, %0d rate changes",
              high_phases, low_phases, shortest_high, shortest_low, rate_changes);
     $display("gate interlock: %0d violations, longest overlap %0.3f ns, ck_hi gate enabled %0d times, ck_lo gate enabled %0d times",
              violations, u_interlock.longest, u_interlock.rises_hi, u_interlock.rises_lo);
+    if (!least_phase_given)
+      $display("CLOCK PHASE FAIL: no least phase given (+least_phase_ns)");
     if (phase_fail)
-      $display("CLOCK PHASE FAIL: %0d phases under 0.480 ns, %0d clock monitors", short_phases, monitors);
+      $display("CLOCK PHASE FAIL: %0d phases under %0.3f ns, %0d clock monitors", short_phases, least_phase, monitors);
     if (interlock_fail)
       $display("CLOCK PHASE FAIL: %0d interlock violations", violations);
     if (bench.error_count != 0)

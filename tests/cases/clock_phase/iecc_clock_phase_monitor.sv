@@ -9,8 +9,6 @@ module iecc_clock_phase_monitor (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real MIN_PHASE = 0.480;
-
   logic    seen;
   bit      active;
   bit      measuring;
@@ -28,15 +26,24 @@ module iecc_clock_phase_monitor (
     if (active) iecc_clock_phase.monitors++;
   end
 
-  // A short pulse on the watched net shows that the check can fail
+  // A short pulse on the watched net shows that the check can fail. A pulse
+  // given a width (+glitch_width_ns) waits for a falling edge with only the
+  // ck_hi gate enabled, so that it ends in the next ck_hi high phase and
+  // leaves a single low phase of that width.
   initial begin
     real glitch_ns;
+    real glitch_width_ns;
+    bit  on_ck_hi;
     if ($value$plusargs("glitch_ns=%f", glitch_ns)) begin
+      on_ck_hi = $value$plusargs("glitch_width_ns=%f", glitch_width_ns);
+      if (!on_ck_hi) glitch_width_ns = 0.2;
       #(glitch_ns);
       @(negedge clk);
-      #0.2;
+      while (on_ck_hi && !(iecc_clock_phase.u_interlock.enable_hi === 1'b1 && iecc_clock_phase.u_interlock.enable_lo === 1'b0))
+        @(negedge clk);
+      #(glitch_width_ns);
       force seen = 1'b1;
-      #0.2;
+      #(glitch_width_ns);
       release seen;
     end
   end
@@ -54,7 +61,7 @@ module iecc_clock_phase_monitor (
         iecc_clock_phase.low_phases++;
         if (phase < iecc_clock_phase.shortest_low) iecc_clock_phase.shortest_low = phase;
       end
-      if (phase < MIN_PHASE) begin
+      if (phase < iecc_clock_phase.least_phase) begin
         iecc_clock_phase.short_phases++;
         $display("CLOCK PHASE: %s phase of %0.3f ns ending at %0.3f ns", seen ? "low" : "high", phase, now);
       end

@@ -7,14 +7,14 @@ set -e -o pipefail
 
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-out=build/clock_phase
+out=${CLOCK_PHASE_OUT:-build/clock_phase}
 
 # Interlock case: the ck_lo enable no longer waits for the ck_hi gate to be
 # seen off, so both gates are open for about one ck_hi cycle at a switch to
 # ck_lo. The copy of the RTL file stays in the build folder.
 if [ "$1" = "--interlock-case" ]; then
   shift
-  out=build/clock_phase_interlock
+  out=${CLOCK_PHASE_OUT:-build/clock_phase_interlock}
   mkdir -p $out/rtl
   stuck="1'b0"
   sed "s/\(en_lo_q <= sel_q & \)~hi_on_lo;/\1~$stuck;/" rtl/iecc_clk_ctrl.sv > $out/rtl/iecc_clk_ctrl.sv
@@ -25,6 +25,15 @@ if [ "$1" = "--interlock-case" ]; then
   fi
 fi
 mkdir -p $out
+
+# The grade's periods and least phase come from make as plusargs.
+for name in period_ns ck_lo_period_ns least_phase_ns; do
+  if [[ " $* " != *" +$name="* ]]; then
+    echo "CLOCK PHASE FAIL: no +$name given"
+    exit 2
+  fi
+done
+least=$(printf '%.3f' "$(echo " $* " | sed 's/.* +least_phase_ns=\([^ ]*\) .*/\1/')")
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module iecc_clock_phase -Mdir $out/obj -j 4 \
@@ -45,7 +54,7 @@ interlock_failed=0
 for run in "+test=rate_switch +seed=4" "+test=reset_ctl +seed=5"; do
   name=$(echo $run | tr -d '+' | tr ' ' ',')
   log=$out/$name.log
-  $out/obj/Viecc_clock_phase $run "$@" +period_ns=1.066667 > $log 2>&1 || true
+  $out/obj/Viecc_clock_phase $run "$@" > $log 2>&1 || true
   grep -E "^(clock phases|gate interlock):" $log || true
   verdict=$(grep -E "^CLOCK PHASE (PASS|FAIL)" $log || echo "CLOCK PHASE FAIL: no verdict")
   echo "$verdict" | sed "s/^/$name: /"
@@ -69,7 +78,7 @@ if [ $status = 0 ]; then
   echo "CLOCK PHASE PASS"
 else
   if [ $phase_failed = 1 ]; then
-    echo "CLOCK PHASE FAIL: $short phases under 0.480 ns"
+    echo "CLOCK PHASE FAIL: $short phases under $least ns"
   fi
   if [ $interlock_failed = 1 ]; then
     echo "CLOCK PHASE FAIL: $overlaps interlock violations"

@@ -2,8 +2,11 @@
 # long_clock_path_lo.sdc: ctl_clk from ck_lo through a long buffer chain
 # =============================================================================
 
-create_clock -name ck_hi -period 1066.667 [get_ports ck_hi]
-create_clock -name ck_lo -period 2133.333 [get_ports ck_lo]
+# The periods follow the grade in IECC_GRADE, as in the mode constraints.
+source [file join [file dirname [info script]] .. .. .. constraints iecc_grade.sdc]
+
+create_clock -name ck_hi -period $ck_hi_period [get_ports ck_hi]
+create_clock -name ck_lo -period $ck_lo_period [get_ports ck_lo]
 
 # The mux is held on ck_lo, so the idle gate's clock arc is cut.
 set_disable_timing -from CLK -to GCLK [get_cells clock_gate_hi]
