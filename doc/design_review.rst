@@ -13,17 +13,24 @@ and had only the requirements and the plan. They worked concrete cases through
 it and reported faults in ordinary operation (O), at limits, errors and mode
 changes (L) and against the budgets (B). A second review of the changed plan
 found the cases R2, the Murphi models the cases M, a review of the
-design and its testbench after the first whole sign-off run the cases V, and
-a reading of release 1.0 from the side of chip integration the cases I, and
-a review of the metal patch of release 1.2 the cases P. Every
-fix below is part of the design, and the Interface
-specification and the Specification and Implementation Plan state it.
+design and its testbench after the first whole sign-off run the cases V,
+a reading of release 1.0 from the side of chip integration the cases I,
+a review of the metal patch of release 1.2 the cases P, and a review of the
+plan for the faster speed grade (LPDDR5X-8533) the cases S. Every fix below
+is part of the design, and the Interface specification and the Specification
+and Implementation Plan state it, but the fixes of S-1, S-2 and S-5 are left
+to the closure of the faster grade, and the step before it measures the
+paths that they concern.
 
 The findings are listed in the following table, with the test or run that
 covers each one. Both Murphi models pass with every fix in place. Every
-testbench run named below passed on the RTL with all its units complete, but
-run B1, which puts the bench of release 1.2 on the RTL of release 1.1 and
-fails there, as it must.
+testbench run named below for the cases O to P passed on the RTL with all its
+units complete, but run B1, which puts the bench of release 1.2 on the RTL of
+release 1.1 and fails there, as it must. The cases S name the runs of the
+faster grade that cover them: B4 and B5, the bench check at the base and the
+faster grade, F9, the sign-off of the rebuilt layout at the base grade, and
+G1, the sign-off of the same layout at LPDDR5X-8533, whose timing gives the
+gap record.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +416,78 @@ the same form as the findings above.
      - The finish stage of the patch makes the supply terminals again after
        the signal pins, so the LEF is the same file as release 1.1's.
      - rebuilt check of the patch's sign-off
+   * - S-1
+     - The plan took the hit latency as 5 cycles, with one to spare, but
+       directly after a miss it is already 6 (bench run miss_hit).
+       ds_rsp_valid drives the load enables of u_rpath/r1_data_q, a fan-out
+       of 256, and had +38 to +47 ps at the base grade. The downstream input
+       budget falls from 530 to 465.8 ps, which takes about 65 ps from it. A
+       register in front of r1 would make the latency 7 cycles.
+     - serious
+     - No pipeline stage is added between the downstream return and the
+       corrected beat. The path is closed at its cause, for example by
+       loading r1 in every cycle and qualifying it with a registered valid,
+       since returns are valid-only and cannot stall. The closure carries
+       this out, and the step before it measures the path.
+     - gap record at 8533 (run G1): +69.8 ps, not among the failing paths;
+       hit_latency_cycles of 6 in runs B5 and G1, to be held by the locked
+       bench
+   * - S-2
+     - The timing ECO stage repairs hold only, with its setup bounds fixed
+       at 120 and 45 ps. At 8533 the upstream input paths into
+       u_req_in/in_data_q lose about 71 ps. One of them, at +80.3 ps with
+       166 ps of hold delay for SCAN_SHIFT, falls to about +9 ps, so the
+       stage strips the delay and may not put it back.
+     - serious
+     - The stage's setup bounds follow the period, or are a few ps once the
+       flow's timer agrees with sign-off. A setup pass comes before hold
+       repair, and the port hold delay stays on the data branch. The closure
+       carries this out, and the step before it measures the paths.
+     - gap record (run G1): +60.9 ps with 96 ps of hold delay kept, and no
+       hold buffer on a failing path; hold at FF of +13.6 ps in every mode
+       of both grades after the timing ECO (runs F9 and G1)
+   * - S-3
+     - The testbench set only the period of ck_hi (+period_ns) and fixed
+       ck_lo at 2.133 ns. The sign-off bench check needs a run that applies
+       each clock of the design file within 1%, so the 8533 grade could not
+       be judged, and +period_ns=0.9375 on the shared runs would break the
+       check of the base grade. The project's clock-phase check had 1.0667 ns
+       and 480 ps written into it.
+     - serious
+     - Both PLL periods are set in each run (+ck_lo_period_ns for ck_lo),
+       and the 8533 grade has its own design file. The clock-phase check
+       takes the period and a limit of 0.45 of it. The testbench is locked
+       once this lands, and closure follows.
+     - bench check of both configurations (runs B4, B5, F9 and G1, all
+       passed); clock-phase check at both grades (0.533 and 0.469 ns
+       shortest phase), seen to fail on a forced short phase at each and on
+       a 0.45 ns phase at 7500 only (make clock-phase-check-cases)
+   * - S-4
+     - Release 1.2's patch stages applied eco/rtl.patch and eco/tb.patch to
+       copies of rtl/ and tb/. Once the change is folded into rtl/ and tb/,
+       the patches no longer apply, and CI fails with them.
+     - minor
+     - The fold commit retires release 1.2's patch stages and its
+       configuration from main. Release 1.2 builds from its commit b3a30b5
+       (tag release-1.2).
+     - make ci of the landing that holds the fold commit 32fc1b6
+   * - S-5
+     - The plan named a registered us_req_ready, taken from merge_due, as the
+       RTL pipelining to expect. A registered ready brings back the behaviour
+       of release 1.1, in which a late second beat was not taken within 128
+       cycles (run B1), and the locked bench rejects it. The path had
+       +80.6 ps at the base grade (run F8), and about +10 ps is expected at
+       8533.
+     - minor
+     - The behaviour stays. The path is closed by placement, or merge_due is
+       computed a stage earlier into a register next to u_req_in with the
+       same cycle behaviour, as the locked bench must show. The closure
+       carries this out, and the step before it measures the path.
+     - gap record (run G1): +138.0 ps from merge_due; wbuf_fill run of the
+       bench (B4, B5), to be held by the locked bench
+
+The review of the faster grade found no limit that one grade imposes and the
+other forbids. It checked the macro read path, which keeps about 600 ps after
+clock-to-output, uncertainty and derate at 0.9375 ns. It scaled the static
+IR-drop estimate of 0.68% at the base grade to about 0.77% at the faster
+clock, and it checked hold at FF, which does not depend on the period.

@@ -547,9 +547,11 @@ no register:
 
 write_open is 1 between the two beats of a write, and merge_due marks the
 read-modify-write beat in the decode stage of the return path, which merges
-into the write buffer at the next edge. The RTL and bench changes are patches
-in eco/ that the build applies to a copy, so the RTL and scripts of release
-1.1 stay as they are and still build its database.
+into the write buffer at the next edge. In release 1.2 the RTL and bench
+changes are patches in eco/ that the build applies to a copy, so the RTL and
+scripts of release 1.1 stay as they are and still build its database. After
+release 1.2 the change is folded into the RTL and the bench (section Faster
+speed grade (LPDDR5X-8533)), and release 1.2 builds from its commit.
 
 The patch joins eight spare gates of two clusters: two of spare_u_req_in_0,
 beside second_q and in_write_q, and six of spare_u_sched_0, 5 um from the
@@ -797,8 +799,8 @@ follow misses, as the Interface specification, section 10.2, allows. The two
 random runs injected 278 and 272 errors. The reset_ctl run had 35 and 34 data
 reads outstanding at its two resets.
 
-The bench of release 1.2 (eco/tb.patch) runs the same twelve runs on the
-patched RTL, and its wbuf_fill run also checks the second beat of a write
+The bench of release 1.2, folded into tb/ after that release, runs the same
+twelve runs on the patched RTL, and its wbuf_fill run also checks the second beat of a write
 that meets a rate change or a read-modify-write merge. Every write of every
 run is checked between its two beats against the wait that the Interface
 specification allows. All twelve runs pass on the patched RTL, and the new
@@ -903,3 +905,150 @@ placement of the design, found 16 chains (15 of 526 or 527 flops on ctl_clk,
 one of 148 flops on hclk) and shifted each of them with no mismatch. The 29
 flops left off the chains are the mux select, handshake, reset synchronizer
 and synchronizer flops of the clock control, as intended.
+
+
+Faster speed grade (LPDDR5X-8533)
+=================================
+
+The block has a second speed grade, LPDDR5X-8533, beside the base grade
+LPDDR5-7500 of the sections above. ck_hi runs at 1066.667 MHz (8533 MT/s
+divided by 8) and ck_lo at 533.333 MHz, while hclk and scan_clk keep 400 MHz
+and 100 MHz. The modes, ports, units and macros are those of the base grade.
+One layout, with the function of release 1.2 on its outline and pins, is
+signed off at both grades. The change of release 1.2 is folded into the RTL
+and the testbench, which retires its patch stages, and release 1.2 itself is
+built from its commit b3a30b5 (tag release-1.2).
+
+Derivation
+----------
+
+Setup is checked at SS with 5% OCV, on a period of 0.9375 ns with 32 ps of
+uncertainty in FUNC_HI and 1.875 ns with 64 ps in FUNC_LO. Hold is checked
+with 8 ps of uncertainty, and the block keeps a hold margin of at least
++10 ps at FF in every mode of both grades.
+
+The port budgets keep the base grade's fractions of the ctl_clk period
+(section Ports and budgets). The outside share of the upstream ports falls
+from 480 to 421.9 ps, that of the downstream return inputs from 530 to
+465.8 ps and that of the command and write-data outputs from 430 to 377.9 ps.
+After the setup uncertainty, the share left inside the block in FUNC_HI is
+483.6 ps for us_*, 439.7 ps for the ds inputs and 527.6 ps for the ds
+outputs, which is 65 to 77 ps less than at the base grade. FUNC_LO keeps the
+same fractions of its own period. The AHB-Lite budget is set on hclk and does
+not change.
+
+The maximum delay of every crossing between clock domains and of the
+asynchronous ports is 0.9 ns, which stays under one ck_hi period. No ctl_clk
+phase may be shorter than 0.45 of the ck_hi period, which is the 480 ps of
+the base grade and 421.9 ps at 8533. The clock-tree figures are absolute and
+stay as they are, because the controller core balances against them.
+
+The outline, utilization, routing layers and the limits on the SLVT share
+and the static IR drop are those of the base grade, because one layout serves
+both. The macro power follows the clock, so the base figures are scaled from
+937.5 to 1066.667 MHz and rounded up. They rest on the macros' typical-only
+views and are estimates.
+
+The figures of both grades are given in the following table. Where a figure
+is a limit, the first column says which way it bounds.
+
+==============================================  ========================  ========================
+Figure                                          LPDDR5-7500               LPDDR5X-8533
+==============================================  ========================  ========================
+ck_hi                                           937.5 MHz, 1.066667 ns    1066.667 MHz, 0.9375 ns
+ck_lo                                           468.75 MHz, 2.133333 ns   533.333 MHz, 1.875 ns
+hclk, scan_clk                                  2.5 ns, 10 ns             2.5 ns, 10 ns
+setup uncertainty, FUNC_HI / FUNC_LO            32 / 64 ps                32 / 64 ps
+hold uncertainty                                8 ps                      8 ps
+hold slack at FF, every mode, at least          +10 ps                    +10 ps
+us_* in and out (45%), FUNC_HI / FUNC_LO        480 / 960 ps              421.9 / 843.8 ps
+ds_* in (49.6875%), FUNC_HI / FUNC_LO           530 / 1060 ps             465.8 / 931.6 ps
+ds_* out (40.3125%), FUNC_HI / FUNC_LO          430 / 860 ps              377.9 / 755.9 ps
+AHB-Lite ports, on hclk                         1100 ps                   1100 ps
+crossings and asynchronous ports, at most       1.0 ns                    0.9 ns
+ctl_clk phase, at least                         480 ps                    421.9 ps
+ctl_clk skew, at most                           80 ps                     80 ps
+insertion from either PLL pin, at most          350 ps                    350 ps
+port registers, both modes                      320 +/- 25 ps             320 +/- 25 ps
+hit latency of the check cache, at most         6 cycles (6.4 ns)         6 cycles (5.625 ns)
+sequential reads, at least                      16 data beats per 18      16 data beats per 18
+                                                cycles                    cycles
+rate switch, round trips, at least              10                        10
+rate-change handshake, at most                  24 ck_lo cycles           24 ck_lo cycles
+                                                (51.2 ns)                 (45.0 ns)
+SLVT share of cells, at most                    32%                       32%
+utilization                                     53%                       53%
+die                                             214.436 x 97.470 um       214.436 x 97.470 um
+die area, at most                               20,902 um2                20,902 um2
+routing layers                                  M1 to M7                  M1 to M7
+static IR drop per rail, at most                2%                        2%
+power of a 128x64 / 64x64 macro (estimate)      1.6 / 0.9 mW              1.83 / 1.03 mW
+power of all 15 macros (estimate)               21.9 mW                   25.05 mW
+==============================================  ========================  ========================
+
+Latencies
+---------
+
+The latency and throughput limits are counted in ctl_clk cycles, and the RTL
+is the same at both grades, so they stay in cycles and shrink in time with
+the period. The rate-change handshake is counted in cycles of the grade's
+ck_lo.
+
+A beat that hits the check cache passes the five stages of section Read
+return. Directly after a miss it already leaves after 6 cycles (bench run
+miss_hit, section Testbench results), which is the limit, so the cycle that
+section calls spare is already used there. No pipeline stage may therefore be
+added between the downstream return and the corrected beat, and a path in
+that stretch that misses at 0.9375 ns must be closed at its cause. The path
+expected there is the enable of the read-return input register, because
+ds_rsp_valid loads u_rpath/r1_data_q through a fan-out of 256 and the ds
+inputs lose about 65 ps of their inside share. Returns are valid-only and
+cannot stall, so r1 can be loaded in every cycle and its content qualified by
+a registered valid.
+
+The request port keeps the behaviour of release 1.2, in which the second beat
+of a write is taken in the cycle in which it is offered. A registered
+us_req_ready would bring back the behaviour of release 1.1, so its path from
+merge_due is closed by placement, or merge_due is computed one stage earlier
+into a register next to u_req_in with the same cycle behaviour.
+
+Selecting the grade
+-------------------
+
+Each part of the build takes the grade as given in the following table. Both
+sign-off configurations judge the same layout.
+
+=============  ==================================  ==================================
+Part           LPDDR5-7500                         LPDDR5X-8533
+=============  ==================================  ==================================
+constraints    IECC_GRADE unset or 7500            IECC_GRADE set to 8533
+testbench      +period_ns=1.066667                 +period_ns=0.9375
+               +ck_lo_period_ns=2.133333           +ck_lo_period_ns=1.875
+own checks     make variable GRADE unset or 7500   GRADE=8533
+sign-off       signoff/iecc.toml with design.json  signoff/iecc_8533.toml with
+                                                   design_8533.json
+=============  ==================================  ==================================
+
+constraints/iecc_grade.sdc holds the periods and bounds of both grades, and
+the SDC of every mode reads the grade from the Tcl or environment variable
+IECC_GRADE. The testbench takes both PLL periods in every run, so that the
+sign-off bench check can apply each clock of either design file. The
+project's clock-phase check takes the grade's ck_hi period and 0.45 of it as
+its limit.
+
+Preparation and closure
+-----------------------
+
+The grade is brought in in two steps. The first prepares the source as given
+above and judges the layout built from it with both configurations. The
+paths that miss at 0.9375 ns are measured and classified by cause, and the
+gap record in the runs holds their figures. The testbench is locked as it
+lands, so that closure is judged by a bench that it cannot change.
+
+Closure is the second step. It may raise the SLVT share up to its limit and
+change the placement. The timing ECO then takes setup bounds derived from the
+period, or a few ps once the flow's timer agrees with sign-off, in place of
+the fixed 120 and 45 ps of section Hold repair, and runs a setup pass before
+hold repair. The hold delay that the upstream input paths need in SCAN_SHIFT
+stays on their data branch. An RTL change needs a report as its reason, and
+the locked testbench must pass on it.

@@ -97,6 +97,19 @@ that the run did not report.
    "F7", "commit 02be4e0, make signoff with --record: configuration of release 1.1", "sign-off, PASS", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
    "F8", "the same make run of commit 02be4e0: configuration of the release 1.2 patch", "sign-off, PASS (frozen passes)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
    "R3", "clean clone of commit b3a30b5, make signoff with --release", "release sign-off, PASS (iecc and iecc-eco)", "+51.6 (FUNC_HI)", "\-", "+12.6 (FF, all modes)", "\-", "0", "6,249.8 + 4,073.0", "42,033 placed"
+   "S6", "RTL of commit 32fc1b6 (release 1.2 folded), grade constraints", "synthesis, same netlist as S5", "+7 est.", "n/r", "\-", "\-", "\-", "9,005.8", "34,865"
+   "B4", "bench of commit f6f7252, base grade", "sign-off bench check, PASS", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "B5", "the same bench, design_8533.json", "sign-off bench check, PASS", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "K1", "release 1.1 layout, timer settings one at a time", "timer trials", "+43.7 to +51.58", "\-", "+12.58 (FF)", "\-", "\-", "\-", "\-"
+   "L13", "S6 netlist, flow of release 1.2", "finish and GDS", "+92.7 (flow)", "n/r", "+13.1 (flow)", "n/r", "n/r", "n/r", "34,865"
+   "L14", "S6 netlist, OpenROAD extraction, joint inputs one by one", "finish and GDS", "+44.3 (report)", "n/r", "+12.7", "n/r", "n/r", "n/r", "34,865"
+   "K2", "L14 database", "sign-off slack check, PARTIAL", "+44.3", "\-", "+12.7", "\-", "\-", "\-", "34,865"
+   "L15", "S6 netlist, commit 4bac7b7", "finish and GDS", "+101.7 (report)", "n/r", "+14.1", "n/r", "n/r", "n/r", "34,865"
+   "F9a", "L15 database, commit 4bac7b7, --record", "sign-off, FAIL (scan_mode slew)", "+101.7 (FUNC_HI)", "\-", "+14.1 (FF)", "\-", "0", "6,261.5 + 4,073.0", "n/r"
+   "K3", "L15 database at LPDDR5X-8533", "gap report", "+2.2 (FUNC_HI)", "0", "+14.1 (FF)", "\-", "\-", "\-", "\-"
+   "L16", "S6 netlist, commit f93bfa8 (scan_mode trunk by halves)", "finish and GDS", "+29.0 (report)", "n/r", "+13.6", "n/r", "0", "n/r", "34,865"
+   "F9", "L16 database, files of commit 542b450, --record", "sign-off, PASS", "+29.0 (FUNC_HI)", "\-", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
+   "G1", "L16 database at LPDDR5X-8533, --record", "sign-off, FAIL in slack alone", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
 
 Notes on the table
 ==================
@@ -114,7 +127,11 @@ the layout of release 1.1: its report lines are summarized in the README,
 and its figures are in runs/signoff.csv. R2 built the same layout from a
 clean checkout and gave the same figures. F7 and F8 are the two
 configurations of one whole sign-off run of release 1.2, and R3 built both
-layouts again from a clean checkout of the release and gave the same figures. In rows H1 to L12 the flow's
+layouts again from a clean checkout of the release and gave the same figures.
+From row L14 on, the layout rows give the final OpenROAD report's figures
+("report"), which equal sign-off's, and L13 the router's own ("flow"). F9 and
+G1 are the two configurations of one sign-off of the layout of L16, at the
+base grade and at LPDDR5X-8533; G1's slack miss stands in signoff/pending. In rows H1 to L12 the flow's
 figures come from the extraction of the routed layout in the timing ECO
 stage, not from estimates, and the hold column gives the fast corner. SP1's
 area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,
@@ -157,6 +174,8 @@ Record                           Runs       Decision
                                             on release 1.2
 `spare_patch.rst`_               EC1 to F8  spare-gate mapping, held wiring, six masks
 `release_1_2.rst`_               R3         release 1.2 signed off from a clean checkout
+`groundwork_8533.rst`_           S6 to G1   release 1.2 folded, the flow's timing from
+                                            OpenROAD, the gap at LPDDR5X-8533 by class
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -174,3 +193,4 @@ Record                           Runs       Decision
 .. _late_second_beat.rst: late_second_beat.rst
 .. _spare_patch.rst: spare_patch.rst
 .. _release_1_2.rst: release_1_2.rst
+.. _groundwork_8533.rst: groundwork_8533.rst
