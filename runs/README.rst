@@ -109,6 +109,7 @@ that the run did not report.
    "K3", "L15 database at LPDDR5X-8533", "gap report", "+2.2 (FUNC_HI)", "0", "+14.1 (FF)", "\-", "\-", "\-", "\-"
    "L16", "S6 netlist, commit f93bfa8 (scan_mode trunk by halves)", "finish and GDS", "+29.0 (report)", "n/r", "+13.6", "n/r", "0", "n/r", "34,865"
    "F9", "L16 database, files of commit 542b450, --record", "sign-off, PASS", "+29.0 (FUNC_HI)", "\-", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
+   "K4", "L16 database at the base grade, F9's parasitics", "named paths of the gap report", "+29.0 (FUNC_HI)", "\-", "\-", "\-", "\-", "\-", "\-"
    "G1", "L16 database at LPDDR5X-8533, --record", "sign-off, FAIL in slack alone", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
 
 Notes on the table

@@ -183,8 +183,10 @@ merge_due (u_rpath/s2_kind_q) to us_req_ready   +138.0 ps   none
 worst path to us_req_ready (from second_q)      +112.5 ps   none
 =============================================== =========== ==================================
 
-The three paths that the review expected to bind are not among the failing
-ones on this layout. S-1 keeps 69.8 ps, so r1 needs no change at this grade;
+At the base grade, on F9's parasitics (run K4), the same paths keep +134.8,
++132.0, +209.0 and +183.6 ps, so each lost 65 to 71 ps to the faster grade,
+as the review expected. The three paths that the review expected to bind are
+not among the failing ones on this layout. S-1 keeps 69.8 ps, so r1 needs no change at this grade;
 the input paths of S-2 keep 60.9 ps with their SCAN_SHIFT hold delay in
 place; and the path of S-5 keeps 138.0 ps.
 
