@@ -99,8 +99,8 @@ power. The miss stands in signoff/pending with its figure, so that this
 configuration ends SIGNOFF OPEN. The gap record (run record LPDDR5X-8533
 Groundwork, section Gap at LPDDR5X-8533) sorts the failing ends: 160 at the
 check cache's RAM read addresses (-100.2 ps worst), 149 between units (-78.1
-ps), 18 from a RAM's read data (-53.3 ps) and 12 within the mapper and
-scheduler (-92.1 ps); no input or output port fails, no failing path carries
+ps), 18 from a RAM's read data (-53.3 ps) and 12 within one unit, most of
+them in the mapper (-92.1 ps); no input or output port fails, no failing path carries
 a hold buffer, and FUNC_LO, SCAN_SHIFT and hold meet. The paths that the
 review expected to bind keep +69.8 ps (ds_rsp_valid to r1_data_q), +60.9 ps
 (upstream inputs to in_data_q) and +138.0 ps (merge_due to us_req_ready).
@@ -111,8 +111,7 @@ The flow's final timing now equals sign-off's: OpenROAD extracts each routed
 layout as sign-off does and reports each mode and corner in a session of its
 own (`make final` writes build/iecc/final/timing.txt), and on the layouts of
 runs L14 (run K2) and L16 (run F9) each mode and corner agreed with sign-off
-within 0.1 ps. The
-flow's timer did credit the common clock path between registers; the gap of
+within 0.1 ps. The flow's timer did credit the common clock path between registers; the gap of
 7 to 10 ps came from its extraction (15% more capacitance), from its timing
 of joint gate inputs, and, on port paths, from the missing common-path credit
 where a port's delay counts from a register's clock pin, which the router
@@ -122,8 +121,9 @@ sign-off).
 Open: the LPDDR5X-8533 setup miss above, in signoff/pending. The netlists
 (5 MB, 10 MB with physical cells), SPEF (80 MB a corner) and GDS (63 MB) of
 the hand-off are built by `make views` under build/iecc/ and not committed,
-because the repository holds no netlist or layout data. The Murphi models
-pass (`make model`).
+because the repository holds no netlist or layout data. The Murphi models,
+whose protocol is unchanged, passed when last run (`make model`) and were not
+run again here.
 
 ## Release
 
