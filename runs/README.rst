@@ -111,6 +111,8 @@ that the run did not report.
    "F9", "L16 database, files of commit 542b450, --record", "sign-off, PASS", "+29.0 (FUNC_HI)", "\-", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
    "K4", "L16 database at the base grade, F9's parasitics", "named paths of the gap report", "+29.0 (FUNC_HI)", "\-", "\-", "\-", "\-", "\-", "\-"
    "G1", "L16 database at LPDDR5X-8533, --record", "sign-off, FAIL in slack alone", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
+   "F10", "clean clone of commit eac783c, make signoff: base grade", "sign-off, PASS (record passes)", "+29.0 (FUNC_HI)", "\-", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
+   "G2", "the same make run: LPDDR5X-8533", "sign-off, OPEN (slack pending)", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
 
 Notes on the table
 ==================
@@ -132,7 +134,9 @@ layouts again from a clean checkout of the release and gave the same figures.
 From row L14 on, the layout rows give the final OpenROAD report's figures
 ("report"), which equal sign-off's, and L13 the router's own ("flow"). F9 and
 G1 are the two configurations of one sign-off of the layout of L16, at the
-base grade and at LPDDR5X-8533; G1's slack miss stands in signoff/pending. In rows H1 to L12 the flow's
+base grade and at LPDDR5X-8533; G1's slack miss stands in signoff/pending.
+F10 and G2 built the same layout again from a clean clone, with the pending
+row in place, and gave the same figures. In rows H1 to L12 the flow's
 figures come from the extraction of the routed layout in the timing ECO
 stage, not from estimates, and the hold column gives the fast corner. SP1's
 area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,
@@ -175,7 +179,7 @@ Record                           Runs       Decision
                                             on release 1.2
 `spare_patch.rst`_               EC1 to F8  spare-gate mapping, held wiring, six masks
 `release_1_2.rst`_               R3         release 1.2 signed off from a clean checkout
-`groundwork_8533.rst`_           S6 to G1   release 1.2 folded, the flow's timing from
+`groundwork_8533.rst`_           S6 to G2   release 1.2 folded, the flow's timing from
                                             OpenROAD, the gap at LPDDR5X-8533 by class
 ================================ ========== ==================================================
 

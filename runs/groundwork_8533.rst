@@ -120,7 +120,11 @@ line and branch coverage                     99.5%, 98.9%          99.7%, 99.3%
 ============================================ ===================== =====================
 
 G1's only failed item, setup/FUNC_HI/SS, stands in signoff/pending with its
-figure, so that the faster grade ends open until its closure. Every other
+figure, so that the faster grade ends open until its closure. Runs F10 and
+G2, make signoff in a clean clone of commit eac783c with that row in place,
+rebuilt the layout byte for byte (DEF sha256 89536d9b) in 67 minutes and
+ended SIGNOFF PASS (30 checks, the record among them) and SIGNOFF OPEN (29
+checks passed, slack open) with the same figures. Every other
 check of G1 passed: the bench at the 8533 clocks, the clocks, electrical,
 sdc and constrained checks at the faster grade's budgets and bounds, and
 the power and IR checks with the scaled macro power. The project's own

@@ -96,7 +96,11 @@ over 339 of 17,955 ends (8,863 ps in all); every other check passed, among
 them the bench at the 8533 clocks, the clocks, electrical and sdc checks at
 the grade's budgets and 0.9 ns bounds, and power and IR with the scaled macro
 power. The miss stands in signoff/pending with its figure, so that this
-configuration ends SIGNOFF OPEN. The gap record (run record LPDDR5X-8533
+configuration ends SIGNOFF OPEN. Runs F10 and G2, `make signoff` in a clean
+clone of commit eac783c (67 minutes), rebuilt the same layout byte for byte
+(DEF sha256 89536d9b) and ended **SIGNOFF PASS** for signoff/iecc.toml (30
+checks passed, the record check among them) and **SIGNOFF OPEN** for
+signoff/iecc_8533.toml (29 passed, slack open with the same figures). The gap record (run record LPDDR5X-8533
 Groundwork, section Gap at LPDDR5X-8533) sorts the failing ends: 160 at the
 check cache's RAM read addresses (-100.2 ps worst), 149 between units (-78.1
 ps), 18 from a RAM's read data (-53.3 ps) and 12 within one unit, most of
