@@ -182,6 +182,8 @@ of runs F9 and G1.
   puts a reset between the beats of a late second beat.
 - The Liberty views are those of the base grade; views at LPDDR5X-8533 are
   not made before its closure.
+- The unit benches in tests/cases/periph and tests/cases/datapath, which no
+  make target runs, still hold the base grade's periods.
 - The bench counts its figures in cycles, so they are the same at both
   grades; a slow rate-change handshake only prints a figure, which the goals
   check judges, and no bench failure.
