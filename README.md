@@ -37,8 +37,12 @@ signoff/iecc.toml) and G1 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run
 table (iecc Runs, section Runs), made with `--record` on the layout of run
 L16 that the files of commit 542b450 build, with the sign-off command's
 extracted parasitics, unless a row names one of the project's own checks,
-which ran on the same layout at each grade. Figures that touch the macros
-rest on their typical-only timing and power views and are estimates.
+which ran on the same layout at each grade. The commits after 542b450 change
+make targets, own checks, records and text, none of which sign-off reads;
+runs F10 and G2 (section Status) built the layout again from commit eac783c
+and gave the same figures; every commit after eac783c changes only text and
+the run records. Figures that touch the macros rest on their typical-only
+timing and power views and are estimates.
 
 | Target | Limit, base / 8533 | Base grade (F9) | LPDDR5X-8533 (G1) | Met |
 |---|---|---|---|---|
@@ -132,9 +136,10 @@ run again here.
 ## Release
 
 Release 1.2 is commit b3a30b5 (tag release-1.2); release 1.1 is 3f85f24
-(tag release-1.1) and release 1.0 is 5e77ce8 (tag release-1.0). Each stays
-buildable from its commit with `make signoff`, and their figures are in the
-run records Release 1.0, Release 1.1 and Release 1.2. Release 1.2 made one
+(tag release-1.1) and release 1.0 is 5e77ce8 (tag release-1.0). Each was
+built from a clean clone of its commit with `make signoff` in its release run
+(R1, R2 and R3; not repeated here), and their figures are in the run records
+Release 1.0, Release 1.1 and Release 1.2. Release 1.2 made one
 functional change, in the metal layers of release 1.1 alone: a write's
 second beat waits only where every beat waits, in reset, during a rate
 change, or for a read-modify-write merge into the write buffer (Interface
@@ -155,9 +160,9 @@ of runs F9 and G1.
   any write can be taken.
 - The RTL equivalence check rests on random simulation for 81 of 27,080
   compare points in the syndrome registers (runs F9 and G1); the
-  netlist-to-netlist check is a full proof. The equivalence of the 64-write change to the former RTL was not
-  proved, since it differs only after 64 writes of history; the bench shows
-  the difference.
+  netlist-to-netlist check is a full proof. The equivalence of the 64-write
+  change to the former RTL was not proved, since it differs only after 64
+  writes of history; the bench shows the difference.
 - The router's timer, which the flow's repairs use, gives no common-path
   credit where a port's delay counts from a register's clock pin, so it
   reads port paths up to 11 ps low; the flow's final figures come from
@@ -194,6 +199,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
+`.ci/run` passed on a clean clone of commit 7bc0b48 with an empty HOME in
+27 minutes, beside a sign-off run; the commits after it change only text.
 `make ci` runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the bench check at the LPDDR5X-8533 clocks, synthesis
 and the layout flow through global placement, the equivalence check of the
