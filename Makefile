@@ -14,6 +14,7 @@ include flow/grade.mk
 include tools/tools.mk
 include flow/checks.mk
 include tools/own_checks.mk
+include tools/unit_benches.mk
 include model/model.mk
 
 .PHONY: ci function function-8533 early signoff gap-report layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases clock-phase-grade-case lef-pins-cases clean
@@ -22,7 +23,7 @@ include model/model.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function function-8533 place equiv-place early own-check-cases
+ci: function function-8533 unit-benches-grades unit-benches-case place equiv-place early own-check-cases
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \

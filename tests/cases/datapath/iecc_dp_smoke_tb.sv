@@ -11,6 +11,10 @@ module iecc_dp_smoke_tb;
   int LATENCY = 14;
   int JITTER  = 0;
 
+  // Base grade unless the plusargs give another
+  real hi_period = 1.066667;
+  real lo_period = 2.133333;
+
   logic         ck_hi = 1'b0;
   logic         ck_lo = 1'b0;
   logic         hclk = 1'b0;
@@ -93,8 +97,15 @@ module iecc_dp_smoke_tb;
     .scan_out     (scan_out)
   );
 
-  always #0.533333 ck_hi = ~ck_hi;
-  always #1.066667 ck_lo = ~ck_lo;
+  initial begin
+    void'($value$plusargs("period_ns=%f", hi_period));
+    void'($value$plusargs("ck_lo_period_ns=%f", lo_period));
+    fork
+      forever #(hi_period / 2.0) ck_hi = ~ck_hi;
+      forever #(lo_period / 2.0) ck_lo = ~ck_lo;
+    join_none
+  end
+
   always #1.25 hclk = ~hclk;
 
   // ---------------------------------------------------------------------------

@@ -6,11 +6,13 @@
 
 module clk_ctrl_tb;
 
-  localparam real HI_HALF     = 0.533333;
-  localparam real LO_HALF     = 1.066667;
-  localparam real MIN_PHASE   = 0.480;
   localparam int  MAX_CK_LO   = 24;
   localparam int  ROUND_TRIPS = 10;
+
+  // Base grade unless the plusargs give another
+  real hi_period   = 1.066667;
+  real lo_period   = 2.133333;
+  real least_phase = 0.480;
 
   logic ck_hi = 1'b0;
   logic ck_lo = 1'b0;
@@ -58,12 +60,16 @@ module clk_ctrl_tb;
 
   // Free-running sources, ck_lo offset from ck_hi
   initial begin
-    forever #(HI_HALF) ck_hi = ~ck_hi;
-  end
-
-  initial begin
-    #0.291;
-    forever #(LO_HALF) ck_lo = ~ck_lo;
+    void'($value$plusargs("period_ns=%f", hi_period));
+    void'($value$plusargs("ck_lo_period_ns=%f", lo_period));
+    void'($value$plusargs("least_phase_ns=%f", least_phase));
+    fork
+      forever #(hi_period / 2.0) ck_hi = ~ck_hi;
+      begin
+        #0.291;
+        forever #(lo_period / 2.0) ck_lo = ~ck_lo;
+      end
+    join_none
   end
 
   always #1.25 hclk = ~hclk;
@@ -83,7 +89,7 @@ module clk_ctrl_tb;
     end
     // A gap longer than a ck_lo period means the mux switched. The last cycle
     // before it must already have had the ports blocked.
-    if (checking && ctl_edges > 0 && ($realtime - last_rise) > 2.2) begin
+    if (checking && ctl_edges > 0 && ($realtime - last_rise) > 1.03 * lo_period) begin
       gaps = gaps + 1;
       if (!block_in_last_cycle) begin
         errors = errors + 1;
@@ -160,14 +166,14 @@ module clk_ctrl_tb;
     if (rate_lo !== to_lo) begin
       fail($sformatf("rate_lo is %b after a change to %b", rate_lo, to_lo));
     end
-    check_period(to_lo ? 2.0 * LO_HALF : 2.0 * HI_HALF, "after rate change");
+    check_period(to_lo ? lo_period : hi_period, "after rate change");
   endtask
 
   // Reset alone: the rate must not change and ctl_rst must follow in 2 to 3 cycles
   task automatic reset_pulse(input logic at_lo);
     int   edges;
     real  period;
-    period = at_lo ? 2.0 * LO_HALF : 2.0 * HI_HALF;
+    period = at_lo ? lo_period : hi_period;
     @(negedge ctl_clk);
     #0.1;
     rst_n = 1'b0;
@@ -207,7 +213,7 @@ module clk_ctrl_tb;
     #60;
     rst_n = 1'b1;
     wait (ctl_rst === 1'b0);
-    check_period(2.0 * HI_HALF, "after power-up");
+    check_period(hi_period, "after power-up");
     if ($isunknown({ctl_clk, hclk_root, ctl_rst, fc_block, rate_lo, fc_ack})) begin
       fail("unknown output after reset");
     end
@@ -259,12 +265,12 @@ module clk_ctrl_tb;
     if (hclk_root !== 1'b1) begin
       fail("hclk_root does not follow hclk");
     end
-    check_period(2.0 * HI_HALF, "after scan mode");
+    check_period(hi_period, "after scan mode");
 
     $display("clk_ctrl: min high %0.3f ns, min low %0.3f ns, longest phase %0d ck_lo cycles, %0d switches",
              min_high, min_low, worst_phase, gaps);
-    if (min_high < MIN_PHASE || min_low < MIN_PHASE) begin
-      fail("ctl_clk phase below 480 ps");
+    if (min_high < least_phase || min_low < least_phase) begin
+      fail($sformatf("ctl_clk phase below %0.3f ns", least_phase));
     end
     if (errors == 0) begin
       $display("CLK_CTRL PASS");

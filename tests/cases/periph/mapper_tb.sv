@@ -29,6 +29,7 @@ module mapper_tb;
   int unsigned stride = 1;
   int unsigned randoms = 200000;
   logic [25:0] random_index;
+  real         period = 1.066667;
 
   iecc_mapper #(.SIDE_WIDTH(26)) dut (
     .clk            (clk),
@@ -47,7 +48,10 @@ module mapper_tb;
     .out_range      (out_range)
   );
 
-  always #0.5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   // Output check
   // The index travels in the sideband, so every output is checked against the

@@ -50,6 +50,7 @@ module regs_tb;
   int          busy_left = 0;
   logic [31:0] value;
   logic        resp;
+  real         period = 1.066667;
 
   iecc_regs dut (
     .hclk         (hclk),
@@ -85,8 +86,9 @@ module regs_tb;
   always #1.25 hclk = ~hclk;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", period));
     #0.37;
-    forever #0.533333 ctl_clk = ~ctl_clk;
+    forever #(period / 2.0) ctl_clk = ~ctl_clk;
   end
 
   // ---------------------------------------------------------------------------

@@ -17,6 +17,7 @@ module rf_tb;
   logic [63:0] rd_data_big;
   logic [63:0] rd_data_small;
   int          errors = 0;
+  real         period = 1.066667;
 
   iecc_rf_128x64 u_big (
     .clk     (clk),
@@ -42,7 +43,10 @@ module rf_tb;
     .wr_mask (wr_mask)
   );
 
-  always #0.5 clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    forever #(period / 2.0) clk = ~clk;
+  end
 
   // Inputs change and outputs are sampled at falling edges
   task automatic cycle(input logic read, input logic [6:0] raddr, input logic write,
