@@ -14,6 +14,7 @@ set mode   $::env(REPORT_MODE)
 set corner $::env(REPORT_CORNER)
 set sdc    [dict get [list FUNC_HI $::env(FLOW_SDC) FUNC_LO $::env(FLOW_SDC_SECOND) SCAN_SHIFT $::env(FLOW_SDC_SHIFT)] $mode]
 set spef   $::env(REPORT_SPEF)
+set grade  [expr {[info exists ::env(IECC_GRADE)] ? $::env(IECC_GRADE) : 7500}]
 
 foreach lib [concat $corner_libs($corner) $macro_libs] {
     read_liberty $lib
@@ -33,7 +34,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 set output [open $::env(REPORT_OUT) w]
-puts $output [format "%-10s %-4s setup %8.1f ps  hold %8.1f ps" $mode $corner \
+puts $output [format "%-4s %-10s %-4s setup %8.1f ps  hold %8.1f ps" $grade $mode $corner \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $output
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 1 \

@@ -12,6 +12,10 @@ FLOW_OUT           ?= build/iecc
 FLOW_THREADS       ?= 8
 FLOW_PICTURE_WIDTH ?= 1200
 
+# The faster grade binds, so synthesis and every layout stage time at its
+# periods; the final reports judge both grades.
+FLOW_GRADE         ?= 8533
+
 export FLOW_NETLIST FLOW_SDC FLOW_SDC_SECOND FLOW_SDC_SHIFT FLOW_PINS FLOW_OUT FLOW_THREADS
 
 # -----------------------------------------------------------------------------

@@ -194,10 +194,12 @@ set setup_margin       0
 # The margins are read on the extraction of the unfilled layout, which reads
 # hold up to 2 ps better than the sign-off extraction of the filled one.
 set eco_hold_margin    14
-set eco_setup_margin   45
-# Hold buffers come off the FUNC_HI paths with less setup slack than this, and
-# the first repair pass keeps setup above it.
-set eco_critical_slack 120
+# Setup bounds are shares of the ck_hi period at the flow's grade: 120 and
+# 45 ps at the base grade. The setup pass aims at the target share, so that
+# the final slack rests on the pass and not on the routes that came out.
+set eco_critical_share 0.1125
+set eco_setup_share    0.042
+set eco_target_share   0.05
 set eco_critical_paths 5000
 # Options of the router's own for the ECO's hold repair, from the make include
 set eco_hold_args      [expr {[info exists ::env(FLOW_HOLD_ARGS)] ? $::env(FLOW_HOLD_ARGS) : ""}]

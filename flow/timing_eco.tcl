@@ -10,6 +10,14 @@ read_shift_mode $out_dir/timing_eco/routed.spef
 
 set block [ord::get_db_block]
 
+# Setup bounds of the flow's grade
+source constraints/iecc_grade.sdc
+set eco_critical_slack [expr {$eco_critical_share * $ck_hi_period}]
+set eco_setup_margin   [expr {$eco_setup_share * $ck_hi_period}]
+set eco_setup_target   [expr {$eco_target_share * $ck_hi_period}]
+puts [format "grade %s: ck_hi %.1f ps, critical below %.1f ps, setup kept above %.1f ps, setup pass aims at %.1f ps" \
+    $grade $ck_hi_period $eco_critical_slack $eco_setup_margin $eco_setup_target]
+
 # -----------------------------------------------------------------------------
 # Hold ends by kind
 # -----------------------------------------------------------------------------
@@ -84,7 +92,7 @@ foreach path $critical_paths {
         }
     }
 }
-puts [format "worst setup paths: %d under %.0f ps in slow_func_hi, %d hold buffers on them" \
+puts [format "worst setup paths: %d under %.1f ps in slow_func_hi, %d hold buffers on them" \
     [llength $critical_paths] $eco_critical_slack [llength $critical_buffers]]
 report_worst_path_hold_delay slow_func_hi "before"
 
@@ -110,7 +118,7 @@ foreach name $critical_buffers {
 }
 
 # -----------------------------------------------------------------------------
-# Hold repair
+# Setup pass and hold repair
 # -----------------------------------------------------------------------------
 
 # Masters and pins of every cell and net before the changes
@@ -135,16 +143,23 @@ estimate_parasitics -placement
 read_scene_parasitics $out_dir/timing_eco/routed.spef
 report_scene_slack "without the buffers of the worst setup paths"
 
+# Setup pass
+# Late paths get larger cells and lower thresholds before any hold delay goes
+# in. No buffer is added, so only the nets of resized cells are routed again.
+repair_timing -setup -setup_margin $eco_setup_target -sequence {size vt_swap}
+report_scene_slack "after the setup pass, aimed at [format %.1f $eco_setup_target] ps"
+
+# Hold passes
 # The first pass keeps every path of the worst setup group above its bound,
 # so that the delay goes on branches with setup slack to spare. A second pass,
 # down to the setup margin, runs only for ends that the first could not mend.
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack {*}$eco_hold_args
-report_scene_slack "after hold repair, setup kept above [format %.0f $eco_critical_slack] ps"
+report_scene_slack "after hold repair, setup kept above [format %.1f $eco_critical_slack] ps"
 
 set least_hold [tcl::mathfunc::min {*}[lmap scene [timing_scenes] { worst_slack -min -scene $scene }]]
 if {$least_hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_args
-    report_scene_slack "after hold repair, setup kept above [format %.0f $eco_setup_margin] ps"
+    report_scene_slack "after hold repair, setup kept above [format %.1f $eco_setup_margin] ps"
 }
 
 # Only new and resized cells move: the others are locked while the rows are

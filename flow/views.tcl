@@ -127,6 +127,9 @@ proc clock_to_output {lib} {
 # corners loaded in one session, each view got the slow clock-to-output.
 if {$kind eq "compare"} {
     set report [open $output w]
+    if {[info exists ::env(IECC_GRADE)]} {
+        puts $report "speed grade $::env(IECC_GRADE)"
+    }
     puts $report [format "%-12s %-7s %13s %13s" mode corner "least (ps)" "largest (ps)"]
     set faults {}
     foreach mode $::env(VIEWS_MODES) {
@@ -216,7 +219,6 @@ if {$kind eq "spef"} {
 
 if {$kind eq "lib"} {
     set corner $::env(VIEWS_CORNER)
-    set mode   $::env(VIEWS_MODE)
     read_corner_libraries $corner
 
     # Behind the tree the clocks are propagated and the port budgets count from
@@ -245,7 +247,9 @@ if {$kind eq "lib"} {
         read_spef $spef
     }
 
-    write_timing_model -library_name ${design_name}_${mode}_$corner -cell_name $design_name $output
+    # The library takes the name of its file, so that the views of the two grades
+    # can be read side by side.
+    write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design_name $output
     put_header $output "/*" " */"
 
     # Port check against the DEF
