@@ -30,10 +30,16 @@ $(SYNTH_OUT)/files.f: design.json
 	@mkdir -p $(@D)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
 
-$(SYNTH_NETLIST): $(SYNTH_OUT)/files.f $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
-	@echo "synthesis of $(SYNTH_TOP)"
+# The grade's stamp is rewritten only when the grade changes.
+$(SYNTH_OUT)/grade: FORCE
+	@mkdir -p $(@D)
+	@echo "$(FLOW_GRADE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_OUT)/files.f $(SYNTH_OUT)/grade $(SYNTH_SOURCES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	@echo "synthesis of $(SYNTH_TOP) at grade $(FLOW_GRADE)"
 	@rm -rf $(SYNTH_OUT)/stages
-	SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_FILES=$(SYNTH_OUT)/files.f SYNTH_SDC=$(SYNTH_SDC) \
+	IECC_GRADE=$(FLOW_GRADE) SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_OUT) SYNTH_FILES=$(SYNTH_OUT)/files.f SYNTH_SDC=$(SYNTH_SDC) \
 	  SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 \
 	  || { rm -f $@; tail -20 $(SYNTH_OUT)/synth.log; echo "synthesis failed: see $(SYNTH_OUT)/synth.log"; exit 1; }
 	@grep -E '^(Note|Warning): \[FLOW-04[0-2]\]' $(SYNTH_OUT)/synth.log || true
@@ -88,7 +94,7 @@ equiv-place: $(PLACED_NETLIST) $(SYNTH_OUT)/files.f
 include flow/settings.mk
 
 LAYOUT_TOOL  ?= $(PNR)
-LAYOUT_RUN    = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+LAYOUT_RUN    = IECC_GRADE=$(FLOW_GRADE) $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # The router's hold repair also pads ends that already meet the margin; on the
 # extracted layout the timing ECO asks it to mend only the ends that miss.
@@ -112,7 +118,7 @@ final:     $(FLOW_OUT)/final/iecc.gds $(FLOW_OUT)/final/iecc.png $(FLOW_OUT)/fin
 define layout_stage
 $(FLOW_OUT)/$(1)/inputs.md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS)"; } > $$@.new
+	@{ md5sum flow/$(1).tcl $(FLOW_COMMON) $(wildcard constraints/*.sdc) $(2); echo "$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SDC_SECOND) $(FLOW_SDC_SHIFT) $(FLOW_PINS) $(FLOW_HOLD_ARGS) grade $(FLOW_GRADE)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_OUT)/$(1)/iecc.odb: $(FLOW_OUT)/$(1)/inputs.md5
@@ -142,21 +148,23 @@ $(eval $(call layout_stage,finish,$(FLOW_OUT)/eco/iecc.odb))
 
 $(FLOW_OUT)/final/iecc.def: $(FLOW_OUT)/finish/iecc.odb ;
 
-# Final timing, one mode and corner a session as sign-off times them; the
-# finish stage writes the extracted parasitics beside the DEF.
+# Final timing at both grades, one mode and corner a session as sign-off
+# times them; the finish stage writes the extracted parasitics beside the DEF.
 REPORT_MODES   := FUNC_HI FUNC_LO SCAN_SHIFT
 REPORT_CORNERS := slow fast
-REPORT_FILES   := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(FLOW_OUT)/final/timing_$(mode)_$(corner).txt))
+REPORT_FILES   := $(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
+                    $(FLOW_OUT)/final/timing_$(mode)_$(corner)$(call grade_suffix,$(grade)).txt)))
 
 define timing_report
-$(FLOW_OUT)/final/timing_$(1)_$(2).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
-	REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DEF=$(FLOW_OUT)/final/iecc.def REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef \
+$(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	IECC_GRADE=$(3) REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DEF=$(FLOW_OUT)/final/iecc.def REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef \
 	  REPORT_OUT=$$@ FLOW_THREADS=2 openroad -exit -no_init -no_splash -threads 2 flow/report_timing.tcl \
-	  > $(FLOW_OUT)/final/timing_$(1)_$(2).log 2>&1 \
-	  || { rm -f $$@; echo "timing report $(1) $(2) failed: see $(FLOW_OUT)/final/timing_$(1)_$(2).log"; exit 1; }
+	  > $(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).log 2>&1 \
+	  || { rm -f $$@; echo "timing report $(1) $(2) at grade $(3) failed: see $(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).log"; exit 1; }
 endef
 
-$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(eval $(call timing_report,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
+  $(eval $(call timing_report,$(mode),$(corner),$(grade))))))
 
 $(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	@$(MAKE) --no-print-directory -j 6 $(REPORT_FILES)
@@ -191,20 +199,27 @@ VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_ENV      = VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF)
 VIEWS_RUN      = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
-VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/iecc_$(mode).sdc)
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/iecc_$(corner).spef)
-VIEWS_LIB     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/iecc_$(mode)_$(corner).lib))
 VIEWS_NETLIST := $(VIEWS_DIR)/iecc.v $(VIEWS_DIR)/iecc_physical.v
+
+# Timing views by grade
+views_sdc_files = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/iecc_$(mode)$(call grade_suffix,$(1)).sdc)
+views_lib_files = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                    $(VIEWS_DIR)/lib/iecc_$(mode)_$(corner)$(call grade_suffix,$(1)).lib))
+
+VIEWS_SDC     := $(foreach grade,$(GRADES),$(call views_sdc_files,$(grade)))
+VIEWS_LIB     := $(foreach grade,$(GRADES),$(call views_lib_files,$(grade)))
+VIEWS_COMPARE := $(foreach grade,$(GRADES),$(VIEWS_LOGS)/corners$(call grade_suffix,$(grade)).txt)
 
 .PHONY: views views-layout views-parasitics views-timing views-constraints views-clean
 
 views: $(VIEWS_DIR)/iecc.gds views-layout views-parasitics views-timing views-constraints
 	@ls -l $(VIEWS_DIR)/iecc.gds $(VIEWS_DIR)/iecc.lef $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
-	@cat $(VIEWS_LOGS)/corners.txt
+	@cat $(VIEWS_COMPARE)
 
 views-layout:      $(VIEWS_DIR)/iecc.lef $(VIEWS_NETLIST)
 views-parasitics:  $(VIEWS_SPEF)
-views-timing:      $(VIEWS_LIB) $(VIEWS_LOGS)/corners.txt
+views-timing:      $(VIEWS_LIB) $(VIEWS_COMPARE)
 views-constraints: $(VIEWS_SDC)
 
 views-clean:
@@ -213,16 +228,21 @@ views-clean:
 views_fail  = { rm -f $(1); echo "view $(notdir $(1)) failed: see $(2)"; exit 1; }
 views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing or empty"; exit 1; }
 
-# The layout stamp covers the database and the scripts, the timing stamp the
-# constraints as well; each is rewritten only when a checksum changes.
+# The layout stamp covers the database and the scripts, and each grade's
+# timing stamp the constraints and the grade as well; a stamp is rewritten
+# only when its content changes.
 $(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
 	@mkdir -p $(@D)
 	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEWS_LOGS)/timing.md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
-	@{ md5sum $< $(wildcard $(VIEWS_SDC_DIR)/*.sdc); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define views_timing_stamp
+$(VIEWS_LOGS)/timing$(call grade_suffix,$(1)).md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
+	@{ md5sum $$< $(wildcard $(VIEWS_SDC_DIR)/*.sdc); echo "grade $(1)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call views_timing_stamp,$(grade))))
 
 $(VIEWS_DIR)/iecc.gds: $(FLOW_OUT)/final/iecc.gds
 	@mkdir -p $(@D)
@@ -249,29 +269,42 @@ $(VIEWS_DIR)/spef/iecc_%.spef: $(VIEWS_LOGS)/layout.md5
 	@$(call views_check,$@)
 
 # A routed database is timed with its extracted parasitics, a placed one with
-# the placement estimate.
+# the placement estimate. The grade sets the periods, bounds and port budgets.
 define views_lib
-$(VIEWS_DIR)/lib/iecc_$(1)_$(2).lib: $(VIEWS_LOGS)/timing.md5 $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef)
+$(VIEWS_DIR)/lib/iecc_$(1)_$(2)$(call grade_suffix,$(3)).lib: $(VIEWS_LOGS)/timing$(call grade_suffix,$(3)).md5 \
+    $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef)
 	@mkdir -p $$(@D)
-	$(VIEWS_ENV) VIEWS_KIND=lib VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc \
+	$(VIEWS_ENV) IECC_GRADE=$(3) VIEWS_KIND=lib VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc \
 	  VIEWS_SPEF=$(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef) VIEWS_OUT=$$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lib_$(1)_$(2).log flow/views.tcl > /dev/null \
-	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/lib_$(1)_$(2).log)
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lib_$(1)_$(2)$(call grade_suffix,$(3)).log flow/views.tcl > /dev/null \
+	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/lib_$(1)_$(2)$(call grade_suffix,$(3)).log)
 	@$$(call views_check,$$@)
 endef
 
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_lib,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_lib,$(mode),$(corner),$(grade))))))
 
-$(VIEWS_LOGS)/corners.txt: $(VIEWS_LIB)
-	VIEWS_KIND=compare VIEWS_MODES="$(VIEWS_MODES)" VIEWS_LIB_PATTERN=$(VIEWS_DIR)/lib/iecc_MODE_CORNER.lib VIEWS_OUT=$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/compare.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/compare.log)
-	@cat $@
+define views_compare
+$(VIEWS_LOGS)/corners$(call grade_suffix,$(1)).txt: $(call views_lib_files,$(1))
+	IECC_GRADE=$(1) VIEWS_KIND=compare VIEWS_MODES="$(VIEWS_MODES)" \
+	  VIEWS_LIB_PATTERN=$(VIEWS_DIR)/lib/iecc_MODE_CORNER$(call grade_suffix,$(1)).lib VIEWS_OUT=$$@ \
+	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/compare$(call grade_suffix,$(1)).log flow/views.tcl > /dev/null \
+	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/compare$(call grade_suffix,$(1)).log)
+	@cat $$@
+endef
 
-$(VIEWS_DIR)/sdc/iecc_%.sdc: $(VIEWS_LOGS)/timing.md5 $(VIEWS_DIR)/spef/iecc_tt.spef
-	@mkdir -p $(@D)
-	$(VIEWS_ENV) VIEWS_KIND=sdc VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$*.sdc VIEWS_SPEF=$(VIEWS_DIR)/spef/iecc_tt.spef VIEWS_OUT=$@ \
-	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/sdc_$*.log flow/views.tcl > /dev/null || $(call views_fail,$@,$(VIEWS_LOGS)/sdc_$*.log)
-	@$(call views_check,$@)
+$(foreach grade,$(GRADES),$(eval $(call views_compare,$(grade))))
+
+define views_sdc
+$(VIEWS_DIR)/sdc/iecc_$(1)$(call grade_suffix,$(2)).sdc: $(VIEWS_LOGS)/timing$(call grade_suffix,$(2)).md5 $(VIEWS_DIR)/spef/iecc_tt.spef
+	@mkdir -p $$(@D)
+	$(VIEWS_ENV) IECC_GRADE=$(2) VIEWS_KIND=sdc VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc VIEWS_SPEF=$(VIEWS_DIR)/spef/iecc_tt.spef \
+	  VIEWS_OUT=$$@ $(VIEWS_RUN) -log $(VIEWS_LOGS)/sdc_$(1)$(call grade_suffix,$(2)).log flow/views.tcl > /dev/null \
+	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/sdc_$(1)$(call grade_suffix,$(2)).log)
+	@$$(call views_check,$$@)
+endef
+
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(eval $(call views_sdc,$(mode),$(grade)))))
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
