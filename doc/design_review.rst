@@ -15,12 +15,11 @@ changes (L) and against the budgets (B). A second review of the changed plan
 found the cases R2, the Murphi models the cases M, a review of the
 design and its testbench after the first whole sign-off run the cases V,
 a reading of release 1.0 from the side of chip integration the cases I,
-a review of the metal patch of release 1.2 the cases P, and a review of the
-plan for the faster speed grade (LPDDR5X-8533) the cases S. Every fix below
-is part of the design, and the Interface specification and the Specification
-and Implementation Plan state it, but the fixes of S-1, S-2 and S-5 are left
-to the closure of the faster grade, and the step before it measures the
-paths that they concern.
+a review of the metal patch of release 1.2 the cases P, a review of the
+plan for the faster speed grade (LPDDR5X-8533) the cases S, and a reading of
+the groundwork for that grade, before its closure, the cases G. Every fix
+below is part of the design, and the Interface specification and the
+Specification and Implementation Plan state it.
 
 The findings are listed in the following table, with the test or run that
 covers each one. Both Murphi models pass with every fix in place. Every
@@ -30,7 +29,9 @@ release 1.1 and fails there, as it must. The cases S name the runs of the
 faster grade that cover them: B4 and B5, the bench check at the base and the
 faster grade, F9, the sign-off of the rebuilt layout at the base grade, and
 G1, the sign-off of the same layout at LPDDR5X-8533, whose timing gives the
-gap record.
+gap record. The cases G and the closure figures of the cases S name the runs
+of the closure: the layouts L19 to L21, the sign-off of the release layout at
+both grades (F11 and G3) and its gap report (K7).
 
 .. list-table::
    :header-rows: 1
@@ -425,13 +426,12 @@ the same form as the findings above.
        register in front of r1 would make the latency 7 cycles.
      - serious
      - No pipeline stage is added between the downstream return and the
-       corrected beat. The path is closed at its cause, for example by
-       loading r1 in every cycle and qualifying it with a registered valid,
-       since returns are valid-only and cannot stall. The closure carries
-       this out, and the step before it measures the path.
-     - gap record at 8533 (run G1): +69.8 ps, not among the failing paths;
-       hit_latency_cycles of 6 in runs B5 and G1, to be held by the locked
-       bench
+       corrected beat. The path is closed at its cause. It met 0.9375 ns on
+       the layout of the base grade, and the closure, which times synthesis
+       and layout at that period, keeps it met without an RTL change.
+     - gap record at 8533: +69.8 ps before closure (run G1), +124.2 ps on the
+       release layout (K7); hit_latency_cycles of 6 in runs B5, G1 and G3,
+       under the locked bench
    * - S-2
      - The timing ECO stage repairs hold only, with its setup bounds fixed
        at 120 and 45 ps. At 8533 the upstream input paths into
@@ -439,13 +439,13 @@ the same form as the findings above.
        166 ps of hold delay for SCAN_SHIFT, falls to about +9 ps, so the
        stage strips the delay and may not put it back.
      - serious
-     - The stage's setup bounds follow the period, or are a few ps once the
-       flow's timer agrees with sign-off. A setup pass comes before hold
-       repair, and the port hold delay stays on the data branch. The closure
-       carries this out, and the step before it measures the paths.
-     - gap record (run G1): +60.9 ps with 96 ps of hold delay kept, and no
-       hold buffer on a failing path; hold at FF of +13.6 ps in every mode
-       of both grades after the timing ECO (runs F9 and G1)
+     - The stage's setup bounds follow the period (11.25% and 4.2% of the
+       ck_hi period, the 120 and 45 ps of the base grade), and a setup pass
+       aimed at 5% of the period comes before hold repair. The port hold
+       delay stays on the data branch.
+     - gap record: +60.9 ps with 96 ps of hold delay before closure (run
+       G1), +117.2 ps with 61 ps of hold delay on the release layout (K7); hold at FF of +13.5 ps in every
+       mode of both grades (F11, G3)
    * - S-3
      - The testbench set only the period of ck_hi (+period_ns) and fixed
        ck_lo at 2.133 ns. The sign-off bench check needs a run that applies
@@ -479,12 +479,70 @@ the same form as the findings above.
        +80.6 ps at the base grade (run F8), and about +10 ps is expected at
        8533.
      - minor
-     - The behaviour stays. The path is closed by placement, or merge_due is
-       computed a stage earlier into a register next to u_req_in with the
-       same cycle behaviour, as the locked bench must show. The closure
-       carries this out, and the step before it measures the path.
-     - gap record (run G1): +138.0 ps from merge_due; wbuf_fill run of the
-       bench (B4, B5), to be held by the locked bench
+     - The behaviour stays. The path met 0.9375 ns by placement alone, so
+       merge_due is not moved and us_req_ready is not registered.
+     - gap record: +138.0 ps from merge_due before closure (run G1),
+       +134.6 ps on the release layout (K7); wbuf_fill run of the locked bench
+       (F11, G3)
+   * - G-1
+     - The same netlist lost 22.6 ps of base-grade setup margin on the
+       rebuilt layout (L16), and L15 and L16, which differed by two trunk
+       buffers, ended 72.7 ps apart, with the cause not found. A closure
+       that depends on which routes come out cannot be repeated.
+     - serious
+     - The cause is the router's setup repair, whose finishing pass, with a
+       margin of 0, trades slack above the margin for area and lower
+       thresholds, and was kept in one run and taken back in the other (run
+       K5; reruns L17 and L18 at +130.3 and +107.5 ps). The final slack now
+       rests on the timing ECO's setup pass on the routed, extracted layout,
+       which aims at 5% of the ck_hi period.
+     - runs K5, L17, L18; L20 and L21 (pass aimed at 3% and 5%: +46.0 and
+       +57.6 ps); L23: the scan_mode trunk of L15 moves the final 8533 slack by 0.6 ps (+57.0 against +57.6 ps), where it moved the routed layout before the ECO by 10.5 ps
+   * - G-2
+     - Synthesis still read the base grade's constraints, although the
+       faster grade binds.
+     - serious
+     - Synthesis and every layout stage are timed at 8533 (FLOW_GRADE), and
+       the final report and sign-off judge both grades.
+     - synthesis S7 (35,435 cells, +13 ps at 938 ps by its estimate);
+       layout L19 with sign-off slack check K6 (+38.4 ps at 8533)
+   * - G-3
+     - The layout used 2.2% SLVT of the 32% allowed, while the failing
+       between-unit and macro-to-flop paths were mostly RVT.
+     - minor
+     - The repairs at every stage and the ECO's setup pass swap threshold
+       voltage by slack. Closure needed little of it: the release layout
+       holds 3.0% SLVT.
+     - own SLVT check on the layout netlist of L21 (3.00%); sign-off of
+       the release layout (F11, G3)
+   * - G-4
+     - The timing ECO repaired hold only, with setup bounds fixed at 120 and
+       45 ps.
+     - serious
+     - The bounds are shares of the period, a setup pass of sizing and
+       threshold swaps comes before hold repair, and hold repair keeps off
+       paths within the critical bound.
+     - L21: extracted FUNC_HI +36.6 ps before the pass, +53.0 ps after it,
+       hold at FF +13.5 ps after the ECO
+   * - G-5
+     - The 160 flop-to-macro ends (u_rpath/alloc_q to the read addresses of
+       u_ccache's data RAMs, 20 stages) seemed unlikely to close by cells
+       alone.
+     - minor
+     - Synthesis at the grade's period closed them, so no RTL change was
+       made. The hit latency and the read path keep release 1.2's
+       behaviour.
+     - gap report K7: no failing end at 8533; the worst flop-to-macro end keeps +73.9 ps (u_rpath/issue_q[3] to u_ccache/u_dirty_ram waddr_in[0])
+   * - G-6
+     - The unit benches in tests/cases/periph and tests/cases/datapath ran
+       under no make target, so nothing showed that they pass.
+     - minor
+     - make unit-benches runs all five at the grade of GRADE, each judged by
+       its exit status and its own pass line, and make ci runs both grades
+       and a case that must fail.
+     - make unit-benches-grades: all five pass at 7500 and 8533;
+       make unit-benches-case fails the ctl_clk bench at 8533 clocks against
+       the base grade's least phase, as it must
 
 The review of the faster grade found no limit that one grade imposes and the
 other forbids. It checked the macro read path, which keeps about 600 ps after

@@ -665,10 +665,13 @@ through the enable fan-out of the read-return input register, carried five
 such buffers (about 175 ps): two ahead of the fan-out for the hold check of
 another bit's enable branch, and three in front of the D pin for the check
 from that bit's own data input. The timing ECO takes the hold buffers off
-every FUNC_HI path with less than 120 ps of setup slack and repairs hold
-first with those paths kept above 120 ps, so that the delay goes on the
-branch that needs it. Ends that only a setup-critical path can mend are
-repaired in a second pass, down to 45 ps of setup slack.
+every FUNC_HI path with less than 11.25% of the ck_hi period of setup slack
+(120 ps at the base grade, 105.5 ps at LPDDR5X-8533) and repairs hold first
+with those paths kept above that share, so that the delay goes on the branch
+that needs it. Ends that only a setup-critical path can mend are repaired in
+a second pass, down to 4.2% of the period (45 and 39.4 ps). Before hold
+repair, a setup pass sizes cells and lowers their threshold voltage on the
+late paths until FUNC_HI keeps 5% of the period.
 
 The ends that miss fall into three kinds, each with its own cause. Macro
 write-data and address pins need 50 ps of hold at every corner, because the
@@ -1021,10 +1024,13 @@ sign-off configurations judge the same layout.
 =============  ==================================  ==================================
 Part           LPDDR5-7500                         LPDDR5X-8533
 =============  ==================================  ==================================
+synthesis and  timed at 8533 for both grades       FLOW_GRADE unset or 8533
+layout         (FLOW_GRADE)
 constraints    IECC_GRADE unset or 7500            IECC_GRADE set to 8533
 testbench      +period_ns=1.066667                 +period_ns=0.9375
                +ck_lo_period_ns=2.133333           +ck_lo_period_ns=1.875
-own checks     make variable GRADE unset or 7500   GRADE=8533
+own checks,    make variable GRADE unset or 7500   GRADE=8533
+unit benches
 sign-off       signoff/iecc.toml with design.json  signoff/iecc_8533.toml with
                                                    design_8533.json
 =============  ==================================  ==================================
@@ -1039,16 +1045,24 @@ its limit.
 Preparation and closure
 -----------------------
 
-The grade is brought in in two steps. The first prepares the source as given
-above and judges the layout built from it with both configurations. The
-paths that miss at 0.9375 ns are measured and classified by cause, and the
-gap record in the runs holds their figures. The testbench is locked as it
-lands, so that closure is judged by a bench that it cannot change.
+The grade was brought in in two steps. The first prepared the source as given
+above and judged the layout of the base grade with both configurations. The
+paths that missed at 0.9375 ns were measured and classified by cause in a gap
+record, and the testbench was locked as it landed, so that closure is judged
+by a bench that it cannot change.
 
-Closure is the second step. It may raise the SLVT share up to its limit and
-change the placement. The timing ECO then takes setup bounds derived from the
-period, or a few ps once the flow's timer agrees with sign-off, in place of
+The faster grade binds, so synthesis and every layout stage are timed at its
+periods (make variable FLOW_GRADE, 8533 by default), and the final report
+judges both grades on the one layout. Synthesis then builds faster arithmetic
+and compare logic, and the router's repairs work against 0.9375 ns. The
+timing ECO takes its setup bounds as shares of the ck_hi period, in place of
 the fixed 120 and 45 ps of section Hold repair, and runs a setup pass before
-hold repair. The hold delay that the upstream input paths need in SCAN_SHIFT
-stays on their data branch. An RTL change needs a report as its reason, and
-the locked testbench must pass on it.
+hold repair. The pass sizes cells and lowers their threshold voltage on the
+late paths, adds no buffer, and aims at 5% of the period (46.9 ps at 8533),
+so that the final slack rests on it and not on the routes that came out.
+
+With these steps every class of the gap record closed, and no RTL change was
+needed. The hit latency, the return path of section Latencies and the
+request port keep the behaviour of release 1.2. The threshold voltage is set
+by slack in the repairs, and the layout uses 3.0% SLVT of the 32% allowed.
+The outline, pins, floorplan and spare cells are those of release 1.2.

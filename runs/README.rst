@@ -113,6 +113,19 @@ that the run did not report.
    "G1", "L16 database at LPDDR5X-8533, --record", "sign-off, FAIL in slack alone", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
    "F10", "clean clone of commit eac783c, make signoff: base grade", "sign-off, PASS (record passes)", "+29.0 (FUNC_HI)", "\-", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
    "G2", "the same make run: LPDDR5X-8533", "sign-off, OPEN (slack pending)", "-100.2 (FUNC_HI)", "-8,863", "+13.6 (FF, FUNC modes)", "\-", "0", "6,293.9 + 4,073.0", "42,378 placed"
+   "K5", "L15 and L16 databases, worst paths and repair logs", "spread analysis, tree stage rerun from each placement", "+101.7 / +29.0 (FUNC_HI, base)", "\-", "\-", "\-", "\-", "\-", "\-"
+   "L17", "L16 placement, setup repair without threshold swaps", "finish", "+130.3 (report, base)", "n/r", "+13.8", "n/r", "n/r", "n/r", "34,865"
+   "L18", "L16 placement, setup repair without its finishing pass", "finish", "+107.5 (report, base)", "n/r", "+14.1", "n/r", "n/r", "n/r", "34,865"
+   "S7", "RTL of commit 54749a2, constraints of LPDDR5X-8533", "synthesis", "+13 est. (938 ps)", "n/r", "\-", "\-", "\-", "9,066.7", "35,435"
+   "L19", "S7 netlist, every stage at 8533, ECO of the groundwork", "finish", "+38.4 (report, 8533)", "n/r", "+13.6", "n/r", "n/r", "n/r", "35,435"
+   "K6", "L19 database at LPDDR5X-8533", "sign-off slack and electrical, PASS but for the pending row", "+38.4 (FUNC_HI)", "\-", "+13.6 (FF)", "\-", "\-", "\-", "\-"
+   "L20", "S7 netlist, ECO setup pass aimed at 3% of the period", "finish", "+46.0 (report, 8533)", "n/r", "+13.5", "n/r", "n/r", "n/r", "35,435"
+   "L21", "S7 netlist, commit 1726558 (setup pass aimed at 5%)", "finish and GDS", "+57.6 (report, 8533)", "n/r", "+13.5", "n/r", "0", "n/r", "35,435"
+   "L22", "L21 with 4 threads", "finish, same DEF as L21", "+57.6 (report, 8533)", "n/r", "+13.5", "n/r", "n/r", "n/r", "35,435"
+   "L23", "L21 with the scan_mode trunk of L15", "finish", "+57.0 (report, 8533)", "n/r", "+13.6", "n/r", "n/r", "n/r", "35,435"
+   "F11", "L21 database, files of commit b67eaef, --record: base grade", "sign-off, PASS", "+137.2 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
+   "G3", "the same make run: LPDDR5X-8533", "sign-off, PASS", "+57.6 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
+   "K7", "L21 database at LPDDR5X-8533, G3's parasitics", "gap report, margins 50 and 100 ps", "+57.6 (FUNC_HI)", "0", "+13.5 (FF)", "\-", "\-", "\-", "\-"
 
 Notes on the table
 ==================
@@ -136,7 +149,11 @@ From row L14 on, the layout rows give the final OpenROAD report's figures
 G1 are the two configurations of one sign-off of the layout of L16, at the
 base grade and at LPDDR5X-8533; G1's slack miss stands in signoff/pending.
 F10 and G2 built the same layout again from a clean clone, with the pending
-row in place, and gave the same figures. In rows H1 to L12 the flow's
+row in place, and gave the same figures. From row L19 on the layout is
+synthesized and laid out at LPDDR5X-8533, and the layout rows give the final
+report's FUNC_HI figure at that grade; L17 and L18 give the base grade's and
+were timed in FUNC_HI only. F11 and G3 are the two configurations of one
+sign-off of the layout of L21, the release layout. In rows H1 to L12 the flow's
 figures come from the extraction of the routed layout in the timing ECO
 stage, not from estimates, and the hold column gives the fast corner. SP1's
 area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,
@@ -181,6 +198,9 @@ Record                           Runs       Decision
 `release_1_2.rst`_               R3         release 1.2 signed off from a clean checkout
 `groundwork_8533.rst`_           S6 to G2   release 1.2 folded, the flow's timing from
                                             OpenROAD, the gap at LPDDR5X-8533 by class
+`closure_8533.rst`_              K5 to K7   synthesis and layout at the faster grade, a
+                                            setup pass in the timing ECO, the spread of
+                                            near-equal runs explained, no RTL change
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -199,3 +219,4 @@ Record                           Runs       Decision
 .. _spare_patch.rst: spare_patch.rst
 .. _release_1_2.rst: release_1_2.rst
 .. _groundwork_8533.rst: groundwork_8533.rst
+.. _closure_8533.rst: closure_8533.rst
