@@ -126,6 +126,7 @@ that the run did not report.
    "F11", "L21 database, files of commit b67eaef, --record: base grade", "sign-off, PASS", "+137.2 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
    "G3", "the same make run: LPDDR5X-8533", "sign-off, PASS", "+57.6 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
    "K7", "L21 database at LPDDR5X-8533, G3's parasitics", "gap report, margins 50 and 100 ps", "+57.6 (FUNC_HI)", "0", "+13.5 (FF)", "\-", "\-", "\-", "\-"
+   "R4", "clean clone of commit 8abf274, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+137.2 / +57.6 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
 
 Notes on the table
 ==================
@@ -153,7 +154,8 @@ row in place, and gave the same figures. From row L19 on the layout is
 synthesized and laid out at LPDDR5X-8533, and the layout rows give the final
 report's FUNC_HI figure at that grade; L17 and L18 give the base grade's and
 were timed in FUNC_HI only. F11 and G3 are the two configurations of one
-sign-off of the layout of L21, the release layout. In rows H1 to L12 the flow's
+sign-off of the layout of L21, the release layout, and R4 built it again
+from a clean clone of release 2.0, byte for byte, and gave the same figures. In rows H1 to L12 the flow's
 figures come from the extraction of the routed layout in the timing ECO
 stage, not from estimates, and the hold column gives the fast corner. SP1's
 area is that of global routing. The router markers of F1 and F2 are those counted by the sign-off routing check,
@@ -198,7 +200,7 @@ Record                           Runs       Decision
 `release_1_2.rst`_               R3         release 1.2 signed off from a clean checkout
 `groundwork_8533.rst`_           S6 to G2   release 1.2 folded, the flow's timing from
                                             OpenROAD, the gap at LPDDR5X-8533 by class
-`closure_8533.rst`_              K5 to K7   synthesis and layout at the faster grade, a
+`closure_8533.rst`_              K5 to R4   synthesis and layout at the faster grade, a
                                             setup pass in the timing ECO, the spread of
                                             near-equal runs explained, no RTL change
 ================================ ========== ==================================================

@@ -209,6 +209,20 @@ chains with 8,052 flops, and 3.0% SLVT in the layout netlist. The LEF is
 release 1.2's, byte for byte, so the outline, pins and pin file are
 unchanged.
 
+Release run
+===========
+
+Run R4 cloned commit 8abf274 (tag release-2.0) into a fresh folder and ran
+`make signoff SIGNOFF_FLAGS=--release` there, in 94 minutes beside a CI run.
+It built the same final DEF as F11 and G3, byte for byte (sha256 9ea5287c),
+and both configurations passed with the release bars, each with its record
+check within the bounds of runs/signoff.csv::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS iecc: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS iecc_8533: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked
 ===========
 

@@ -1,9 +1,10 @@
 # iecc: inline-ECC carve-out translator
 
-**Release 2.0 (tag release-2.0): one layout signed off at
+**Release 2.0 (commit 8abf274, tag release-2.0): one layout signed off at
 both speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and LPDDR5X-8533 (ck_hi
 1066.667 MHz).** Both sign-off configurations end SIGNOFF PASS on the same
-layout (runs F11 and G3).
+layout (runs F11 and G3), and again in the release run R4 from a clean clone
+of the release commit, with `--release`.
 
 iecc sits between the SoC's LPDDR5 arbiter and the protocol engine of one x32
 channel. It stores every 64-byte host granule in DRAM together with eight
@@ -96,7 +97,13 @@ groundwork (-100.2 ps over 339 ends at 8533, run G1) closed by class with
 synthesis and layout at the grade's periods and the ECO's setup pass (gap
 report K7: no end fails and none lies within 50 ps at 8533).
 
-The release run, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of the release commit, follows this commit and is recorded after it.
+**Release run.** Run R4, `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit 8abf274 (94 minutes, beside the CI run below), built the
+same layout byte for byte (final DEF sha256 9ea5287c, that of F11 and G3)
+and ended **SIGNOFF PASS** for signoff/iecc.toml (30 checks passed, the
+record check among them, 19 of 19 figures within their bounds) and
+**SIGNOFF PASS** for signoff/iecc_8533.toml (30 checks passed, the record check among them, 19 of 19 figures within their bounds). The commits after
+8abf274 change only this README and the run records.
 
 **Open.** The netlists (5 MB, 10 MB with physical cells), SPEF (78 MB a
 corner) and GDS (62 MB) of the hand-off are built by `make views` under
@@ -106,7 +113,7 @@ run (`make model`) and were not run again here. The weaknesses below stay.
 
 ## Release
 
-Release 2.0 is the commit tagged release-2.0. Release 1.2 is commit
+Release 2.0 is commit 8abf274 (tag release-2.0). Release 1.2 is commit
 b3a30b5 (tag release-1.2); release 1.1 is 3f85f24 (tag release-1.1) and
 release 1.0 is 5e77ce8 (tag release-1.0). Each earlier release was built
 from a clean clone of its commit with `make signoff` in its release run (R1,
@@ -176,7 +183,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` runs it in a clean checkout with an empty HOME.
+`.ci/run` passed on a clean clone of commit 8abf274 with an empty HOME in
+36 minutes, beside the release run; the commits after it change only text.
 `make ci` runs the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
 clocks, the unit benches at both grades and their failing case, synthesis
