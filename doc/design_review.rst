@@ -456,8 +456,8 @@ the same form as the findings above.
      - serious
      - Both PLL periods are set in each run (+ck_lo_period_ns for ck_lo),
        and the 8533 grade has its own design file. The clock-phase check
-       takes the period and a limit of 0.45 of it. The testbench is locked
-       once this lands, and closure follows.
+       takes the period and a limit of 0.45 of it. The testbench was locked
+       with this change, and closure was judged by it.
      - bench check of both configurations (runs B4, B5, F9 and G1, all
        passed); clock-phase check at both grades (0.533 and 0.469 ns
        shortest phase), seen to fail on a forced short phase at each and on

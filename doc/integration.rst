@@ -180,18 +180,19 @@ The controller core balances its own clock against the block's port
 registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
 320 +/- 25 ps after the ck_lo pin in FUNC_LO, as one tree behind the mux
 serves both PLL inputs. The targets of the ctl_clk tree at SS and the figures
-measured on the layout of release 1.1 (run F6) with extracted parasitics are
-given in the following table. The ctl_clk figures come from the project's
-clock-tree check, the hclk figure from the sign-off run.
+measured on the layout of release 2.0 (run L21) with extracted parasitics are
+given in the following table. They hold at both grades, because the layout is
+the same. The ctl_clk figures come from the project's clock-tree check, the
+hclk figure from the sign-off run F11.
 
 =======================================  ===============  ==========  ==========
 Figure at SS                             Target           FUNC_HI     FUNC_LO
 =======================================  ===============  ==========  ==========
-port-register latency from the PLL pin   295 to 345 ps    321.2 to    319.1 to
-                                                           327.2 ps    325.1 ps
-insertion delay to the latest sink       350 ps or less   333.7 ps    331.6 ps
-skew between sinks                       80 ps or less    19.4 ps     19.4 ps
-hclk mean arrival at the AHB registers                    112.4 ps    112.4 ps
+port-register latency from the PLL pin   295 to 345 ps    297.9 to    298.5 to
+                                                           305.8 ps    306.4 ps
+insertion delay to the latest sink       350 ps or less   309.3 ps    309.9 ps
+skew between sinks                       80 ps or less    15.5 ps     15.5 ps
+hclk mean arrival at the AHB registers                    116.9 ps    116.9 ps
 =======================================  ===============  ==========  ==========
 
 The sinks are every flop and macro clock pin on the ctl_clk tree. The hclk
@@ -239,22 +240,23 @@ Hold is checked inside the block at SS and FF in FUNC_HI, FUNC_LO and
 SCAN_SHIFT. Hold paths inside a block read 4 to 6 ps worse when the chip is
 timed flat than in the block's own sign-off, and the top cannot repair them,
 so the block carries that margin itself. Its layout is repaired to 14 ps on
-the extracted routed layout, and the sign-off run of the release gives the
-least hold slack of the following table.
+the extracted routed layout, and the sign-off runs of release 2.0 (F11 and
+G3, which agree, since hold does not depend on the period) give the least
+hold slack of the following table.
 
 ==========  =========  ===========  ================================================
 Mode        Corner     Hold slack   Worst end
 ==========  =========  ===========  ================================================
-FUNC_HI     FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
-FUNC_HI     SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
-FUNC_LO     FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
-FUNC_LO     SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
-SCAN_SHIFT  FF         +12.6 ps     u_wbuf/u_data_ram_0/u_macro/wdata_in[54]
-SCAN_SHIFT  SS         +36.7 ps     scan input of u_sched/hazard_state_q[4][1]
+FUNC_HI     FF         +13.5 ps     hwdata[1] to u_regs/clear_pending_q[1]
+FUNC_HI     SS         +35.6 ps     scan input of u_rpath/issue_q[1]
+FUNC_LO     FF         +13.5 ps     hwdata[1] to u_regs/clear_pending_q[1]
+FUNC_LO     SS         +35.6 ps     scan input of u_rpath/issue_q[1]
+SCAN_SHIFT  FF         +14.1 ps     scan input of u_sched/id_q[14]
+SCAN_SHIFT  SS         +35.6 ps     scan input of u_rpath/issue_q[1]
 ==========  =========  ===========  ================================================
 
-The worst end at FF is a write-data pin of a register file, which asks 50 ps
-of hold. Every port has a buffer in the rows at its pin, so the top's hold
+The worst end at FF in the functional modes is an AHB-Lite input, whose
+minimum input delay of 0 counts from the mean hclk arrival. Every port has a buffer in the rows at its pin, so the top's hold
 paths to and from the block end at one buffer pin, whose timing the Liberty
 views give. The top needs no hold margin beyond its own for the block.
 
@@ -404,12 +406,13 @@ Power and IR drop
 =================
 
 The power and the static IR drop of the block are given in the following
-table. The figures come from the sign-off run F6 of release 1.1, in
-FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
+table. The figures come from the sign-off run F11 of release 2.0 at the
+base grade, in FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
 workload run, which is sustained sequential reads over sixteen rows with
 writes and a flush around them. The register files have typical-only views, so the figures are
 estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and 0.9 mW
-for each 64x64 macro.
+for each 64x64 macro. The figures at LPDDR5X-8533 are given in section
+Integration at LPDDR5X-8533.
 
 ==========================  ==============  ===============
 Figure                      Limit           Value
@@ -417,7 +420,7 @@ Figure                      Limit           Value
 power, whole block                          47.6 mW
 power in the 15 macros                      32.3 mW
 static IR drop, VDD         2% (14 mV)      0.68% (4.8 mV)
-static IR drop, VSS         2% (14 mV)      0.32% (2.2 mV)
+static IR drop, VSS         2% (14 mV)      0.30% (2.1 mV)
 ==========================  ==============  ===============
 
 The drop is measured from the block's M7 pins. The drop of the chip's grid up
