@@ -103,7 +103,8 @@ same layout byte for byte (final DEF sha256 9ea5287c, that of F11 and G3)
 and ended **SIGNOFF PASS** for signoff/iecc.toml (30 checks passed, the
 record check among them, 19 of 19 figures within their bounds) and
 **SIGNOFF PASS** for signoff/iecc_8533.toml (30 checks passed, the record check among them, 19 of 19 figures within their bounds). The commits after
-8abf274 change only this README and the run records.
+8abf274 change only text: this README, the run records, and the figures of
+the Integration Notes, which they bring up to the release runs.
 
 **Open.** The netlists (5 MB, 10 MB with physical cells), SPEF (78 MB a
 corner) and GDS (62 MB) of the hand-off are built by `make views` under
