@@ -88,4 +88,5 @@ report_checks -path_count 20                   > $out_dir/reports/paths.txt
 report_wns                                     > $out_dir/reports/wns.txt
 report_tns                                     > $out_dir/reports/tns.txt
 report_estimate -path_count 20                 > $out_dir/reports/estimate.txt
+report_checks -to [get_pins -hierarchical */ENA] -path_count 1000 -format end > $out_dir/reports/enables.txt
 report_check_types -max_slew -max_capacitance -violators > $out_dir/reports/electrical.txt
