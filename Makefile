@@ -17,7 +17,7 @@ include tools/own_checks.mk
 include tools/unit_benches.mk
 include model/model.mk
 
-.PHONY: ci function function-8533 early signoff gap-report layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases clock-phase-grade-case lef-pins-cases clean
+.PHONY: ci function function-8533 early signoff gap-report power-breakdown power-breakdown-case layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases clock-phase-grade-case lef-pins-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -37,7 +37,7 @@ function-8533:
 early: $(FLOW_OUT)/place_global/iecc.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
-own-check-cases: vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
+own-check-cases: power-breakdown-case vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
                  four-state-check-cases clock-phase-check-cases lef-pins-cases
 
 clock_phase_args = $(call grade_periods,$(1)) +least_phase_ns=$(call grade_least_phase,$(1))
@@ -125,6 +125,28 @@ GAP_OUT            = $(FLOW_OUT)/gap_8533
 GAP_PARASITICS     = $(SIGNOFF_OUT)/iecc_8533/parasitics
 GAP_SETUP_MARGIN   = 50
 GAP_HOLD_MARGIN    = 20
+
+# Sign-off power of each configuration by kind and unit; it needs make signoff.
+power-breakdown:
+	@for config in iecc iecc_8533; do \
+	  echo "$$config"; python3 flow/power_breakdown.py $(SIGNOFF_OUT)/$$config || exit 1; echo; \
+	done
+
+# A table that does not add up to the check's totals must fail.
+POWER_CASE_OUT := build/power_breakdown_case
+
+power-breakdown-case:
+	@rm -rf $(POWER_CASE_OUT); mkdir -p $(POWER_CASE_OUT)/power
+	@printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a/q_reg\tDFFHQNx1_ASAP7_75t_R\t0.001\t0\t0\t0.001\n' \
+	  > $(POWER_CASE_OUT)/power/instances.tsv
+	@echo '{"figures": {"power_mw": 3.0, "macro_power_mw": 1.0}}' > $(POWER_CASE_OUT)/report.json
+	@if python3 flow/power_breakdown.py $(POWER_CASE_OUT) > $(POWER_CASE_OUT)/run.log 2>&1; then \
+	  echo "1 mW of instances against 2 mW outside the macros: passed the power breakdown, but must fail"; exit 1; \
+	elif grep -q '^instances sum to 1.000 mW outside the macros, the check gives 2.000' $(POWER_CASE_OUT)/run.log; then \
+	  echo "1 mW of instances against 2 mW outside the macros: fails the power breakdown, as it must"; \
+	else \
+	  echo "power breakdown case failed for another reason: see $(POWER_CASE_OUT)/run.log"; exit 1; \
+	fi
 
 gap-report: $(FLOW_OUT)/final/iecc.def
 	@test -s $(GAP_PARASITICS)/SS.spef && test -s $(GAP_PARASITICS)/FF.spef \
