@@ -113,14 +113,9 @@ module iecc_dp_smoke_tb;
   // ---------------------------------------------------------------------------
 
   bit           trace = 0;
+  int           wrong_granule = -1;
   logic [511:0] dram [logic [25:0]];
   logic [511:0] host [int];
-
-  typedef struct {
-    logic [63:0]  cmd;
-    logic [511:0] data;
-    logic [63:0]  be;
-  } request_item_t;
 
   typedef struct {
     logic [7:0]   tag;
@@ -128,6 +123,13 @@ module iecc_dp_smoke_tb;
     logic [511:0] data;
     logic [1:0]   err [2];
   } expect_item_t;
+
+  typedef struct {
+    logic [63:0]  cmd;
+    logic [511:0] data;
+    logic [63:0]  be;
+    expect_item_t reply;
+  } request_item_t;
 
   typedef struct {
     int           due;
@@ -147,7 +149,6 @@ module iecc_dp_smoke_tb;
   int            errors = 0;
   int            sent = 0;
   int            received = 0;
-  int            beat_phase = 0;
   int            cmd_write_beat = 0;
   logic [26:0]  last_cmd;
   logic [511:0] write_line;
@@ -179,23 +180,26 @@ module iecc_dp_smoke_tb;
     return {s[20:4], s[3:0], j[4:0]};
   endfunction
 
+  // The expected reply travels with the request and is queued when the
+  // request is taken.
   task automatic queue_read(int g);
     request_item_t r;
-    expect_item_t  e;
     logic [511:0]  d;
     r.cmd  = '0;
     r.cmd[25:0] = g[25:0];
     r.cmd[39:32] = next_tag;
     r.data = '0;
     r.be = '0;
-    requests.push_back(r);
     d = host_read(g);
-    e.tag = next_tag;
-    e.granule = g;
-    e.data = (g >= 28 * (1 << 21)) ? '0 : d;
-    e.err[0] = (g >= 28 * (1 << 21)) ? 2'b10 : 2'b00;
-    e.err[1] = e.err[0];
-    expects.push_back(e);
+    r.reply.tag = next_tag;
+    r.reply.granule = g;
+    r.reply.data = (g >= 28 * (1 << 21)) ? '0 : d;
+    r.reply.err[0] = (g >= 28 * (1 << 21)) ? 2'b10 : 2'b00;
+    r.reply.err[1] = r.reply.err[0];
+    if (g == wrong_granule) begin
+      r.reply.data[0] = ~r.reply.data[0];
+    end
+    requests.push_back(r);
     next_tag = next_tag + 8'd1;
   endtask
 
@@ -220,43 +224,40 @@ module iecc_dp_smoke_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Upstream request driver, all on the falling edge
+  // Edges
+  // ---------------------------------------------------------------------------
+
+  // Inputs change on falling edges and the monitors sample on rising edges,
+  // as the design does. The sequence queues work on rising edges, where only
+  // its own end of each queue changes, and reads the monitors' counts on
+  // falling edges. No result then depends on the order in which the
+  // processes of one edge run.
+  always @(posedge ck_hi) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Upstream request driver
   // ---------------------------------------------------------------------------
 
   int req_beat = 0;
-  logic req_fire = 1'b0;
 
   always @(negedge ck_hi) begin
-    cycle <= cycle + 1;
-    if (req_fire) begin
-      if (requests[0].cmd[40] && req_beat == 0) begin
-        req_beat = 1;
-      end else begin
-        req_beat = 0;
-        void'(requests.pop_front());
-        sent++;
-      end
-    end
     us_req_valid = requests.size() != 0;
     if (us_req_valid) begin
       us_req_cmd  = requests[0].cmd;
       us_req_data = req_beat ? requests[0].data[511:256] : requests[0].data[255:0];
       us_req_be   = req_beat ? requests[0].be[63:32] : requests[0].be[31:0];
     end
-    req_fire = us_req_valid && us_req_ready;
-    if (req_fire && trace) begin
-      $display("%0d REQ %s G %0d beat %0d be %h data %h", cycle, us_req_cmd[40] ? "W" : "R", us_req_cmd[25:0], req_beat,
-               us_req_be, us_req_data);
-    end
   end
 
   // ---------------------------------------------------------------------------
-  // Upstream return checker
+  // Upstream monitor and return checker
   // ---------------------------------------------------------------------------
 
   int rsp_beat = 0;
 
-  always @(negedge ck_hi) begin
+  always @(posedge ck_hi) begin
     if (us_rsp_valid && us_rsp_ready) begin
       if (expects.size() == 0) begin
         $display("ERROR: unexpected response tag %0d", us_rsp_tag);
@@ -282,43 +283,21 @@ module iecc_dp_smoke_tb;
         rsp_beat = 1 - rsp_beat;
       end
     end
-  end
 
-  // ---------------------------------------------------------------------------
-  // Internal trace
-  // ---------------------------------------------------------------------------
-
-  always @(negedge ck_hi) begin
-    if (trace) begin
-      if (dut.u_sched.go) begin
-        $display("%0d GO addr %h write %b partial %b hit %b entry %0d fetch %b wb %b id %h", cycle,
-                 dut.u_sched.request.address, dut.u_sched.request.write, dut.u_sched.request.partial,
-                 dut.u_sched.hit_q, dut.u_sched.entry, dut.u_sched.fetch, dut.u_sched.new_job.wb, dut.u_sched.id_q);
+    if (us_req_valid && us_req_ready) begin
+      if (trace) begin
+        $display("%0d REQ %s G %0d beat %0d be %h data %h", cycle, us_req_cmd[40] ? "W" : "R", us_req_cmd[25:0],
+                 req_beat, us_req_be, us_req_data);
       end
-      if (dut.u_ccache.upd_grant) begin
-        $display("%0d UPD entry %0d word %0d mask %h data %h", cycle, dut.u_ccache.upd_entry, dut.u_ccache.upd_word,
-                 dut.u_ccache.upd_mask, dut.u_ccache.upd_data);
-      end
-      if (dut.u_ccache.f1_valid_q) begin
-        $display("%0d FILL entry %0d beat %0d dirty %h data %h", cycle, dut.u_ccache.f1_entry_q, dut.u_ccache.f1_beat_q,
-                 dut.u_ccache.dirty_mask, dut.u_ccache.f1_data_q);
-      end
-      if (dut.u_ccache.wb_rd_grant) begin
-        $display("%0d WBRD entry %0d beat %0d", cycle, dut.u_ccache.wb_rd_entry, dut.u_ccache.wb_rd_beat);
-      end
-      if (dut.u_ccache.s1_valid_q) begin
-        $display("%0d S1 entry %0d word %0d fwd %b rep %b check %h", cycle, dut.u_ccache.s1_entry_q,
-                 dut.u_ccache.s1_word_q, dut.u_ccache.s1_forward, dut.u_ccache.s1_repeat, dut.u_ccache.rd_check);
-      end
-      if (dut.u_rpath.issue_start || dut.u_rpath.squash || dut.u_rpath.ret_beat) begin
-        $display("%0d RP issue %0d.%0d start %b fast %b behind %b same %b ret %0d.%0d beat %b commit %0d.%0d squash %b alloc %0d",
-                 cycle, dut.u_rpath.issue_q, dut.u_rpath.issue_beat_q, dut.u_rpath.issue_start, dut.u_rpath.issue_fast,
-                 dut.u_rpath.issue_behind, dut.u_rpath.issue_same_slot, dut.u_rpath.ret_q, dut.u_rpath.ret_phase_q,
-                 dut.u_rpath.ret_beat, dut.u_rpath.commit_q, dut.u_rpath.commit_beat_q, dut.u_rpath.squash,
-                 dut.u_rpath.alloc_q);
-      end
-      if (dut.u_ccache.dirty_check_grant) begin
-        $display("%0d DCHK entry %0d", cycle, dut.u_ccache.dirty_check_entry);
+      if (requests[0].cmd[40] && req_beat == 0) begin
+        req_beat = 1;
+      end else begin
+        if (!requests[0].cmd[40]) begin
+          expects.push_back(requests[0].reply);
+        end
+        req_beat = 0;
+        void'(requests.pop_front());
+        sent++;
       end
     end
   end
@@ -327,7 +306,8 @@ module iecc_dp_smoke_tb;
   // DRAM model
   // ---------------------------------------------------------------------------
 
-  always @(negedge ck_hi) begin
+  // Commands
+  always @(posedge ck_hi) begin
     logic [511:0] d;
     beat_item_t   b;
     if (ds_cmd_valid && ds_cmd_ready && trace) begin
@@ -387,6 +367,10 @@ module iecc_dp_smoke_tb;
         end
       end
     end
+  end
+
+  // Read return
+  always @(negedge ck_hi) begin
     ds_rsp_valid = 1'b0;
     if (beats.size() != 0 && beats[0].due <= cycle) begin
       ds_rsp_valid = 1'b1;
@@ -414,9 +398,9 @@ module iecc_dp_smoke_tb;
 
   task automatic wait_idle(int limit);
     int start = cycle;
-    while ((requests.size() != 0 || expects.size() != 0) && cycle - start < limit) begin
+    do begin
       @(negedge ck_hi);
-    end
+    end while ((requests.size() != 0 || expects.size() != 0) && cycle - start < limit);
     repeat (200) @(negedge ck_hi);
     if (requests.size() != 0 || expects.size() != 0) begin
       $display("ERROR: stuck with %0d requests and %0d responses outstanding", requests.size(), expects.size());
@@ -497,19 +481,21 @@ module iecc_dp_smoke_tb;
     trace = $test$plusargs("trace");
     void'($value$plusargs("latency=%d", LATENCY));
     void'($value$plusargs("jitter=%d", JITTER));
+    // Bad input for the failing case: one read expects its first data bit
+    // inverted
+    void'($value$plusargs("wrong_granule=%d", wrong_granule));
     repeat (20) @(negedge ck_hi);
     rst_n = 1'b1;
     hresetn = 1'b1;
     repeat (5) @(negedge ck_hi);
 
     // Sequential reads, measured after the quiet time
-    repeat (1100) @(negedge ck_hi);
+    repeat (1100) @(posedge ck_hi);
     measure = 1;
     for (int i = 0; i < 224; i++) begin
       queue_read(i);
     end
     wait_idle(20000);
-    measure = 0;
     $display("phase seq: errors %0d, data beats %0d in %0d cycles, largest hit latency %0d", errors, data_beats,
              last_beat_cycle - first_beat_cycle + 1, max_latency);
     if (max_latency > 6) begin
@@ -518,6 +504,8 @@ module iecc_dp_smoke_tb;
     end
 
     // Whole and partial writes then reads
+    @(posedge ck_hi);
+    measure = 0;
     for (int i = 0; i < 40; i++) begin
       queue_write(i * 3, random_line(), random_be(i % 3));
     end
@@ -529,6 +517,7 @@ module iecc_dp_smoke_tb;
 
     // Random traffic on a few sets, six tags each so that dirty entries are
     // evicted
+    @(posedge ck_hi);
     stall_mode = 1;
     ds_stall = 1;
     for (int i = 0; i < 3000; i++) begin
@@ -547,19 +536,21 @@ module iecc_dp_smoke_tb;
       end
     end
     wait_idle(200000);
-    stall_mode = 0;
-    ds_stall = 0;
     $display("phase random: errors %0d", errors);
 
     // Single-bit error in DRAM data
+    @(posedge ck_hi);
+    stall_mode = 0;
+    ds_stall = 0;
     inject_flip[int'(data_addr(5000))] = 17;
     queue_read(5000);
-    expects[$].err[0] = 2'b01;
+    requests[$].reply.err[0] = 2'b01;
     wait_idle(2000);
     $display("phase inject: errors %0d", errors);
 
     // Double-bit errors in word 4. A partial write over part of the word
     // poisons it, one that enables all its bytes writes it clean.
+    @(posedge ck_hi);
     for (int g2 = 6000; g2 < 6002; g2++) begin
       logic [511:0] d;
       d = dram_read(data_addr(g2));
@@ -568,10 +559,10 @@ module iecc_dp_smoke_tb;
       dram[data_addr(g2)] = d;
       host[g2] = d;
       queue_read(g2);
-      expects[$].err[1] = 2'b10;
+      requests[$].reply.err[1] = 2'b10;
       queue_write(g2, random_line(), (g2 == 6000) ? 64'h0000_000F_0000_00F0 : 64'h0000_00FF_0000_00F0);
       queue_read(g2);
-      expects[$].err[1] = (g2 == 6000) ? 2'b10 : 2'b00;
+      requests[$].reply.err[1] = (g2 == 6000) ? 2'b10 : 2'b00;
     end
     wait_idle(2000);
     $display("phase poison: errors %0d", errors);
@@ -590,7 +581,7 @@ module iecc_dp_smoke_tb;
     rst_n = 1'b0;
     repeat (10) @(negedge ck_hi);
     rst_n = 1'b1;
-    repeat (1100) @(negedge ck_hi);
+    repeat (1100) @(posedge ck_hi);
     foreach (host[gi]) begin
       if (gi < 28 * (1 << 21) && gi != 6000 && gi != 6001) begin
         queue_read(gi);
@@ -602,16 +593,17 @@ module iecc_dp_smoke_tb;
     $display("sent %0d, received %0d", sent, received);
     if (errors == 0) begin
       $display("SMOKE PASS");
+      $finish;
     end else begin
-      $display("SMOKE FAIL");
+      $display("SMOKE FAIL: %0d errors", errors);
+      $fatal(1, "smoke test failed");
     end
-    $finish;
   end
 
   initial begin
     #2000000;
     $display("SMOKE FAIL: watchdog");
-    $finish;
+    $fatal(1, "smoke test stopped by its watchdog");
   end
 
 endmodule

@@ -1,26 +1,24 @@
 #!/bin/bash
 # =============================================================================
-# run.sh: build and run the datapath smoke test
+# run.sh: build, run and judge the datapath smoke test
 # =============================================================================
 
-set -e -o pipefail
+set -o pipefail
 cd "$(dirname "$0")/../../.."
 
-# The periods are plusargs, so one build serves both grades. --build only
-# builds, --no-build runs the last build.
+# SMOKE_SIM is a simulator command that takes the testbench's arguments, as
+# make gives it. Without it the test is built with Verilator as a cross-check.
 out=${SMOKE_OUT:-build/unit_benches/iecc_dp_smoke}
 jobs=${SMOKE_JOBS:-4}
-mode=$1
-if [ "$mode" = "--build" ] || [ "$mode" = "--no-build" ]; then
-  shift
-fi
+mkdir -p $out
 
 # Build
-if [ "$mode" != "--no-build" ]; then
+if [ -n "$SMOKE_SIM" ]; then
+  command="$SMOKE_SIM"
+else
   cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-  mkdir -p $out
-  rm -f $out/obj/Viecc_dp_smoke_tb
+  rm -rf $out/obj
   if ! verilator --binary --timing -j $jobs -O2 --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
     --Mdir $out/obj --top-module iecc_dp_smoke_tb \
@@ -29,14 +27,21 @@ if [ "$mode" != "--no-build" ]; then
     echo "SMOKE FAIL: the build failed, see $out/build.log"
     exit 1
   fi
-fi
-if [ "$mode" = "--build" ]; then
-  exit 0
+  command=$out/obj/Viecc_dp_smoke_tb
 fi
 
-# Run, without the simulator's closing report
-if [ ! -x $out/obj/Viecc_dp_smoke_tb ]; then
-  echo "SMOKE FAIL: no build in $out/obj, see $out/build.log"
-  exit 1
+# Run, without Verilator's closing report
+$command "$@" 2>&1 | grep -v '^- ' | tee $out/sim.log
+status=${PIPESTATUS[0]}
+
+# Verdict. Only exit status 0 with the pass line passes, so that a crash or
+# an end without a verdict fails too.
+if [ $status = 0 ] && grep -qx 'SMOKE PASS' $out/sim.log && ! grep -q '^SMOKE FAIL' $out/sim.log; then
+  exit 0
 fi
-$out/obj/Viecc_dp_smoke_tb "$@" | grep -v '^- '
+if ! grep -q '^SMOKE FAIL' $out/sim.log; then
+  echo "SMOKE FAIL: no verdict, exit status $status"
+elif [ $status = 0 ]; then
+  echo "SMOKE FAIL: exit status 0 after a failure"
+fi
+exit 1

@@ -18,6 +18,8 @@ module rf_tb;
   logic [63:0] rd_data_small;
   int          errors = 0;
   real         period = 1.066667;
+  logic [63:0] big_rows [128];
+  logic [63:0] small_rows [64];
 
   iecc_rf_128x64 u_big (
     .clk     (clk),
@@ -69,6 +71,37 @@ module rf_tb;
     end
   endtask
 
+  // Row sweeps against a model of each file
+  function automatic logic [63:0] row_pattern(input int row);
+    logic [7:0] tag;
+    tag = 8'(row) ^ 8'hA5;
+    return {tag, ~tag, tag, ~tag, 8'(row), ~8'(row), 16'(row * 16'h9E37)};
+  endfunction
+
+  function automatic logic [63:0] row_mask(input int row);
+    return {8{8'(row) ^ 8'h3C}};
+  endfunction
+
+  task automatic write_row(input int row, input logic [63:0] data, input logic [63:0] mask);
+    cycle(1'b0, 7'd0, 1'b1, 7'(row), data, mask);
+    big_rows[row] = (big_rows[row] & ~mask) | (data & mask);
+    small_rows[row % 64] = (small_rows[row % 64] & ~mask) | (data & mask);
+  endtask
+
+  task automatic check_rows(input int first, input int last, input string what);
+    for (int row = first; row <= last; row++) begin
+      cycle(1'b1, 7'(row), 1'b0, 7'd0, '0, '0);
+      if (rd_data_big !== big_rows[row]) begin
+        errors = errors + 1;
+        $error("%s: 128x64 row %0d reads %016h, expected %016h", what, row, rd_data_big, big_rows[row]);
+      end
+      if (rd_data_small !== small_rows[row % 64]) begin
+        errors = errors + 1;
+        $error("%s: 64x64 row %0d reads %016h, expected %016h", what, row % 64, rd_data_small, small_rows[row % 64]);
+      end
+    end
+  endtask
+
   initial begin
     @(negedge clk);
 
@@ -96,6 +129,27 @@ module rf_tb;
       errors = errors + 1;
       $error("row 127 reads %016h", rd_data_big);
     end
+
+    // Every row of both files. The 64x64 file sees the low six address
+    // bits, so rows 64 to 127 overwrite its rows after the first check.
+    for (int row = 0; row < 64; row++) begin
+      write_row(row, row_pattern(row), '1);
+    end
+    check_rows(0, 63, "pattern");
+    for (int row = 64; row < 128; row++) begin
+      write_row(row, row_pattern(row), '1);
+    end
+    check_rows(0, 127, "pattern, upper rows");
+
+    // Complement through masks, odd rows in two halves
+    for (int row = 0; row < 128; row++) begin
+      write_row(row, ~row_pattern(row), (row % 2 == 0) ? '1 : row_mask(row));
+    end
+    check_rows(0, 127, "masked complement");
+    for (int row = 1; row < 128; row += 2) begin
+      write_row(row, ~row_pattern(row), ~row_mask(row));
+    end
+    check_rows(0, 127, "complement");
 
     if (errors == 0) begin
       $display("RF PASS");
