@@ -65,16 +65,9 @@ $(UNIT_BENCH_FILES): design.json
 	  echo $(UNIT_BENCH_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v; \
 	  echo $(UNIT_BENCH_RTL) | tr ' ' '\n'; } > $@
 
-# The smoke test needs Verilator: in the four-state simulator its DRAM model
-# and return checker read the ready signals in a different order and fail.
-# A failed build leaves no binary, which its runs report.
-SMOKE_BUILD  := build/unit_benches/iecc_dp_smoke
-SMOKE_BINARY := $(SMOKE_BUILD)/obj/Viecc_dp_smoke_tb
-SMOKE_INPUTS := design.json $(UNIT_BENCH_RTL) $(wildcard rtl/models/*.sv) \
-                tests/cases/datapath/iecc_dp_smoke_tb.sv tests/cases/datapath/run.sh
-
-$(SMOKE_BINARY): $(SMOKE_INPUTS)
-	@SMOKE_OUT=$(SMOKE_BUILD) SMOKE_JOBS=$(UNIT_BENCH_THREADS) tests/cases/datapath/run.sh --build || true
+# The smoke test goes through its own script, which judges the run.
+UNIT_BENCH_SMOKE = $(UNIT_BENCH_SIM) tests/cases/datapath/iecc_dp_smoke_tb.sv --top iecc_dp_smoke_tb
+unit_bench_smoke = env SMOKE_OUT=$(1) SMOKE_SIM="$(UNIT_BENCH_SMOKE)" tests/cases/datapath/run.sh
 
 # -----------------------------------------------------------------------------
 # Runs
@@ -95,9 +88,9 @@ unit-bench-%: $(UNIT_BENCH_FILES)
 	@$(call unit_bench_run,$(BENCH_NAME),$(BENCH_GRADE),$(BENCH_OUT),$(UNIT_BENCH_SIM) \
 	  tests/cases/periph/$(BENCH_NAME)_tb.sv --top $(BENCH_NAME)_tb $(call unit_bench_args,$(BENCH_GRADE)))
 
-unit-bench-%-iecc_dp_smoke: $(SMOKE_BINARY)
-	@$(call unit_bench_run,iecc_dp_smoke,$*,$(BENCH_OUT),env SMOKE_OUT=$(SMOKE_BUILD) \
-	  tests/cases/datapath/run.sh --no-build $(call unit_bench_args,$*))
+unit-bench-%-iecc_dp_smoke: $(UNIT_BENCH_FILES)
+	@$(call unit_bench_run,iecc_dp_smoke,$*,$(BENCH_OUT),$(call unit_bench_smoke,$(BENCH_OUT)) \
+	  $(call unit_bench_args,$*))
 
 unit-benches-%: $(foreach bench,$(UNIT_BENCHES),unit-bench-%-$(bench))
 	@$(call unit_bench_summary,$(call unit_bench_out,$*),$*,$(UNIT_BENCHES))
@@ -107,8 +100,11 @@ unit-benches-%: $(foreach bench,$(UNIT_BENCHES),unit-bench-%-$(bench))
 # -----------------------------------------------------------------------------
 
 # The clock mux bench at the LPDDR5X-8533 clocks, held to the base grade's
-# least phase of 0.480 ns, must fail on that phase alone.
-UNIT_CASE_OUT := build/unit_benches_case
+# least phase of 0.480 ns, must fail on that phase alone. The smoke test,
+# told to expect a wrong first bit in its one read of granule 5000, must fail
+# on that read alone and with a false exit status.
+UNIT_CASE_OUT   := build/unit_benches_case
+UNIT_CASE_SMOKE := $(UNIT_CASE_OUT)/iecc_dp_smoke
 
 unit-benches-case: $(UNIT_BENCH_FILES)
 	@$(call unit_bench_run,clk_ctrl,8533,$(UNIT_CASE_OUT)/clk_ctrl,$(UNIT_BENCH_SIM) tests/cases/periph/clk_ctrl_tb.sv \
@@ -120,4 +116,16 @@ unit-benches-case: $(UNIT_BENCH_FILES)
 	  echo "8533 clocks against a 0.480 ns phase: fails the clk_ctrl bench, as it must"; \
 	else \
 	  echo "8533 clocks against a 0.480 ns phase: the bench did not fail on the phase alone, see $(UNIT_CASE_OUT)/clk_ctrl/run.log"; exit 1; \
+	fi
+	@$(call unit_bench_run,iecc_dp_smoke,7500,$(UNIT_CASE_SMOKE),$(call unit_bench_smoke,$(UNIT_CASE_SMOKE)) \
+	  $(call unit_bench_args,7500) +wrong_granule=5000)
+	@if ( $(call unit_bench_summary,$(UNIT_CASE_OUT),7500,iecc_dp_smoke) ); then \
+	  echo "a wrong bit expected in granule 5000: passed the smoke test, but must fail"; exit 1; \
+	elif grep -q '(exit [1-9][0-9]*)$$' $(UNIT_CASE_SMOKE)/verdict \
+	    && [ "$$(grep -c '^ERROR' $(UNIT_CASE_SMOKE)/run.log)" = 1 ] \
+	    && grep -qE '^ERROR: cycle [0-9]+ G 5000 beat 0 ' $(UNIT_CASE_SMOKE)/run.log \
+	    && grep -qx 'SMOKE FAIL: 1 errors' $(UNIT_CASE_SMOKE)/run.log; then \
+	  echo "a wrong bit expected in granule 5000: fails the smoke test with a false exit status, as it must"; \
+	else \
+	  echo "a wrong bit expected in granule 5000: the smoke test did not fail on that read alone, see $(UNIT_CASE_SMOKE)/run.log"; exit 1; \
 	fi
