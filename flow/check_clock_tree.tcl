@@ -16,6 +16,8 @@ set max_insertion   350
 set max_skew        80
 set port_latency    320
 set port_band       25
+set port_inside     10
+set port_mean_band  5
 set min_insertion   [expr {$max_insertion - $max_skew}]
 set slow_corner     SS
 
@@ -334,15 +336,18 @@ if {[dict size $latency]} {
     show sink $latency 3
 }
 
-set low  [expr {$port_latency - $port_band}]
-set high [expr {$port_latency + $port_band}]
+# The core balances against the band, so each port register keeps a margin
+# inside it for later changes of the tree, and the mean sits at its centre.
+set low  [expr {$port_latency - $port_band + $port_inside}]
+set high [expr {$port_latency + $port_band - $port_inside}]
 set passed [expr {[row "port registers" "> 0" [expr {[llength $port_latencies] / 2}] [expr {[llength $port_latencies] > 0}]] && $passed}]
 if {[llength $port_latencies]} {
     lassign [extremes $port_latencies] - first - last
     set mean [expr {[tcl::mathop::+ {*}[dict values $port_latencies]] / ([llength $port_latencies] / 2)}]
     set passed [expr {[row "port register earliest" ">= $low" [format %.1f $first] [expr {$first >= $low}]] && $passed}]
     set passed [expr {[row "port register latest" "<= $high" [format %.1f $last] [expr {$last <= $high}]] && $passed}]
-    row "port register mean" - [format %.1f $mean] ""
+    set off [expr {abs($mean - $port_latency)}]
+    set passed [expr {[row "port register mean" "$port_latency +/- $port_mean_band" [format %.1f $mean] [expr {$off <= $port_mean_band}]] && $passed}]
     show port $port_latencies 2
 }
 

@@ -105,9 +105,11 @@ proc insert_root_delay {count} {
 set registers [port_registers]
 report_port_latency $registers "tree"
 
+set port_aim [expr {$port_latency + $port_latency_offset - $port_trim_reserve}]
 lassign [port_latency_figures $registers slow_func_hi] mean
-set missing [expr {$port_latency - $mean}]
-if {$missing > $port_latency_band / 2.0} {
+set missing [expr {$port_aim - $mean}]
+puts [format "root delay: aim %.1f ps at the port registers on the placement estimate" $port_aim]
+if {$missing > $port_trim_reserve} {
     insert_root_delay 1
     estimate_parasitics -placement
     lassign [port_latency_figures $registers slow_func_hi] one

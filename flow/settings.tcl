@@ -183,6 +183,15 @@ set cts_max_skew       60
 set port_latency       320
 set port_latency_band  25
 set root_delay_cell    BUFx2_ASAP7_75t_SL
+# The extracted tree reads faster than the placement estimate (312.0 against
+# 300.9 ps at the port registers of release 2.0's layout), so the tree stage
+# aims that much higher. It aims a few ps below the centre, because the timing
+# ECO trims the mean on the extraction by slower thresholds on the root delay
+# buffers, which keep their footprint and wires.
+set port_latency_offset 11
+set port_trim_reserve  5
+set port_trim_cells    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set port_trim_tolerance 2
 set hold_margin        10
 set shift_hold_margin  10
 set setup_margin       0

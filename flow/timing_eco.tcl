@@ -71,6 +71,83 @@ report_hold_classes $eco_hold_margin
 puts "hold buffers: [llength [hold_buffers]]"
 
 # -----------------------------------------------------------------------------
+# Port-register centring
+# -----------------------------------------------------------------------------
+
+# The tree stage set the root delay on the placement estimate. The mean at the
+# port registers is trimmed here on the extraction, ahead of every setup and
+# hold change, so that hold is repaired in all three modes on the final clock.
+# The trim gives root delay buffers slower thresholds: they keep footprint,
+# pins and wires, and the clock nets keep their routes and parasitics.
+set registers [port_registers]
+report_port_latency $registers "extracted"
+
+proc port_means {registers} {
+    lmap scene {slow_func_hi slow_func_lo} { lindex [port_latency_figures $registers $scene] 0 }
+}
+
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match "${ctl_clock}_delay_buffer_*" [$inst getName]]} {
+        lappend delay_buffers $inst
+    }
+}
+set base_means [port_means $registers]
+
+# Each buffer's shift of the two means at each trim threshold
+set choices {}
+foreach inst $delay_buffers {
+    set original [$inst getMaster]
+    set options [list [list $original {0.0 0.0}]]
+    foreach cell $port_trim_cells {
+        set master [[ord::get_db] findMaster $cell]
+        $inst swapMaster $master
+        set shift [lmap mean [port_means $registers] base $base_means { expr {$mean - $base} }]
+        lappend options [list $master $shift]
+        puts [format "trim: %s as %s shifts the means by %.1f / %.1f ps" [$inst getName] $cell {*}$shift]
+    }
+    $inst swapMaster $original
+    lappend choices $options
+}
+
+# The combination whose worse mean is nearest the centre
+proc port_trim_search {choices index shifts picked best} {
+    global port_latency base_means
+    if {$index == [llength $choices]} {
+        set error [tcl::mathfunc::max {*}[lmap base $base_means shift $shifts { expr {abs($base + $shift - $port_latency)} }]]
+        if {[lindex $best 0] eq "" || $error < [lindex $best 0]} {
+            return [list $error $picked]
+        }
+        return $best
+    }
+    foreach option [lindex $choices $index] {
+        lassign $option master shift
+        set sum [lmap total $shifts part $shift { expr {$total + $part} }]
+        set best [port_trim_search $choices [expr {$index + 1}] $sum [concat $picked [list $master]] $best]
+    }
+    return $best
+}
+
+if {[llength $delay_buffers]} {
+    lassign [port_trim_search $choices 0 {0.0 0.0} {} {}] error picked
+    foreach inst $delay_buffers master $picked {
+        if {$master ne [$inst getMaster]} {
+            puts "trim: [$inst getName] becomes [$master getName]"
+            $inst swapMaster $master
+        }
+    }
+    puts [format "trim: worse mean %.1f ps from %d ps, %.1f before the trim" $error $port_latency \
+        [tcl::mathfunc::max {*}[lmap base $base_means { expr {abs($base - $port_latency)} }]]]
+    if {$error > $port_trim_tolerance} {
+        puts [format "trim: the port registers stay %.1f ps off centre, more than %.1f" $error $port_trim_tolerance]
+    }
+} else {
+    puts "trim: no root delay buffer to trim"
+}
+report_port_latency $registers "trimmed"
+report_scene_slack "after the port-register trim"
+
+# -----------------------------------------------------------------------------
 # Hold delay on the worst setup paths
 # -----------------------------------------------------------------------------
 
