@@ -520,6 +520,7 @@ if {![llength $spares] && ![llength $stitched]} {
             dict set used $name 1
         }
     }
+    set used_flops $used
     set in_use    0
     set unused_in 0
 
@@ -603,6 +604,96 @@ if {![llength $spares] && ![llength $stitched]} {
     }
     if {$in_use && !$unused_in && ![dict size $used]} {
         pass "$in_use spare cells in the patch, every pin in the logic"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock leaves for patched spare flops
+# -----------------------------------------------------------------------------
+
+# A spare flop that a metal patch uses takes its clock from the nearest
+# ctl_clk leaf that no register clock gate feeds, so that the patched flop
+# is clocked in every cycle. A leaf is gated if an ICG outside the clock mux
+# lies between it and the root.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc gated_leaf {inst} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set input [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0]
+        if {$input eq ""} { return 0 }
+        set inst [clock_driver [$input getNet]]
+        if {$inst eq ""} { return 0 }
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match u_clk_ctrl/* $name]} { return 0 }
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    }
+    return 1
+}
+
+if {![info exists used_flops]} {
+    set used_flops [dict create]
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set clocks_registers 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(S?DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            set clocks_registers 1
+            break
+        }
+    }
+    if {$clocks_registers && ![gated_leaf $inst]} {
+        lappend leaves $inst
+    }
+}
+
+set spare_flops [lmap inst $spares { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+if {![llength [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]} }]]} {
+    pass "no clock tree yet, so no leaves for spare flops"
+} elseif {![llength $spare_flops]} {
+    fault "no spare flops found"
+} else {
+    set farthest 0.0
+    set leaf_faults [llength $faults]
+    foreach flop $spare_flops {
+        set name [string map {\\ {}} [$flop getName]]
+        set box [$flop getBBox]
+        set best ""
+        foreach leaf $leaves {
+            set other [$leaf getBBox]
+            set distance [um [expr {abs([$box xCenter] - [$other xCenter]) + abs([$box yCenter] - [$other yCenter])}]]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list [$leaf getName] $distance]
+            }
+        }
+        if {$best eq ""} {
+            fault "spare flop $name has no ungated ctl_clk leaf"
+            continue
+        }
+        puts [format "spare flop leaf: %-26s %-34s %6.1f um" $name {*}$best]
+        set farthest [expr {max($farthest, [lindex $best 1])}]
+        if {[lindex $best 1] > $spare_leaf_reach} {
+            fault [format "spare flop %s is %.1f um from its nearest ungated leaf, more than %.0f" $name [lindex $best 1] $spare_leaf_reach]
+        }
+        if {[dict exists $used_flops $name]} {
+            set clock [$flop findITerm CLK]
+            set driver [expr {[$clock getNet] eq "NULL" ? "" : [clock_driver [$clock getNet]]}]
+            if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [gated_leaf $driver]} {
+                fault "patch spare flop $name is not clocked by an ungated ctl_clk leaf"
+            }
+        }
+    }
+    if {[llength $faults] == $leaf_faults} {
+        pass [format "%d spare flops, each within %.1f um of an ungated ctl_clk leaf (%d such leaves)" \
+            [llength $spare_flops] $farthest [llength $leaves]]
     }
 }
 

@@ -159,6 +159,8 @@ set spare_pattern      spare_*
 # A cluster stands this far from macro halos, pin channels and their mouths,
 # so that legalization cannot push it in.
 set spare_clearance    2.16
+# A patched spare flop is wired to an ungated ctl_clk leaf no farther than this.
+set spare_leaf_reach   40
 
 # -----------------------------------------------------------------------------
 # Placement
