@@ -193,7 +193,10 @@ set root_delay_cell    BUFx2_ASAP7_75t_SL
 set port_latency_offset 11
 set port_trim_reserve  5
 set port_trim_cells    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
-set port_trim_tolerance 2
+# The mean stays within 5 ps of the centre and every port register 10 ps
+# inside the band, so that later changes of the tree keep it in.
+set port_mean_band     5
+set port_inside        10
 set hold_margin        10
 set shift_hold_margin  10
 set setup_margin       0

@@ -82,8 +82,9 @@ puts "hold buffers: [llength [hold_buffers]]"
 set registers [port_registers]
 report_port_latency $registers "extracted"
 
-proc port_means {registers} {
-    lmap scene {slow_func_hi slow_func_lo} { lindex [port_latency_figures $registers $scene] 0 }
+# Mean, earliest and latest port register in each rate mode
+proc port_spread {registers} {
+    lmap scene {slow_func_hi slow_func_lo} { lrange [port_latency_figures $registers $scene] 0 2 }
 }
 
 set delay_buffers {}
@@ -92,9 +93,10 @@ foreach inst [$block getInsts] {
         lappend delay_buffers $inst
     }
 }
-set base_means [port_means $registers]
+set base_spread [port_spread $registers]
 
-# Each buffer's shift of the two means at each trim threshold
+# Each buffer's shift of the two modes at each trim threshold. The buffers
+# sit at the root, so a shift moves every port register alike.
 set choices {}
 foreach inst $delay_buffers {
     set original [$inst getMaster]
@@ -102,7 +104,7 @@ foreach inst $delay_buffers {
     foreach cell $port_trim_cells {
         set master [[ord::get_db] findMaster $cell]
         $inst swapMaster $master
-        set shift [lmap mean [port_means $registers] base $base_means { expr {$mean - $base} }]
+        set shift [lmap now [port_spread $registers] base $base_spread { expr {[lindex $now 0] - [lindex $base 0]} }]
         lappend options [list $master $shift]
         puts [format "trim: %s as %s shifts the means by %.1f / %.1f ps" [$inst getName] $cell {*}$shift]
     }
@@ -110,13 +112,25 @@ foreach inst $delay_buffers {
     lappend choices $options
 }
 
-# The combination whose worse mean is nearest the centre
+# The least margin of a shifted spread: the mean's to its band around the
+# centre, and the earliest and latest registers' to the inner band.
+proc port_margin {shifts} {
+    global base_spread port_latency port_mean_band port_latency_band port_inside
+    set margins {}
+    foreach spread $base_spread shift $shifts {
+        lassign $spread mean least most
+        lappend margins [expr {$port_mean_band - abs($mean + $shift - $port_latency)}] \
+            [expr {$least + $shift - ($port_latency - $port_latency_band + $port_inside)}] \
+            [expr {$port_latency + $port_latency_band - $port_inside - ($most + $shift)}]
+    }
+    tcl::mathfunc::min {*}$margins
+}
+
 proc port_trim_search {choices index shifts picked best} {
-    global port_latency base_means
     if {$index == [llength $choices]} {
-        set error [tcl::mathfunc::max {*}[lmap base $base_means shift $shifts { expr {abs($base + $shift - $port_latency)} }]]
-        if {[lindex $best 0] eq "" || $error < [lindex $best 0]} {
-            return [list $error $picked]
+        set margin [port_margin $shifts]
+        if {[lindex $best 0] eq "" || $margin > [lindex $best 0]} {
+            return [list $margin $picked]
         }
         return $best
     }
@@ -129,17 +143,17 @@ proc port_trim_search {choices index shifts picked best} {
 }
 
 if {[llength $delay_buffers]} {
-    lassign [port_trim_search $choices 0 {0.0 0.0} {} {}] error picked
+    lassign [port_trim_search $choices 0 {0.0 0.0} {} {}] margin picked
     foreach inst $delay_buffers master $picked {
         if {$master ne [$inst getMaster]} {
             puts "trim: [$inst getName] becomes [$master getName]"
             $inst swapMaster $master
         }
     }
-    puts [format "trim: worse mean %.1f ps from %d ps, %.1f before the trim" $error $port_latency \
-        [tcl::mathfunc::max {*}[lmap base $base_means { expr {abs($base - $port_latency)} }]]]
-    if {$error > $port_trim_tolerance} {
-        puts [format "trim: the port registers stay %.1f ps off centre, more than %.1f" $error $port_trim_tolerance]
+    puts [format "trim: least margin %.1f ps to the port-register bands, %.1f before the trim" \
+        $margin [port_margin {0.0 0.0}]]
+    if {$margin < 0} {
+        puts [format "trim: the port registers stay %.1f ps outside their bands" [expr {-$margin}]]
     }
 } else {
     puts "trim: no root delay buffer to trim"
