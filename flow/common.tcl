@@ -119,7 +119,7 @@ proc read_modes {{spef ""}} {
 # the hclk and ctl_clk registers, which cross clocks in the rate modes, become
 # timed paths of one clock.
 proc read_shift_mode {{spef ""}} {
-    global corner_libs macro_libs shift_sdc timing_modes
+    global corner_libs macro_libs shift_sdc timing_modes out_dir
     set_mode SCAN_SHIFT
     foreach corner {slow fast} {
         define_scene ${corner}_scan_shift -mode SCAN_SHIFT \
@@ -128,7 +128,16 @@ proc read_shift_mode {{spef ""}} {
             read_spef -corner ${corner}_scan_shift $spef
         }
     }
-    with_output_to_variable messages { read_sdc -mode SCAN_SHIFT $shift_sdc }
+    # The timer passes no clock edge through a clock gate whose test enable
+    # is held at 1, which would leave every gated register untimed here;
+    # with scan_en free the gates pass ctl_clk, and the functional paths of
+    # the capture cycle are timed beside the shift paths.
+    set wrapper $out_dir/scan_shift.tcl
+    set file [open $wrapper w]
+    puts $file "source [file normalize $shift_sdc]"
+    puts $file "unset_case_analysis \[get_ports scan_en\]"
+    close $file
+    with_output_to_variable messages { read_sdc -mode SCAN_SHIFT $wrapper }
     puts -nonewline $messages
     if {[regexp -line {not found|does nothing} $messages]} {
         error "$shift_sdc: constraints match nothing"
