@@ -491,9 +491,12 @@ each Liberty view has every signal pin of the layout.
 The SDC views are written by the timer from the block's constraints on the
 routed layout, so the port budgets stand as numbers against a reference
 register (-reference_pin) and need no helper procedure. They set the block's
-on-chip variation derates (5% on cells and nets, 10% on the macros), and the
-Liberty views are timed with them, so the top must not derate the block's
-arcs again. The pin file of section 6.3 is delivered with the views.
+on-chip variation derates (5% on cells and nets, 10% on the macros). The
+setup and hold arcs of the Liberty views are timed with them, but the
+clock-to-output arcs are not, so the top applies its cell-delay derates to
+the iecc cell as to its own cells, which leaves the setup and hold arcs as
+they are (see Views against flat timing). The pin file of section 6.3 is
+delivered with the views.
 
 Views of both grades
 --------------------
@@ -613,6 +616,96 @@ power in the 15 macros                               32.3 mW       36.6 mW
 static IR drop, VDD                  2% (14 mV)      0.68%         0.77%
 static IR drop, VSS                  2% (14 mV)      0.30%         0.34%
 ===================================  ==============  ============  ============
+
+Views against flat timing
+-------------------------
+
+make views-flat-check times each of the 18 Liberty views against flat timing
+of the netlist with the SPEF of the view's corner, in the view's mode and at
+its grade. The netlist is read with the mode's constraints less the port
+delays, the clock uncertainty and the path exceptions, which the view does not
+hold either. Only the hold false paths at the asynchronous ports stay, because
+the view leaves out those hold arcs. Every input then launches at the rising
+edge of its clock's pin, which is ck_hi or ck_lo for the ports on ctl_clk. The
+view's cell is timed alone in a wrapper with the same clocks, input delays,
+loads of 5 fF and derates. Both sides get the same transition at every input
+pin, the one that BUFx4_ASAP7_75t_R gives into the view's pin capacitance, so
+that the driver's own delay plays no part. The figures compared are the
+required times of the setup and hold checks at each input and the late and
+early arrival at each output, by clock edge and data transition. An arc beyond
+the tolerance, an arc or port that only one side has and a figure that cannot
+be read each fail the check. make views-flat-check-case raises the late
+clock-to-output of ds_cmd_valid by 30 ps in a copy of iecc_func_hi_ss.lib, and
+the check must fail on exactly that arc.
+
+The setup and hold arcs of the views hold the block's derates, but the
+clock-to-output arcs hold none. A cell-delay derate does not scale setup and
+hold arcs, so the top must apply the block's cell-delay derates of 5% to the
+iecc cell as to its own cells, and the check does the same in the wrapper.
+Without them the late clock-to-output reads up to 46.7 ps short at SS
+(hrdata[5] in FUNC_HI) and the early one up to 29.8 ps long, on every output.
+
+The tolerance covers the differences that a correct view still shows against
+flat timing, as derived in the following table. The interpolation bound of an
+arc is (x - a)(b - x)/2 times the largest second derivative that the view's
+own table gives around the point looked up, summed over both axes. It is taken
+at the transitions of the check (at SS, 35 to 44 ps on ck_hi and ck_lo, 18 to
+20 ps on hclk, 14 to 16 ps on scan_clk and 11 to 23 ps on the data pins) and at
+5 fF with the pin's own capacitance, and the table gives the largest bound over
+the 18 views of release 2.0. The clock-to-output tables step from 20 to 80 ps
+of clock transition, so their bound is the larger one.
+
+=========================================  =======================  =======================
+Source of difference                       Setup and hold           Clock-to-output
+=========================================  =======================  =======================
+table interpolation, largest arc           0.154 ps (hold of        2.267 ps (late rise of
+                                           ds_rsp_data[161],        us_rsp_valid, FUNC_LO,
+                                           FUNC_LO, TT)             SS)
+rounding of the view's values to 0.01 ps   0.005 ps                 0.005 ps
+driving cell counted into the arcs         none                     none
+tolerance                                  0.2 ps                   2.3 ps
+=========================================  =======================  =======================
+
+The views are written without set_driving_cell, so no driver delay is counted
+into their arcs, where it would add about 25 ps to each. The arcs of the
+us_* and ds_* ports differ from flat timing by 0.07 to 0.21 ps at the median
+of each view, which confirms it.
+
+On the views of release 2.0 the check fails. Both grades give the same
+differences to 0.001 ps, so the following table holds for both, with the
+worst difference of each view and its most optimistic arc. A positive
+difference is a view that is later than flat timing.
+
+==========  ======  ======  =================================  ======================================
+Mode        Corner  Arcs    Worst difference                   Most optimistic arc
+==========  ======  ======  =================================  ======================================
+FUNC_HI     SS      4,958   -13.08 ps, hrdata[1] early fall    2.08 ps, hresetn hold fall
+FUNC_HI     TT      4,958   -9.23 ps, hrdata[1] early fall     0.97 ps, hready hold fall
+FUNC_HI     FF      4,958   -7.20 ps, hrdata[1] early fall     0.66 ps, hsize[1] hold rise
+FUNC_LO     SS      4,958   -13.08 ps, hrdata[1] early fall    2.08 ps, hresetn hold fall
+FUNC_LO     TT      4,958   -9.23 ps, hrdata[1] early fall     0.97 ps, hready hold fall
+FUNC_LO     FF      4,958   -7.20 ps, hrdata[1] early fall     0.66 ps, hsize[1] hold rise
+SCAN_SHIFT  SS      5,086   +13.69 ps, hwdata[3] hold fall     2.03 ps, scan_out[6] late rise
+SCAN_SHIFT  TT      5,086   +9.51 ps, hwdata[3] hold fall      1.07 ps, scan_out[6] late rise
+SCAN_SHIFT  FF      5,086   -7.13 ps, hrdata[1] early fall     0.45 ps, scan_out[6] late rise
+==========  ======  ======  =================================  ======================================
+
+The large differences are pessimistic and lie at a few ports. At SS they are
+the hold fall of twelve bits between hwdata[3] and hwdata[15] (up to 13.7 ps),
+the early fall of hrdata[1] and hrdata[2] (13.3 ps), the late rise of
+hrdata[10] (11.1 ps), the setup rise of ds_cmd_ready (7.9 ps), the hold of
+ds_rsp_valid and us_req_valid (5.8 ps), the late fall of us_req_ready (5.4 ps)
+and the setup rise of fourteen bits between hwdata[0] and hwdata[15] (3.4 to
+4.7 ps). They cost the top margin but do not hide a violation. The views are
+optimistic beyond the tolerance at the hold arcs of the AHB-Lite inputs, by
+2.1 ps at SS, 1.0 ps at TT and 0.7 ps at FF in FUNC_HI and FUNC_LO and by
+0.9 ps at SS in SCAN_SHIFT, so the top's hold slack at those pins reads that
+much better than flat timing. Elsewhere the hold arcs of the us_* and ds_*
+inputs differ by up to 1.0 ps, and the setup arcs of SCAN_SHIFT at SS are up
+to 0.34 ps optimistic. The check does not compare the pulse-width, period and
+clock-tree arcs of the clock pins, and it takes one required time over both
+capture clocks of fc_req and rst_n. The 18 views take about four minutes,
+four at a time.
 
 
 Spare cells

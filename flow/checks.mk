@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk: own checks of the clock tree and the scan chains
+# checks.mk: own checks of the clock tree, scan chains and timing views
 # =============================================================================
 
 SHELL              := /bin/bash
@@ -16,10 +16,15 @@ SCAN_CHECK_DEF     ?= $(FLOW_OUT)/$(SCAN_CHECK_STAGE)/iecc.def
 SCAN_CHECK_THREADS ?= 4
 SCAN_CHECK_RUN      = python3 flow/check_scan_shift.py --threads $(SCAN_CHECK_THREADS)
 
+VIEWS_FLAT_OUT     ?= $(CHECK_OUT)/views_flat
+VIEWS_FLAT_JOBS    ?= 4
+VIEWS_FLAT_RUN      = sta -exit -no_init -no_splash -threads 1 flow/check/liberty_flat.tcl
+
 CLOCK_CASE         := tests/cases/clock_tree/long_clock_path
 SCAN_CASE          := tests/cases/scan/small_chains.v
+VIEWS_FLAT_CASE    := tests/cases/views/raise_clock_to_output.awk
 
-.PHONY: clock-tree-check clock-tree-check-cases scan-shift-check scan-shift-check-cases
+.PHONY: clock-tree-check clock-tree-check-cases scan-shift-check scan-shift-check-cases views-flat-check views-flat-check-case
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -89,4 +94,66 @@ scan-shift-check-cases:
 	  echo "$(SCAN_CASE) with a stopped clock: fails the scan shift check, as it must"; \
 	else \
 	  tail -20 $(CHECK_OUT)/scan_cases/stopped_clock.log; echo "$(SCAN_CASE) with a stopped clock: failed for another reason"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Liberty views against flat timing
+# -----------------------------------------------------------------------------
+
+# One session a view, each on one thread: the flat netlist with its parasitics,
+# then the view's cell alone under the same boundary. The views come from
+# make views and are not rebuilt here.
+views_flat_name = $(1)_$(2)$(call grade_suffix,$(3))
+views_flat_run  = IECC_GRADE=$(3) VIEW_CORNER=$(2) VIEW_LIB=$(4) VIEW_NETLIST=$(VIEWS_DIR)/iecc.v \
+                  VIEW_SPEF=$(VIEWS_DIR)/spef/iecc_$(2).spef VIEW_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc CHECK_WORK=$(5) \
+                  $(VIEWS_FLAT_RUN) > $(5).log 2>&1
+
+define views_flat_view
+views-flat-check-$(call views_flat_name,$(1),$(2),$(3)):
+	@mkdir -p $(VIEWS_FLAT_OUT)
+	@$(call views_flat_run,$(1),$(2),$(3),$(VIEWS_DIR)/lib/iecc_$(call views_flat_name,$(1),$(2),$(3)).lib,$(VIEWS_FLAT_OUT)/$(call views_flat_name,$(1),$(2),$(3)))
+endef
+
+VIEWS_FLAT_NAMES := $(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                      $(call views_flat_name,$(mode),$(corner),$(grade)))))
+
+$(foreach grade,$(GRADES),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+  $(eval $(call views_flat_view,$(mode),$(corner),$(grade))))))
+
+.PHONY: $(addprefix views-flat-check-,$(VIEWS_FLAT_NAMES))
+
+# Every view of both grades gives one line, and a view that ends without it
+# has failed to run.
+views-flat-check:
+	@mkdir -p $(VIEWS_FLAT_OUT)
+	@rm -f $(addprefix $(VIEWS_FLAT_OUT)/,$(addsuffix .log,$(VIEWS_FLAT_NAMES)))
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(VIEWS_FLAT_JOBS) $(addprefix views-flat-check-,$(VIEWS_FLAT_NAMES)) > /dev/null 2>&1; \
+	status=$$?; \
+	for name in $(VIEWS_FLAT_NAMES); do \
+	  grep -h -E '^(PASS|FAIL)  ' $(VIEWS_FLAT_OUT)/$$name.log 2> /dev/null \
+	    || { echo "FAIL  $$name: the check ended without its figures, see $(VIEWS_FLAT_OUT)/$$name.log"; status=1; }; \
+	done; \
+	echo "views against flat timing: $$(( $$(date +%s) - start )) s, logs in $(VIEWS_FLAT_OUT)"; \
+	exit $$status
+
+# The base grade's FUNC_HI view at SS with the late clock-to-output of
+# ds_cmd_valid raised by 30 ps must fail on exactly that arc, which the
+# wrapper's late derate shows as about 31.5 ps.
+VIEWS_FLAT_CASE_OUT = $(VIEWS_FLAT_OUT)/case
+VIEWS_FLAT_CASE_LIB = $(VIEWS_FLAT_CASE_OUT)/iecc_func_hi_ss_raised.lib
+
+views-flat-check-case:
+	@mkdir -p $(VIEWS_FLAT_CASE_OUT)
+	@awk -f $(VIEWS_FLAT_CASE) $(VIEWS_DIR)/lib/iecc_func_hi_ss.lib > $(VIEWS_FLAT_CASE_LIB) \
+	  || { echo "$(VIEWS_FLAT_CASE): no raised copy of $(VIEWS_DIR)/lib/iecc_func_hi_ss.lib"; exit 1; }
+	@if $(call views_flat_run,func_hi,ss,7500,$(VIEWS_FLAT_CASE_LIB),$(VIEWS_FLAT_CASE_OUT)/raised); then \
+	  echo "$(VIEWS_FLAT_CASE_LIB): passed the check against flat timing, but must fail"; exit 1; \
+	fi; \
+	log=$(VIEWS_FLAT_CASE_OUT)/raised.log; \
+	if [ "$$(grep -c -E '^beyond  ds_cmd_valid +late  (rise|fall) ck_hi\^ .* view-flat +\+3[0-3]\.[0-9]{2} ps  pessimistic$$' $$log)" = 2 ]; then \
+	  grep -E '^beyond  ds_cmd_valid ' $$log; grep -E '^FAIL  ' $$log; \
+	  echo "$(VIEWS_FLAT_CASE_LIB): fails the check on the raised arc, as it must"; \
+	else \
+	  tail -30 $$log; echo "$(VIEWS_FLAT_CASE_LIB): did not fail on the raised arc, see $$log"; exit 1; \
 	fi
