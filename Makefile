@@ -17,13 +17,73 @@ include tools/own_checks.mk
 include tools/unit_benches.mk
 include model/model.mk
 
-.PHONY: ci function function-8533 early signoff gap-report power-breakdown power-breakdown-case layout-picture views-commit own-checks own-check-cases clock-phase-check clock-phase-check-cases clock-phase-grade-case lef-pins-cases clean
+.PHONY: ci ci-lanes ci-lane-checks ci-lane-phase ci-lane-interlock function function-8533 early signoff gap-report \
+        power-breakdown power-breakdown-case layout-picture views-commit own-checks own-check-cases \
+        clock-phase-check clock-phase-check-cases clock-phase-short-cases clock-phase-interlock-cases \
+        clock-phase-grade-case lef-pins-cases clean
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function function-8533 unit-benches-grades unit-benches-case place equiv-place early own-check-cases
+# Three lanes run side by side, each job of a lane after the one before it.
+# The two clock-phase builds take longest and each needs its own build
+# folder, so they start at once in lanes of their own. Their compiler runs
+# with -j 4 but spends most of its time on one file. The other jobs share
+# the third lane with at most CI_LANE_THREADS threads, which keeps the sum
+# at 14 cores.
+CI_OUT          := build/ci
+CI_LANES        := 3
+CI_LANE_THREADS := 6
+CI_ARGS          = SIGNOFF_CORES=$(CI_LANE_THREADS) FLOW_THREADS=$(CI_LANE_THREADS)
+
+# Jobs and their goals
+CI_PHASE_JOBS     := $(foreach grade,$(GRADES),clock-phase-short-case-$(grade)) clock-phase-grade-case
+CI_INTERLOCK_JOBS := $(foreach grade,$(GRADES),clock-phase-interlock-case-$(grade))
+CI_CHECK_JOBS     := function function-8533 place equiv-place early unit-benches own-cases
+CI_JOBS           := $(CI_PHASE_JOBS) $(CI_INTERLOCK_JOBS) $(CI_CHECK_JOBS)
+
+$(foreach job,$(CI_JOBS),$(eval CI_GOALS_$(job) := $(job)))
+CI_GOALS_unit-benches := unit-benches-grades unit-benches-case
+CI_GOALS_own-cases    := power-breakdown-case vt-share-cases floorplan-check-cases clock-tree-check-cases scan-shift-check-cases \
+                         four-state-check-cases lef-pins-cases
+
+# Words of a list with .WAIT between them
+in_turn = $(firstword $(1)) $(foreach word,$(wordlist 2,$(words $(1)),$(1)),.WAIT $(word))
+
+# Every job runs, and ci fails if any failed or was left out for a failed
+# prerequisite. The table at the end gives each job's verdict and time.
+ci:
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --jobs=$(CI_LANES) --keep-going --output-sync=target ci-lanes; status=$$?; \
+	echo "ci jobs:"; \
+	for job in $(CI_JOBS); do \
+	  code=; seconds=; verdict="not run"; \
+	  [ -s $(CI_OUT)/$$job.status ] && read code seconds < $(CI_OUT)/$$job.status; \
+	  if [ "$$code" = 0 ]; then verdict=pass; elif [ -n "$$code" ]; then verdict=FAIL; else status=1; fi; \
+	  printf '  %-32s %-8s %5s s\n' $$job "$$verdict" "$$seconds"; \
+	done; \
+	echo "ci: $$([ $$status = 0 ] && echo pass || echo FAIL) after $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-lanes: ci-lane-phase ci-lane-interlock ci-lane-checks
+ci-lane-phase:     $(call in_turn,$(CI_PHASE_JOBS:%=ci-job-%))
+ci-lane-interlock: $(call in_turn,$(CI_INTERLOCK_JOBS:%=ci-job-%))
+ci-lane-checks:    $(call in_turn,$(CI_CHECK_JOBS:%=ci-job-%))
+
+ci-job-equiv-place ci-job-early: ci-job-place
+
+# The job's log is printed whole when it ends, with its verdict and time.
+$(CI_JOBS:%=ci-job-%): ci-job-%:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(CI_ARGS) $(CI_GOALS_$*) > $(CI_OUT)/$*.log 2>&1; \
+	echo "$$? $$(( $$(date +%s) - start ))" > $(CI_OUT)/$*.status
+	@read code seconds < $(CI_OUT)/$*.status; \
+	echo "==== $*"; cat $(CI_OUT)/$*.log; \
+	if [ $$code = 0 ]; then echo "==== $*: pass, $$seconds s"; \
+	else echo "==== $*: FAIL, $$seconds s, see $(CI_OUT)/$*.log"; fi; \
+	exit $$code
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
@@ -49,11 +109,14 @@ clock_phase_out  = $(call grade_known,$(1))build/clock_phase
 clock-phase-check:
 	CLOCK_PHASE_OUT=$(call clock_phase_out,$(GRADE)) tests/cases/clock_phase/run.sh $(call clock_phase_args,$(GRADE))
 
-clock-phase-check-cases: $(foreach grade,$(GRADES),clock-phase-check-case-$(grade)) clock-phase-grade-case
+# Runs that share a build folder go one after another: the short-phase and
+# grade cases use that of the check, the interlock cases one of their own.
+clock-phase-check-cases: clock-phase-short-cases clock-phase-interlock-cases
+clock-phase-short-cases: $(call in_turn,$(GRADES:%=clock-phase-short-case-%) clock-phase-grade-case)
+clock-phase-interlock-cases: $(call in_turn,$(GRADES:%=clock-phase-interlock-case-%))
 
-clock-phase-check-case-%: SHORT_LOG = build/clock_phase_case$(call grade_suffix,$*).log
-clock-phase-check-case-%: INTERLOCK_LOG = build/clock_phase_interlock_case$(call grade_suffix,$*).log
-clock-phase-check-case-%:
+clock-phase-short-case-%: SHORT_LOG = build/clock_phase_case$(call grade_suffix,$*).log
+clock-phase-short-case-%:
 	@if CLOCK_PHASE_OUT=$(call clock_phase_out,$*) tests/cases/clock_phase/run.sh $(call clock_phase_args,$*) +glitch_ns=3000 \
 	    > $(SHORT_LOG) 2>&1; then \
 	  echo "forced short phase$(call grade_label,$*): passed the clock-phase check, but must fail"; exit 1; \
@@ -62,6 +125,9 @@ clock-phase-check-case-%:
 	else \
 	  echo "forced short phase$(call grade_label,$*): the check did not run, see $(SHORT_LOG)"; exit 1; \
 	fi
+
+clock-phase-interlock-case-%: INTERLOCK_LOG = build/clock_phase_interlock_case$(call grade_suffix,$*).log
+clock-phase-interlock-case-%:
 	@if CLOCK_PHASE_OUT=build/clock_phase_interlock \
 	    tests/cases/clock_phase/run.sh --interlock-case $(call clock_phase_args,$*) > $(INTERLOCK_LOG) 2>&1; then \
 	  echo "gate enables overlapping$(call grade_label,$*): passed the clock-phase check, but must fail"; exit 1; \
