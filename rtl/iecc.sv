@@ -485,6 +485,7 @@ module iecc
   iecc_rpath u_rpath (
     .clk               (ctl_clk),
     .rst               (ctl_rst),
+    .test_en           (scan_en),
     .quiet_active      (quiet_active),
     .fc_block          (fc_block),
     .ds_rsp_valid      (ds_rsp_valid),

@@ -7,6 +7,7 @@ module iecc_rpath
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_en,
   input  logic                  quiet_active,
   input  logic                  fc_block,
 
@@ -67,14 +68,17 @@ module iecc_rpath
   output logic                  err_write
 );
 
-  // Slot records
-  slot_info_t   info_q [MB_CREDITS];
+  // Slot records, packed so that no tool reads them as a memory whose
+  // write ports are on different clocks
+  slot_info_t [MB_CREDITS-1:0] info_q;
   logic [6:0]   alloc_q;
 
   // Input register
   logic         r1_valid_q;
   logic [255:0] r1_data_q;
   logic [255:0] r2_data_q;
+  logic         r1_data_clk;
+  logic         r2_data_clk;
 
   // Return order
   logic [6:0]   ret_q;
@@ -125,6 +129,7 @@ module iecc_rpath
   logic [255:0] s1_data;
   logic [31:0]  s1_check;
   logic [31:0]  s1_syndrome;
+  logic         s1_clk;
 
   // Decode stage
   logic         s2_valid_q;
@@ -138,6 +143,7 @@ module iecc_rpath
   logic [255:0] s2_corrected;
   logic [3:0]   s2_single;
   logic [3:0]   s2_double;
+  logic         s2_clk;
 
   // Sink stage
   logic         s3_valid_q;
@@ -153,6 +159,7 @@ module iecc_rpath
   logic [3:0]   s3_ue_q;
   logic         s3_to_port;
   logic [3:0]   rmw_low_ue_q;
+  logic         s3_clk;
 
   // Leave stage, the commit registered for its side effects
   logic         leave_valid_q;
@@ -168,6 +175,7 @@ module iecc_rpath
   logic [1:0]   credit_held_q;
   logic [2:0]   credit_due;
   logic         credit_blocked;
+  logic         leave_clk;
 
   // Output port
   logic         out_valid_q;
@@ -177,6 +185,8 @@ module iecc_rpath
   logic         out_last_q;
   logic         out_taken;
   logic         out_free;
+  logic         out_load;
+  logic         out_clk;
 
   // Error log
   logic         log1_valid_q;
@@ -189,6 +199,7 @@ module iecc_rpath
   logic [ID_BITS-1:0] log1_id_q;
   logic [20:0]  log1_stripe;
   logic [25:0]  log1_granule;
+  logic         log1_clk;
   logic         log2_valid_q;
   logic [3:0]   log2_ce_q;
   logic [3:0]   log2_ue_q;
@@ -196,6 +207,7 @@ module iecc_rpath
   logic         log2_beat_q;
   logic         log2_write_q;
   logic [25:0]  log2_granule_q;
+  logic         log2_clk;
 
   // ---------------------------------------------------------------------------
   // Slot records
@@ -209,9 +221,26 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_valid) begin
-      info_q[alloc_q[5:0]] <= slot_info;
+  // One gate per record. The dispatch decision is too late for the gate, so
+  // the gate opens for the record that the next allocation takes and the
+  // register keeps its load condition.
+  for (genvar i = 0; i < MB_CREDITS; i++) begin : g_info
+    logic next_record;
+    logic info_clk;
+
+    assign next_record = alloc_q[5:0] == 6'(i);
+
+    iecc_clk_gate u_info_gate (
+      .clk       (clk),
+      .enable    (next_record),
+      .test_en   (test_en),
+      .gated_clk (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      if (slot_valid && next_record) begin
+        info_q[i] <= slot_info;
+      end
     end
   end
 
@@ -229,16 +258,27 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ds_rsp_valid) begin
-      r1_data_q <= ds_rsp_data;
-    end
+  // Data register gates
+  iecc_clk_gate u_r1_data_gate (
+    .clk       (clk),
+    .enable    (ds_rsp_valid),
+    .test_en   (test_en),
+    .gated_clk (r1_data_clk)
+  );
+
+  iecc_clk_gate u_r2_data_gate (
+    .clk       (clk),
+    .enable    (r1_valid_q),
+    .test_en   (test_en),
+    .gated_clk (r2_data_clk)
+  );
+
+  always_ff @(posedge r1_data_clk) begin
+    r1_data_q <= ds_rsp_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (r1_valid_q) begin
-      r2_data_q <= r1_data_q;
-    end
+  always_ff @(posedge r2_data_clk) begin
+    r2_data_q <= r1_data_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -365,15 +405,20 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_start) begin
-      s1_beat_q  <= issue_beat_q;
-      s1_kind_q  <= issue_info.kind;
-      s1_fast_q  <= issue_fast;
-      s1_entry_q <= issue_info.entry;
-      s1_word_q  <= issue_info.word;
-      s1_tag_q   <= issue_info.tag;
-    end
+  iecc_clk_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (issue_start),
+    .test_en   (test_en),
+    .gated_clk (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_beat_q  <= issue_beat_q;
+    s1_kind_q  <= issue_info.kind;
+    s1_fast_q  <= issue_fast;
+    s1_entry_q <= issue_info.entry;
+    s1_word_q  <= issue_info.word;
+    s1_tag_q   <= issue_info.tag;
   end
 
   // An out-of-range read is zeroed at the output register
@@ -408,16 +453,21 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid_q) begin
-      s2_beat_q     <= s1_beat_q;
-      s2_kind_q     <= s1_kind_q;
-      s2_entry_q    <= s1_entry_q;
-      s2_word_q     <= s1_word_q;
-      s2_tag_q      <= s1_tag_q;
-      s2_data_q     <= s1_data;
-      s2_syndrome_q <= s1_syndrome;
-    end
+  iecc_clk_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s1_valid_q),
+    .test_en   (test_en),
+    .gated_clk (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_beat_q     <= s1_beat_q;
+    s2_kind_q     <= s1_kind_q;
+    s2_entry_q    <= s1_entry_q;
+    s2_word_q     <= s1_word_q;
+    s2_tag_q      <= s1_tag_q;
+    s2_data_q     <= s1_data;
+    s2_syndrome_q <= s1_syndrome;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_decode
@@ -442,19 +492,24 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      s3_beat_q     <= s2_beat_q;
-      s3_kind_q     <= s2_kind_q;
-      s3_entry_q    <= s2_entry_q;
-      s3_word_q     <= s2_word_q;
-      s3_tag_q      <= s2_tag_q;
-      s3_data_q     <= s2_corrected;
-      s3_syndrome_q <= s2_syndrome_q;
-      s3_be_q       <= s2_beat_q ? be_rd_data[63:32] : be_rd_data[31:0];
-      s3_ce_q       <= s2_single;
-      s3_ue_q       <= s2_double;
-    end
+  iecc_clk_gate u_s3_gate (
+    .clk       (clk),
+    .enable    (s2_valid_q),
+    .test_en   (test_en),
+    .gated_clk (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_beat_q     <= s2_beat_q;
+    s3_kind_q     <= s2_kind_q;
+    s3_entry_q    <= s2_entry_q;
+    s3_word_q     <= s2_word_q;
+    s3_tag_q      <= s2_tag_q;
+    s3_data_q     <= s2_corrected;
+    s3_syndrome_q <= s2_syndrome_q;
+    s3_be_q       <= s2_beat_q ? be_rd_data[63:32] : be_rd_data[31:0];
+    s3_ce_q       <= s2_single;
+    s3_ue_q       <= s2_double;
   end
 
   // A read beat that finds the output register full is dropped with every
@@ -496,17 +551,22 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid_q) begin
-      leave_beat_q     <= s3_beat_q;
-      leave_kind_q     <= s3_kind_q;
-      leave_entry_q    <= s3_entry_q;
-      leave_word_q     <= s3_word_q;
-      leave_tag_q      <= s3_tag_q;
-      leave_syndrome_q <= s3_syndrome_q;
-      leave_ce_q       <= s3_ce_q;
-      leave_ue_q       <= s3_ue_q;
-    end
+  iecc_clk_gate u_leave_gate (
+    .clk       (clk),
+    .enable    (s3_valid_q),
+    .test_en   (test_en),
+    .gated_clk (leave_clk)
+  );
+
+  always_ff @(posedge leave_clk) begin
+    leave_beat_q     <= s3_beat_q;
+    leave_kind_q     <= s3_kind_q;
+    leave_entry_q    <= s3_entry_q;
+    leave_word_q     <= s3_word_q;
+    leave_tag_q      <= s3_tag_q;
+    leave_syndrome_q <= s3_syndrome_q;
+    leave_ce_q       <= s3_ce_q;
+    leave_ue_q       <= s3_ue_q;
   end
 
   assign unpin_valid = leave_valid_q & leave_beat_q & (leave_kind_q == KIND_READ);
@@ -547,6 +607,7 @@ module iecc_rpath
   assign us_rsp_valid = out_valid_q & ~rst & ~fc_block;
   assign out_taken    = us_rsp_valid & us_rsp_ready;
   assign out_free     = ~out_valid_q | out_taken;
+  assign out_load     = s3_valid_q & s3_to_port & out_free;
 
   // The status outputs are reset so that they are never unknown
   always_ff @(posedge clk) begin
@@ -554,7 +615,7 @@ module iecc_rpath
       out_valid_q <= 1'b0;
       out_last_q  <= 1'b0;
       out_err_q   <= 2'b00;
-    end else if (s3_valid_q && s3_to_port && out_free) begin
+    end else if (out_load) begin
       out_valid_q <= 1'b1;
       out_last_q  <= s3_beat_q;
       if ((s3_kind_q == KIND_RANGE) || (s3_ue_q != 4'h0)) begin
@@ -569,11 +630,16 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s3_valid_q && s3_to_port && out_free) begin
-      out_data_q <= (s3_kind_q == KIND_RANGE) ? '0 : s3_data_q;
-      out_tag_q  <= s3_tag_q;
-    end
+  iecc_clk_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .test_en   (test_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= (s3_kind_q == KIND_RANGE) ? '0 : s3_data_q;
+    out_tag_q  <= s3_tag_q;
   end
 
   // A read gives its credit back when its second beat is taken upstream, an
@@ -614,16 +680,21 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (leave_valid_q) begin
-      log1_ce_q       <= leave_ce_q;
-      log1_ue_q       <= leave_ue_q;
-      log1_syndrome_q <= leave_syndrome_q;
-      log1_beat_q     <= leave_beat_q;
-      log1_write_q    <= leave_kind_q == KIND_RMW;
-      log1_word_q     <= leave_word_q;
-      log1_id_q       <= tag_id;
-    end
+  iecc_clk_gate u_log1_gate (
+    .clk       (clk),
+    .enable    (leave_valid_q),
+    .test_en   (test_en),
+    .gated_clk (log1_clk)
+  );
+
+  always_ff @(posedge log1_clk) begin
+    log1_ce_q       <= leave_ce_q;
+    log1_ue_q       <= leave_ue_q;
+    log1_syndrome_q <= leave_syndrome_q;
+    log1_beat_q     <= leave_beat_q;
+    log1_write_q    <= leave_kind_q == KIND_RMW;
+    log1_word_q     <= leave_word_q;
+    log1_id_q       <= tag_id;
   end
 
   // G = 28 s + 8 (check column - 28) + check word
@@ -638,15 +709,20 @@ module iecc_rpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (log1_valid_q) begin
-      log2_ce_q       <= log1_ce_q;
-      log2_ue_q       <= log1_ue_q;
-      log2_syndrome_q <= log1_syndrome_q;
-      log2_beat_q     <= log1_beat_q;
-      log2_write_q    <= log1_write_q;
-      log2_granule_q  <= log1_granule;
-    end
+  iecc_clk_gate u_log2_gate (
+    .clk       (clk),
+    .enable    (log1_valid_q),
+    .test_en   (test_en),
+    .gated_clk (log2_clk)
+  );
+
+  always_ff @(posedge log2_clk) begin
+    log2_ce_q       <= log1_ce_q;
+    log2_ue_q       <= log1_ue_q;
+    log2_syndrome_q <= log1_syndrome_q;
+    log2_beat_q     <= log1_beat_q;
+    log2_write_q    <= log1_write_q;
+    log2_granule_q  <= log1_granule;
   end
 
   assign err_ce       = log2_valid_q ? log2_ce_q : 4'h0;
