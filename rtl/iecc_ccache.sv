@@ -75,15 +75,16 @@ module iecc_ccache
   localparam int SET_BITS = $clog2(SETS);
   localparam int TAG_BITS = ID_BITS - SET_BITS;
 
-  // Entry state
-  logic [CC_ENTRIES-1:0] valid_q;
-  logic [CC_ENTRIES-1:0] filled_q;
-  logic [CC_ENTRIES-1:0] pending_q;
-  logic [CC_ENTRIES-1:0] dirty_q;
-  logic [TAG_BITS-1:0]   tag_q [CC_ENTRIES];
-  logic [PIN_BITS-1:0]   pin_q [CC_ENTRIES];
-  logic [1:0]            age_q [CC_ENTRIES];
-  logic [CC_ENTRIES-1:0] pin_zero;
+  // Entry state. The arrays are packed so that no tool reads them as a
+  // memory whose write ports are on different clocks.
+  logic [CC_ENTRIES-1:0]               valid_q;
+  logic [CC_ENTRIES-1:0]               filled_q;
+  logic [CC_ENTRIES-1:0]               pending_q;
+  logic [CC_ENTRIES-1:0]               dirty_q;
+  logic [CC_ENTRIES-1:0][TAG_BITS-1:0] tag_q;
+  logic [CC_ENTRIES-1:0][PIN_BITS-1:0] pin_q;
+  logic [CC_ENTRIES-1:0][1:0]          age_q;
+  logic [CC_ENTRIES-1:0]               pin_zero;
 
   // Lookup
   logic [SET_BITS-1:0]   lookup_set;
@@ -144,6 +145,9 @@ module iecc_ccache
   logic [ENTRY_BITS-1:0] fw_entry_q;
   logic [2:0]            fw_word_q;
   logic [63:0]           fw_q;
+  logic                  f1_clk;
+  logic                  s1_clk;
+  logic                  fw_clk;
 
   // ---------------------------------------------------------------------------
   // Lookup
@@ -233,42 +237,94 @@ module iecc_ccache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_alloc) begin
-      tag_q[entry_select] <= entry_id[ID_BITS-1:SET_BITS];
-    end
-  end
+  // One tag gate per entry. An allocation is decided too late for the gate,
+  // so the gate opens for the selected entry and the register keeps its load
+  // condition.
+  for (genvar e = 0; e < CC_ENTRIES; e++) begin : g_tag
+    logic selected;
+    logic tag_clk;
 
-  // Pins count reads until they commit and writes until their check bytes
-  // are written.
-  for (genvar e = 0; e < CC_ENTRIES; e++) begin : g_pin
-    logic up;
-    logic down_read;
-    logic down_write;
+    assign selected = entry_select == ENTRY_BITS'(e);
 
-    assign up         = entry_touch & (entry_select == ENTRY_BITS'(e));
-    assign down_read  = unpin_valid & (unpin_entry == ENTRY_BITS'(e));
-    assign down_write = upd_grant & (upd_entry == ENTRY_BITS'(e));
+    iecc_clk_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (selected),
+      .test_en   (test_en),
+      .gated_clk (tag_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pin_q[e] <= '0;
-      end else begin
-        pin_q[e] <= pin_q[e] + PIN_BITS'(up) - PIN_BITS'(down_read) - PIN_BITS'(down_write);
+    always_ff @(posedge tag_clk) begin
+      if (entry_alloc && selected) begin
+        tag_q[e] <= entry_id[ID_BITS-1:SET_BITS];
       end
     end
   end
 
-  // True LRU: ages 0 to 3 form a permutation within a set
-  for (genvar e = 0; e < CC_ENTRIES; e++) begin : g_age
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        age_q[e] <= 2'(e % 4);
-      end else if (entry_touch && entry_select[ENTRY_BITS-1:2] == (ENTRY_BITS-2)'(e / 4)) begin
-        if (entry_select[1:0] == 2'(e % 4)) begin
-          age_q[e] <= 2'd0;
-        end else if (age_q[e] < age_q[entry_select]) begin
-          age_q[e] <= age_q[e] + 2'd1;
+  // Pins count reads until they commit and writes until their check bytes
+  // are written. A pin gate serves the four entries of a set, because an
+  // entry's own count is only four flops.
+  for (genvar s = 0; s < SETS; s++) begin : g_pin
+    logic change;
+    logic pin_clk;
+
+    assign change = rst
+                  | (entry_touch & (entry_select[ENTRY_BITS-1:2] == (ENTRY_BITS-2)'(s)))
+                  | (unpin_valid & (unpin_entry[ENTRY_BITS-1:2] == (ENTRY_BITS-2)'(s)))
+                  | (upd_grant & (upd_entry[ENTRY_BITS-1:2] == (ENTRY_BITS-2)'(s)));
+
+    iecc_clk_gate u_pin_gate (
+      .clk       (clk),
+      .enable    (change),
+      .test_en   (test_en),
+      .gated_clk (pin_clk)
+    );
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      localparam int E = 4 * s + w;
+
+      logic up;
+      logic down_read;
+      logic down_write;
+
+      assign up         = entry_touch & (entry_select == ENTRY_BITS'(E));
+      assign down_read  = unpin_valid & (unpin_entry == ENTRY_BITS'(E));
+      assign down_write = upd_grant & (upd_entry == ENTRY_BITS'(E));
+
+      always_ff @(posedge pin_clk) begin
+        if (rst) begin
+          pin_q[E] <= '0;
+        end else begin
+          pin_q[E] <= pin_q[E] + PIN_BITS'(up) - PIN_BITS'(down_read) - PIN_BITS'(down_write);
+        end
+      end
+    end
+  end
+
+  // True LRU: ages 0 to 3 form a permutation within a set, and a touch
+  // rewrites the whole set
+  for (genvar s = 0; s < SETS; s++) begin : g_age
+    logic touch;
+    logic age_clk;
+
+    assign touch = entry_touch & (entry_select[ENTRY_BITS-1:2] == (ENTRY_BITS-2)'(s));
+
+    iecc_clk_gate u_age_gate (
+      .clk       (clk),
+      .enable    (rst | touch),
+      .test_en   (test_en),
+      .gated_clk (age_clk)
+    );
+
+    for (genvar w = 0; w < 4; w++) begin : g_way
+      localparam int E = 4 * s + w;
+
+      always_ff @(posedge age_clk) begin
+        if (rst) begin
+          age_q[E] <= 2'(w);
+        end else if (entry_select[1:0] == 2'(w)) begin
+          age_q[E] <= 2'd0;
+        end else begin
+          age_q[E] <= age_q[E] + 2'(age_q[E] < age_q[entry_select]);
         end
       end
     end
@@ -446,12 +502,17 @@ module iecc_ccache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      f1_entry_q <= fill_entry;
-      f1_beat_q  <= fill_beat;
-      f1_data_q  <= fill_data;
-    end
+  iecc_clk_gate u_f1_gate (
+    .clk       (clk),
+    .enable    (fill_valid),
+    .test_en   (test_en),
+    .gated_clk (f1_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
+    f1_entry_q <= fill_entry;
+    f1_beat_q  <= fill_beat;
+    f1_data_q  <= fill_data;
   end
 
   // ---------------------------------------------------------------------------
@@ -466,11 +527,16 @@ module iecc_ccache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      s1_entry_q <= rd_entry;
-      s1_word_q  <= rd_word;
-    end
+  iecc_clk_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (rd_valid),
+    .test_en   (test_en),
+    .gated_clk (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_entry_q <= rd_entry;
+    s1_word_q  <= rd_word;
   end
 
   // A read in the cycle of a check beat gets the row before the fill, so the
@@ -497,12 +563,17 @@ module iecc_ccache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid_q && s1_forward) begin
-      fw_entry_q <= s1_entry_q;
-      fw_word_q  <= s1_word_q;
-      fw_q       <= s1_merged;
-    end
+  iecc_clk_gate u_fw_gate (
+    .clk       (clk),
+    .enable    (s1_valid_q & s1_forward),
+    .test_en   (test_en),
+    .gated_clk (fw_clk)
+  );
+
+  always_ff @(posedge fw_clk) begin
+    fw_entry_q <= s1_entry_q;
+    fw_word_q  <= s1_word_q;
+    fw_q       <= s1_merged;
   end
 
   // ---------------------------------------------------------------------------
