@@ -542,6 +542,7 @@ module iecc
   iecc_wpath u_wpath (
     .clk               (ctl_clk),
     .rst               (ctl_rst),
+    .test_en           (scan_en),
     .fc_block          (fc_block),
     .quiet_active      (quiet_active),
     .xfer_valid        (xfer_valid),

@@ -7,6 +7,7 @@ module iecc_wpath
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_en,
   input  logic                              fc_block,
   input  logic                              quiet_active,
 
@@ -72,11 +73,18 @@ module iecc_wpath
   logic [31:0]  wb_dirty_q;
   logic [31:0]  low_check_q;
   logic [3:0]   low_touched_q;
+  logic         t1_clk;
+  logic         wb_dirty_load;
+  logic         wb_dirty_clk;
+  logic         low_check_load;
+  logic         low_check_clk;
 
   // Check update
   logic         upd_valid_q;
   logic [$clog2(HAZARD_ENTRIES)-1:0] upd_hazard_q;
   logic [5:0]   upd_slot_q;
+  logic         upd_load;
+  logic         upd_clk;
 
   // Output queue, head is the port register
   logic         head_valid_q;
@@ -89,6 +97,10 @@ module iecc_wpath
   logic [31:0]  skid_wmask_q;
   logic         taken;
   logic         head_free;
+  logic         head_load;
+  logic         head_clk;
+  logic         skid_load;
+  logic         skid_clk;
 
   // ---------------------------------------------------------------------------
   // Issue
@@ -138,10 +150,15 @@ module iecc_wpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      t1_q <= xfer;
-    end
+  iecc_clk_gate u_t1_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .test_en   (test_en),
+    .gated_clk (t1_clk)
+  );
+
+  always_ff @(posedge t1_clk) begin
+    t1_q <= xfer;
   end
 
   assign t1_wbuf  = t1_q.source == SOURCE_WBUF;
@@ -179,42 +196,63 @@ module iecc_wpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t1_valid_q && t1_cache && !t1_q.beat) begin
-      wb_dirty_q <= wb_rd_dirty[63:32];
-    end
+  // First-beat registers
+  assign wb_dirty_load  = t1_valid_q & t1_cache & ~t1_q.beat;
+  assign low_check_load = t1_valid_q & t1_wbuf & ~t1_q.beat;
+
+  iecc_clk_gate u_wb_dirty_gate (
+    .clk       (clk),
+    .enable    (wb_dirty_load),
+    .test_en   (test_en),
+    .gated_clk (wb_dirty_clk)
+  );
+
+  always_ff @(posedge wb_dirty_clk) begin
+    wb_dirty_q <= wb_rd_dirty[63:32];
   end
 
-  always_ff @(posedge clk) begin
-    if (t1_valid_q && t1_wbuf && !t1_q.beat) begin
-      low_check_q   <= t1_check;
-      low_touched_q <= t1_touched;
-    end
+  iecc_clk_gate u_low_check_gate (
+    .clk       (clk),
+    .enable    (low_check_load),
+    .test_en   (test_en),
+    .gated_clk (low_check_clk)
+  );
+
+  always_ff @(posedge low_check_clk) begin
+    low_check_q   <= t1_check;
+    low_touched_q <= t1_touched;
   end
 
   // ---------------------------------------------------------------------------
   // Check update
   // ---------------------------------------------------------------------------
 
+  assign upd_load = t1_valid_q & t1_wbuf & t1_q.beat;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       upd_valid_q <= 1'b0;
-    end else if (t1_valid_q && t1_wbuf && t1_q.beat) begin
+    end else if (upd_load) begin
       upd_valid_q <= 1'b1;
     end else if (upd_ready) begin
       upd_valid_q <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t1_valid_q && t1_wbuf && t1_q.beat) begin
-      upd_entry    <= t1_q.entry;
-      upd_word     <= t1_q.word;
-      upd_data     <= {t1_check, low_check_q};
-      upd_mask     <= {t1_touched, low_touched_q};
-      upd_hazard_q <= t1_q.hazard;
-      upd_slot_q   <= t1_q.slot;
-    end
+  iecc_clk_gate u_upd_gate (
+    .clk       (clk),
+    .enable    (upd_load),
+    .test_en   (test_en),
+    .gated_clk (upd_clk)
+  );
+
+  always_ff @(posedge upd_clk) begin
+    upd_entry    <= t1_q.entry;
+    upd_word     <= t1_q.word;
+    upd_data     <= {t1_check, low_check_q};
+    upd_mask     <= {t1_touched, low_touched_q};
+    upd_hazard_q <= t1_q.hazard;
+    upd_slot_q   <= t1_q.slot;
   end
 
   assign upd_valid   = upd_valid_q;
@@ -242,24 +280,40 @@ module iecc_wpath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free && skid_valid_q) begin
+  // Queue place gates
+  assign head_load = head_free & (skid_valid_q | t1_valid_q);
+  assign skid_load = t1_valid_q & (skid_valid_q | ~head_free);
+
+  iecc_clk_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .test_en   (test_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid_q) begin
       head_cmd_q   <= skid_cmd_q;
       head_wdata_q <= skid_wdata_q;
       head_wmask_q <= skid_wmask_q;
-    end else if (head_free && t1_valid_q) begin
+    end else begin
       head_cmd_q   <= t1_q.command;
       head_wdata_q <= t1_wdata;
       head_wmask_q <= t1_wmask;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t1_valid_q && (skid_valid_q || !head_free)) begin
-      skid_cmd_q   <= t1_q.command;
-      skid_wdata_q <= t1_wdata;
-      skid_wmask_q <= t1_wmask;
-    end
+  iecc_clk_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .test_en   (test_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_cmd_q   <= t1_q.command;
+    skid_wdata_q <= t1_wdata;
+    skid_wmask_q <= t1_wmask;
   end
 
   assign ds_cmd   = head_cmd_q;
