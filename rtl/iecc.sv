@@ -258,6 +258,7 @@ module iecc
   iecc_req_in u_req_in (
     .clk           (ctl_clk),
     .rst           (ctl_rst),
+    .test_en       (scan_en),
     .fc_block      (fc_block),
     .us_req_valid  (us_req_valid),
     .us_req_ready  (us_req_ready),

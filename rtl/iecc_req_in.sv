@@ -7,6 +7,7 @@ module iecc_req_in
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_en,
   input  logic         fc_block,
 
   input  logic         us_req_valid,
@@ -46,12 +47,14 @@ module iecc_req_in
   logic         in_write_q;
   logic [255:0] in_data_q;
   logic [31:0]  in_be_q;
+  logic         in_clk;
 
   logic         second_q;
   logic [5:0]   write_slot_q;
   logic [25:0]  write_index_q;
   logic         low_mixed_q;
   logic         low_any_q;
+  logic         write_clk;
 
   logic         first_beat;
   logic         is_read;
@@ -90,14 +93,19 @@ module iecc_req_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_index_q <= us_req_cmd[25:0];
-      in_tag_q   <= us_req_cmd[39:32];
-      in_write_q <= us_req_cmd[40];
-      in_data_q  <= us_req_data;
-      in_be_q    <= us_req_be;
-    end
+  iecc_clk_gate u_in_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .test_en   (test_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_index_q <= us_req_cmd[25:0];
+    in_tag_q   <= us_req_cmd[39:32];
+    in_write_q <= us_req_cmd[40];
+    in_data_q  <= us_req_data;
+    in_be_q    <= us_req_be;
   end
 
   // ---------------------------------------------------------------------------
@@ -126,13 +134,19 @@ module iecc_req_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (is_write_first) begin
-      write_slot_q  <= next_slot_q;
-      write_index_q <= in_index_q;
-      low_mixed_q   <= beat_mixed;
-      low_any_q     <= |word_any;
-    end
+  // First-beat registers
+  iecc_clk_gate u_write_gate (
+    .clk       (clk),
+    .enable    (is_write_first),
+    .test_en   (test_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_slot_q  <= next_slot_q;
+    write_index_q <= in_index_q;
+    low_mixed_q   <= beat_mixed;
+    low_any_q     <= |word_any;
   end
 
   // ---------------------------------------------------------------------------
