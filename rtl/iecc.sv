@@ -358,6 +358,7 @@ module iecc
   ) u_sched (
     .clk              (ctl_clk),
     .rst              (ctl_rst),
+    .test_en          (scan_en),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .pop              (queue_pop),

@@ -9,6 +9,7 @@ module iecc_sched
 ) (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              test_en,
 
   input  logic                              head_valid,
   input  logic [63:0]                       head_data,
@@ -150,12 +151,12 @@ module iecc_sched
 
   // Hazard table
   logic [HAZARD_ENTRIES-1:0] hazard_valid_q;
-  logic [ENTRY_BITS-1:0]     hazard_entry_q   [HAZARD_ENTRIES];
-  logic [2:0]                hazard_word_q    [HAZARD_ENTRIES];
-  logic [5:0]                hazard_slot_q    [HAZARD_ENTRIES];
-  logic [25:0]               hazard_address_q [HAZARD_ENTRIES];
-  logic [1:0]                hazard_state_q   [HAZARD_ENTRIES];
-  logic [7:0]                hazard_ue_q      [HAZARD_ENTRIES];
+  logic [HAZARD_ENTRIES-1:0][ENTRY_BITS-1:0] hazard_entry_q;
+  logic [HAZARD_ENTRIES-1:0][2:0] hazard_word_q;
+  logic [HAZARD_ENTRIES-1:0][5:0] hazard_slot_q;
+  logic [HAZARD_ENTRIES-1:0][25:0] hazard_address_q;
+  logic [HAZARD_ENTRIES-1:0][1:0] hazard_state_q;
+  logic [HAZARD_ENTRIES-1:0][7:0] hazard_ue_q;
   logic                      hazard_space;
   logic [HB-1:0]             hazard_free;
   logic                      merged_any;
@@ -163,7 +164,9 @@ module iecc_sched
 
   // Job queue and issue
   job_t                  new_job;
-  job_t                  job_q [2];
+  job_t [1:0]            job_q;
+  job_t                  job_next [2];
+  logic [1:0]            job_load;
   logic [1:0]            job_count_q;
   logic                  job_push;
   logic                  job_pop;
@@ -402,19 +405,47 @@ module iecc_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < HAZARD_ENTRIES; i++) begin
-      if (go && takes_hazard && hazard_free == HB'(i)) begin
-        hazard_entry_q[i]   <= entry;
-        hazard_word_q[i]    <= word;
-        hazard_slot_q[i]    <= request.tag[5:0];
-        hazard_address_q[i] <= request.address;
-        hazard_state_q[i]   <= kind_whole ? HAZARD_WRITING : HAZARD_READING;
-        hazard_ue_q[i]      <= '0;
-      end else if (rmw_done_valid && hazard_valid_q[i] && hazard_state_q[i] == HAZARD_READING &&
-                   hazard_slot_q[i] == rmw_done_slot) begin
+  // One gate per entry, and one for its uncorrectable-error bits
+  for (genvar i = 0; i < HAZARD_ENTRIES; i++) begin : g_hazard
+    logic alloc;
+    logic merge;
+    logic alloc_clk;
+    logic ue_clk;
+
+    assign alloc = go & takes_hazard & (hazard_free == HB'(i));
+    assign merge = rmw_done_valid & hazard_valid_q[i] & (hazard_state_q[i] == HAZARD_READING)
+                 & (hazard_slot_q[i] == rmw_done_slot);
+
+    iecc_clk_gate u_hazard_gate (
+      .clk       (clk),
+      .enable    (alloc),
+      .test_en   (test_en),
+      .gated_clk (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      hazard_entry_q[i]   <= entry;
+      hazard_word_q[i]    <= word;
+      hazard_slot_q[i]    <= request.tag[5:0];
+      hazard_address_q[i] <= request.address;
+    end
+
+    iecc_clk_gate u_hazard_ue_gate (
+      .clk       (clk),
+      .enable    (alloc | merge),
+      .test_en   (test_en),
+      .gated_clk (ue_clk)
+    );
+
+    always_ff @(posedge ue_clk) begin
+      hazard_ue_q[i] <= alloc ? 8'h00 : rmw_done_ue;
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc) begin
+        hazard_state_q[i] <= kind_whole ? HAZARD_WRITING : HAZARD_READING;
+      end else if (merge) begin
         hazard_state_q[i] <= HAZARD_MERGED;
-        hazard_ue_q[i]    <= rmw_done_ue;
       end else if (load_rmw && merged_pick == HB'(i)) begin
         hazard_state_q[i] <= HAZARD_WRITING;
       end
@@ -436,14 +467,24 @@ module iecc_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (job_pop) begin
-      job_q[0] <= (job_count_q == 2'd2) ? job_q[1] : new_job;
-    end else if (job_push && job_count_q == 2'd0) begin
-      job_q[0] <= new_job;
-    end
-    if (job_push && (job_count_q - 2'(job_pop)) == 2'd1) begin
-      job_q[1] <= new_job;
+  assign job_load[0] = job_pop | (job_push & (job_count_q == 2'd0));
+  assign job_load[1] = job_push & ((job_count_q - 2'(job_pop)) == 2'd1);
+  assign job_next[0] = (job_count_q == 2'd2) ? job_q[1] : new_job;
+  assign job_next[1] = new_job;
+
+  // One gate per entry
+  for (genvar i = 0; i < 2; i++) begin : g_job
+    logic job_clk;
+
+    iecc_clk_gate u_job_gate (
+      .clk       (clk),
+      .enable    (job_load[i]),
+      .test_en   (test_en),
+      .gated_clk (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job_q[i] <= job_next[i];
     end
   end
 
