@@ -245,7 +245,8 @@ module iecc
     .range_addr   (range_addr),
     .range_write  (range_write),
     .quiet_active (quiet_active),
-    .flush_start  (flush_start)
+    .flush_start  (flush_start),
+    .test_en      (scan_en)
   );
 
   // Chains are stitched after placement

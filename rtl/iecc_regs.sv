@@ -33,7 +33,10 @@ module iecc_regs (
   input  logic [25:0] range_addr,
   input  logic        range_write,
   output logic        quiet_active,
-  output logic        flush_start
+  output logic        flush_start,
+
+  // Scan
+  input  logic        test_en
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h1ECC_0100;
@@ -87,6 +90,7 @@ module iecc_regs (
   logic        irq_ce_en_q;
   logic        irq_ue_en_q;
   logic [15:0] quiet_config_q;
+  logic        quiet_config_clk;
   logic        flush_pending_q;
   logic        flush_sent_q;
   logic [3:0]  clear_pending_q;
@@ -97,7 +101,9 @@ module iecc_regs (
   logic        load;
   logic        complete;
   command_t    command_q;
+  logic        command_clk;
   status_t     mirror_q;
+  logic        mirror_clk;
   logic [3:0]  clear_masked;
   logic        flush_view;
   logic [3:0]  err_status_view;
@@ -113,10 +119,12 @@ module iecc_regs (
   logic        take_q;
   logic        settle_q;
   logic [15:0] cfg_quiet_q;
+  logic        cfg_quiet_clk;
   logic        flush_start_q;
   logic        flush_recent_q;
   logic [3:0]  err_clear_q;
   status_t     snapshot_q;
+  logic        snapshot_clk;
 
   logic [15:0] quiet_count_q;
   logic [16:0] quiet_count_next;
@@ -143,6 +151,10 @@ module iecc_regs (
   logic        overflow;
   logic [16:0] ce_sum;
   logic [16:0] ue_sum;
+  logic        err_log_load;
+  logic        err_log_clk;
+  logic        count_load;
+  logic        count_clk;
 
   logic [3:0]  err_status_q;
   logic        err_write_q;
@@ -195,17 +207,26 @@ module iecc_regs (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      irq_ce_en_q    <= 1'b0;
-      irq_ue_en_q    <= 1'b0;
+      irq_ce_en_q <= 1'b0;
+      irq_ue_en_q <= 1'b0;
+    end else if (write_ctrl) begin
+      irq_ce_en_q <= hwdata[1];
+      irq_ue_en_q <= hwdata[2];
+    end
+  end
+
+  iecc_clk_gate u_quiet_config_gate (
+    .clk       (hclk),
+    .enable    (~hresetn | write_quiet),
+    .test_en   (test_en),
+    .gated_clk (quiet_config_clk)
+  );
+
+  always_ff @(posedge quiet_config_clk) begin
+    if (!hresetn) begin
       quiet_config_q <= QUIET_DEFAULT;
     end else begin
-      if (write_ctrl) begin
-        irq_ce_en_q    <= hwdata[1];
-        irq_ue_en_q    <= hwdata[2];
-      end
-      if (write_quiet) begin
-        quiet_config_q <= hwdata[15:0];
-      end
+      quiet_config_q <= hwdata[15:0];
     end
   end
 
@@ -242,12 +263,17 @@ module iecc_regs (
 
   // The command word has no reset. It changes only while the request is low
   // and acknowledged low, so the ctl_clk side never sees it move.
-  always_ff @(posedge hclk) begin
-    if (load) begin
-      command_q.quiet <= quiet_config_q;
-      command_q.flush <= flush_pending_q;
-      command_q.clear <= clear_pending_q;
-    end
+  iecc_clk_gate u_command_gate (
+    .clk       (hclk),
+    .enable    (load),
+    .test_en   (test_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_q.quiet <= quiet_config_q;
+    command_q.flush <= flush_pending_q;
+    command_q.clear <= clear_pending_q;
   end
 
   // Pending commands wait for the next load, then stay marked as sent until
@@ -276,10 +302,17 @@ module iecc_regs (
   end
 
   // Status mirror, held at reset values while the ctl_clk domain is in reset
-  always_ff @(posedge hclk) begin
+  iecc_clk_gate u_mirror_gate (
+    .clk       (hclk),
+    .enable    (~hresetn | ctl_reset_h | complete),
+    .test_en   (test_en),
+    .gated_clk (mirror_clk)
+  );
+
+  always_ff @(posedge mirror_clk) begin
     if (!hresetn || ctl_reset_h) begin
       mirror_q <= '0;
-    end else if (complete) begin
+    end else begin
       mirror_q <= snapshot_q;
     end
   end
@@ -353,7 +386,6 @@ module iecc_regs (
       ack_c_q        <= 1'b0;
       take_q         <= 1'b0;
       settle_q       <= 1'b0;
-      cfg_quiet_q    <= QUIET_DEFAULT;
       flush_start_q  <= 1'b0;
       flush_recent_q <= 1'b0;
       err_clear_q    <= '0;
@@ -363,9 +395,6 @@ module iecc_regs (
       flush_start_q  <= take & command_q.flush;
       flush_recent_q <= flush_start_q;
       err_clear_q    <= take ? command_q.clear : 4'b0000;
-      if (take) begin
-        cfg_quiet_q <= command_q.quiet;
-      end
       if (settle_q) begin
         ack_c_q <= 1'b1;
       end else if (!request_c) begin
@@ -376,22 +405,42 @@ module iecc_regs (
 
   assign flush_start = flush_start_q;
 
+  iecc_clk_gate u_cfg_quiet_gate (
+    .clk       (ctl_clk),
+    .enable    (ctl_rst | take),
+    .test_en   (test_en),
+    .gated_clk (cfg_quiet_clk)
+  );
+
+  always_ff @(posedge cfg_quiet_clk) begin
+    if (ctl_rst) begin
+      cfg_quiet_q <= QUIET_DEFAULT;
+    end else begin
+      cfg_quiet_q <= command_q.quiet;
+    end
+  end
+
   // The status word has no reset. It is read by hclk only while the
   // acknowledge is high, and it is always captured before that.
-  always_ff @(posedge ctl_clk) begin
-    if (settle_q) begin
-      snapshot_q.flush_busy   <= flush_busy | flush_start_q | flush_recent_q;
-      snapshot_q.quiet        <= quiet_run_q;
-      snapshot_q.rate_lo      <= rate_lo;
-      snapshot_q.err_status   <= err_status_q;
-      snapshot_q.err_write    <= err_write_q;
-      snapshot_q.err_addr     <= err_addr_q;
-      snapshot_q.err_type     <= err_type_q;
-      snapshot_q.err_word     <= err_word_q;
-      snapshot_q.err_syndrome <= err_syndrome_q;
-      snapshot_q.ce_count     <= ce_count_q;
-      snapshot_q.ue_count     <= ue_count_q;
-    end
+  iecc_clk_gate u_snapshot_gate (
+    .clk       (ctl_clk),
+    .enable    (settle_q),
+    .test_en   (test_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_q.flush_busy   <= flush_busy | flush_start_q | flush_recent_q;
+    snapshot_q.quiet        <= quiet_run_q;
+    snapshot_q.rate_lo      <= rate_lo;
+    snapshot_q.err_status   <= err_status_q;
+    snapshot_q.err_write    <= err_write_q;
+    snapshot_q.err_addr     <= err_addr_q;
+    snapshot_q.err_type     <= err_type_q;
+    snapshot_q.err_word     <= err_word_q;
+    snapshot_q.err_syndrome <= err_syndrome_q;
+    snapshot_q.ce_count     <= ce_count_q;
+    snapshot_q.ue_count     <= ue_count_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -476,20 +525,29 @@ module iecc_regs (
     end
   end
 
-  always_ff @(posedge ctl_clk) begin
+  assign err_log_load = log_empty & (decode_error | range_valid_q);
+
+  iecc_clk_gate u_err_log_gate (
+    .clk       (ctl_clk),
+    .enable    (ctl_rst | err_log_load),
+    .test_en   (test_en),
+    .gated_clk (err_log_clk)
+  );
+
+  always_ff @(posedge err_log_clk) begin
     if (ctl_rst) begin
       err_write_q    <= 1'b0;
       err_addr_q     <= '0;
       err_type_q     <= 2'b00;
       err_word_q     <= '0;
       err_syndrome_q <= '0;
-    end else if (log_empty && decode_error) begin
+    end else if (decode_error) begin
       err_write_q    <= event_write_q;
       err_addr_q     <= event_addr_q;
       err_type_q     <= event_ue_q[first_word] ? 2'b10 : 2'b01;
       err_word_q     <= {event_beat_q, first_word};
       err_syndrome_q <= event_syndrome_q[8*first_word +: 8];
-    end else if (log_empty && range_valid_q) begin
+    end else begin
       err_write_q    <= range_write_q;
       err_addr_q     <= range_addr_q;
       err_type_q     <= 2'b11;
@@ -502,7 +560,17 @@ module iecc_regs (
   assign ce_sum = (err_clear_q[0] ? 17'd0 : {1'b0, ce_count_q}) + 17'(ce_words);
   assign ue_sum = (err_clear_q[1] ? 17'd0 : {1'b0, ue_count_q}) + 17'(ue_words) + 17'(range_valid_q);
 
-  always_ff @(posedge ctl_clk) begin
+  // A counter changes only on an error or a clear, so its gate opens on those alone
+  assign count_load = (|err_clear_q[1:0]) | decode_error | range_valid_q;
+
+  iecc_clk_gate u_count_gate (
+    .clk       (ctl_clk),
+    .enable    (ctl_rst | count_load),
+    .test_en   (test_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (ctl_rst) begin
       ce_count_q <= '0;
       ue_count_q <= '0;

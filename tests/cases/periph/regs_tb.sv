@@ -80,7 +80,8 @@ module regs_tb;
     .range_addr   (range_addr),
     .range_write  (range_write),
     .quiet_active (quiet_active),
-    .flush_start  (flush_start)
+    .flush_start  (flush_start),
+    .test_en      (1'b0)
   );
 
   always #1.25 hclk = ~hclk;
