@@ -26,8 +26,10 @@ module iecc_req_queue
   logic [63:0] read_data;
 
   logic [1:0]  held_q;
-  logic [63:0] hold_q [2];
+  logic [1:0][63:0] hold_q;
   logic [1:0]  held_after_pop;
+  logic [1:0]  hold_load;
+  logic [63:0] hold_next [2];
 
   // ---------------------------------------------------------------------------
   // Macro
@@ -83,14 +85,24 @@ module iecc_req_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      hold_q[0] <= (held_q == 2'd2) ? hold_q[1] : read_data;
-    end else if (held_q == 2'd0) begin
-      hold_q[0] <= read_data;
-    end
-    if (read_pending_q && held_after_pop == 2'd1) begin
-      hold_q[1] <= read_data;
+  assign hold_load[0] = pop | (held_q == 2'd0);
+  assign hold_load[1] = read_pending_q & (held_after_pop == 2'd1);
+  assign hold_next[0] = (held_q == 2'd2) ? hold_q[1] : read_data;
+  assign hold_next[1] = read_data;
+
+  // One gate per place
+  for (genvar i = 0; i < 2; i++) begin : g_hold
+    logic hold_clk;
+
+    iecc_clk_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (hold_load[i]),
+      .test_en   (test_en),
+      .gated_clk (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_q[i] <= hold_next[i];
     end
   end
 
