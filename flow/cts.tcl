@@ -114,7 +114,9 @@ if {$missing > $port_trim_reserve} {
     estimate_parasitics -placement
     lassign [port_latency_figures $registers slow_func_hi] one
     set step  [expr {max(1.0, $one - $mean)}]
-    set count [expr {int(round($missing / $step))}]
+    # Rounded down, so that the extracted mean lands below the centre and
+    # the timing ECO's trim, which can only slow the root, reaches it.
+    set count [expr {max(1, int(floor($missing / $step)))}]
     puts [format "root delay: %.1f ps short, %.1f ps a buffer, %d buffers" $missing $step $count]
     if {$count > 1} {
         insert_root_delay [expr {$count - 1}]
