@@ -200,9 +200,10 @@ Units
 
 The units are listed in the following table in data-flow order. The planned
 cells are the plan's estimates for CC_ENTRIES = 64, scan included. The
-synthesized cells are counted in a synthesis of the current RTL at the slow
-corner, with the settings of the flow and each unit kept as a module, before
-scan, clock tree and repair. Macros are not counted as cells.
+synthesized cells are counted in a synthesis of the RTL frozen for release 1.0
+(section 4.3) at the slow corner, with the settings of the flow and each unit
+kept as a module, before scan, clock tree and repair. Macros are not counted
+as cells.
 
 =====================  ==============================================  ======================  =======  ===========
 Module                 Function                                        Macros                  Planned  Synthesized
@@ -245,6 +246,10 @@ synthesis with the units kept as modules       35,709  15
 synthesis, flat                                35,004  15
 placed, release 1.0                            41,725  15
 placed, release 1.1, with 416 spare cells      42,033  15
+synthesis, flat, release 2.0                   35,420  15
+placed, release 2.0 (run L21)                  42,246  15
+synthesis, flat, gated RTL of release 2.1      30,161  15
+placed, release 2.1 (trial L25)                39,153  15
 =============================================  ======  ======
 
 The macro instances have fixed names, because the floorplan script finds them
@@ -308,7 +313,7 @@ victim first, then issues its data read and check read back to back in one
 open row. A whole-word write issues a masked data write and updates its check
 bytes in the cache. A partial write is a read-modify-write. The hazard and
 pinning rules are stated in the Interface specification, section 9, and the
-model-checked protocol in section 8 of this document.
+model-checked protocol in section 9 of this document.
 
 Check cache
 -----------
@@ -527,11 +532,18 @@ input and enable are tied. Cells and nets are named spare_UNIT_N_KIND
 A metal-only patch uses the cluster nearest the logic that it changes. The
 inputs of the chosen gates are cut from the tie net and joined to the nets of
 the patch, and the gate outputs drive the loads that the patch moves, all in
-the layers from M1 up; the cells and their places stay. A spare flop gets its
-clock from the nearest leaf of the ctl_clk tree and, where it joins a chain,
-its scan input and enable from its neighbours. The patch is routed on the
-routed database with the unchanged nets held, and signed off with a
-configuration that freezes the base layers.
+the layers from M1 up; the cells and their places stay. A spare flop takes its
+clock from the nearest ungated leaf of the ctl_clk tree, so that it is clocked
+in every cycle, and, where it joins a chain, its scan input and enable from
+its neighbours. A leaf is a tree buffer that clocks registers, and it is gated
+if a clock gate other than those of the clock mux lies between it and the
+root, as the register clock gates of section 7 do. The project's floorplan
+check names the nearest ungated leaf of every spare flop, and its log lists
+each spare flop with that leaf and the distance to it. The check fails if a
+spare flop has no ungated leaf within 40 um, or if a spare flop that a patch
+uses is not clocked from an ungated leaf. The patch is routed on the routed
+database with the unchanged nets held, and signed off with a configuration
+that freezes the base layers.
 
 Metal patch of release 1.2
 --------------------------
@@ -582,8 +594,9 @@ Clock tree
 ==========
 
 ctl_clk has one tree from the mux output at the centre of the die. It serves
-about 7,900 flops and the 30 gated macro clock pins. The budget from either
-PLL pin to the port registers is given in the following table.
+about 7,900 flops, most of them through the register clock gates of section 7,
+and the 30 gated macro clock pins. The budget from either PLL pin to the port
+registers is given in the following table.
 
 =====================================================  ========
 Segment                                                Delay
@@ -611,10 +624,11 @@ with a double-width, double-spacing rule on its trunk. A trial tree checks
 insertion before RTL freeze. Where the tree reaches the port registers before
 320 ps, delay buffers between the mux output and the tree root make up the
 difference. They sit behind the mux, so they add the same delay from ck_hi and
-from ck_lo. Each macro clock pin sits behind its own ICG, which is a sink of
-the tree and is balanced with the flops. The macros may be clocked up to 30 ps
-ahead of their driving flops within the skew limit to reduce hold repair. hclk
-has a small tree of its own from the south centre.
+from ck_lo. Section 6.1 gives how their delay is set. Each macro clock pin
+sits behind its own ICG, which is a sink of the tree and is balanced with the
+flops. The macros may be clocked up to 30 ps ahead of their driving flops
+within the skew limit to reduce hold repair. hclk has a small tree of its own
+from the south centre.
 
 The project's clock-tree check was run on the first tree built for the design,
 from RTL that was not yet final, with placement parasitics. It met every
@@ -634,6 +648,55 @@ port registers                         295..345 ps  331.7..341.0  330.9..340.2
 The latest sinks are macro clock pins, 5.5 ps inside the limit, so that limit
 is the one to watch as the design grows. The tree serves about 8,000 flops
 rather than the 11,000 first estimated.
+
+Port-register centring
+----------------------
+
+The controller core balances against the port registers, so they are centred
+on the extracted, routed tree rather than on the placement estimate. At SS, in
+FUNC_HI and in FUNC_LO, their mean arrival from the PLL pin must lie within
+320 +/- 5 ps, and every port register must lie at least 10 ps inside the
+specification's band of 320 +/- 25 ps, that is between 305 and 335 ps. The
+margins leave room for later changes of the tree, and the project's clock-tree
+check judges both on the final layout.
+
+The root delay is set in two steps. On release 2.0's layout the extracted tree
+reached the port registers about 11 ps earlier than the placement estimate, so
+the tree stage aims at 326 ps on the estimate, which is 11 ps above 320 ps
+less a reserve of 5 ps. It inserts one delay buffer, measures the step that it
+gives and adds as many more as the rest needs. After detailed routing, the
+timing ECO extracts the layout and trims the root delay before its setup pass
+and its hold repair in all three modes. It gives root delay buffers a slower
+threshold voltage (LVT or RVT in place of SLVT). A buffer keeps its footprint,
+pins and wires, so the clock nets keep their routes and parasitics. Of all
+combinations of thresholds, the ECO takes the one with the largest least
+margin in both modes, counting the margin of the mean to 320 +/- 5 ps and
+those of the earliest and the latest port register to 305 and 335 ps. A trim
+can only add delay, which is why the tree stage aims below the centre.
+
+The trim comes before hold repair because the root delay buffers follow the
+OR3 of the clock mux, which scan_clk passes as well, while the hclk tree has a
+root of its own. A change of the root delay therefore moves every ctl_clk sink
+against every hclk sink in SCAN_SHIFT, where the shift paths between the two
+trees are timed from one scan_clk (section 6.2). One delay buffer moves the
+ctl_clk sinks by about 15 ps at SS and about 7 ps at FF, enough to take those
+paths below the 10 ps hold margin if the buffer went in after their repair.
+After any later change of the clock tree or the root delay, hold is checked
+again at FF in all three modes.
+
+On trial L25, a layout of the gated RTL, the centring gave the figures of
+the following table at SS. The trim turned one of the five delay buffers to
+RVT and raised the least margin from -6.5 to +1.8 ps.
+
+=======================================  ==========  ==============  ==========  ==============
+Port registers at SS (ps)                FUNC_HI     FUNC_HI         FUNC_LO     FUNC_LO
+                                         mean        range           mean        range
+=======================================  ==========  ==============  ==========  ==============
+target                                   320 +/- 5   305 to 335      320 +/- 5   305 to 335
+timing ECO, extracted, before the trim   309.8       301.5 to 324.8  308.5       300.2 to 323.5
+timing ECO, after the trim               318.1       309.8 to 333.1  316.8       308.5 to 331.8
+clock-tree check, final layout           320.8       312.6 to 334.7  319.5       311.2 to 333.4
+=======================================  ==========  ==============  ==========  ==============
 
 Hold repair
 -----------
@@ -682,6 +745,200 @@ ctl_clk trees are timed in SCAN_SHIFT from one scan_clk, with the two trees'
 insertion difference as skew.
 
 
+Register clock gates
+====================
+
+Release 2.1 gates the clocks of register banks to lower the power of release
+2.0, and keeps the function, outline, pins and both speed grades of release
+2.0. In release 2.0 only the 30 macro clock pins are gated, and the flip-flops
+and the clock tree take most of the power outside the macros (section 8).
+Release 2.1 aims at power outside the macros at LPDDR5X-8533 at least 30%
+below that of release 2.0, and at a block power below that of release 2.0 at
+each grade.
+
+Rule
+----
+
+A register bank that holds its value in most cycles gets one clock gate, an
+instance of the clock-gate wrapper iecc_clk_gate in the unit that owns the
+bank. The wrapper holds an ICG whose test enable is scan_en, so in
+SCAN_SHIFT every gate is open, every flop behind a gate shifts and the 16
+chains keep their flops. In capture the gates follow their functional
+enables. Every bank holds the value of release 2.0 in every cycle.
+
+The enable of a gate is the exact load condition of its bank and takes the
+place of the load multiplexer, so a gate that opens too often changes what
+the bank holds and not only its power. Where the exact condition reaches the
+gate too late at 0.9375 ns, the gate takes an earlier condition that covers
+it, and the bank keeps its load multiplexer (section 7.3). Covering enables
+are used for timing alone. A bank with a synchronous reset has the reset in
+its enable, so that its gate is open while the reset is asserted.
+
+The clock mux and its select logic, the reset synchronizers and the crossing
+synchronizers are not gated, because they must see every edge of their
+clocks. Registers that load in most cycles and banks of fewer than eight
+flops stay ungated as well (section 7.4). The arrays info_q, tag_q, pin_q
+and age_q of u_rpath and u_ccache, the hazard arrays and job_q of u_sched
+and hold_q of u_req_queue are packed, so that each entry can sit on its own
+gated clock. Only the flat names of their flops change.
+
+The gates are nodes of the clock tree, between its buffers and the flops of
+their banks. The tree builder counts the delay through each gate, and every
+flop behind a gate is a sink under the insertion and skew limits of section 6.
+
+An enable is timed at the clock pin of its gate, which the clock reaches
+earlier than the bank's flops by the delay of the gate and of the tree below
+it. An enable from deep logic therefore has that much less of the period than
+a D input has, and the covering enables are the fix where that is too little.
+Hold at an enable is checked like hold at any other end. A clock gate whose
+test enable is held at 1 by case analysis passes no clock in static timing, so
+the flow's own shift scenes read the SCAN_SHIFT constraints with scan_en left
+free. The registers behind gates are then timed in shift and get their hold
+repair. The sign-off SCAN_SHIFT mode holds scan_en at 1.
+
+Gated banks
+-----------
+
+The 207 register clock gates serve about 6,990 of the 8,081 registers, with
+204 gates on ctl_clk and 3 on hclk. Together with the 30 macro clock gates
+and the two ICGs of the clock mux, the netlist holds 239 ICGs. The gated
+banks are given in the following table, with their flops counted in the RTL.
+An index in a gate name is that of a generate loop (i for a record, place or
+hazard entry, e for a cache entry, s for a set). A bank marked in the reset
+column has a synchronous reset in its enable.
+
+===========  ========================  ======  ============================  ================================  ========  =====
+Unit         Bank                      Flops   Gate                          Enable                            Enable    Reset
+                                                                                                               kind
+===========  ========================  ======  ============================  ================================  ========  =====
+u_rpath      info_q, one gate per      1,280   g_info[i].u_info_gate         alloc_q[5:0] == i                 covering  no
+             record
+u_rpath      r1_data_q                 256     u_r1_data_gate                ds_rsp_valid                      exact     no
+u_rpath      r2_data_q                 256     u_r2_data_gate                r1_valid_q                        exact     no
+u_rpath      s1 stage: beat, kind,     21      u_s1_gate                     issue_start                       exact     no
+             fast, entry, word, tag
+u_rpath      s2 stage: data, syndrome  308     u_s2_gate                     s1_valid_q                        exact     no
+             and tags
+u_rpath      s3 stage: data,           348     u_s3_gate                     s2_valid_q                        exact     no
+             syndrome, byte enables,
+             error bits and tags
+u_rpath      leave stage: tags,        60      u_leave_gate                  s3_valid_q                        exact     no
+             syndrome and error bits
+u_rpath      out_data_q, out_tag_q     264     u_out_gate                    out_load, that is s3_valid_q &    exact     no
+                                                                             s3_to_port & out_free
+u_rpath      error log, stage 1        68      u_log1_gate                   leave_valid_q                     exact     no
+u_rpath      error log, stage 2        68      u_log2_gate                   log1_valid_q                      exact     no
+u_ccache     tag_q, one gate per       1,216   g_tag[e].u_tag_gate           entry_select == e                 covering  no
+             entry
+u_ccache     pin_q, one gate per set   256     g_pin[s].u_pin_gate           rst, or a touch, an unpin or a    exact     yes
+             of four entries                                                 check-byte update in set s
+u_ccache     age_q, one gate per set   128     g_age[s].u_age_gate           rst, or a touch in set s          exact     yes
+u_ccache     f1_entry_q, f1_beat_q,    263     u_f1_gate                     fill_valid                        exact     no
+             f1_data_q
+u_ccache     s1_entry_q, s1_word_q     9       u_s1_gate                     rd_valid                          exact     no
+u_ccache     fw_entry_q, fw_word_q,    73      u_fw_gate                     s1_valid_q & s1_forward           exact     no
+             fw_q
+u_wpath      t1_q                      56      u_t1_gate                     issue, that is xfer_valid &       exact     no
+                                                                             xfer_ready
+u_wpath      wb_dirty_q                32      u_wb_dirty_gate               t1_valid_q & t1_cache &           exact     no
+                                                                             ~t1_q.beat
+u_wpath      low_check_q,              36      u_low_check_gate              t1_valid_q & t1_wbuf &            exact     no
+             low_touched_q                                                   ~t1_q.beat
+u_wpath      upd_entry, upd_word,      90      u_upd_gate                    t1_valid_q & t1_wbuf & t1_q.beat  exact     no
+             upd_data, upd_mask,
+             upd_hazard_q, upd_slot_q
+u_wpath      head_cmd_q,               315     u_head_gate                   head_free & (skid_valid_q |       exact     no
+             head_wdata_q,                                                   t1_valid_q)
+             head_wmask_q
+u_wpath      skid_cmd_q,               315     u_skid_gate                   t1_valid_q & (skid_valid_q |      exact     no
+             skid_wdata_q,                                                   ~head_free)
+             skid_wmask_q
+u_req_in     in_index_q, in_tag_q,     323     u_in_gate                     accept, that is us_req_valid &    exact     no
+             in_write_q, in_data_q,                                          us_req_ready
+             in_be_q
+u_req_in     write_slot_q,             34      u_write_gate                  is_write_first                    exact     no
+             write_index_q,
+             low_mixed_q, low_any_q
+u_sched      hazard_entry_q,           8 x 41  g_hazard[i].u_hazard_gate     go & takes_hazard & (hazard_free  exact     no
+             hazard_word_q,                                                  == i)
+             hazard_slot_q,
+             hazard_address_q of
+             entry i
+u_sched      hazard_ue_q of entry i    8 x 8   g_hazard[i].u_hazard_ue_gate  allocation of entry i, or its     exact     no
+                                                                             read-modify-write read
+                                                                             completing
+u_sched      job_q, per place          2 x 82  g_job[i].u_job_gate           place 0: a pop, or a push into    exact     no
+                                                                             an empty queue. Place 1: a push
+                                                                             that lands in place 1
+u_req_queue  hold_q, per place         2 x 38  g_hold[i].u_hold_gate         place 0: a pop, or no place       exact     no
+                                                                             held. Place 1: a read returning
+                                                                             while one place stays held after
+                                                                             the pop
+u_regs       quiet_config_q, on hclk   16      u_quiet_config_gate           ~hresetn | write_quiet            exact     yes
+u_regs       command_q, on hclk        21      u_command_gate                load, once in every round of the  exact     no
+                                                                             handshake
+u_regs       mirror_q, on hclk         79      u_mirror_gate                 ~hresetn | ctl_reset_h |          exact     yes
+                                                                             complete
+u_regs       cfg_quiet_q               16      u_cfg_quiet_gate              ctl_rst | take                    exact     yes
+u_regs       snapshot_q                79      u_snapshot_gate               settle_q                          exact     no
+u_regs       err_write_q, err_addr_q,  40      u_err_log_gate                ctl_rst | (log_empty &            exact     yes
+             err_type_q, err_word_q,                                         (decode_error | range_valid_q))
+             err_syndrome_q
+u_regs       ce_count_q, ue_count_q    32      u_count_gate                  ctl_rst, a clear of either        exact     yes
+                                                                             counter, decode_error or
+                                                                             range_valid_q
+===========  ========================  ======  ============================  ================================  ========  =====
+
+
+Covering enables
+----------------
+
+Two banks take a covering enable, because in a synthesis of the gated RTL
+their exact enable, the allocation decided in the same cycle, reached the gate
+too late. Each gate opens in every cycle in which its record or entry is the
+one that an allocation would take, and the register keeps its load condition,
+as the following table gives. A mutant that holds the kept condition of info_q
+at 1 writes only the record that the next allocation takes, which is not in
+use, so it changes the power alone and the testbench cannot catch it.
+
+================  ================================  ============================  ==============
+Bank              Gate enable                       Load condition kept           Exact enable
+                                                                                  at the gate
+================  ================================  ============================  ==============
+u_rpath/info_q    alloc_q[5:0] == i, whether or     slot_valid & next_record      -31.8 ps
+                  not a record is allocated
+u_ccache/tag_q    entry_select == e, whether or     entry_alloc & selected        -53.7 ps
+                  not the entry is allocated
+================  ================================  ============================  ==============
+
+Ungated registers
+-----------------
+
+The larger groups of registers that stay ungated are given in the following
+table, with the reason for each. Loads are counted over the cycles of the
+testbench's workload run.
+
+===========  ==================================  =======  ================================================
+Unit         Registers                           Flops    Reason
+===========  ==================================  =======  ================================================
+u_clk_ctrl   mux select, rate-change handshake   29       must see every edge of their clocks
+             and synchronizer flops
+u_mapper     stage registers st1 to st3          256      load in every cycle, and their inputs change
+                                                          while in_valid is 0, so a gate on the valid
+                                                          would change what they hold
+u_sched      cur_q                               82       loads in 58.6% of the workload run's cycles
+u_sched      lookup registers, hit4_q to id_q    70       load in 56.9% of the workload run's cycles
+u_ccache     valid_q, filled_q, pending_q,       4 x 64   one flop per entry with a load condition of its
+             dirty_q                                      own, so a gate would serve one flop
+u_regs       event registers (event_addr_q,      68       load in every cycle
+             event_syndrome_q and the rest)
+u_regs       range_addr_q, range_write_q         27       follow the head of the request queue in every
+                                                          cycle
+u_regs       quiet_count_q, quiet_run_q          17       time the quiet period after a reset, as part of
+                                                          the reset logic
+===========  ==================================  =======  ================================================
+
+
 Power grid
 ==========
 
@@ -701,27 +958,45 @@ M6     horizontal  0.288 um  5.4 um     core straps
 M7     vertical    0.544 um  10.8 um    straps and block supply pins
 =====  ==========  ========  =========  =================================
 
-The power estimate is given in the following table. The macro figures rest on
-the macros' typical-only model and are estimates.
+The power of the block by kind of cell is given in mW in the following table.
+It is the sign-off power check in FUNC_HI at TT (0.7 V) with the activity of
+the testbench's workload run, summed by make power-breakdown. Release 2.0's
+figures come from its sign-off runs F11 and G3 on its layout L21, and release
+2.1's from the power check P25 of trial L25, a layout of the gated RTL, at
+LPDDR5X-8533 only. Release 2.1 at the base grade is not measured yet. The
+fixed macro figures are the 1.6 and 0.9 mW per macro of the specification's
+limits, scaled to 1.83 and 1.03 mW at LPDDR5X-8533 (section Faster speed grade
+(LPDDR5X-8533)), and the Liberty figures are what the macros' own views add.
+The macro figures, and the block totals with them, rest on the macros'
+typical-only views and are estimates. A change in parentheses is against
+release 2.0 at the same grade.
 
-===================================================  ========
-Item                                                 Power
-===================================================  ========
-logic and clock tree                                 38 mW
-macros, 12 x 1.6 mW + 3 x 0.9 mW                     21.9 mW
-gated macro clock energy (1.345 pJ per clock edge)   about 20 mW
-total at 0.7 V                                       about 80 mW
-===================================================  ========
+======================  ======  ======  ======  ======  ============  ============
+\                       Release 2.0             Release 2.1
+----------------------  ----------------------  ----------------------------------
+Kind                    Cells   7500    8533    Cells   7500          8533
+======================  ======  ======  ======  ======  ============  ============
+layout or run           L21     F11     G3      L25     not measured  P25
+                                                        yet
+flip-flops              8,113   9.28    10.53   8,113   \-            3.21
+clock gates             32      0.02    0.02    239     \-            0.23
+clock tree              420     4.09    4.64    396     \-            2.45
+hold buffers            2,655   0.22    0.25    5,099   \-            0.43
+other logic             31,026  1.65    1.87    25,306  \-            1.29
+outside the macros              15.26   17.31           \-            7.60 (-56%)
+macros, Liberty views   15      10.44   11.58   15      \-            11.58
+macros, fixed figures           21.90   25.05           \-            25.05
+whole block                     47.60   53.94           \-            44.23 (-18%)
+======================  ======  ======  ======  ======  ============  ============
 
 An ungated macro clock pin costs 1.345 pJ x 2 x 937.5 MHz = 2.5 mW, or 76 mW
 for all 30, which is why the macro clocks are gated. The specification's limit
-is a static drop of 2% per rail, 14 mV at 0.7 V. At 80 mW the supply current
-is about 114 mA, so the grid resistance from the M7 pins to the farthest cell
-must stay under about 0.12 ohm on each rail. The strap pitches are set from
-the workload's power once the testbench gives its activity. The drop of the
-chip's own grid adds to the block's, so the 2% is the block's share of the
-chip's budget.
-
+is a static drop of 2% per rail, 14 mV at 0.7 V. The largest power of the
+table, 53.9 mW, draws about 77 mA at 0.7 V, so the grid resistance from the
+M7 pins to the farthest cell must stay under about 0.18 ohm on each rail.
+The grid of release 2.0 kept the drop on VDD at 5.4 mV (0.77%) in run G3,
+which is about 0.07 ohm at that current. The drop of the chip's own grid adds
+to the block's, so the 2% is the block's share of the chip's budget.
 
 Verification
 ============
@@ -777,7 +1052,7 @@ The check-cache and read-modify-write protocol is model-checked in Murphi
 before the scheduler and cache RTL is written. One model covers the messages
 and one the scheduler pipeline cycle by cycle. Both check data, order,
 ownership of check bytes and deadlock at the smallest size at which requests
-collide. Their results are given in section 8.2.
+collide. Their results are given in section 9.2.
 
 Testbench results
 -----------------
@@ -888,7 +1163,7 @@ outputs after reset. The results so far are the following.
   no phase shorter than 533 ps (a phase of ck_hi) across 24 rate changes.
 * The clock-tree check passed on the first tree, with the figures of section
   6.
-* The scan-shift check passed on the first stitched placement (section 9).
+* The scan-shift check passed on the first stitched placement (section 10).
 * The SLVT share was 0.6% of the cells in the first synthesis, which was made
   before the RTL was complete.
 * The four-state check failed on the RTL, because us_rsp_last and us_rsp_err
@@ -901,13 +1176,14 @@ Test
 
 There are 16 scan chains, and no chain mixes the ctl_clk and hclk trees. The
 mux select flops and the reset synchronizers are not scanned. Clock gates are
-ICG cells whose SE is scan_en. Scan flops are swapped in after the floorplan
-and stitched by location after global placement. A shift simulation flushes
-every chain. The project's scan-shift check, run on the first stitched
-placement of the design, found 16 chains (15 of 526 or 527 flops on ctl_clk,
-one of 148 flops on hclk) and shifted each of them with no mismatch. The 29
-flops left off the chains are the mux select, handshake, reset synchronizer
-and synchronizer flops of the clock control, as intended.
+ICG cells whose SE is scan_en, so the register clock gates of section 7 are
+open in shift and every flop behind them shifts. Scan flops are swapped in
+after the floorplan and stitched by location after global placement. A shift
+simulation flushes every chain. The project's scan-shift check, run on the
+first stitched placement of the design, found 16 chains (15 of 526 or 527
+flops on ctl_clk, one of 148 flops on hclk) and shifted each of them with no
+mismatch. The 29 flops left off the chains are the mux select, handshake,
+reset synchronizer and synchronizer flops of the clock control, as intended.
 
 
 Faster speed grade (LPDDR5X-8533)
