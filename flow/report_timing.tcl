@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/shift_case.tcl
 
 set_thread_count $thread_count
 
@@ -29,7 +30,11 @@ read_spef $spef
 # The port budgets find their reference register from the extracted clock
 # arrivals, and the ports' loads take effect once the parasitics are read again.
 set ::clock_tree_built 1
-read_sdc $sdc
+if {$mode eq "SCAN_SHIFT"} {
+    read_shift_sdc $sdc
+} else {
+    read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $spef
 
