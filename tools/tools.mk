@@ -156,7 +156,7 @@ REPORT_FILES   := $(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(for
                     $(FLOW_OUT)/final/timing_$(mode)_$(corner)$(call grade_suffix,$(grade)).txt)))
 
 define timing_report
-$(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/shift_case.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	IECC_GRADE=$(3) REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DEF=$(FLOW_OUT)/final/iecc.def REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef \
 	  REPORT_OUT=$$@ FLOW_THREADS=2 openroad -exit -no_init -no_splash -threads 2 flow/report_timing.tcl \
 	  > $(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).log 2>&1 \
@@ -166,7 +166,7 @@ endef
 $(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
   $(eval $(call timing_report,$(mode),$(corner),$(grade))))))
 
-$(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/shift_case.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	@$(MAKE) --no-print-directory -j 6 $(REPORT_FILES)
 	@for file in $(REPORT_FILES); do head -1 $$file; done > $@
 	@cat $@
@@ -233,7 +233,7 @@ views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing
 # only when its content changes.
 $(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
 	@mkdir -p $(@D)
-	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
+	@{ md5sum flow/views.tcl flow/shift_case.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define views_timing_stamp
