@@ -549,3 +549,206 @@ other forbids. It checked the macro read path, which keeps about 600 ps after
 clock-to-output, uncertainty and derate at 0.9375 ns. It scaled the static
 IR-drop estimate of 0.68% at the base grade to about 0.77% at the faster
 clock, and it checked hold at FF, which does not depend on the period.
+
+
+Power recovery
+==============
+
+Release 2.1 gates the clocks of the register banks. Its plan was reviewed
+before the RTL changed by a reviewer who had no part in it, against the
+requirements, the released RTL, constraints and run records, in ordinary
+operation, at resets, rate switches and mode changes, and against the
+budgets. The reviewer found that the plan's rule, under which every bank
+keeps release 2.0's value in every cycle, holds in traffic, at reset, across
+the rate switch, in shift and in capture, and reported the cases Q. A reading
+of release 2.0 and one release run from a clean clone found the cases R. The
+RTL change of each unit was then read against the specification, release
+2.0's code of the same registers and the locked testbench before layout, and
+gives the cases C, which record that reading and the runs behind it.
+
+The runs named below are those of the run record Power Recovery: K8 (release
+2.0's power by kind and unit), C1 and C2 (each changed unit beside release
+2.0's in lockstep), B6 (the locked bench with one gate forced open at a
+time), the layouts L24 to L27, the sign-off of the release layout at both
+grades with --record (F12 and G4), the views against flat timing (K10 on
+release 2.0, K11 on release 2.1) and the release run R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q-1
+     - The port registers sat at a mean of about 302 ps on release 2.0's
+       extracted tree, so centring them at 320 ps needs about one more root
+       delay buffer (14.7 ps at SS, about 7 ps at FF). The root delay
+       follows the OR that scan_clk also passes, and the hclk tree does not
+       get it, so in SCAN_SHIFT every ctl_clk sink moves about 7 ps later at
+       FF against the hclk sinks. The hclk-to-ctl_clk shift paths (such as
+       u_regs/request_h_q to the first stage of its synchronizer) ended at
+       +14.1 ps in release 2.0 and would fall to about +7 ps if the buffer
+       went in after hold repair.
+     - serious
+     - The tree stage aims at 320 ps plus its measured offset from the
+       extracted tree, and rounds the delay down. The timing ECO then trims
+       the root delay buffers' thresholds on the extraction, before its
+       setup pass and its hold repair in all three modes.
+     - own clock-tree check on L27: mean 320.8 / 319.5 ps, all port
+       registers 313.9 to 326.1 ps (FUNC_HI / FUNC_LO, SS); sign-off hold
+       at FF in SCAN_SHIFT +14.0 ps (F12, G4)
+   * - Q-2
+     - The plan's candidates misstated the design: u_ccache's tag, age and
+       pin registers are about 1,600 flops, not 2,200, u_req_in has no skid
+       register (its port bank loads on us_req_valid and us_req_ready, and
+       the skid is in u_wpath), and some AHB-side registers reload on every
+       round of the request handshake.
+     - minor
+     - The banks were chosen from the power breakdown by unit and from how
+       often each bank loads in the workload. The specification lists each
+       bank, its flops and its enable.
+     - power by kind and unit before (K8) and after (F12, G4) in the run
+       record; the table of gated banks in the specification
+   * - Q-3
+     - With a covering enable and the load multiplexer kept, a mutant that
+       forces the enable open changes only power and survives, and release
+       2.0 had only 2 and 4 mutants to spare over the limits of 26 of 30 and
+       14 of 20.
+     - minor
+     - Every gate's enable is the bank's exact load condition and replaces
+       the load multiplexer, but for info_q and tag_q, whose exact enables
+       missed the gate's time in synthesis (-31.8 and -53.7 ps). The
+       specification lists both. Their surviving mutant (the condition kept
+       under info_q's gate stuck at 1) costs power alone.
+     - mutants check: 28 of 30 and 16 of 20 in control (F12, G4); survivor
+       102 is the covering enable of info_q
+   * - Q-4
+     - The metal-patch rule for spare flops (clock from the nearest ctl_clk
+       leaf) could put a patched flop on a gated leaf near a unit's spare
+       cluster.
+     - minor
+     - A patched spare flop takes its clock from the nearest ungated
+       ctl_clk leaf, which the floorplan check names for each spare flop.
+     - floorplan check on L27: every spare flop within 23.2 um of an
+       ungated leaf; gated_spare_leaf.def fails it, as it must
+   * - R-1
+     - The port registers saw ctl_clk at 297.9 ps at SS, 2.9 ps inside the
+       295 ps edge of 320 +/- 25 ps. The tree stage set the root delay on
+       placement parasitics, and the extracted tree read about 11 ps faster.
+     - serious
+     - As Q-1. The own check wants the mean within 320 +/- 5 ps and every
+       port register at least 10 ps inside the band.
+     - own clock-tree check on L27 (as Q-1); the same check on L24
+       (release 2.0's netlist with the trim): 317.0 to 325.6 ps
+   * - R-2
+     - The Liberty views were rebuilt equal to the committed ones but never
+       compared with flat timing of the block, with which the integrator
+       times the chip.
+     - serious
+     - make views-flat-check times every view against flat timing of the
+       netlist and parasitics in the same mode and corner, with a tolerance
+       derived in the Integration Notes. It shows that the clock-to-output
+       arcs carry no on-chip-variation derate, so the top derates the iecc
+       cell like its own cells, and that the views are optimistic at the
+       AHB-Lite input hold arcs by up to 2.1 ps at SS. The views still fail
+       the check, which stays open.
+     - K10 and K11: every view fails at sub-picosecond and a few larger
+       arcs, listed in the Integration Notes; views-flat-check-case fails on
+       the raised arc, as it must
+   * - R-3
+     - The datapath smoke test set the ready signals and read them in
+       different processes on the same edge, passed only in Verilator,
+       failed in the project's simulator and exited 0 when it failed.
+     - minor
+     - Drivers change inputs on the falling edge and monitors sample on the
+       rising edge, the test runs in the project's simulator, and a failure
+       ends in a false exit status.
+     - make unit-benches-grades: the smoke test passes at both grades in
+       the project's simulator; make unit-benches-case fails it on one wrong
+       expected bit with exit status 1
+   * - R-4
+     - The register-file unit bench checked three rows of the 128-row file.
+     - minor
+     - Every row of both files is written and read with row-dependent
+       patterns, their complements and masked writes.
+     - make unit-benches-grades: 512 checked reads pass at both grades
+   * - R-5
+     - CI took 36 minutes and ran its targets one after another.
+     - minor
+     - make ci runs three lanes side by side within 14 cores and drops
+       nothing.
+     - CI of a clean clone with an empty HOME: 14.5 minutes, bounded by the
+       two clock-phase builds
+   * - R-6
+     - The specification's power table (logic and clock tree 38 mW, total
+       about 80 mW) was an estimate from before the first layout and
+       disagreed with every measured figure.
+     - minor
+     - The specification gives the measured power by kind of release 2.0
+       and release 2.1.
+     - make power-breakdown on F11, G3, F12 and G4
+   * - C-1
+     - u_rpath: ten stage banks and 64 slot records behind 73 gates. A gate
+       that missed a load, or an exact enable whose next value differed from
+       the held value, would change what the read path returns.
+     - no fault found
+     - Each stage takes its exact load condition; info_q takes the
+       allocation pointer as a covering enable with its multiplexer kept.
+       The reading found no case in which a bank's value differs from
+       release 2.0's.
+     - C1: lockstep with release 2.0's unit, 4 seeds of 200,000 random
+       cycles with random resets, equal; locked bench at both grades (F12,
+       G4)
+   * - C-2
+     - u_ccache: tags per entry, pin counts and ages per set, fill and
+       forward registers behind 109 gates.
+     - no fault found
+     - Exact enables with the reset in them for pin_q and age_q; tag_q
+       takes the entry select as a covering enable. The reading found no
+       case in which a bank's value differs.
+     - C1 (equal, about 33,000 allocations a run); locked bench at both
+       grades (F12, G4)
+   * - C-3
+     - u_wpath: t1, wb_dirty, low_check, upd, head and skid behind six
+       gates.
+     - no fault found
+     - Exact enables. The reading found no case in which a bank's value
+       differs.
+     - C2: lockstep with release 2.0's unit, 3 seeds of 1,000,000 cycles,
+       no difference, and six deliberately broken enables of the five
+       units each flagged; B6: the locked bench fails with each of the six
+       gates forced open
+   * - C-4
+     - u_req_in: the port bank and the write-slot bank behind two gates.
+     - no fault found
+     - Exact enables (us_req_valid and us_req_ready for the port bank).
+     - C2; B6 fails u_write_gate forced open, while u_in_gate forced open
+       changes only power (the bank is read only while in_valid_q is set)
+   * - C-5
+     - u_sched: eight hazard entries and their uncorrectable flags, and the
+       two job-queue places, behind 18 gates.
+     - no fault found
+     - Exact enables; the arrays are packed so that the mutant prover can
+       model the per-entry clocks.
+     - C2; B6 fails the hazard, hazard_ue and job gates forced open
+   * - C-6
+     - u_regs: three banks on hclk and four on ctl_clk behind seven gates.
+       A gate on a crossing register that opened early would sample a word
+       while it changes, which a simulation without metastability cannot
+       show.
+     - no fault found
+     - Exact enables on each bank's own clock, with the synchronous resets.
+       The mirror, snapshot and cfg_quiet gates forced open pass the locked
+       bench, so their correctness rests on the reading and on the crossing
+       check.
+     - C2; crossing check (F12, G4); B6 fails the quiet_config, command and
+       error-log gates forced open
+   * - C-7
+     - u_req_queue: the two hold places behind two gates.
+     - no fault found
+     - Exact enables; the array is packed.
+     - C2; B6 fails g_hold[0] forced open, while g_hold[1] forced open
+       changes only power

@@ -127,6 +127,20 @@ that the run did not report.
    "G3", "the same make run: LPDDR5X-8533", "sign-off, PASS", "+57.6 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
    "K7", "L21 database at LPDDR5X-8533, G3's parasitics", "gap report, margins 50 and 100 ps", "+57.6 (FUNC_HI)", "0", "+13.5 (FF)", "\-", "\-", "\-", "\-"
    "R4", "clean clone of commit 8abf274, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+137.2 / +57.6 (FUNC_HI)", "\-", "+13.5 (FF, all modes)", "\-", "0", "6,292.8 + 4,073.0", "42,246 placed"
+   "K8", "F11 and G3 power checks, make power-breakdown", "power by kind and unit", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "L24", "S7 netlist, tree aim and ECO trim of the port registers", "finish", "+51.3 (ECO, 8533)", "n/r", "+14.1", "n/r", "n/r", "n/r", "35,435"
+   "S8", "gated RTL, commits 204edd3 to d3c1106", "synthesis", "+5 est. (938 ps)", "n/r", "\-", "\-", "\-", "8,596.2", "30,161"
+   "L25", "gated RTL before its final edits, 239 clock gates", "final", "+65.8 (report, 8533)", "n/r", "+14.1", "n/r", "n/r", "n/r", "30,161"
+   "K9", "L25 database at LPDDR5X-8533", "sign-off power check", "\-", "\-", "\-", "\-", "\-", "\-", "39,153 placed"
+   "C1", "u_rpath and u_ccache beside release 2.0's, random inputs and resets", "lockstep, 4 seeds x 200,000 cycles, equal", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "C2", "u_wpath, u_req_in, u_sched, u_regs, u_req_queue beside release 2.0's", "lockstep, 3 seeds x 1,000,000 cycles, equal", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "B6", "S8 RTL, one register gate forced open a run", "locked bench, 12 tests a gate", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "L26", "S8 netlist, root delay rounded up", "finish", "+61.5 (ECO, 8533)", "n/r", "+14.0", "n/r", "n/r", "n/r", "30,161"
+   "L27", "S8 netlist, commit c8bb5f0 (root delay rounded down)", "finish and GDS", "+60.3 (report, 8533)", "n/r", "+14.1", "n/r", "0", "n/r", "30,161"
+   "F12", "L27 database, --record: base grade", "sign-off, PASS", "+165.3 (FUNC_HI)", "\-", "+14.0 (FF, all modes)", "\-", "0", "6,026.5 + 4,073.0", "39,032 placed"
+   "G4", "the same layout: LPDDR5X-8533, --record", "sign-off, PASS", "+60.3 (FUNC_HI)", "\-", "+14.0 (FF, all modes)", "\-", "0", "6,026.5 + 4,073.0", "39,032 placed"
+   "K10", "release 2.0's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "K11", "L27's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
 
 Notes on the table
 ==================
@@ -203,6 +217,9 @@ Record                           Runs       Decision
 `closure_8533.rst`_              K5 to R4   synthesis and layout at the faster grade, a
                                             setup pass in the timing ECO, the spread of
                                             near-equal runs explained, no RTL change
+`power_recovery.rst`_            K8 to R5   register clock gates, the port registers centred
+                                            on the extracted tree, power by kind before and
+                                            after
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -222,3 +239,4 @@ Record                           Runs       Decision
 .. _release_1_2.rst: release_1_2.rst
 .. _groundwork_8533.rst: groundwork_8533.rst
 .. _closure_8533.rst: closure_8533.rst
+.. _power_recovery.rst: power_recovery.rst
