@@ -248,8 +248,8 @@ placed, release 1.0                            41,725  15
 placed, release 1.1, with 416 spare cells      42,033  15
 synthesis, flat, release 2.0                   35,420  15
 placed, release 2.0 (run L21)                  42,246  15
-synthesis, flat, gated RTL of release 2.1      30,161  15
-placed, release 2.1 (trial L25)                39,153  15
+synthesis, flat, release 2.1                   30,146  15
+placed, release 2.1 (run L27)                  39,032  15
 =============================================  ======  ======
 
 The macro instances have fixed names, because the floorplan script finds them
@@ -684,18 +684,23 @@ paths below the 10 ps hold margin if the buffer went in after their repair.
 After any later change of the clock tree or the root delay, hold is checked
 again at FF in all three modes.
 
-On trial L25, a layout of the gated RTL, the centring gave the figures of
-the following table at SS. The trim turned one of the five delay buffers to
-RVT and raised the least margin from -6.5 to +1.8 ps.
+On the release layout L27 the centring gave the figures of the following
+table at SS. The tree stage placed five delay buffers, and the trim turned
+one of them to LVT and one to RVT, which raised the least margin from -7.1
+to +4.3 ps. The first trial of the gated RTL (L25), with the mean alone as
+the trim's aim, had left the latest port register at 335.8 ps, and the
+second (L26), whose root delay was rounded up, left the mean at 324.4 ps
+with nothing to trim, which is why the trim weighs the whole spread and the
+count is rounded down.
 
 =======================================  ==========  ==============  ==========  ==============
 Port registers at SS (ps)                FUNC_HI     FUNC_HI         FUNC_LO     FUNC_LO
                                          mean        range           mean        range
 =======================================  ==========  ==============  ==========  ==============
 target                                   320 +/- 5   305 to 335      320 +/- 5   305 to 335
-timing ECO, extracted, before the trim   309.8       301.5 to 324.8  308.5       300.2 to 323.5
-timing ECO, after the trim               318.1       309.8 to 333.1  316.8       308.5 to 331.8
-clock-tree check, final layout           320.8       312.6 to 334.7  319.5       311.2 to 333.4
+timing ECO, extracted, before the trim   309.2       305.1 to 314.6  307.9       303.8 to 313.3
+timing ECO, after the trim               320.6       316.5 to 326.0  319.3       315.2 to 324.7
+clock-tree check, final layout           320.8       315.2 to 326.1  319.5       313.9 to 324.8
 =======================================  ==========  ==============  ==========  ==============
 
 Hold repair
@@ -962,31 +967,28 @@ The power of the block by kind of cell is given in mW in the following table.
 It is the sign-off power check in FUNC_HI at TT (0.7 V) with the activity of
 the testbench's workload run, summed by make power-breakdown. Release 2.0's
 figures come from its sign-off runs F11 and G3 on its layout L21, and release
-2.1's from the power check P25 of trial L25, a layout of the gated RTL, at
-LPDDR5X-8533 only. Release 2.1 at the base grade is not measured yet. The
-fixed macro figures are the 1.6 and 0.9 mW per macro of the specification's
-limits, scaled to 1.83 and 1.03 mW at LPDDR5X-8533 (section Faster speed grade
-(LPDDR5X-8533)), and the Liberty figures are what the macros' own views add.
-The macro figures, and the block totals with them, rest on the macros'
-typical-only views and are estimates. A change in parentheses is against
-release 2.0 at the same grade.
+2.1's from F12 and G4 on its layout L27. The fixed macro figures are the 1.6
+and 0.9 mW per macro of the specification's limits, scaled to 1.83 and
+1.03 mW at LPDDR5X-8533 (section Faster speed grade (LPDDR5X-8533)), and the
+Liberty figures are what the macros' own views add. The macro figures, and
+the block totals with them, rest on the macros' typical-only views and are
+estimates. A change in parentheses is against release 2.0 at the same grade.
 
 ======================  ======  ======  ======  ======  ============  ============
 \                       Release 2.0             Release 2.1
 ----------------------  ----------------------  ----------------------------------
 Kind                    Cells   7500    8533    Cells   7500          8533
 ======================  ======  ======  ======  ======  ============  ============
-layout or run           L21     F11     G3      L25     not measured  P25
-                                                        yet
-flip-flops              8,113   9.28    10.53   8,113   \-            3.21
-clock gates             32      0.02    0.02    239     \-            0.23
-clock tree              420     4.09    4.64    396     \-            2.45
-hold buffers            2,655   0.22    0.25    5,099   \-            0.43
-other logic             31,026  1.65    1.87    25,306  \-            1.29
-outside the macros              15.26   17.31           \-            7.60 (-56%)
-macros, Liberty views   15      10.44   11.58   15      \-            11.58
-macros, fixed figures           21.90   25.05           \-            25.05
-whole block                     47.60   53.94           \-            44.23 (-18%)
+layout or run           L21     F11     G3      L27     F12           G4
+flip-flops              8,113   9.28    10.53   8,113   2.82          3.20
+clock gates             32      0.02    0.02    239     0.22          0.24
+clock tree              420     4.09    4.64    389     2.09          2.37
+hold buffers            2,655   0.22    0.25    4,975   0.34          0.39
+other logic             31,026  1.65    1.87    25,316  1.16          1.31
+outside the macros              15.26   17.31           6.63 (-57%)   7.50 (-57%)
+macros, Liberty views   15      10.44   11.58   15      10.44         11.58
+macros, fixed figures           21.90   25.05           21.90         25.05
+whole block                     47.60   53.94           38.97 (-18%)  44.13 (-18%)
 ======================  ======  ======  ======  ======  ============  ============
 
 An ungated macro clock pin costs 1.345 pJ x 2 x 937.5 MHz = 2.5 mW, or 76 mW
@@ -994,8 +996,8 @@ for all 30, which is why the macro clocks are gated. The specification's limit
 is a static drop of 2% per rail, 14 mV at 0.7 V. The largest power of the
 table, 53.9 mW, draws about 77 mA at 0.7 V, so the grid resistance from the
 M7 pins to the farthest cell must stay under about 0.18 ohm on each rail.
-The grid of release 2.0 kept the drop on VDD at 5.4 mV (0.77%) in run G3,
-which is about 0.07 ohm at that current. The drop of the chip's own grid adds
+The grid kept the drop on VDD at 5.4 mV (0.77%) in run G3 of release 2.0
+and in run G4 of release 2.1, about 0.07 ohm at release 2.0's current. The drop of the chip's own grid adds
 to the block's, so the 2% is the block's share of the chip's budget.
 
 Verification
