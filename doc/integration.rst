@@ -179,25 +179,29 @@ scan_clk    10 ns        100 MHz     every scan flop, in shift only      SCAN_SH
 The controller core balances its own clock against the block's port
 registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
 320 +/- 25 ps after the ck_lo pin in FUNC_LO, as one tree behind the mux
-serves both PLL inputs. The targets of the ctl_clk tree at SS and the figures
-measured on the layout of release 2.0 (run L21) with extracted parasitics are
-given in the following table. They hold at both grades, because the layout is
-the same. The ctl_clk figures come from the project's clock-tree check, the
-hclk figure from the sign-off run F11.
+serves both PLL inputs. The block itself holds their mean within 320 +/- 5 ps
+and each of them within 305 to 335 ps, so that later changes of the tree stay
+inside the band. The targets of the ctl_clk tree at SS and the figures
+measured on the release layout (run L27) with extracted parasitics are given
+in the following table. They hold at both grades, because the layout is the
+same. The ctl_clk figures come from the project's clock-tree check, the hclk
+figure from the sign-off run F12.
 
 =======================================  ===============  ==========  ==========
 Figure at SS                             Target           FUNC_HI     FUNC_LO
 =======================================  ===============  ==========  ==========
-port-register latency from the PLL pin   295 to 345 ps    297.9 to    298.5 to
-                                                           305.8 ps    306.4 ps
-insertion delay to the latest sink       350 ps or less   309.3 ps    309.9 ps
-skew between sinks                       80 ps or less    15.5 ps     15.5 ps
-hclk mean arrival at the AHB registers                    116.9 ps    116.9 ps
+port-register latency from the PLL pin   295 to 345 ps    315.2 to    313.9 to
+                                                          326.1 ps    324.8 ps
+mean port-register latency               315 to 325 ps    320.8 ps    319.5 ps
+insertion delay to the latest sink       350 ps or less   329.6 ps    328.3 ps
+skew between sinks                       80 ps or less    23.0 ps     23.0 ps
+hclk mean arrival at the AHB registers                    127.0 ps    127.0 ps
 =======================================  ===============  ==========  ==========
 
-The sinks are every flop and macro clock pin on the ctl_clk tree. The hclk
-figure is counted from the hclk pin, and the AHB-Lite master balances against
-it as the controller does against ctl_clk.
+The sinks are every flop and macro clock pin on the ctl_clk tree, the flops
+behind the register clock gates included. The hclk figure is counted from the
+hclk pin, and the AHB-Lite master balances against it as the controller does
+against ctl_clk.
 
 Budgets
 -------
@@ -240,23 +244,34 @@ Hold is checked inside the block at SS and FF in FUNC_HI, FUNC_LO and
 SCAN_SHIFT. Hold paths inside a block read 4 to 6 ps worse when the chip is
 timed flat than in the block's own sign-off, and the top cannot repair them,
 so the block carries that margin itself. Its layout is repaired to 14 ps on
-the extracted routed layout, and the sign-off runs of release 2.0 (F11 and
-G3, which agree, since hold does not depend on the period) give the least
+the extracted routed layout, and the sign-off runs of release 2.1 (F12 and
+G4, which agree, since hold does not depend on the period) give the least
 hold slack of the following table.
 
 ==========  =========  ===========  ================================================
 Mode        Corner     Hold slack   Worst end
 ==========  =========  ===========  ================================================
-FUNC_HI     FF         +13.5 ps     hwdata[1] to u_regs/clear_pending_q[1]
-FUNC_HI     SS         +35.6 ps     scan input of u_rpath/issue_q[1]
-FUNC_LO     FF         +13.5 ps     hwdata[1] to u_regs/clear_pending_q[1]
-FUNC_LO     SS         +35.6 ps     scan input of u_rpath/issue_q[1]
-SCAN_SHIFT  FF         +14.1 ps     scan input of u_sched/id_q[14]
-SCAN_SHIFT  SS         +35.6 ps     scan input of u_rpath/issue_q[1]
+FUNC_HI     FF         +14.1 ps     scan input of u_rpath/info_q[671]
+FUNC_HI     SS         +35.4 ps     scan input of u_rpath/info_q[1032]
+FUNC_LO     FF         +14.1 ps     scan input of u_rpath/info_q[671]
+FUNC_LO     SS         +35.4 ps     scan input of u_rpath/info_q[1032]
+SCAN_SHIFT  FF         +14.0 ps     us_req_data[51] to u_req_in/in_data_q[51]
+SCAN_SHIFT  SS         +35.4 ps     scan input of u_rpath/info_q[1032]
 ==========  =========  ===========  ================================================
 
-The worst end at FF in the functional modes is an AHB-Lite input, whose
-minimum input delay of 0 counts from the mean hclk arrival. Every port has a buffer in the rows at its pin, so the top's hold
+The sign-off's SCAN_SHIFT mode holds scan_en at its port, and the sign-off
+command times the registers behind the clock gates in shift all the same
+(its shift timing of F12 has their ends, such as u_rpath/info_q and
+u_wpath/skid_wdata_q). The project's own OpenSTA runs pass no clock through
+a gate held open that way (section 12.2), so the final timing report of L27
+reads the same constraints with scan_en held at the scan flops' SE pins
+instead, and gives the same least slacks.
+
+In the functional modes the worst end at an input port is hwdata[4] at
+u_regs/quiet_config_q[4], with +14.3 ps at FF in both runs, and in
+SCAN_SHIFT it is the worst end of the table. The minimum input delay of 0 of
+these ports counts from the mean arrival of hclk or scan_clk at the port
+registers. Every port has a buffer in the rows at its pin, so the top's hold
 paths to and from the block end at one buffer pin, whose timing the Liberty
 views give. The top needs no hold margin beyond its own for the block.
 
@@ -378,6 +393,11 @@ phase of its own clock. A gate whose clock stopped high would hold ctl_clk
 high and block scan_clk. scan_out is gated by scan_mode, so it reads 0 in
 functional operation.
 
+scan_en is also the test enable of the 207 register clock gates and the 30
+macro clock gates. While it is 1 every gate is open, and every flop behind a
+gate shifts. Section 12.2 gives what this means for the timing of shift at
+the top.
+
 Scan chains
 -----------
 
@@ -406,22 +426,29 @@ Power and IR drop
 =================
 
 The power and the static IR drop of the block are given in the following
-table. The figures come from the sign-off run F11 of release 2.0 at the
-base grade, in FUNC_HI at TT (0.7 V), with the switching activity of the testbench's
-workload run, which is sustained sequential reads over sixteen rows with
-writes and a flush around them. The register files have typical-only views, so the figures are
-estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and 0.9 mW
-for each 64x64 macro. The figures at LPDDR5X-8533 are given in section
-Integration at LPDDR5X-8533.
+table. The figures of release 2.1 come from its sign-off run F12 at the base
+grade, and those of release 2.0 from its run F11. Both are taken in FUNC_HI at
+TT (0.7 V), with the switching activity of the testbench's workload run, which
+is sustained sequential reads over sixteen rows with writes and a flush around
+them. The register files have typical-only views, so the power and the drop
+are estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and
+0.9 mW for each 64x64 macro. The figures at LPDDR5X-8533 are given in section
+9.2, and the power by kind of cell in section 12.3.
 
-==========================  ==============  ===============
-Figure                      Limit           Value
-==========================  ==============  ===============
-power, whole block                          47.6 mW
-power in the 15 macros                      32.3 mW
-static IR drop, VDD         2% (14 mV)      0.68% (4.8 mV)
-static IR drop, VSS         2% (14 mV)      0.30% (2.1 mV)
-==========================  ==============  ===============
+============================  ==============  ===============  ===============
+Figure                        Limit           Release 2.1      Release 2.0
+============================  ==============  ===============  ===============
+sign-off run                                  F12              F11
+power, whole block                            39.0 mW          47.6 mW
+power outside the macros                      6.6 mW           15.3 mW
+power in the 15 macros                        32.3 mW          32.3 mW
+static IR drop, VDD           2% (14 mV)      0.68% (4.8 mV)   0.68% (4.8 mV)
+static IR drop, VSS           2% (14 mV)      0.30% (2.1 mV)   0.30% (2.1 mV)
+============================  ==============  ===============  ===============
+
+In both releases the largest drop on VDD lies at the macro of
+u_req_queue/u_rq_ram and on VSS at that of u_merge/u_mb_ram_3. The macros'
+figures did not change, and neither did the drop.
 
 The drop is measured from the block's M7 pins. The drop of the chip's grid up
 to those pins adds to it, so the chip's IR budget must hold both, with the 2%
@@ -432,19 +459,19 @@ Hand-off views
 ==============
 
 The block is delivered with the views of the following table, all built from
-the final routed database by make views. In release 2.0 that is the layout
-synthesized and laid out at LPDDR5X-8533 from the RTL of release 1.2, and
-release 1.2 itself keeps the views of its commit. One layout serves both speed grades, so the
-LEF, the GDS, the netlists and the SPEF are built once. The Liberty and SDC
-views are built for each grade, and those of LPDDR5X-8533 carry the suffix
-_8533 before the extension. make views-commit copies the LEF and the Liberty
-and SDC views of both grades into the folder views/ of the repository, each
-headed as generated by make views, and every sign-off run rebuilds them and
-compares them with the committed files. The GDS, the SPEF and the netlists
-are build products (make views, under build/iecc/views/, and the GDS in
-build/iecc/final/), because the repository holds no layout or netlist data.
-Their sizes are given in the table. The LEF is the same file as that of
-releases 1.1 and 1.2.
+the final routed database by make views. In release 2.1 that is layout L27,
+synthesized and laid out at LPDDR5X-8533 from the RTL of release 2.1 with its
+register clock gates, and each earlier release keeps the views of its commit.
+One layout serves both speed grades, so the LEF, the GDS, the netlists and the
+SPEF are built once. The Liberty and SDC views are built for each grade, and
+those of LPDDR5X-8533 carry the suffix _8533 before the extension.
+make views-commit copies the LEF and the Liberty and SDC views of both grades
+into the folder views/ of the repository, each headed as generated by
+make views, and every sign-off run rebuilds them and compares them with the
+committed files. The GDS, the SPEF and the netlists are build products (make views,
+under build/iecc/views/, and the GDS in build/iecc/final/), because the
+repository holds no layout or netlist data. Their sizes are given in the
+table. The LEF is the same file as that of releases 1.1, 1.2 and 2.0.
 
 ======================  =======================================  ==========================================
 View                    Files                                    Content
@@ -464,16 +491,16 @@ SDC, LPDDR5X-8533       views/sdc/iecc_func_hi_8533.sdc,         the same at the
                         views/sdc/iecc_func_lo_8533.sdc,         bounds of LPDDR5X-8533
                         views/sdc/iecc_scan_shift_8533.sdc
 GDS                     build/iecc/final/iecc.gds                layout merged with the kit's cell
-                        (62 MB)                                  layouts, with the register files as
+                        (56 MB)                                  layouts, with the register files as
                                                                  empty cells, because the kit has no
                                                                  layout for them
 netlist                 build/iecc/views/iecc.v                  final netlist with scan and spare
                         (5 MB)                                   cells, without taps, fill and decap
 physical netlist        build/iecc/views/iecc_physical.v         every cell, with supply connections
-                        (10 MB)
+                        (9 MB)
 SPEF                    build/iecc/views/spef/iecc_ss.spef,      extracted parasitics, one file per
                         iecc_tt.spef, iecc_ff.spef               corner
-                        (80 MB each)
+                        (70 MB each)
 ======================  =======================================  ==========================================
 
 Each Liberty view is written in a session of its own, with the constraints
@@ -600,22 +627,37 @@ Faster speed grade (LPDDR5X-8533) of the Specification and Implementation
 Plan, rest on the macros' typical-only views and are estimates.
 
 The figures of the release layout at both grades are given in the following
-table. Power is taken in FUNC_HI at TT with the activity of the testbench's
-workload run.
+table, with those of release 2.0 beside them. Power is taken in FUNC_HI at TT
+with the activity of the testbench's workload run. The power in the macros,
+and with it the block power and the IR drop, rests on the macros'
+typical-only views and is an estimate, and so is the slack of any path that
+starts or ends at a macro.
 
-===================================  ==============  ============  ============
-Figure                               Limit           LPDDR5-7500   LPDDR5X-8533
-===================================  ==============  ============  ============
-sign-off run                                         F11           G3
-setup slack, FUNC_HI at SS           0 ps or more    +137.2 ps     +57.6 ps
-setup slack, FUNC_LO at SS           0 ps or more    +445.6 ps     +345.6 ps
-setup slack, SCAN_SHIFT at SS        0 ps or more    +641.0 ps     +511.8 ps
-hold slack at FF, every mode         +10 ps or more  +13.5 ps      +13.5 ps
-power, whole block                                   47.6 mW       53.9 mW
-power in the 15 macros                               32.3 mW       36.6 mW
-static IR drop, VDD                  2% (14 mV)      0.68%         0.77%
-static IR drop, VSS                  2% (14 mV)      0.30%         0.34%
-===================================  ==============  ============  ============
+=================================  ==============  ============  ============  ============  ============
+\                                                  Release 2.1                 Release 2.0
+---------------------------------  --------------  --------------------------  --------------------------
+Figure                             Limit           LPDDR5-7500   LPDDR5X-8533  LPDDR5-7500   LPDDR5X-8533
+=================================  ==============  ============  ============  ============  ============
+sign-off run                                       F12           G4            F11           G3
+setup slack, FUNC_HI at SS         0 ps or more    +165.3 ps     +60.3 ps      +137.2 ps     +57.6 ps
+setup slack, FUNC_LO at SS         0 ps or more    +439.3 ps     +347.5 ps     +445.6 ps     +345.6 ps
+setup slack, SCAN_SHIFT at SS      0 ps or more    +644.0 ps     +514.9 ps     +641.0 ps     +511.8 ps
+hold slack at FF, every mode       +10 ps or more  +14.0 ps      +14.0 ps      +13.5 ps      +13.5 ps
+power, whole block (estimate)                      39.0 mW       44.1 mW       47.6 mW       53.9 mW
+power outside the macros                           6.6 mW        7.5 mW        15.3 mW       17.3 mW
+power in the 15 macros (estimate)                  32.3 mW       36.6 mW       32.3 mW       36.6 mW
+static IR drop, VDD (estimate)     2% (14 mV)      0.68%         0.77%         0.68%         0.77%
+static IR drop, VSS (estimate)     2% (14 mV)      0.30%         0.34%         0.30%         0.34%
+=================================  ==============  ============  ============  ============  ============
+
+The worst FUNC_HI setup end of release 2.1 is us_rsp_ready into
+u_rpath/issue_q[1] at the base grade. At LPDDR5X-8533 it is the enable of the
+read clock gate of u_ccache/u_data_ram_3, launched by u_rpath/issue_q[1].
+Neither path passes through a macro. In release 2.0 the worst end at
+LPDDR5X-8533 was launched by the read data of u_merge/u_mb_ram_1, so its
+slack was an estimate. The final timing report of L27, which times the
+registers behind the clock gates in shift, gives the same SCAN_SHIFT slacks as
+the sign-off runs at both grades.
 
 Views against flat timing
 -------------------------
@@ -625,9 +667,11 @@ of the netlist with the SPEF of the view's corner, in the view's mode and at
 its grade. The netlist is read with the mode's constraints less the port
 delays, the clock uncertainty and the path exceptions, which the view does not
 hold either. Only the hold false paths at the asynchronous ports stay, because
-the view leaves out those hold arcs. Every input then launches at the rising
-edge of its clock's pin, which is ck_hi or ck_lo for the ports on ctl_clk. The
-view's cell is timed alone in a wrapper with the same clocks, input delays,
+the view leaves out those hold arcs. In SCAN_SHIFT scan_en is held at the
+scan flops' SE pins, as in the SDC view, so that the registers behind the
+clock gates are timed. Every input then launches at the rising edge of its
+clock's pin, which is ck_hi or ck_lo for the ports on ctl_clk. The view's
+cell is timed alone in a wrapper with the same clocks, input delays,
 loads of 5 fF and derates. Both sides get the same transition at every input
 pin, the one that BUFx4_ASAP7_75t_R gives into the view's pin capacitance, so
 that the driver's own delay plays no part. The figures compared are the
@@ -642,8 +686,9 @@ The setup and hold arcs of the views hold the block's derates, but the
 clock-to-output arcs hold none. A cell-delay derate does not scale setup and
 hold arcs, so the top must apply the block's cell-delay derates of 5% to the
 iecc cell as to its own cells, and the check does the same in the wrapper.
-Without them the late clock-to-output reads up to 46.7 ps short at SS
-(hrdata[5] in FUNC_HI) and the early one up to 29.8 ps long, on every output.
+On release 2.0's views, without them the late clock-to-output read up to
+46.7 ps short at SS (hrdata[5] in FUNC_HI) and the early one up to 29.8 ps
+long, on every output.
 
 The tolerance covers the differences that a correct view still shows against
 flat timing, as derived in the following table. The interpolation bound of an
@@ -653,7 +698,9 @@ at the transitions of the check (at SS, 35 to 44 ps on ck_hi and ck_lo, 18 to
 20 ps on hclk, 14 to 16 ps on scan_clk and 11 to 23 ps on the data pins) and at
 5 fF with the pin's own capacitance, and the table gives the largest bound over
 the 18 views of release 2.0. The clock-to-output tables step from 20 to 80 ps
-of clock transition, so their bound is the larger one.
+of clock transition, so their bound is the larger one. The views of release
+2.1 have tables with the same steps, and the check holds them to the same
+tolerance. The bound was not derived again for them.
 
 =========================================  =======================  =======================
 Source of difference                       Setup and hold           Clock-to-output
@@ -669,11 +716,12 @@ tolerance                                  0.2 ps                   2.3 ps
 The views are written without set_driving_cell, so no driver delay is counted
 into their arcs, where it would add about 25 ps to each. The arcs of the
 us_* and ds_* ports differ from flat timing by 0.07 to 0.21 ps at the median
-of each view, which confirms it.
+of each view of release 2.0, and by 0.08 to 0.31 ps on release 2.1's views,
+which confirms it.
 
-On the views of release 2.0 the check fails. Both grades give the same
-differences to 0.001 ps, so the following table holds for both, with the
-worst difference of each view and its most optimistic arc. A positive
+On the views of release 2.0 (run K10) the check fails. Both grades give the
+same differences to 0.001 ps, so the following table holds for both, with
+the worst difference of each view and its most optimistic arc. A positive
 difference is a view that is later than flat timing.
 
 ==========  ======  ======  =================================  ======================================
@@ -704,8 +752,40 @@ much better than flat timing. Elsewhere the hold arcs of the us_* and ds_*
 inputs differ by up to 1.0 ps, and the setup arcs of SCAN_SHIFT at SS are up
 to 0.34 ps optimistic. The check does not compare the pulse-width, period and
 clock-tree arcs of the clock pins, and it takes one required time over both
-capture clocks of fc_req and rst_n. The 18 views take about four minutes,
-four at a time.
+capture clocks of fc_req and rst_n.
+
+On the views of release 2.1 (run K11) the check fails as well. Both grades
+again give the same differences to 0.001 ps, and the following table gives
+the worst differences in the same form.
+
+==========  ======  ======  =================================  ======================================
+Mode        Corner  Arcs    Worst difference                   Most optimistic arc
+==========  ======  ======  =================================  ======================================
+FUNC_HI     SS      4,958   -14.21 ps, hrdata[11] early fall   1.81 ps, hwdata[0] hold rise
+FUNC_HI     TT      4,958   -9.97 ps, hrdata[11] early fall    0.86 ps, hready hold fall
+FUNC_HI     FF      4,958   -7.66 ps, hrdata[11] early fall    0.59 ps, hresetn hold fall
+FUNC_LO     SS      4,958   -14.21 ps, hrdata[11] early fall   1.81 ps, hwdata[0] hold rise
+FUNC_LO     TT      4,958   -9.97 ps, hrdata[11] early fall    0.86 ps, hready hold fall
+FUNC_LO     FF      4,958   -7.66 ps, hrdata[11] early fall    0.59 ps, hresetn hold fall
+SCAN_SHIFT  SS      5,086   -14.36 ps, hrdata[11] early fall   2.19 ps, scan_out[6] late rise
+SCAN_SHIFT  TT      5,086   -10.15 ps, hrdata[11] early fall   1.17 ps, scan_out[5] late fall
+SCAN_SHIFT  FF      5,086   -7.61 ps, hrdata[11] early fall    0.67 ps, scan_out[5] late fall
+==========  ======  ======  =================================  ======================================
+
+The large differences of release 2.0's views at hwdata, hrdata[10],
+us_req_ready, ds_rsp_valid and us_req_valid are gone. Those that remain are
+pessimistic, and at SS they are the early fall of fourteen hrdata bits
+between hrdata[0] and hrdata[15] (3.8 to 14.4 ps), the setup rise of
+ds_cmd_ready (up to 2.2 ps) and the early rise of hrdata[0] (up to 1.7 ps).
+The views are optimistic beyond the tolerance at the hold arcs of the
+AHB-Lite inputs, by 1.8 ps at SS, 0.9 ps at TT and 0.6 ps at FF in FUNC_HI
+and FUNC_LO and by 1.0, 0.5 and 0.4 ps in SCAN_SHIFT, where the hold arcs of
+scan_in read up to 1.0 ps optimistic as well. The hold arcs of the us_* and
+ds_* inputs are up to 0.5 ps optimistic in FUNC_HI and FUNC_LO and up to
+0.8 ps in SCAN_SHIFT, and the setup arcs of SCAN_SHIFT at SS up to 0.27 ps.
+No clock-to-output arc is optimistic beyond its tolerance. The check does not
+compare the setup and hold arcs of scan_en, because the constraints give
+scan_en no input delay. The 18 views took 142 s in K11, four at a time.
 
 
 Spare cells
@@ -739,3 +819,125 @@ to 81 ps of its 480 ps budget (sign-off of the patch), and in the port
 budgets' reference registers of the SDC views, which the extraction of the
 patched layout picks again. The netlists carry the eight gates with their new
 nets, named patch_*.
+
+Release 2.1
+===========
+
+Release 2.1 lowers the power of the block by putting 6,990 of its 8,081
+registers behind 207 register clock gates (Specification and Implementation
+Plan, section Register clock gates). It keeps the function, ports, outline,
+pins and pin file of release 2.0, and views/lef/iecc.lef is the same file,
+byte for byte. The block was laid out again (run L27) and signed off at both
+grades, in run F12 at LPDDR5-7500 and in run G4 at LPDDR5X-8533.
+
+Ports and timing views
+----------------------
+
+Nothing changes at the ports. The controller obligations, the quiet time, the
+resets, the pins, the port budgets and the crossing bounds are those of
+release 2.0. The SDC views of FUNC_HI and FUNC_LO differ from release 2.0's
+only in the reference register of the budgets, which make views picks again
+from the clock arrivals of L27.
+
+The Liberty views carry the figures of the new layout. The port registers are
+clocked about 20 ps later than in release 2.0 (mean 320.8 ps against 300.9 ps
+in FUNC_HI at SS), and hclk reaches the AHB-Lite registers 10 ps later
+(127.0 ps against 116.9 ps). Both releases lie inside the band of
+320 +/- 25 ps, but a controller core that was balanced against the measured
+arrival of release 2.0 sees the port registers 20 ps later. The arcs, which
+count from the clock pins, move with the clock, as the medians of the
+following table show for iecc_func_hi_ss.lib. They are read from the views'
+tables at a clock transition of 40 ps, a data transition of 20 ps and a load
+of 5 fF. The other views move the same way, by less at FF. Single arcs move
+by up to about 150 ps, because the logic behind the ports was synthesized
+and placed again.
+
+================  ======================  ============  ============
+Ports             Arc                     Release 2.0   Release 2.1
+================  ======================  ============  ============
+us_* outputs      clock to output, late   491.9 ps      518.2 ps
+us_* inputs       setup                   -65.6 ps      -92.2 ps
+us_* inputs       hold                    163.7 ps      179.4 ps
+ds_* outputs      clock to output, late   500.5 ps      518.2 ps
+ds_* inputs       setup                   -77.0 ps      -91.2 ps
+ds_* inputs       hold                    174.9 ps      178.2 ps
+AHB-Lite outputs  clock to output, late   847.1 ps      867.9 ps
+AHB-Lite inputs   setup                   38.9 ps       7.3 ps
+AHB-Lite inputs   hold                    37.0 ps       47.6 ps
+================  ======================  ============  ============
+
+Scan shift
+----------
+
+The 207 register clock gates and the 30 macro clock gates take scan_en as
+their test enable, so in SCAN_SHIFT every gate is open. OpenSTA passes no
+clock through a clock gate whose test enable is held at 1 by case analysis.
+Constraints that hold the scan_en port at 1, as the scan_shift SDC views of
+release 2.0 did, therefore leave the registers behind the gates and the macro
+clock pins untimed in shift. The scan_shift views of release 2.1 change in
+two ways.
+
+* The SDC views hold scan_en at 1 on the SE pins of the 8,052 scan flops
+  instead of the port, which keeps the flops on their scan inputs. The port
+  and the test enables of the gates stay free, so scan_clk passes every gate.
+* The Liberty views are built with the registers behind the gates timed in
+  shift, and they gain setup and hold arcs on scan_en against scan_clk, which
+  come from the test enables of the gates.
+
+The arcs of scan_en are given in the following table, read from the views'
+tables at a scan_clk transition of 40 ps and a scan_en transition of 20 ps.
+They are the same at both grades.
+
+======  ==================  ================
+Corner  Setup               Hold
+======  ==================  ================
+SS      518.8 to 541.4 ps   28.1 to 30.3 ps
+TT      349.1 to 354.3 ps   35.2 to 36.4 ps
+FF      254.0 to 256.2 ps   40.9 to 44.4 ps
+======  ==================  ================
+
+A top that times shift flat, with the block's netlist and SPEF, must do what
+the SDC view does. It holds scan_en at 1 at the SE pins of the block's scan
+flops, which views/sdc/iecc_scan_shift.sdc lists, and not at the block's
+scan_en port or on the chip's scan enable ahead of it. The other way is a
+timer that passes the clock through a gate whose test enable is held at 1.
+Otherwise the registers behind the gates are not timed, and neither is the
+register that every budget of the scan_shift SDC view counts from
+(u_wpath/skid_wdata_q[90], behind a gate). A top that uses the Liberty
+views needs no change. The arcs of scan_en matter only where scan_en switches
+while scan_clk runs, and a top that holds scan_en at 1 through shift leaves
+them untimed, as it did with release 2.0.
+
+Power
+-----
+
+The power by kind of cell is given in mW in the following table, from the
+sign-off power check in FUNC_HI at TT (0.7 V) with the activity of the
+testbench's workload run, summed by make power-breakdown. The fixed macro
+figures are the 1.6 and 0.9 mW per macro of the specification's limits,
+scaled to 1.83 and 1.03 mW at LPDDR5X-8533 (section 9.2), and the Liberty
+figures are what the macros' own views add. The macro figures, and the block
+totals with them, rest on the macros' typical-only views and are estimates.
+A change in parentheses is against release 2.0 at the same grade.
+
+======================  ======  ======  ======  ======  ============  ============
+\                       Release 2.0             Release 2.1
+----------------------  ----------------------  ----------------------------------
+Kind                    Cells   7500    8533    Cells   7500          8533
+======================  ======  ======  ======  ======  ============  ============
+sign-off run                    F11     G3              F12           G4
+flip-flops              8,113   9.28    10.53   8,113   2.82          3.20
+clock gates             32      0.02    0.02    239     0.22          0.24
+clock tree              420     4.09    4.64    389     2.09          2.37
+hold buffers            2,655   0.22    0.25    4,975   0.34          0.39
+other logic             31,026  1.65    1.87    25,316  1.16          1.31
+outside the macros              15.26   17.31           6.63 (-57%)   7.50 (-57%)
+macros, Liberty views   15      10.44   11.58   15      10.44         11.58
+macros, fixed figures           21.90   25.05           21.90         25.05
+whole block                     47.60   53.94           38.97 (-18%)  44.13 (-18%)
+======================  ======  ======  ======  ======  ============  ============
+
+The power outside the macros falls by 57% at both grades and the power of
+the whole block by 18%. The macros' power does not change, because their
+clocks were already gated in release 2.0. The static IR drop is given in
+sections 8 and 9.2.
