@@ -113,11 +113,28 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - $target_utilization) > $utilization_band} {
-    fault [format "utilization %.1f %%, target %.1f +/- %.1f" $utilization $target_utilization $utilization_band]
-} else {
+
+# The target is that of the routed layout. The clock tree, the repairs and the
+# hold buffers only add cells, so before routing a placement may lie below
+# the band but never above it.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set low  [expr {$target_utilization - $utilization_band}]
+set high [expr {$target_utilization + $utilization_band}]
+if {$utilization > $high || ($routed && $utilization < $low)} {
+    fault [format "utilization %.1f %%, target %.1f +/- %.1f%s" $utilization $target_utilization $utilization_band \
+        [expr {$routed ? "" : " (unrouted, so at most $high)"}]]
+} elseif {$routed} {
     pass [format "utilization %.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
         $utilization $cell_area $macro_area $core_area]
+} else {
+    pass [format "utilization %.1f %% before the tree and the repairs, at most %.1f; the band %.1f +/- %.1f applies to the routed layout" \
+        $utilization $high $target_utilization $utilization_band]
 }
 
 # -----------------------------------------------------------------------------
