@@ -141,6 +141,7 @@ that the run did not report.
    "G4", "the same layout: LPDDR5X-8533, --record", "sign-off, PASS", "+60.3 (FUNC_HI)", "\-", "+14.0 (FF, all modes)", "\-", "0", "6,026.5 + 4,073.0", "39,032 placed"
    "K10", "release 2.0's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "K11", "L27's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "R5", "clean clone of commit 7e6bdd9, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+165.3 / +60.3 (FUNC_HI)", "\-", "+14.0 (FF, all modes)", "\-", "0", "6,026.5 + 4,073.0", "39,032 placed"
 
 Notes on the table
 ==================

@@ -201,6 +201,19 @@ builds it from the gates down. Threshold and size recovery on paths above
 the ECO's target was not tried: leakage is 2.0 mW of the 39.0 mW at the
 base grade, and the flow swaps thresholds by slack already.
 
+Release run
+===========
+
+Run R5 built the release commit 7e6bdd9 from a clean clone with
+`make signoff SIGNOFF_FLAGS=--release` in 68 minutes: the same final DEF as
+L27 (sha256 b4441974), and SIGNOFF PASS for both configurations, 30 checks
+each, the record 19 of 19. CI passed beside it on a clean clone of the same
+commit in 622 s (10.4 minutes). A first CI run on the release commit before it, 9550978, failed
+the placement stage, because the floorplan check held the unrouted placement
+(48.9%) to the routed layout's band of 53 +/- 3%; the check now applies the
+band to the routed layout and only its ceiling before, and the release run
+on 9550978 was stopped.
+
 What failed or went unchecked
 =============================
 

@@ -1,12 +1,12 @@
 # iecc: inline-ECC carve-out translator
 
-**Release 2.1 (tag release-2.1): release 2.0's function,
+**Release 2.1 (commit 7e6bdd9, tag release-2.1): release 2.0's function,
 outline and pins at both speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and
 LPDDR5X-8533 (ck_hi 1066.667 MHz), with the register banks behind clock
 gates.** Power outside the macros fell by 57% at both grades, and the block
 takes 39.0 mW at the base grade and 44.1 mW at 8533, against 47.6 and
 53.9 mW in release 2.0. Both sign-off configurations end SIGNOFF PASS on one
-layout (runs F12 and G4); the release run R5 repeats them from a clean clone
+layout (runs F12 and G4), and again in the release run R5 from a clean clone
 of the release commit, with `--release`.
 
 iecc sits between the SoC's LPDDR5 arbiter and the protocol engine of one x32
@@ -104,8 +104,16 @@ unit (runs C1 and C2), with no difference found (Design Review, cases C-1
 to C-7).
 
 **Release run.** Run R5, `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone of the release commit, is the release's sign-off; its result is given
-here once it has ended.
+clone of commit 7e6bdd9 (68 minutes, beside the CI run below), built the same
+layout byte for byte (final DEF sha256 b4441974, that of F12 and G4) and
+ended **SIGNOFF PASS** for signoff/iecc.toml (30 checks passed, the record
+check among them, 19 of 19 figures within their bounds) and **SIGNOFF PASS**
+for signoff/iecc_8533.toml (30 checks passed, the record check among them,
+19 of 19 figures within their bounds). Commit 7e6bdd9 is the release commit
+9550978 with the floorplan check's utilization band judged on the routed
+layout, which CI's placement stage needed; a first release run on 9550978
+was stopped for it. The commits after 7e6bdd9 change only text: this README and
+the run records.
 
 **Open.** The Liberty views fail the project's comparison with flat timing
 (`make views-flat-check`, run K11): their clock-to-output arcs carry no
@@ -119,7 +127,7 @@ Murphi models, whose protocol is unchanged, passed when last run
 
 ## Release
 
-Release 2.1 is the commit tagged release-2.1. Release 2.0 is commit
+Release 2.1 is commit 7e6bdd9 (tag release-2.1). Release 2.0 is commit
 8abf274 (tag release-2.0), release 1.2 b3a30b5 (tag release-1.2), release 1.1
 3f85f24 (tag release-1.1) and release 1.0 5e77ce8 (tag release-1.0). Each
 earlier release was built from a clean clone of its commit with
@@ -185,7 +193,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` passed on a clean clone of the CI change with an empty HOME in 14.5 minutes (870 s), where release 2.0 took 36.
+`.ci/run` passed on a clean clone of commit 7e6bdd9 with an empty HOME in 622 s (10.4 minutes), beside the release run, where release 2.0 took 36 minutes.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
