@@ -632,8 +632,9 @@ release 2.0, K11 on release 2.1) and the release run R5.
      - minor
      - A patched spare flop takes its clock from the nearest ungated
        ctl_clk leaf, which the floorplan check names for each spare flop.
-     - floorplan check on L27: every spare flop within 23.2 um of an
-       ungated leaf; gated_spare_leaf.def fails it, as it must
+     - floorplan check on L27: every spare flop within 39.8 um of one of
+       61 ungated leaves (limit 40 um, spare_u_rpath_8_flop the farthest);
+       gated_spare_leaf.def fails it, as it must
    * - R-1
      - The port registers saw ctl_clk at 297.9 ps at SS, 2.9 ps inside the
        295 ps edge of 320 +/- 25 ps. The tree stage set the root delay on

@@ -72,7 +72,7 @@ estimates.
 | static IR drop at TT, VDD / VSS (estimate) | <= 2% | 0.68% (4.8 mV) / 0.30% | 0.77% (5.4 mV) / 0.34% | 0.68% / 0.77% (VDD) | yes |
 | cells (estimate of about 50,000) | 100,000 ceiling | 30,146 synthesized, 39,032 placed | the same | 35,420 / 42,246 | |
 | register clock gates | | 207 gates, 6,990 of 8,081 registers behind them | the same | none | |
-| spare cells (own floorplan check) | about 1% | 384 gates and 32 ties in 32 clusters; every spare flop within 23.2 um of an ungated leaf | the same | the same | yes |
+| spare cells (own floorplan check) | about 1% | 384 gates and 32 ties in 32 clusters; every spare flop within 39.8 um of one of 61 ungated ctl_clk leaves (limit 40 um) | the same | the same | yes |
 | router markers, shorts, opens | 0 | 0 | 0 | 0 | yes |
 | slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes; worst slew 224.8 of 320 ps | passes | passes | yes |
 | DRC (flow deck) and LVS | clean | clean | clean | clean | yes |
@@ -149,6 +149,9 @@ figures change (Integration Notes).
   runs C1 and C2. The covering enables of info_q and tag_q keep their load
   multiplexers, and a mutant of info_q's kept condition survives at a cost
   in power alone.
+- Only 61 ctl_clk leaves are ungated, so the farthest spare flop
+  (spare_u_rpath_8_flop) lies 39.8 um from one, 0.2 um inside the floorplan
+  check's own reach of 40 um; a patch on it needs that much clock wire.
 - The hold buffers grew from 2,655 to 4,975, mostly on scan paths into SI
   pins between flops on gated and ungated leaves (0.34 mW at the base grade).
 - The merge buffer writes every returning data beat and reads about one in
