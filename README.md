@@ -112,8 +112,8 @@ for signoff/iecc_8533.toml (30 checks passed, the record check among them,
 19 of 19 figures within their bounds). Commit 7e6bdd9 is the release commit
 9550978 with the floorplan check's utilization band judged on the routed
 layout, which CI's placement stage needed; a first release run on 9550978
-was stopped for it. The commits after 7e6bdd9 change only text: this README and
-the run records.
+was stopped for it. The commits after 7e6bdd9 change only text: this README,
+the run records and the Design Review.
 
 **Open.** The Liberty views fail the project's comparison with flat timing
 (`make views-flat-check`, run K11): their clock-to-output arcs carry no
