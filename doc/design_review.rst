@@ -681,8 +681,9 @@ release 2.0, K11 on release 2.1) and the release run R5.
      - minor
      - make ci runs three lanes side by side within 14 cores and drops
        nothing.
-     - CI of a clean clone with an empty HOME: 14.5 minutes, bounded by the
-       two clock-phase builds
+     - CI of a clean clone with an empty HOME: 14.5 minutes on the CI
+       change, 10.4 minutes on the release commit 7e6bdd9 beside the
+       release run, bounded by the two clock-phase builds
    * - R-6
      - The specification's power table (logic and clock tree 38 mW, total
        about 80 mW) was an estimate from before the first layout and

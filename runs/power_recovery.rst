@@ -189,9 +189,10 @@ Other levers
 ============
 
 The breakdown shows one more lever that this release does not take. The
-merge buffer writes every returning data beat into its four macros (34% of
-cycles in the workload) and reads 5% of them back, because most beats leave
-by the fast path that bypasses it. The write happens one cycle before the
+merge buffer writes every returning data beat into its four macros, in 34%
+of the workload's cycles, and reads in 5% of them, about one beat in seven,
+because most beats leave by the fast path that bypasses it (write and read
+enables of its clock gates in the activity of K9). The write happens one cycle before the
 read path decides between the two paths, so a write held back to the beats
 that wait needs the merge buffer's read-after-write order proved again. At
 about 1.2 mW of Liberty power for each of the four macros, against 0.55 mW

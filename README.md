@@ -39,8 +39,8 @@ and unit.
 The figures below come from the whole sign-off runs F12 (base grade,
 signoff/iecc.toml) and G4 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run
 table (iecc Runs, section Runs), made with `--record` on the layout of run
-L27, which the files of commit the release commit build, with the sign-off command's
-extracted parasitics, unless a row names one of the project's own checks,
+L27, which the files of the release commit 7e6bdd9 build, with the sign-off
+command's extracted parasitics, unless a row names one of the project's own checks,
 which ran on the same layout at each grade. Release 2.0's figures (runs F11
 and G3, repeated by its release run R4) stand beside them. Figures that
 touch the macros rest on their typical-only timing and power views and are
@@ -76,7 +76,7 @@ estimates.
 | router markers, shorts, opens | 0 | 0 | 0 | 0 | yes |
 | slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes; worst slew 224.8 of 320 ps | passes | passes | yes |
 | DRC (flow deck) and LVS | clean | clean | clean | clean | yes |
-| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 | 25 of 25 | 25 of 25 | yes |
+| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 in the release run R5 (F12 and G4 ran before L27's views were committed, so theirs compared release 2.0's views) | 25 of 25 in R5 | 25 of 25 | yes |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 18 of 20 | yes |
 | line and branch coverage | 90% | 99.4% lines, 98.7% branches | 99.7%, 99.2% | 99.5%, 98.9% | yes |
 
@@ -196,7 +196,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` passed on a clean clone of commit 7e6bdd9 with an empty HOME in 622 s (10.4 minutes), beside the release run, where release 2.0 took 36 minutes.
+`.ci/run` passed on a clean clone of commit 7e6bdd9 with an empty HOME in 622 s (10.4 minutes), beside the release run, where
+release 2.0 took 36 minutes, and on the text-only commits after it in 788 s.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
