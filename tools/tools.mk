@@ -103,7 +103,8 @@ export FLOW_HOLD_ARGS
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash
 KLAYOUT_RUN   = klayout -zz
 
-.PHONY: floorplan place cts route timing-eco eco final floorplan-check floorplan-check-cases pinfile layout-clean
+.PHONY: floorplan place cts route timing-eco eco final floorplan-check floorplan-check-cases pinfile layout-clean \
+        shift-timing-case hold-classes
 
 floorplan: $(FLOW_OUT)/pdn/iecc.odb
 place:     $(FLOW_OUT)/place_global/iecc.odb $(FLOW_OUT)/place_global/iecc.png floorplan-check
@@ -156,7 +157,7 @@ REPORT_FILES   := $(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(for
                     $(FLOW_OUT)/final/timing_$(mode)_$(corner)$(call grade_suffix,$(grade)).txt)))
 
 define timing_report
-$(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/shift_case.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	IECC_GRADE=$(3) REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_DEF=$(FLOW_OUT)/final/iecc.def REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef \
 	  REPORT_OUT=$$@ FLOW_THREADS=2 openroad -exit -no_init -no_splash -threads 2 flow/report_timing.tcl \
 	  > $(FLOW_OUT)/final/timing_$(1)_$(2)$(call grade_suffix,$(3)).log 2>&1 \
@@ -166,10 +167,37 @@ endef
 $(foreach grade,$(GRADES),$(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),\
   $(eval $(call timing_report,$(mode),$(corner),$(grade))))))
 
-$(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/shift_case.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/final/timing.txt: $(FLOW_OUT)/final/iecc.def flow/report_timing.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 	@$(MAKE) --no-print-directory -j 6 $(REPORT_FILES)
-	@for file in $(REPORT_FILES); do head -1 $$file; done > $@
+	@for file in $(REPORT_FILES); do head -2 $$file; done > $@
 	@cat $@
+
+# Hold buffers of the final layout by the class of their path
+hold-classes: $(FLOW_OUT)/finish/iecc.odb
+	@HOLD_DB=$< $(LAYOUT_RUN) flow/hold_classes.tcl > $(FLOW_OUT)/finish/hold_classes.log 2>&1 \
+	  || { tail -5 $(FLOW_OUT)/finish/hold_classes.log; echo "hold classes failed: see $(FLOW_OUT)/finish/hold_classes.log"; exit 1; }
+	@grep -A 8 '^path class' $(FLOW_OUT)/finish/hold_classes.log
+
+# The shift constraints with scan_en held at its port, as release 2.1 held it,
+# must fail the final report: the clock gates then pass no scan_clk, and the
+# registers behind them are left unclocked and their endpoints unconstrained.
+SHIFT_CASE_OUT = $(FLOW_OUT)/checks/shift_port_case
+shift-timing-case: $(FLOW_OUT)/final/iecc.def
+	@rm -rf $(SHIFT_CASE_OUT); mkdir -p $(SHIFT_CASE_OUT)
+	@cp constraints/iecc_grade.sdc constraints/iecc_common.sdc $(SHIFT_CASE_OUT)/
+	@sed -f tests/cases/scan/port_scan_en.sed constraints/iecc_scan_shift.sdc > $(SHIFT_CASE_OUT)/iecc_scan_shift.sdc
+	@cmp -s constraints/iecc_scan_shift.sdc $(SHIFT_CASE_OUT)/iecc_scan_shift.sdc \
+	  && { echo "shift constraints with scan_en at its port: the case changed nothing"; exit 1; } || true
+	@if IECC_GRADE=7500 REPORT_MODE=SCAN_SHIFT REPORT_CORNER=slow REPORT_DEF=$(FLOW_OUT)/final/iecc.def \
+	    REPORT_SPEF=$(FLOW_OUT)/final/iecc.spef FLOW_SDC_SHIFT=$(SHIFT_CASE_OUT)/iecc_scan_shift.sdc \
+	    REPORT_OUT=$(SHIFT_CASE_OUT)/timing.txt FLOW_THREADS=2 openroad -exit -no_init -no_splash -threads 2 \
+	    flow/report_timing.tcl > $(SHIFT_CASE_OUT)/timing.log 2>&1; then \
+	  echo "shift constraints with scan_en at its port: passed the final report, but must fail"; exit 1; \
+	elif grep -q 'SCAN_SHIFT at grade 7500: [1-9][0-9]* unconstrained endpoints' $(SHIFT_CASE_OUT)/timing.log; then \
+	  echo "shift constraints with scan_en at its port: fail the final report, as they must ($$(grep -o '[0-9]* unconstrained endpoints' $(SHIFT_CASE_OUT)/timing.log | head -1))"; \
+	else \
+	  echo "shift constraints with scan_en at its port: the report did not run, see $(SHIFT_CASE_OUT)/timing.log"; exit 1; \
+	fi
 
 $(FLOW_OUT)/final/iecc.gds: $(FLOW_OUT)/final/iecc.def flow/merge_gds.py flow/settings.tcl
 	FLOW_DEF=$< FLOW_GDS=$@ $(KLAYOUT_RUN) -r flow/merge_gds.py > $(FLOW_OUT)/final/merge_gds.log 2>&1 \
@@ -198,6 +226,12 @@ VIEWS_ROUTED   = $(filter $(VIEWS_STAGE),route_detail finish)
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_ENV      = VIEWS_STAGE=$(VIEWS_STAGE) VIEWS_DB=$(VIEWS_DB) VIEWS_DEF=$(VIEWS_DEF)
 VIEWS_RUN      = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
+
+# The timing views take each input of a gate alone, as sign-off's timer does.
+# With laypnr's default, two inputs on one net switch together, which made
+# early arcs through such gates up to 14 ps shorter than flat timing (the early
+# fall of hrdata in FUNC_HI at SS).
+VIEWS_TIMER_SETUP := set_joint_inputs 0
 
 VIEWS_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/iecc_$(corner).spef)
 VIEWS_NETLIST := $(VIEWS_DIR)/iecc.v $(VIEWS_DIR)/iecc_physical.v
@@ -229,16 +263,16 @@ views_fail  = { rm -f $(1); echo "view $(notdir $(1)) failed: see $(2)"; exit 1;
 views_check = test -s $(1) || { rm -f $(1); echo "view $(notdir $(1)) is missing or empty"; exit 1; }
 
 # The layout stamp covers the database and the scripts, and each grade's
-# timing stamp the constraints and the grade as well; a stamp is rewritten
-# only when its content changes.
+# timing stamp the constraints, the grade and the timer settings as well; a
+# stamp is rewritten only when its content changes.
 $(VIEWS_LOGS)/layout.md5: $(VIEWS_DB) FORCE
 	@mkdir -p $(@D)
-	@{ md5sum flow/views.tcl flow/shift_case.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
+	@{ md5sum flow/views.tcl flow/settings.tcl flow/extract.tcl $(VIEWS_DB); echo "$(VIEWS_STAGE)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define views_timing_stamp
 $(VIEWS_LOGS)/timing$(call grade_suffix,$(1)).md5: $(VIEWS_LOGS)/layout.md5 $(wildcard $(VIEWS_SDC_DIR)/*.sdc) FORCE
-	@{ md5sum $$< $(wildcard $(VIEWS_SDC_DIR)/*.sdc); echo "grade $(1)"; } > $$@.new
+	@{ md5sum $$< $(wildcard $(VIEWS_SDC_DIR)/*.sdc); echo "grade $(1)"; echo "timer $(VIEWS_TIMER_SETUP)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -274,7 +308,7 @@ define views_lib
 $(VIEWS_DIR)/lib/iecc_$(1)_$(2)$(call grade_suffix,$(3)).lib: $(VIEWS_LOGS)/timing$(call grade_suffix,$(3)).md5 \
     $(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef)
 	@mkdir -p $$(@D)
-	$(VIEWS_ENV) IECC_GRADE=$(3) VIEWS_KIND=lib VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc \
+	$(VIEWS_ENV) IECC_GRADE=$(3) VIEWS_KIND=lib VIEWS_CORNER=$(2) VIEWS_SDC=$(VIEWS_SDC_DIR)/iecc_$(1).sdc VIEWS_TIMER_SETUP="$(VIEWS_TIMER_SETUP)" \
 	  VIEWS_SPEF=$(if $(VIEWS_ROUTED),$(VIEWS_DIR)/spef/iecc_$(2).spef) VIEWS_OUT=$$@ \
 	  $(VIEWS_RUN) -log $(VIEWS_LOGS)/lib_$(1)_$(2)$(call grade_suffix,$(3)).log flow/views.tcl > /dev/null \
 	  || $$(call views_fail,$$@,$(VIEWS_LOGS)/lib_$(1)_$(2)$(call grade_suffix,$(3)).log)
