@@ -14,9 +14,8 @@ create_clock -name scan_clk -period $scan_clk_period [get_ports scan_clk]
 create_clock -name ck_hi -period $ck_hi_period [get_ports ck_hi]
 create_clock -name ck_lo -period $ck_lo_period [get_ports ck_lo]
 
-# The chains shift with every scan flop and clock gate in test.
+# The chains shift in test mode.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The AHB clock is held low while the chains shift.
 set_case_analysis 0 [get_ports hclk]
@@ -28,6 +27,39 @@ set gate_out(ck_lo) [get_pins u_clk_ctrl/u_gate_lo/g_cell.u_cell/GCLK]
 # scan_mode holds both functional gates off. Their clock arcs are cut, because the timer passes a
 # clock through a gate whose enable is held low.
 set_disable_timing -from CLK -to GCLK [get_cells -of_objects [list $gate_out(ck_hi) $gate_out(ck_lo)]]
+
+# The scan flops select SI while the chains shift. The case goes on the SE pins of the scan flops
+# that scan_en reaches, not on the scan_en port: the timer passes no rising clock edge through a
+# clock gate whose test enable is held at 1, so a case on the port would leave every register and
+# macro behind a register clock gate unclocked and its paths untimed. The gates' SE pins stay
+# free, so that each gate passes scan_clk. The pins are found by tracing scan_en's buffer tree,
+# inverters counted, from the net of its port; the spare flops, whose SE is tied low, are not
+# reached. Any other load of the tree is an error, since its value in shift would be unknown here.
+set scan_flop_enables {}
+set scan_en_nets [list [get_nets scan_en] 0]
+while {[llength $scan_en_nets]} {
+    set scan_en_next {}
+    foreach {scan_en_net scan_en_inverted} $scan_en_nets {
+        foreach scan_en_pin [get_pins -quiet -of_objects $scan_en_net -filter "direction == input"] {
+            set scan_en_cell [get_property [get_cells -of_objects $scan_en_pin] ref_name]
+            set scan_en_input [get_property $scan_en_pin lib_pin_name]
+            if {[regexp {^(BUF|HB|INV|CKINV)} $scan_en_cell]} {
+                set scan_en_output [get_pins -of_objects [get_cells -of_objects $scan_en_pin] -filter "direction == output"]
+                lappend scan_en_next [get_nets -of_objects $scan_en_output] \
+                    [expr {$scan_en_inverted ^ [string match *INV* $scan_en_cell]}]
+            } elseif {$scan_en_input eq "SE" && [string match SDF* $scan_en_cell] && !$scan_en_inverted} {
+                lappend scan_flop_enables $scan_en_pin
+            } elseif {$scan_en_input ne "SE" || ![string match ICG* $scan_en_cell] || $scan_en_inverted} {
+                error "scan_en reaches [get_full_name $scan_en_pin] of $scan_en_cell[expr {$scan_en_inverted ? {, inverted} : {}}]"
+            }
+        }
+    }
+    set scan_en_nets $scan_en_next
+}
+if {![llength $scan_flop_enables]} {
+    error "scan_en reaches the SE pin of no scan flop"
+}
+set_case_analysis 1 $scan_flop_enables
 
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold  8   [all_clocks]
@@ -44,7 +76,7 @@ set outside [at_mean_arrival scan_clk]
 set asynchronous_inputs  [get_ports {fc_req fc_lo rst_n}]
 set asynchronous_outputs [get_ports {fc_ack irq}]
 set tester_inputs  [all_inputs -no_clocks]
-set tester_inputs  [delete_from_list $tester_inputs [get_ports {ck_hi ck_lo hclk scan_clk scan_mode scan_en}]]
+set tester_inputs  [delete_from_list $tester_inputs [get_ports {ck_hi ck_lo hclk scan_clk scan_mode}]]
 set tester_inputs  [delete_from_list $tester_inputs $asynchronous_inputs]
 set tester_outputs [delete_from_list [all_outputs] $asynchronous_outputs]
 

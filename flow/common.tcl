@@ -128,14 +128,14 @@ proc read_shift_mode {{spef ""}} {
             read_spef -corner ${corner}_scan_shift $spef
         }
     }
-    # The timer passes no clock edge through a clock gate whose test enable
-    # is held at 1, which would leave every gated register untimed here;
-    # with scan_en free the gates pass ctl_clk, and the functional paths of
-    # the capture cycle are timed beside the shift paths.
+    # The constraints hold the scan flops' SE pins at 1 and leave the clock
+    # gates' free, as sign-off reads them. The flow frees the scan flops'
+    # SE pins as well, so that the functional paths of the capture cycle on
+    # scan_clk get their hold repaired beside the shift paths.
     set wrapper $out_dir/scan_shift.tcl
     set file [open $wrapper w]
     puts $file "source [file normalize $shift_sdc]"
-    puts $file "unset_case_analysis \[get_ports scan_en\]"
+    puts $file "unset_case_analysis \$scan_flop_enables"
     close $file
     with_output_to_variable messages { read_sdc -mode SCAN_SHIFT $wrapper }
     puts -nonewline $messages

@@ -3,7 +3,6 @@
 # =============================================================================
 
 source flow/settings.tcl
-source flow/shift_case.tcl
 
 set_thread_count $thread_count
 
@@ -28,11 +27,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(GAP_DEF)
 read_spef $spef
 set ::clock_tree_built 1
-if {$mode eq "SCAN_SHIFT"} {
-    read_shift_sdc $sdc
-} else {
-    read_sdc $sdc
-}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -3,7 +3,6 @@
 # =============================================================================
 
 source flow/settings.tcl
-source flow/shift_case.tcl
 
 set_thread_count $thread_count
 
@@ -30,17 +29,52 @@ read_spef $spef
 # The port budgets find their reference register from the extracted clock
 # arrivals, and the ports' loads take effect once the parasitics are read again.
 set ::clock_tree_built 1
-if {$mode eq "SCAN_SHIFT"} {
-    read_shift_sdc $sdc
-} else {
-    read_sdc $sdc
-}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# Every endpoint must be constrained and every register pin clocked, in each
+# mode and as sign-off reads the constraints. fc_ack and irq, sampled by
+# synchronizers outside, have a wire bound in place of an output delay. A
+# warning of another kind, or a line that is not read, fails the report.
+set setup_file $::env(REPORT_OUT).setup
+check_setup -verbose > $setup_file
+set channel [open $setup_file]
+set setup_lines [split [string trim [read $channel]] \n]
+close $channel
+set setup_counts [dict create "unconstrained endpoints" 0 "unclocked register/latch pins" 0]
+set setup_faults {}
+set kind ""
+foreach line $setup_lines {
+    if {[regexp {^Warning: There (?:are|is) ([0-9]+) (.+?)\.$} $line -> count kind]} {
+        dict set setup_counts $kind $count
+        dict set setup_names $kind {}
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+        dict lappend setup_names $kind $name
+    } elseif {[string trim $line] ne ""} {
+        lappend setup_faults "unread check_setup line: $line"
+    }
+}
+dict for {kind count} $setup_counts {
+    if {$kind eq "output ports missing set_output_delay"} {
+        if {[lsort [dict get $setup_names $kind]] ne {fc_ack irq}} {
+            lappend setup_faults "$count $kind: [dict get $setup_names $kind]"
+        }
+    } elseif {$count} {
+        lappend setup_faults "$count $kind, first [lrange [dict get $setup_names $kind] 0 4]"
+    }
+}
+set setup_line [format "check_setup: %d unconstrained endpoints, %d unclocked register pins" \
+    [dict get $setup_counts "unconstrained endpoints"] [dict get $setup_counts "unclocked register/latch pins"]]
+puts $setup_line
+if {[llength $setup_faults]} {
+    error "$mode at grade $grade: [join $setup_faults {; }]"
+}
 
 set output [open $::env(REPORT_OUT) w]
 puts $output [format "%-4s %-10s %-4s setup %8.1f ps  hold %8.1f ps" $grade $mode $corner \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $output "     $setup_line"
 close $output
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap} -digits 1 \
     >> $::env(REPORT_OUT)

@@ -3,7 +3,6 @@
 # =============================================================================
 
 source flow/settings.tcl
-source flow/shift_case.tcl
 
 set kind   $::env(VIEWS_KIND)
 set output $::env(VIEWS_OUT)
@@ -19,16 +18,6 @@ proc read_corner_libraries {corner} {
     }
     foreach lib $macro_libs {
         read_liberty $lib
-    }
-}
-
-# The shift constraints are known by their file name, since a view gets no
-# mode of its own.
-proc read_view_constraints {sdc} {
-    if {[string match *scan_shift* [file tail $sdc]]} {
-        read_shift_sdc $sdc
-    } else {
-        read_sdc $sdc
     }
 }
 
@@ -250,7 +239,7 @@ if {$kind eq "lib"} {
         source $rc_script
         estimate_parasitics -placement
     }
-    read_view_constraints $::env(VIEWS_SDC)
+    read_sdc $::env(VIEWS_SDC)
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
@@ -282,13 +271,13 @@ if {$kind eq "lib"} {
 
 # The integrator gets each mode's constraints as the timer reads them on the
 # routed block, with the port budgets resolved to numbers, so that they stand
-# without the project's helper procedures. In shift they hold the scan flops'
-# SE pins at 1 in place of the scan_en port.
+# without the project's helper procedures. In shift they list the scan flops'
+# SE pins that the constraints hold at 1.
 if {$kind eq "sdc"} {
     read_corner_libraries tt
     set ::clock_tree_built 1
     read_spef $::env(VIEWS_SPEF)
-    read_view_constraints $::env(VIEWS_SDC)
+    read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $output
     put_header $output "#" ""

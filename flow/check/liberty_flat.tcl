@@ -2,8 +2,6 @@
 # liberty_flat.tcl: port arcs of a Liberty view against flat timing
 # =============================================================================
 
-source flow/shift_case.tcl
-
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set design_name  iecc
@@ -307,12 +305,7 @@ foreach command [concat $held $recorded] {
         proc ::$command {args} "record $command {*}\$args"
     }
 }
-# The shift constraints hold scan_en at the scan flops, as the views do.
-if {[string match *scan_shift* [file tail $sdc]]} {
-    set sdc_status [catch {read_shift_sdc $sdc} sdc_error]
-} else {
-    set sdc_status [catch {read_sdc $sdc} sdc_error]
-}
+set sdc_status [catch {read_sdc $sdc} sdc_error]
 foreach command [concat $held $recorded] {
     rename ::$command {}
     rename ::sdc_$command ::$command
