@@ -579,7 +579,10 @@ if {![llength $spares] && ![llength $stitched]} {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
-            if {[$mterm getIoType] eq "INPUT"} {
+            if {[$mterm getIoType] eq "INPUT" && [$mterm getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+                # A spare flop's clock is judged with the clock leaves below.
+                continue
+            } elseif {[$mterm getIoType] eq "INPUT"} {
                 set tie ""
                 if {$net ne "NULL" && ![llength [$net getBTerms]]} {
                     foreach other [$net getITerms] {
@@ -611,7 +614,7 @@ if {![llength $spares] && ![llength $stitched]} {
         pass "spare cells inside the core, clear of the pin channels, their mouths and the macro halos"
     }
     if {[llength $spares] && !$untied && !$read} {
-        pass "spare inputs tied to [dict size $ties] tie cells, spare outputs unread"
+        pass "spare inputs but the flops' clocks tied to [dict size $ties] tie cells, spare outputs unread"
     }
     foreach name [dict keys $used] {
         fault "patch spare $name is not a spare cell of this layout"
@@ -628,10 +631,12 @@ if {![llength $spares] && ![llength $stitched]} {
 # Clock leaves for patched spare flops
 # -----------------------------------------------------------------------------
 
-# A spare flop that a metal patch uses takes its clock from the nearest
-# ctl_clk leaf that no register clock gate feeds, so that the patched flop
-# is clocked in every cycle. A leaf is gated if an ICG outside the clock mux
-# lies between it and the root.
+# The spare flops take their clock from ctl_clk ahead of the register clock
+# gates, so that the tree builder hangs each on an ungated leaf and a patched
+# flop is clocked in every cycle without new clock wire. A spare flop with its
+# clock tied, as in release 2.1, must lie within reach of such a leaf, and a
+# patch must not use it. A leaf is gated if an ICG outside the clock mux lies
+# between it and the root.
 proc clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -678,7 +683,10 @@ if {![llength [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst
 } elseif {![llength $spare_flops]} {
     fault "no spare flops found"
 } else {
+    # A spare flop whose clock pin is wired must hang on an ungated ctl_clk
+    # leaf; one with its clock tied must lie within reach of such a leaf.
     set farthest 0.0
+    set clocked 0
     set leaf_faults [llength $faults]
     foreach flop $spare_flops {
         set name [string map {\\ {}} [$flop getName]]
@@ -691,6 +699,20 @@ if {![llength [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst
                 set best [list [$leaf getName] $distance]
             }
         }
+        set clock [$flop findITerm CLK]
+        set driver [expr {[$clock getNet] eq "NULL" ? "" : [clock_driver [$clock getNet]]}]
+        set tied [expr {$driver eq "" || [string match TIE* [[$driver getMaster] getName]]}]
+        if {!$tied} {
+            if {![string match clkbuf_* [$driver getName]] || [gated_leaf $driver]} {
+                fault "spare flop $name is clocked by [$driver getName], not by an ungated ctl_clk leaf"
+                continue
+            }
+            set own [$driver getBBox]
+            set distance [um [expr {abs([$box xCenter] - [$own xCenter]) + abs([$box yCenter] - [$own yCenter])}]]
+            puts [format "spare flop leaf: %-26s %-34s %6.1f um, clocked from it" $name [$driver getName] $distance]
+            incr clocked
+            continue
+        }
         if {$best eq ""} {
             fault "spare flop $name has no ungated ctl_clk leaf"
             continue
@@ -701,16 +723,17 @@ if {![llength [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst
             fault [format "spare flop %s is %.1f um from its nearest ungated leaf, more than %.0f" $name [lindex $best 1] $spare_leaf_reach]
         }
         if {[dict exists $used_flops $name]} {
-            set clock [$flop findITerm CLK]
-            set driver [expr {[$clock getNet] eq "NULL" ? "" : [clock_driver [$clock getNet]]}]
-            if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [gated_leaf $driver]} {
-                fault "patch spare flop $name is not clocked by an ungated ctl_clk leaf"
-            }
+            fault "patch spare flop $name is not clocked by an ungated ctl_clk leaf"
         }
     }
     if {[llength $faults] == $leaf_faults} {
-        pass [format "%d spare flops, each within %.1f um of an ungated ctl_clk leaf (%d such leaves)" \
-            [llength $spare_flops] $farthest [llength $leaves]]
+        if {$clocked == [llength $spare_flops]} {
+            pass [format "%d spare flops, each clocked from an ungated ctl_clk leaf (%d such leaves)" \
+                [llength $spare_flops] [llength $leaves]]
+        } else {
+            pass [format "%d spare flops, %d clocked from an ungated ctl_clk leaf, the others within %.1f um of one (%d such leaves)" \
+                [llength $spare_flops] $clocked $farthest [llength $leaves]]
+        }
     }
 }
 

@@ -159,10 +159,21 @@ proc cluster_site {points} {
 # -----------------------------------------------------------------------------
 
 # Each cluster is laid out in three rows around its site, the tie in the
-# middle, and detailed placement legalizes it with the rest. Every input goes
-# to the tie, whose net repair must leave whole. The gates are dont_touch; the
-# flop is not, because a dont_touch flop stops the tree builder, and it stays
-# off the tree and the chains with its clock, scan input and enable tied.
+# middle, and detailed placement legalizes it with the rest. Every data input
+# goes to the tie, whose net repair must leave whole. The gates are
+# dont_touch; the flop is not, because a dont_touch flop stops the tree
+# builder. The flop stays off the chains with its data, scan input and enable
+# tied, but takes its clock from ctl_clk ahead of any register clock gate, so
+# that the tree builder hangs it on an ungated leaf beside it and a metal
+# patch that uses it needs no new clock wire.
+set ctl_source [get_property [get_clocks $ctl_clock] sources]
+if {[llength $ctl_source] != 1} {
+    error "spares: $ctl_clock has [llength $ctl_source] source pins"
+}
+set ctl_net [[sta::sta_to_db_pin $ctl_source] getNet]
+if {$ctl_net eq "NULL"} {
+    error "spares: the source pin of $ctl_clock drives no net"
+}
 set row_pitch  [dbu $row_height]
 set tie_master [$db findMaster $spare_tie]
 
@@ -203,7 +214,10 @@ foreach unit [lsort [dict keys $shares]] {
                 set inst [odb::dbInst_create $block [$db findMaster $name] ${prefix}_$kind]
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
-                    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+                    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+                    if {[$mterm getSigType] eq "CLOCK" || ([[$inst getMaster] isSequential] && [$mterm getName] eq "CLK")} {
+                        $iterm connect $ctl_net
+                    } else {
                         $iterm connect $low
                     }
                 }
@@ -226,7 +240,7 @@ foreach unit [lsort [dict keys $shares]] {
 
 global_connect
 
-puts "spares: $tie_count clusters, $gate_count cells and $tie_count ties"
+puts "spares: $tie_count clusters, $gate_count cells and $tie_count ties, spare flops clocked from [$ctl_net getName]"
 dict for {name count} $counts {
     puts [format "spares: %4d %s" $count $name]
 }
