@@ -146,6 +146,14 @@ proc read_shift_mode {{spef ""}} {
     set_scene slow_[string tolower [lindex $timing_modes 0]]
 }
 
+proc repair_hold {args} {
+    global hold_delay_cells
+    unset_dont_use $hold_delay_cells
+    set status [catch {repair_timing -hold {*}$args} result options]
+    set_dont_use $hold_delay_cells
+    return -options $options $result
+}
+
 proc report_shift_hold {title} {
     puts "-- $title"
     foreach scene {slow_scan_shift fast_scan_shift} {

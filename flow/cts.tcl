@@ -55,6 +55,99 @@ foreach {iterm net} $macro_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Scan order by leaf
+# -----------------------------------------------------------------------------
+
+# The stitch ordered each chain by clock gate before the leaves existed. Each
+# chain keeps its flops and both ends, and a flop whose leaf matches the one
+# before it is drawn forward from within scan_leaf_window places, so that
+# fewer shift hops cross from one leaf to another, where hold needs buffers.
+proc chain_next {flop} {
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc scan_chain {index} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set first ""
+        set next_net ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                set first $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                set next_net [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$first ne ""} break
+        set net $next_net
+    }
+    if {$first eq ""} {
+        error "scan chain $index: no flop behind scan_in\[$index\]"
+    }
+    set chain [list $first]
+    while {[set next [chain_next [lindex $chain end]]] ne ""} {
+        lappend chain $next
+    }
+    return $chain
+}
+
+proc leaf_of {flop} {
+    [[$flop findITerm CLK] getNet] getName
+}
+
+proc leaf_hops {chain} {
+    set hops 0
+    foreach a [lrange $chain 0 end-1] b [lrange $chain 1 end] {
+        if {[leaf_of $a] ne [leaf_of $b]} { incr hops }
+    }
+    return $hops
+}
+
+set hops_before 0
+set hops_after  0
+for {set index 0} {$index < $scan_chain_count} {incr index} {
+    set chain [scan_chain $index]
+    incr hops_before [leaf_hops $chain]
+    set last [lindex $chain end]
+    set rest [lrange $chain 1 end-1]
+    set order [list [lindex $chain 0]]
+    while {[llength $rest]} {
+        set leaf [leaf_of [lindex $order end]]
+        set pick 0
+        foreach flop [lrange $rest 0 [expr {$scan_leaf_window - 1}]] {
+            if {[leaf_of $flop] eq $leaf} break
+            incr pick
+        }
+        if {$pick >= min($scan_leaf_window, [llength $rest])} {
+            set pick 0
+        }
+        lappend order [lindex $rest $pick]
+        set rest [lreplace $rest $pick $pick]
+    }
+    lappend order $last
+    incr hops_after [leaf_hops $order]
+    foreach previous [lrange $order 0 end-1] flop [lrange $order 1 end] {
+        set net [[$previous findITerm QN] getNet]
+        if {[[$flop findITerm SI] getNet] ne $net} {
+            [$flop findITerm SI] disconnect
+            [$flop findITerm SI] connect $net
+        }
+    }
+}
+puts "scan order by leaf: $hops_before hops between leaves, $hops_after after"
+
+# -----------------------------------------------------------------------------
 # Constraints behind the tree
 # -----------------------------------------------------------------------------
 
@@ -131,13 +224,13 @@ report_sink_latency
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # Scenes made after the estimate have no parasitics until it is made again.
 read_shift_mode
 estimate_parasitics -placement
 report_shift_hold "shift mode"
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold -hold_margin $shift_hold_margin
 report_shift_hold "shift mode after repair"
 
 detailed_placement

@@ -16,13 +16,13 @@ report_timing_summary "global routes"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # Scenes made after the estimate have no parasitics until it is made again.
 read_shift_mode
 estimate_parasitics -global_routing
 report_shift_hold "shift mode"
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold -hold_margin $shift_hold_margin
 report_shift_hold "shift mode after repair"
 
 detailed_placement

@@ -106,22 +106,135 @@ proc location {inst} {
     list $x $y
 }
 
-# Each chain takes a vertical strip of its tree's flops, runs north on the
-# strip's west half and back south on its east half, so it starts and ends
-# near the south edge where the scan pins are.
-set chains {}
-dict for {root flops} $domains {
-    set count  [dict get $shares $root]
+# The net on a flop's clock pin before the tree: the output of the register
+# clock gate in front of it, or the tree's root net for an ungated flop.
+proc gate_net {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+# A gate's flops are halved along the longer side of their spread until each
+# piece holds at most scan_piece_size flops within scan_piece_span um, about
+# what the tree builder puts on one leaf. Ungated flops are cut the same way,
+# and each of their pieces counts as a gate of its own, since the root's
+# leaves share no gate.
+proc split_piece {flops} {
+    global scan_piece_size scan_piece_span
+    set xs [lmap inst $flops { lindex [location $inst] 0 }]
+    set ys [lmap inst $flops { lindex [location $inst] 1 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $flops] <= $scan_piece_size && [um [expr {max($dx, $dy)}]] <= $scan_piece_span} {
+        return [list $flops]
+    }
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [location $a] $axis] - [lindex [location $b] $axis]}
+    }} $axis] $flops]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_piece [lrange $sorted 0 [expr {$half - 1}]]] [split_piece [lrange $sorted $half end]]
+}
+
+proc centre {flops} {
+    set xs [lmap inst $flops { lindex [location $inst] 0 }]
+    set ys [lmap inst $flops { lindex [location $inst] 1 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+
+# Pieces of one tree as {gate flops x y}
+proc tree_pieces {flops root} {
+    set gates [dict create]
+    foreach inst $flops {
+        dict lappend gates [gate_net $inst] $inst
+    }
+    set pieces {}
+    set index 0
+    dict for {gate members} $gates {
+        foreach piece [split_piece $members] {
+            set key [expr {$gate eq $root ? "$gate:[incr index]" : $gate}]
+            lappend pieces [list $key $piece {*}[centre $piece]]
+        }
+    }
+    return $pieces
+}
+
+# Pieces of one run ordered by their gate, then along the run: the gates by
+# the mean height of their pieces in the run, a gate's pieces and a piece's
+# flops by height, north or south.
+proc run_order {pieces north} {
+    set heights [dict create]
+    foreach piece $pieces {
+        lassign $piece gate flops x y
+        dict lappend heights $gate $y
+    }
+    set keyed [lmap piece $pieces {
+        lassign $piece gate flops x y
+        set values [dict get $heights $gate]
+        list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $gate $y $flops
+    }]
+    set order [expr {$north ? "-increasing" : "-decreasing"}]
+    set keyed [lsort $order -real -index 2 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort $order -real -index 0 $keyed]
+    set flops {}
+    foreach entry $keyed {
+        set members [lindex $entry 3]
+        lappend flops {*}[lsort $order -command {apply {{a b} {
+            expr {[lindex [location $a] 1] - [lindex [location $b] 1]}
+        }}} $members]
+    }
+    return $flops
+}
+
+# Pieces split between two strips or runs, by position along x
+proc split_by_x {piece count} {
+    lassign $piece gate flops
     set sorted [lsort -command {apply {{a b} {
         expr {[lindex [location $a] 0] - [lindex [location $b] 0]}
     }}} $flops]
-    set size [expr {double([llength $sorted]) / $count}]
+    set west [lrange $sorted 0 [expr {$count - 1}]]
+    set east [lrange $sorted $count end]
+    list [list $gate $west {*}[centre $west]] [list $gate $east {*}[centre $east]]
+}
+
+# Takes count flops' worth of pieces from the west of a list sorted by x,
+# splitting the piece at the cut. Returns the taken pieces and the rest.
+proc take_west {pieces count} {
+    set taken {}
+    while {$count > 0 && [llength $pieces]} {
+        set piece [lindex $pieces 0]
+        set size [llength [lindex $piece 1]]
+        if {$size <= $count} {
+            lappend taken $piece
+            set pieces [lrange $pieces 1 end]
+            incr count -$size
+        } else {
+            lassign [split_by_x $piece $count] west east
+            lappend taken $west
+            set pieces [lreplace $pieces 0 0 $east]
+            set count 0
+        }
+    }
+    list $taken $pieces
+}
+
+# Each chain takes a vertical strip of its tree's pieces, runs north on the
+# strip's west half and back south on its east half, so it starts and ends
+# near the south edge where the scan pins are. Along each run the flops
+# behind one clock gate follow each other, so that most shift hops stay on
+# one leaf or between leaves of one gate.
+set chains {}
+set piece_count 0
+dict for {root flops} $domains {
+    set count  [dict get $shares $root]
+    set pieces [lsort -real -index 2 [tree_pieces $flops $root]]
+    incr piece_count [llength $pieces]
+    set size [expr {double([llength $flops]) / $count}]
     for {set chain 0} {$chain < $count} {incr chain} {
-        set strip [lrange $sorted [expr {int(round($chain * $size))}] [expr {int(round(($chain + 1) * $size)) - 1}]]
-        set half  [expr {[llength $strip] / 2}]
-        set by_y  {apply {{a b} { expr {[lindex [location $a] 1] - [lindex [location $b] 1]} }}}
-        set order [concat [lsort -command $by_y [lrange $strip 0 [expr {$half - 1}]]] \
-                          [lsort -decreasing -command $by_y [lrange $strip $half end]]]
+        set length [expr {int(round(($chain + 1) * $size)) - int(round($chain * $size))}]
+        lassign [take_west $pieces $length] strip pieces
+        set strip [lsort -real -index 2 $strip]
+        lassign [take_west $strip [expr {$length / 2}]] west east
+        set order [concat [run_order $west 1] [run_order $east 0]]
         if {[first_stage [lindex $order end] $root]} {
             set index [lsearch -exact [lmap inst $order { first_stage $inst $root }] 0]
             if {$index < 0} {
@@ -131,7 +244,35 @@ dict for {root flops} $domains {
         }
         lappend chains [list $root $order]
     }
+    if {[llength $pieces]} {
+        error "scan stitch: [llength $pieces] pieces of $root left over"
+    }
 }
+
+# Hops of the chains: within one piece, between pieces of one gate, and
+# between gates, the last counted again where either end is ungated.
+set hops [dict create piece 0 gate 0 between 0 ungated 0]
+foreach chain $chains {
+    lassign $chain root order
+    set previous ""
+    foreach inst $order {
+        if {$previous ne ""} {
+            set a [gate_net $previous]
+            set b [gate_net $inst]
+            if {$a ne $b} {
+                dict incr hops between
+                if {$a eq $root || $b eq $root} { dict incr hops ungated }
+            } elseif {$a eq $root} {
+                dict incr hops piece
+            } else {
+                dict incr hops gate
+            }
+        }
+        set previous $inst
+    }
+}
+puts [format "scan order: %d pieces; hops %d within one gate, %d between ungated flops, %d between gates (%d with an ungated end)" \
+    $piece_count [dict get $hops gate] [dict get $hops piece] [dict get $hops between] [dict get $hops ungated]]
 
 # -----------------------------------------------------------------------------
 # Stitching

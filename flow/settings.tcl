@@ -131,6 +131,13 @@ set scan_chain_count   16
 set scan_keep_plain    {u_clk_ctrl/*}
 set scan_async_inputs  {fc_req fc_lo rst_n}
 set scan_out_gate      AND2x2_ASAP7_75t_R
+# Chains are ordered by clock gate, in pieces of a gate's flops about the size
+# of a leaf of the tree (median 13 and up to 64 flops on release 2.1's tree).
+set scan_piece_size    16
+set scan_piece_span    15
+# Behind the tree a flop on the leaf of the one before it is drawn forward
+# from this many places down the chain.
+set scan_leaf_window   24
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -198,6 +205,9 @@ set port_trim_cells    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set port_mean_band     5
 set port_inside        10
 set hold_margin        10
+# Hold repair may use the kit's delay cells, which the xp pattern of
+# dont_use_cells bars from every other step.
+set hold_delay_cells   {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set shift_hold_margin  10
 set setup_margin       0
 

@@ -244,12 +244,12 @@ report_scene_slack "after the setup pass, aimed at [format %.1f $eco_setup_targe
 # The first pass keeps every path of the worst setup group above its bound,
 # so that the delay goes on branches with setup slack to spare. A second pass,
 # down to the setup margin, runs only for ends that the first could not mend.
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack {*}$eco_hold_args
+repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_critical_slack {*}$eco_hold_args
 report_scene_slack "after hold repair, setup kept above [format %.1f $eco_critical_slack] ps"
 
 set least_hold [tcl::mathfunc::min {*}[lmap scene [timing_scenes] { worst_slack -min -scene $scene }]]
 if {$least_hold < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_args
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$eco_hold_args
     report_scene_slack "after hold repair, setup kept above [format %.1f $eco_setup_margin] ps"
 }
 
