@@ -421,6 +421,57 @@ dict for {half iterms} $halves {
 }
 puts "scan mode: [dict size $halves] buffers, one for each half of the die"
 
+# -----------------------------------------------------------------------------
+# Test inputs of the clock mux
+# -----------------------------------------------------------------------------
+
+# scan_mode and scan_clk reach the clock mux's gates from across the die with
+# slews of 90 to 160 ps at SS. The sign-off timer merges such an input's slew
+# into the clock's at the gate even where case analysis holds the input, and
+# the router's timer does not, so the hand-off views would differ from flat
+# timing on every port of the clock. Each such net gets a buffer beside the
+# gates, which gives them sharp edges in either timer.
+proc test_port_of {net} {
+    for {set depth 0} {$net ne "" && $depth < 20} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in {scan_mode scan_clk}} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set net [input_of [$driver getInst]]
+    }
+    return ""
+}
+
+set mux_loads [dict create]
+foreach inst [$block getInsts] {
+    if {![string match u_clk_ctrl/* [get_name_of $inst]] || [string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[test_port_of [$iterm getNet]] ne ""} {
+            dict lappend mux_loads [[$iterm getNet] getName] $iterm
+        }
+    }
+}
+set index 0
+dict for {name iterms} $mux_loads {
+    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set pins [lmap iterm $iterms { get_pins "[get_name_of [$iterm getInst]]/[[$iterm getMTerm] getName]" }]
+    set buffer [insert_buffer -net [get_nets [string map {\\ {}} $name]] -load_pins $pins -buffer_cell $mux_input_buffer \
+        -location [list $x $y] -buffer_name clock_mux_test_buffer_$index -net_name clock_mux_test_$index]
+    set_dont_touch $buffer
+    incr index
+}
+if {!$index} {
+    error "scan stitch: no gate of the clock mux takes scan_mode or scan_clk"
+}
+puts "clock mux: $index buffers on its test inputs"
+
 global_connect
 
 save_stage scan_stitch

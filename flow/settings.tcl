@@ -131,6 +131,7 @@ set scan_chain_count   16
 set scan_keep_plain    {u_clk_ctrl/*}
 set scan_async_inputs  {fc_req fc_lo rst_n}
 set scan_out_gate      AND2x2_ASAP7_75t_R
+set mux_input_buffer   BUFx4_ASAP7_75t_R
 # Chains are ordered by clock gate, in pieces of a gate's flops about the size
 # of a leaf of the tree (median 13 and up to 64 flops on release 2.1's tree).
 set scan_piece_size    16

@@ -221,6 +221,11 @@ if {$kind eq "lib"} {
     set corner $::env(VIEWS_CORNER)
     read_corner_libraries $corner
 
+    # Timer settings from the make include
+    if {[info exists ::env(VIEWS_TIMER_SETUP)]} {
+        eval $::env(VIEWS_TIMER_SETUP)
+    }
+
     # Behind the tree the clocks are propagated and the port budgets count from
     # the registers' mean arrival.
     set ::clock_tree_built [expr {$::env(VIEWS_STAGE) in {cts route_global route_detail finish}}]
