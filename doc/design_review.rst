@@ -754,3 +754,78 @@ release 2.0, K11 on release 2.1) and the release run R5.
      - Exact enables; the array is packed.
      - C2; B6 fails g_hold[0] forced open, while g_hold[1] forced open
        changes only power
+
+
+Shift timing and scan order
+===========================
+
+A reading of release 2.1's constraints against its layout, and a release run
+from a clean clone, found the cases T. None of them changes the function,
+the RTL, the outline or the pins, and release 2.2 lays out release 2.1's RTL
+again. The runs named below are those of the run record Shift Timing and Scan
+Order: K12 (check_setup sessions on the layouts of release 2.1 and 2.2), K13
+(hold buffers by path class), K14 (the causes of the views' differences),
+K15 (the views of 2.2 against flat timing), the layouts L28 to L32, the
+sign-off of the release layout at both grades with --record (F13 and G5) and
+the release run R6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T-1
+     - The SCAN_SHIFT constraints held scan_en at 1 on its port, and the
+       timer passes no rising clock edge through a clock gate whose test
+       enable is held at 1. On release 2.1's layout the committed
+       constraints left 10,581 endpoints unconstrained and the SI and D pins
+       of u_wpath/t1_q[0] without a path, so sign-off's SCAN_SHIFT figures
+       covered about 1,100 ungated registers only.
+     - serious
+     - The constraints hold the SE pins of the 8,052 scan flops that scan_en
+       reaches, leave the 237 gates' SE pins free and give scan_en the
+       tester's input delay. The flow, its reports, the views and their
+       check read the committed file. Every final timing report runs
+       check_setup and fails on an unconstrained endpoint or an unclocked
+       register pin.
+     - K12 (10,581 unconstrained endpoints and 32 unclocked pins on L27, none
+       on L32 at both grades); F13 and G5 time t1_q[0]/SI in SCAN_SHIFT;
+       make shift-timing-case fails with 10,581 unconstrained endpoints
+   * - T-2
+     - The stitch ordered each strip's flops by location alone, so 3,862 of
+       the shift hops crossed register clock gates, and the hold buffers
+       grew from 2,655 in release 2.0 to 4,975, 1,182 of them on such hops.
+     - minor
+     - The chains are ordered by clock gate in pieces of about a leaf, and
+       by leaf behind the tree, with the 16 chains, their ports, balance and
+       south-edge ends kept. Hold repair may use the kit's HB delay cells.
+     - K13: 2,288 hold buffers on L32 (114 on shift hops, 836 functional,
+       1,338 at ports); hold +14.4 ps at FF in every mode at both grades (F13,
+       G5); scan-shift check through 16 chains at both grades
+   * - T-3
+     - After the gating only 61 ctl_clk leaves were ungated, and the farthest
+       spare flop lay 39.8 um from one, 0.2 um inside the floorplan check's
+       reach of 40 um. A metal patch on it needed 40 um of new clock wire.
+     - minor
+     - The spare flops take their clock from ctl_clk's source net before the
+       tree is built, so each hangs on an ungated leaf beside it.
+     - Floorplan check on L32: 32 spare flops, each clocked from an ungated
+       ctl_clk leaf; tests/cases/floorplan/gated_spare_leaf.def still fails
+   * - T-4
+     - The Liberty views failed the comparison with flat timing: the
+       AHB-Lite hold arcs read 1.8 ps optimistic at SS, the scan_in hold
+       arcs 1.0 ps and the us_* and ds_* hold arcs 0.5 ps, with the cause
+       not found.
+     - minor
+     - Causes found (K14): the router timed joined gate inputs as switching
+       together, and gave held nets no slew where sign-off merges it. The
+       views are written with each input alone, and the clock mux's
+       scan_mode and scan_clk inputs are buffered beside it. A difference of
+       up to 0.63 ps from the two timers' delay calculation stays open.
+     - K15: 16 of 18 views still fail by up to 0.50 ps (hold) and 0.63 ps
+       (setup) optimistic; AHB-Lite hold arcs within 0.15 ps; the
+       Integration Notes give the margins; views-flat-check-case fails

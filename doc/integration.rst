@@ -182,26 +182,30 @@ registers. These are clocked 320 +/- 25 ps after the ck_hi pin in FUNC_HI and
 serves both PLL inputs. The block itself holds their mean within 320 +/- 5 ps
 and each of them within 305 to 335 ps, so that later changes of the tree stay
 inside the band. The targets of the ctl_clk tree at SS and the figures
-measured on the release layout (run L27) with extracted parasitics are given
-in the following table. They hold at both grades, because the layout is the
-same. The ctl_clk figures come from the project's clock-tree check, the hclk
-figure from the sign-off run F12.
+measured on the release layout of 2.2 (run L32) with extracted parasitics are
+given in the following table. They hold at both grades, because the layout
+is the same. They come from the project's clock-tree check, which counts
+1,181 port registers.
 
 =======================================  ===============  ==========  ==========
 Figure at SS                             Target           FUNC_HI     FUNC_LO
 =======================================  ===============  ==========  ==========
-port-register latency from the PLL pin   295 to 345 ps    315.2 to    313.9 to
-                                                          326.1 ps    324.8 ps
-mean port-register latency               315 to 325 ps    320.8 ps    319.5 ps
-insertion delay to the latest sink       350 ps or less   329.6 ps    328.3 ps
-skew between sinks                       80 ps or less    23.0 ps     23.0 ps
-hclk mean arrival at the AHB registers                    127.0 ps    127.0 ps
+port-register latency from the PLL pin   295 to 345 ps    312.1 to    313.7 to
+                                                          328.4 ps    330.0 ps
+mean port-register latency               315 to 325 ps    319.4 ps    321.0 ps
+insertion delay to the latest sink       350 ps or less   334.2 ps    335.8 ps
+insertion delay to the earliest sink                      311.4 ps    313.0 ps
+skew between sinks                       80 ps or less    22.8 ps     22.8 ps
 =======================================  ===============  ==========  ==========
 
+The sign-off run F13 measures a mean of 321.2 ps over 1,197 port registers
+in FUNC_HI at SS, and a port skew of 9.3 ps against its limit of 53.3 ps.
+
 The sinks are every flop and macro clock pin on the ctl_clk tree, the flops
-behind the register clock gates included. The hclk figure is counted from the
-hclk pin, and the AHB-Lite master balances against it as the controller does
-against ctl_clk.
+behind the register clock gates included. hclk reached the AHB-Lite
+registers at a mean of 127.0 ps on release 2.1's layout (F12), counted from
+the hclk pin, and the AHB-Lite master balances against it as the controller
+does against ctl_clk.
 
 Budgets
 -------
@@ -219,7 +223,7 @@ us_*                        out        480 ps   960 ps   4 ns        wire from t
 ds_*                        in         530 ps   1060 ps  4 ns        launch and wire to the pin
 ds_*                        out        430 ps   860 ps   4 ns        wire from the pin and setup
 AHB-Lite ports, hresetn     in, out    1100 ps  1100 ps  4 ns        as for us_*
-scan_in, scan_out           in, out                      4 ns        tester
+scan_in, scan_en, scan_out  in, out                      4 ns        tester
 ==========================  =========  =======  =======  ==========  ===========================
 
 The minimum delay is 0 on every port, so an input may change right after the
@@ -235,7 +239,8 @@ fc_req, fc_lo and rst_n are sampled through synchronizers, and fc_ack and irq
 come from registers (fc_ack in ck_lo, irq in hclk). Their delays inside the
 block are bounded at 1.0 ns in every mode and have no timing relation to any
 clock at the boundary, so the top times them only up to its own synchronizers.
-scan_mode and scan_en are static, as section 7.1 gives.
+scan_mode is static in every mode. scan_en is static in the functional modes
+and is timed as a tester input in SCAN_SHIFT, as section 7.1 gives.
 
 Hold at the block's ports and inside it
 ---------------------------------------
@@ -244,9 +249,20 @@ Hold is checked inside the block at SS and FF in FUNC_HI, FUNC_LO and
 SCAN_SHIFT. Hold paths inside a block read 4 to 6 ps worse when the chip is
 timed flat than in the block's own sign-off, and the top cannot repair them,
 so the block carries that margin itself. Its layout is repaired to 14 ps on
-the extracted routed layout, and the sign-off runs of release 2.1 (F12 and
-G4, which agree, since hold does not depend on the period) give the least
-hold slack of the following table.
+the extracted routed layout. The sign-off runs of release 2.2 (F13 and G5)
+give the least hold slack over the three modes of the following table.
+
+======  ===========  ===========
+Corner  F13          G5
+======  ===========  ===========
+FF      +14.4 ps     +14.4 ps
+TT      +22.0 ps     +22.0 ps
+SS      +30.9 ps     +30.9 ps
+======  ===========  ===========
+
+At FF the least slack is the same in every mode, and both grades agree,
+since hold does not depend on the period. The sign-off runs of release 2.1
+(F12 and G4) gave the least hold slack of each mode in the following table.
 
 ==========  =========  ===========  ================================================
 Mode        Corner     Hold slack   Worst end
@@ -259,21 +275,23 @@ SCAN_SHIFT  FF         +14.0 ps     us_req_data[51] to u_req_in/in_data_q[51]
 SCAN_SHIFT  SS         +35.4 ps     scan input of u_rpath/info_q[1032]
 ==========  =========  ===========  ================================================
 
-The sign-off's SCAN_SHIFT mode holds scan_en at its port, and the sign-off
-command times the registers behind the clock gates in shift all the same
-(its shift timing of F12 has their ends, such as u_rpath/info_q and
-u_wpath/skid_wdata_q). The project's own OpenSTA runs pass no clock through
-a gate held open that way (section 12.2), so the final timing report of L27
-reads the same constraints with scan_en held at the scan flops' SE pins
-instead, and gives the same least slacks.
+In release 2.2 the SCAN_SHIFT constraints hold the SE pins of the scan flops
+at 1 and leave scan_en and the clock gates' test enables free, so sign-off
+times every register in shift, those behind the clock gates included. In
+release 2.1 the constraints held scan_en at its port, and a gate whose test
+enable is held at 1 passes no clock in static timing (section 12.2). The
+final timing report of L27, which held the SE pins instead, gave the same
+least slacks.
 
-In the functional modes the worst end at an input port is hwdata[4] at
-u_regs/quiet_config_q[4], with +14.3 ps at FF in both runs, and in
-SCAN_SHIFT it is the worst end of the table. The minimum input delay of 0 of
-these ports counts from the mean arrival of hclk or scan_clk at the port
-registers. Every port has a buffer in the rows at its pin, so the top's hold
-paths to and from the block end at one buffer pin, whose timing the Liberty
-views give. The top needs no hold margin beyond its own for the block.
+In release 2.1 the worst end at an input port in the functional modes was
+hwdata[4] at u_regs/quiet_config_q[4], with +14.3 ps at FF in both runs, and
+in SCAN_SHIFT it was the worst end of the table. The minimum input delay of
+0 of these ports counts from the mean arrival of hclk or scan_clk at the
+port registers. Every port has a buffer in the rows at its pin, so the top's
+hold paths to and from the block end at one buffer pin, whose timing the
+Liberty views give. Beyond its own hold margin, the top needs only the
+margins of section 9.3 at the block's inputs, which cover the differences
+between the views and flat timing.
 
 
 Outline and pins
@@ -377,7 +395,7 @@ the clocks must be held as in the following table.
 Port        FUNC_HI and FUNC_LO         SCAN_SHIFT
 ==========  ==========================  ======================================
 scan_mode   0                           1
-scan_en     0                           1
+scan_en     0                           1 from the tester, 4 ns budget
 scan_clk    held low                    10 ns, shifts every chain
 scan_in     tied to 0                   tester data, 4 ns budget
 scan_out    reads 0                     chain outputs, 4 ns budget
@@ -395,8 +413,11 @@ functional operation.
 
 scan_en is also the test enable of the 207 register clock gates and the 30
 macro clock gates. While it is 1 every gate is open, and every flop behind a
-gate shifts. Section 12.2 gives what this means for the timing of shift at
-the top.
+gate shifts. The SCAN_SHIFT constraints therefore hold the SE pins of the
+8,052 scan flops at 1, not scan_en itself, so that every gate passes scan_clk
+in static timing. scan_en gets the tester's budget like scan_in, and its path
+to the gates' test enables is timed against scan_clk. Sections 12.2 and 13.1
+give what this means for the timing of shift at the top.
 
 Scan chains
 -----------
@@ -411,43 +432,48 @@ Chains   Tree        Flops per chain
 =======  ==========  ===================================================
 
 The 29 flops of the clock control are left off the chains (mux select,
-rate-change handshake, reset and crossing synchronizers). The chains are
-stitched by location, each over a vertical strip of its tree's flops, north on
-the west half of the strip and back south on its east half, so both ends lie
-near the south pins. They are numbered 0 to 15 west to east by their first
-flop, and chain i runs from scan_in[i] to scan_out[i]. The hclk chain serves
-the AHB-Lite registers near the centre and takes a middle number (6 in the
-stitched placement of the current netlist). Each flop passes its QN output to
-the next, so a bit is inverted at every stage. The order and inversion of
-every chain follow from the delivered netlist.
+rate-change handshake, reset and crossing synchronizers). Each chain takes a
+vertical strip of its tree's flops, north on the west half of the strip and
+back south on its east half, so both ends lie near the south pins. Within a
+strip the flops behind one clock gate follow each other, and behind the clock
+tree each chain is ordered again by leaf, so that most shift hops stay on one
+leaf (Specification and Implementation Plan, section Test). The chains are
+numbered 0 to 15 west to east by their first flop, and chain i runs from
+scan_in[i] to scan_out[i]. The hclk chain serves the AHB-Lite registers near
+the centre and takes a middle number (6 in the stitched placement of the
+current netlist). Each flop passes its QN output to the next, so a bit is
+inverted at every stage. The order and inversion of every chain follow from
+the delivered netlist.
 
 
 Power and IR drop
 =================
 
 The power and the static IR drop of the block are given in the following
-table. The figures of release 2.1 come from its sign-off run F12 at the base
-grade, and those of release 2.0 from its run F11. Both are taken in FUNC_HI at
-TT (0.7 V), with the switching activity of the testbench's workload run, which
-is sustained sequential reads over sixteen rows with writes and a flush around
-them. The register files have typical-only views, so the power and the drop
-are estimates. The IR-drop analysis takes 1.6 mW for each 128x64 macro and
-0.9 mW for each 64x64 macro. The figures at LPDDR5X-8533 are given in section
-9.2, and the power by kind of cell in section 12.3.
+table. The figures of release 2.2 come from its sign-off run F13 at the base
+grade, those of release 2.1 from its run F12 and those of release 2.0 from its
+run F11. All are taken in FUNC_HI at TT (0.7 V), with the switching activity
+of the testbench's workload run, which is sustained sequential reads over
+sixteen rows with writes and a flush around them. The register files have
+typical-only views, so the power and the drop are estimates. The IR-drop
+analysis takes 1.6 mW for each 128x64 macro and 0.9 mW for each 64x64 macro.
+The figures at LPDDR5X-8533 are given in section 9.2, and the power by kind of
+cell in sections 12.3 and 13.3.
 
-============================  ==============  ===============  ===============
-Figure                        Limit           Release 2.1      Release 2.0
-============================  ==============  ===============  ===============
-sign-off run                                  F12              F11
-power, whole block                            39.0 mW          47.6 mW
-power outside the macros                      6.6 mW           15.3 mW
-power in the 15 macros                        32.3 mW          32.3 mW
-static IR drop, VDD           2% (14 mV)      0.68% (4.8 mV)   0.68% (4.8 mV)
-static IR drop, VSS           2% (14 mV)      0.30% (2.1 mV)   0.30% (2.1 mV)
-============================  ==============  ===============  ===============
+============================  ==============  ===============  ===============  ===============
+Figure                        Limit           Release 2.2      Release 2.1      Release 2.0
+============================  ==============  ===============  ===============  ===============
+sign-off run                                  F13              F12              F11
+power, whole block                            38.9 mW          39.0 mW          47.6 mW
+power outside the macros                      6.5 mW           6.6 mW           15.3 mW
+power in the 15 macros                        32.3 mW          32.3 mW          32.3 mW
+static IR drop, VDD           2% (14 mV)      0.68% (4.8 mV)   0.68% (4.8 mV)   0.68% (4.8 mV)
+static IR drop, VSS           2% (14 mV)      0.30% (2.1 mV)   0.30% (2.1 mV)   0.30% (2.1 mV)
+============================  ==============  ===============  ===============  ===============
 
-In both releases the largest drop on VDD lies at the macro of
-u_req_queue/u_rq_ram and on VSS at that of u_merge/u_mb_ram_3. The macros'
+In releases 2.0 and 2.1 the largest drop on VDD lies at the macro of
+u_req_queue/u_rq_ram and on VSS at that of u_merge/u_mb_ram_3, and so it does
+in release 2.2 (4.75 and 2.12 mV in F13, 5.37 and 2.41 mV in G5). The macros'
 figures did not change, and neither did the drop.
 
 The drop is measured from the block's M7 pins. The drop of the chip's grid up
@@ -459,7 +485,7 @@ Hand-off views
 ==============
 
 The block is delivered with the views of the following table, all built from
-the final routed database by make views. In release 2.1 that is layout L27,
+the final routed database by make views. In release 2.2 that is layout L32,
 synthesized and laid out at LPDDR5X-8533 from the RTL of release 2.1 with its
 register clock gates, and each earlier release keeps the views of its commit.
 One layout serves both speed grades, so the LEF, the GDS, the netlists and the
@@ -471,7 +497,7 @@ make views, and every sign-off run rebuilds them and compares them with the
 committed files. The GDS, the SPEF and the netlists are build products (make views,
 under build/iecc/views/, and the GDS in build/iecc/final/), because the
 repository holds no layout or netlist data. Their sizes are given in the
-table. The LEF is the same file as that of releases 1.1, 1.2 and 2.0.
+table. The LEF is the same file as that of releases 1.1, 1.2, 2.0 and 2.1.
 
 ======================  =======================================  ==========================================
 View                    Files                                    Content
@@ -503,17 +529,19 @@ SPEF                    build/iecc/views/spef/iecc_ss.spef,      extracted paras
                         (70 MB each)
 ======================  =======================================  ==========================================
 
-Each Liberty view is written in a session of its own, with the constraints
-set to its grade, the libraries of one corner loaded, the SPEF of that corner
-and the SDC of its mode without set_driving_cell, so that the top's own
-driver is timed at each input. Each library is named after its file (for
-example iecc_func_hi_ss_8533), so that the views of both grades can be read
-in one session. The register files have a typical view only, which serves
-all three corners. The kit's extraction rules hold one model, so the three
-SPEF files carry the same parasitics, extracted by OpenROAD as in sign-off,
-with coupling capacitance kept apart. At each grade the build checks that the
-clock-to-output delay of every mode grows from FF over TT to SS, and that
-each Liberty view has every signal pin of the layout.
+Each Liberty view is written in a session of its own, with the constraints set
+to its grade, the libraries of one corner loaded, the SPEF of that corner and
+the SDC of its mode without set_driving_cell, so that the top's own driver is
+timed at each input. Each library is named after its file (for example
+iecc_func_hi_ss_8533), so that the views of both grades can be read in one
+session. The register files have a typical view only, which serves all three
+corners. From release 2.2 the timer that writes the views times each input of
+a gate alone, as sign-off does, where by default it would time two inputs on
+one net as switching together. The kit's extraction rules hold one model, so
+the three SPEF files carry the same parasitics, extracted by OpenROAD as in
+sign-off, with coupling capacitance kept apart. At each grade the build checks
+that the clock-to-output delay of every mode grows from FF over TT to SS, and
+that each Liberty view has every signal pin of the layout.
 
 The SDC views are written by the timer from the block's constraints on the
 routed layout, so the port budgets stand as numbers against a reference
@@ -627,37 +655,42 @@ Faster speed grade (LPDDR5X-8533) of the Specification and Implementation
 Plan, rest on the macros' typical-only views and are estimates.
 
 The figures of the release layout at both grades are given in the following
-table, with those of release 2.0 beside them. Power is taken in FUNC_HI at TT
-with the activity of the testbench's workload run. The power in the macros,
-and with it the block power and the IR drop, rests on the macros'
-typical-only views and is an estimate, and so is the slack of any path that
-starts or ends at a macro.
+table, with those of releases 2.1 and 2.0 beside them. Power is taken in
+FUNC_HI at TT with the activity of the testbench's workload run. The power in
+the macros, and with it the block power and the IR drop, rests on the
+macros' typical-only views and is an estimate, and so is the slack of any
+path that starts or ends at a macro.
 
-=================================  ==============  ============  ============  ============  ============
-\                                                  Release 2.1                 Release 2.0
----------------------------------  --------------  --------------------------  --------------------------
-Figure                             Limit           LPDDR5-7500   LPDDR5X-8533  LPDDR5-7500   LPDDR5X-8533
-=================================  ==============  ============  ============  ============  ============
-sign-off run                                       F12           G4            F11           G3
-setup slack, FUNC_HI at SS         0 ps or more    +165.3 ps     +60.3 ps      +137.2 ps     +57.6 ps
-setup slack, FUNC_LO at SS         0 ps or more    +439.3 ps     +347.5 ps     +445.6 ps     +345.6 ps
-setup slack, SCAN_SHIFT at SS      0 ps or more    +644.0 ps     +514.9 ps     +641.0 ps     +511.8 ps
-hold slack at FF, every mode       +10 ps or more  +14.0 ps      +14.0 ps      +13.5 ps      +13.5 ps
-power, whole block (estimate)                      39.0 mW       44.1 mW       47.6 mW       53.9 mW
-power outside the macros                           6.6 mW        7.5 mW        15.3 mW       17.3 mW
-power in the 15 macros (estimate)                  32.3 mW       36.6 mW       32.3 mW       36.6 mW
-static IR drop, VDD (estimate)     2% (14 mV)      0.68%         0.77%         0.68%         0.77%
-static IR drop, VSS (estimate)     2% (14 mV)      0.30%         0.34%         0.30%         0.34%
-=================================  ==============  ============  ============  ============  ============
+=================================  ==============  ============  ============  ============  ============  ============  ============
+\                                                  Release 2.2                 Release 2.1                 Release 2.0
+---------------------------------  --------------  --------------------------  --------------------------  --------------------------
+Figure                             Limit           LPDDR5-7500   LPDDR5X-8533  LPDDR5-7500   LPDDR5X-8533  LPDDR5-7500   LPDDR5X-8533
+=================================  ==============  ============  ============  ============  ============  ============  ============
+sign-off run                                       F13           G5            F12           G4            F11           G3
+setup slack, FUNC_HI at SS         0 ps or more    +173.3 ps     +63.8 ps      +165.3 ps     +60.3 ps      +137.2 ps     +57.6 ps
+setup slack, FUNC_LO at SS         0 ps or more    +410.8 ps     +310.8 ps     +439.3 ps     +347.5 ps     +445.6 ps     +345.6 ps
+setup slack, SCAN_SHIFT at SS      0 ps or more    +644.1 ps     +514.9 ps     +644.0 ps     +514.9 ps     +641.0 ps     +511.8 ps
+hold slack at FF, every mode       +10 ps or more  +14.4 ps      +14.4 ps      +14.0 ps      +14.0 ps      +13.5 ps      +13.5 ps
+power, whole block (estimate)                      38.9 mW       44.0 mW       39.0 mW       44.1 mW       47.6 mW       53.9 mW
+power outside the macros                           6.5 mW        7.4 mW        6.6 mW        7.5 mW        15.3 mW       17.3 mW
+power in the 15 macros (estimate)                  32.3 mW       36.6 mW       32.3 mW       36.6 mW       32.3 mW       36.6 mW
+static IR drop, VDD (estimate)     2% (14 mV)      0.68%         0.77%         0.68%         0.77%         0.68%         0.77%
+static IR drop, VSS (estimate)     2% (14 mV)      0.30%         0.34%         0.30%         0.34%         0.30%         0.34%
+=================================  ==============  ============  ============  ============  ============  ============  ============
 
-The worst FUNC_HI setup end of release 2.1 is us_rsp_ready into
-u_rpath/issue_q[1] at the base grade. At LPDDR5X-8533 it is the enable of the
+The SCAN_SHIFT slacks of release 2.2 cover every register, those behind the
+clock gates included, while those of release 2.1's sign-off runs covered
+only about 1,100 ungated registers (section 13.1). In release 2.2 sign-off
+times u_wpath/t1_q[0], which sits behind a register clock gate, in
+SCAN_SHIFT. Its scan input has +9,578.7 ps of setup slack and +62.1 ps of
+hold slack at SS in F13.
+
+The worst FUNC_HI setup end of release 2.1 was us_rsp_ready into
+u_rpath/issue_q[1] at the base grade. At LPDDR5X-8533 it was the enable of the
 read clock gate of u_ccache/u_data_ram_3, launched by u_rpath/issue_q[1].
-Neither path passes through a macro. In release 2.0 the worst end at
+Neither path passed through a macro. In release 2.0 the worst end at
 LPDDR5X-8533 was launched by the read data of u_merge/u_mb_ram_1, so its
-slack was an estimate. The final timing report of L27, which times the
-registers behind the clock gates in shift, gives the same SCAN_SHIFT slacks as
-the sign-off runs at both grades.
+slack was an estimate.
 
 Views against flat timing
 -------------------------
@@ -698,9 +731,11 @@ at the transitions of the check (at SS, 35 to 44 ps on ck_hi and ck_lo, 18 to
 20 ps on hclk, 14 to 16 ps on scan_clk and 11 to 23 ps on the data pins) and at
 5 fF with the pin's own capacitance, and the table gives the largest bound over
 the 18 views of release 2.0. The clock-to-output tables step from 20 to 80 ps
-of clock transition, so their bound is the larger one. The views of release
-2.1 have tables with the same steps, and the check holds them to the same
-tolerance. The bound was not derived again for them.
+of clock transition, so their bound is the larger one. The views of releases
+2.1 and 2.2 have tables with the same steps, and the check holds them to the
+same tolerance. The bound was not derived again for them. It allows for the
+view's tables and rounding alone, and not for a difference between the timer
+that writes the views and the sign-off timer.
 
 =========================================  =======================  =======================
 Source of difference                       Setup and hold           Clock-to-output
@@ -783,9 +818,101 @@ and FUNC_LO and by 1.0, 0.5 and 0.4 ps in SCAN_SHIFT, where the hold arcs of
 scan_in read up to 1.0 ps optimistic as well. The hold arcs of the us_* and
 ds_* inputs are up to 0.5 ps optimistic in FUNC_HI and FUNC_LO and up to
 0.8 ps in SCAN_SHIFT, and the setup arcs of SCAN_SHIFT at SS up to 0.27 ps.
-No clock-to-output arc is optimistic beyond its tolerance. The check does not
-compare the setup and hold arcs of scan_en, because the constraints give
-scan_en no input delay. The 18 views took 142 s in K11, four at a time.
+No clock-to-output arc is optimistic beyond its tolerance. The check did not
+compare the setup and hold arcs of scan_en, because the constraints of
+release 2.1 gave scan_en no input delay. The 18 views took 142 s in K11, four
+at a time.
+
+Run K14 looked for the causes on release 2.1's FUNC_HI view at SS, changing
+one thing at a time. With the check's flat side timed by the router's own
+timer in place of the sign-off timer, the view passed (worst difference
+0.82 ps). The view is therefore a faithful model of the router's timer, and
+every difference lies between that timer and the sign-off timer. K14 found
+the following three causes.
+
+* By default the router times two inputs of a gate that share a net as
+  switching together. One OA331 on the path of hrdata[11] has A2 and A3 on
+  one net, and its arc took 44.37 ps in the router against 58.09 ps in the
+  sign-off timer. The views of release 2.2 are written with each input timed
+  alone, which removed the pessimistic differences of up to 14.4 ps at the
+  early arcs of hrdata and of 2.2 ps at the setup arc of ds_cmd_ready.
+* The router gives a net held by case analysis no slew, while the sign-off
+  timer propagates its slew and merges it through the held arc of a gate.
+  scan_mode reached u_clk_ctrl/u_gate_hclk/B with 163 ps of slew at SS, so
+  the output slew of that AND2 was 17.1 ps in the sign-off timer against
+  9.1 ps in the router, and the hclk registers were clocked 1.8 ps later in
+  flat timing. That made every AHB-Lite hold arc 1.8 ps optimistic. Release
+  2.2 buffers the scan_mode and scan_clk inputs beside the clock muxes, and
+  the AHB-Lite hold arcs now lie within 0.15 ps of flat timing at SS.
+* The remaining differences, a few tenths of a picosecond at the hold arcs
+  of the us_* and ds_* inputs and the setup arcs of SCAN_SHIFT, come from
+  the two timers' delay calculation. On one such hold path the timers differ
+  by about 0.07 ps in clock arrival, 0.02 ps in hold time and 0.06 ps at an
+  input buffer with 113 ps of slew, and the view's table interpolation adds
+  up to 0.15 ps. No setting of the router was found that removes them, so
+  they stay open.
+
+On the views of release 2.2 (run K15) the check still fails, on 16 of the 18
+views. Only the FUNC_LO views at FF pass, at both grades, and both grades
+give the same differences. The tolerance was not widened. The following table
+gives the result of each view and its most optimistic input arc, or the port
+group of that arc where the run names no single arc.
+
+==========  ======  ======  =============================================
+Mode        Corner  Result  Most optimistic input arc
+==========  ======  ======  =============================================
+FUNC_HI     SS      FAIL    0.50 ps, us_req_be[27] hold
+FUNC_HI     TT      FAIL    0.26 ps, us_req_be[27] hold
+FUNC_HI     FF      FAIL    0.21 ps, us_req_data[83] hold
+FUNC_LO     SS      FAIL    0.47 ps, us_req_be[27] hold
+FUNC_LO     TT      FAIL    0.20 ps, hold of a us_* input
+FUNC_LO     FF      PASS    0.15 ps, hold of a us_* input
+SCAN_SHIFT  SS      FAIL    0.63 ps, scan_en setup
+SCAN_SHIFT  TT      FAIL    0.48 ps, scan_in[14] setup
+SCAN_SHIFT  FF      FAIL    0.36 ps, scan_in[14] setup
+==========  ======  ======  =============================================
+
+The large differences of release 2.1 at hrdata and ds_cmd_ready and at the
+hold arcs of the AHB-Lite inputs are gone. The largest difference of a
+functional view is the early fall of ds_wmask[24] at SS, 0.81 ps early in
+FUNC_HI and 0.83 ps in FUNC_LO, and at TT the late fall of hrdata[15],
+0.94 ps late. Both are pessimistic. In SCAN_SHIFT at SS the late fall of
+scan_out[5] reads 0.99 ps early, which is optimistic but within the
+tolerance of 2.3 ps, and no clock-to-output arc lies beyond that tolerance.
+Release 2.1's views differed by up to 14.21 ps (pessimistic) and read up to
+1.81 ps optimistic (K11). The check now compares the setup and hold arcs of
+scan_en, which has its tester input delay in release 2.2. make
+views-flat-check-case still fails on its raised arc (+31.71 ps), as it
+must.
+
+The views read better than flat timing at the inputs by the figures of the
+following table, in ps (K15). The top must add them as margin to the setup
+or hold check at each input of the group, in the mode and at the corner
+given, and they are the same at both grades. The AHB-Lite hold figures lie
+within the tolerance of 0.2 ps. The setup arcs of FUNC_HI and FUNC_LO read
+at most 0.16 ps optimistic at every corner.
+
+===============  =====  ==========  ======  ======  ======
+Inputs           Check  Mode        SS      TT      FF
+===============  =====  ==========  ======  ======  ======
+us_*             hold   FUNC_HI     0.50    0.26    0.21
+us_*             hold   FUNC_LO     0.47    0.20    0.15
+us_*             hold   SCAN_SHIFT  0.20    0.11    0.09
+ds_*             hold   FUNC_HI     0.42    0.20    0.16
+ds_*             hold   FUNC_LO     0.39    0.13    0.11
+ds_*             hold   SCAN_SHIFT  0.12    0.05    0.05
+AHB-Lite         hold   FUNC_HI,    0.15    0.09    0.07
+                        FUNC_LO
+AHB-Lite         hold   SCAN_SHIFT  0.10    0.06    0.08
+scan_in          hold   SCAN_SHIFT  0.31    0.12    0.19
+scan_en          setup  SCAN_SHIFT  0.63    0.44    0.22
+us_*             setup  SCAN_SHIFT  0.61    0.44    0.34
+ds_*             setup  SCAN_SHIFT  0.54    0.44    0.33
+scan_in          setup  SCAN_SHIFT  0.52    0.48    0.36
+rst_n            setup  SCAN_SHIFT  0.50    0.35    0.24
+fc_req           setup  SCAN_SHIFT  0.48    0.34    0.22
+AHB-Lite         setup  SCAN_SHIFT  0.39    0.15    0.07
+===============  =====  ==========  ======  ======  ======
 
 
 Spare cells
@@ -794,9 +921,13 @@ Spare cells
 The block carries 384 spare gates in 32 clusters near the logic of each unit,
 for changes in the metal layers alone after tape-out (section 5.3 of the
 Specification and Implementation Plan). Their inputs are tied low and their
-outputs are open, so they draw only leakage, and they are named spare_*.
-The spare flops are on no clock tree and no scan chain. The netlists carry
-them, and a tool that removes unread logic must keep them.
+outputs are open, and they are named spare_*. The 32 spare flops are the
+exception at their clock pins, which hang on ungated leaves of the ctl_clk
+tree, so that a patch can use them without new clock wire. Their data, scan
+input and scan enable are tied, so they are on no scan chain. The spare flops
+take 0.036 mW at LPDDR5-7500 (F13), and the other spare cells draw only
+leakage. The netlists carry them, and a tool that removes unread logic must
+keep them.
 
 Release 1.2
 ===========
@@ -941,3 +1072,91 @@ The power outside the macros falls by 57% at both grades and the power of
 the whole block by 18%. The macros' power does not change, because their
 clocks were already gated in release 2.0. The static IR drop is given in
 sections 8 and 9.2.
+
+Release 2.2
+===========
+
+Release 2.2 lays out the RTL of release 2.1 again, with corrected SCAN_SHIFT
+constraints, scan chains ordered by clock gate and by leaf, hold repair with
+the kit's delay cells, clocked spare flops and views that agree better with
+flat timing (Specification and Implementation Plan, sections Register clock
+gates, Hold repair, Spare cells and Test). It keeps the function, ports,
+outline, pins and pin file of release 2.1, and views/lef/iecc.lef is the same
+file, byte for byte. The block was laid out again (run L32) and signed off at
+both grades, in run F13 at LPDDR5-7500 and in run G5 at LPDDR5X-8533. Their
+figures are given in sections 5, 8 and 9.
+
+Ports, constraints and timing views
+-----------------------------------
+
+Nothing changes at the ports. The controller obligations, the quiet time, the
+resets, the pins, the port budgets and the crossing bounds are those of
+release 2.1. The SDC views of FUNC_HI and FUNC_LO differ from release 2.1's
+only in the reference registers of the budgets, which make views picks again
+from the clock arrivals of L32.
+
+The scan_shift SDC views hold the SE pins of the 8,052 scan flops at 1, as in
+release 2.1. In release 2.1 only the views did so, while the committed
+constraints, which sign-off read, held scan_en at its port, so the SCAN_SHIFT
+figures of F12 and G4 covered only about 1,100 ungated registers (run K12).
+The committed constraints now hold the SE pins themselves, so sign-off, the
+flow's final timing reports and the views read one set of constraints, and
+sign-off times every register in shift. scan_en now has the tester's input
+delay in SCAN_SHIFT, 4 ns at most and 0 at least, from the mean arrival of
+scan_clk at the port registers. These two input delays and the reference
+register are the only changes of the scan_shift SDC views. A top that reads
+them therefore times the setup and hold arcs of scan_en in the scan_shift
+Liberty views, and the comparison with flat timing now includes those arcs
+(section 9.3).
+
+The Liberty views are built from L32, with each gate input timed alone
+(section 9). The port registers are clocked at a mean of 319.4 ps in FUNC_HI
+and 321.0 ps in FUNC_LO at SS, against 320.8 and 319.5 ps in release 2.1,
+and all lie between 312.1 and 330.0 ps (the project's clock-tree check). In
+SCAN_SHIFT scan_clk reaches the port registers 31.7 ps later at SS than in
+release 2.1, at a mean of 365.7 ps against 334.0 ps (F13 and F12), because
+it now passes the buffer beside the clock mux. The skew of the SCAN_SHIFT
+port registers is 174.9 ps, within the limit of 500 ps (F13).
+
+Spare flops and hold buffers
+----------------------------
+
+The 32 spare flops are now clocked. Each one hangs on an ungated ctl_clk
+leaf beside it, of 78 such leaves on L32, while its D, SI and SE pins stay
+tied, so it is on no scan chain. Together they take 0.036 mW at LPDDR5-7500
+(F13). In release 2.1 their clocks were tied.
+
+Hold repair now uses the kit's HB delay cells, and most of the hold buffers
+are such cells. With the scan chains ordered by clock gate and by leaf, L32
+holds 2,288 hold buffers against 4,975 in L27 (run K13), and 36,315 placed
+cells against 39,032. The delay cells drive weakly, and the worst slew at SS
+is now at a hold cell (hold6522/Y, 270.7 ps against the limit of 320 ps,
+F13).
+
+Power by kind of cell
+---------------------
+
+The power by kind of cell is given in mW in the following table, taken as in
+section 12.3. The macro figures, and the block totals with them, rest on the
+macros' typical-only views and are estimates.
+
+======================  ======  ======  ======  ======  ======  ======
+\                       Release 2.1             Release 2.2
+----------------------  ----------------------  ----------------------
+Kind                    Cells   7500    8533    Cells   7500    8533
+======================  ======  ======  ======  ======  ======  ======
+sign-off run                    F12     G4              F13     G5
+flip-flops              8,113   2.82    3.20    8,113   2.87    3.25
+clock gates             239     0.22    0.24    239     0.22    0.25
+clock tree              389     2.09    2.37    384     2.15    2.43
+hold buffers            4,975   0.34    0.39    2,288   0.14    0.16
+other logic             25,316  1.16    1.31    25,291  1.15    1.30
+outside the macros              6.63    7.50            6.53    7.40
+macros, Liberty views   15      10.44   11.58   15      10.44   11.57
+macros, fixed figures           21.90   25.05           21.90   25.05
+whole block                     38.97   44.13           38.87   44.02
+======================  ======  ======  ======  ======  ======  ======
+
+At the base grade the hold buffers take 0.20 mW less than in release 2.1 and
+the clock tree 0.06 mW more. The power outside the macros falls from 6.63 to
+6.53 mW at the base grade and from 7.50 to 7.40 mW at LPDDR5X-8533.

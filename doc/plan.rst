@@ -95,9 +95,12 @@ FUNC_HI       scan_mode = 0, scan_en = 0,           ck_hi, ck_lo, ctl_clk from c
               mux on ck_hi
 FUNC_LO       scan_mode = 0, scan_en = 0,           ck_hi, ck_lo, ctl_clk from ck_lo, hclk
               mux on ck_lo
-SCAN_SHIFT    scan_mode = 1, scan_en = 1            scan_clk, and ck_hi and ck_lo for the
-                                                    mux select logic
+SCAN_SHIFT    scan_mode = 1, SE pins of the scan    scan_clk, and ck_hi and ck_lo for the
+              flops = 1                             mux select logic
 ============  ====================================  ======================================
+
+In SCAN_SHIFT the case is set on the SE pins of the scan flops and not on
+scan_en, which is timed as a tester input (section 7.1).
 
 Setup uncertainty is 32 ps in FUNC_HI, 64 ps in FUNC_LO and 300 ps in
 SCAN_SHIFT, on all clocks of the mode. Hold uncertainty is 8 ps. Derates are
@@ -250,6 +253,7 @@ synthesis, flat, release 2.0                   35,420  15
 placed, release 2.0 (run L21)                  42,246  15
 synthesis, flat, release 2.1                   30,146  15
 placed, release 2.1 (run L27)                  39,032  15
+placed, release 2.2 (run L32)                  36,315  15
 =============================================  ======  ======
 
 The macro instances have fixed names, because the floorplan script finds them
@@ -521,29 +525,35 @@ south   39    58      0
 ======  ====  ======  ====
 
 The south-east holds none, because the east macro group and its channel
-mouths fill it. Every input of a spare gate, the flop's clock, scan input and
-scan enable included, is tied to the cluster's tie cell, and every output is
-left open. The gates are dont_touch, so that repair and the clock tree keep
-them. The flops are not, since a dont_touch flop stops the tree builder, and
-they stay off the tree and off the scan chains because their clock, scan
-input and enable are tied. Cells and nets are named spare_UNIT_N_KIND
-(spare_u_rpath_3_nand2_0, tie spare_u_rpath_3_tie on net spare_u_rpath_3_low).
+mouths fill it. Every input of a spare gate is tied to the cluster's tie
+cell, and every output is left open. The spare flop's clock is the one
+exception. It is wired to the source net of ctl_clk before the clock tree is
+built, so the tree builder hangs each spare flop on an ungated leaf beside it
+and the flop is clocked in every cycle. Its data, scan input and scan enable
+stay tied, which keeps it off the scan chains. The gates are dont_touch, so
+that repair and the clock tree keep them. The flops are not, since a
+dont_touch flop stops the tree builder. Cells and nets are named
+spare_UNIT_N_KIND (spare_u_rpath_3_nand2_0, tie spare_u_rpath_3_tie on net
+spare_u_rpath_3_low).
 
 A metal-only patch uses the cluster nearest the logic that it changes. The
 inputs of the chosen gates are cut from the tie net and joined to the nets of
 the patch, and the gate outputs drive the loads that the patch moves, all in
-the layers from M1 up; the cells and their places stay. A spare flop takes its
-clock from the nearest ungated leaf of the ctl_clk tree, so that it is clocked
-in every cycle, and, where it joins a chain, its scan input and enable from
-its neighbours. A leaf is a tree buffer that clocks registers, and it is gated
-if a clock gate other than those of the clock mux lies between it and the
-root, as the register clock gates of section 7 do. The project's floorplan
-check names the nearest ungated leaf of every spare flop, and its log lists
-each spare flop with that leaf and the distance to it. The check fails if a
-spare flop has no ungated leaf within 40 um, or if a spare flop that a patch
-uses is not clocked from an ungated leaf. The patch is routed on the routed
-database with the unchanged nets held, and signed off with a configuration
-that freezes the base layers.
+the layers from M1 up; the cells and their places stay. A spare flop that a
+patch uses is already clocked, so it needs no new clock wire, and where it
+joins a chain it takes its scan input and enable from its neighbours. A leaf
+is a tree buffer that clocks registers, and it is gated if a clock gate other
+than those of the clock mux lies between it and the root, as the register
+clock gates of section 7 do. The project's floorplan check lists each spare
+flop with its leaf and the distance to it. It fails if a spare flop with a
+wired clock is clocked by anything but an ungated ctl_clk leaf. A spare flop
+with a tied clock, as in the layouts up to release 2.1, must lie within 40 um
+of an ungated leaf, and a patch must not use it. On the release layout of 2.2
+(L32) the check found each of the 32 spare flops clocked from an ungated
+ctl_clk leaf, of 78 such leaves. In release 2.1 only 61 leaves were ungated,
+and the farthest spare flop lay 39.8 um from one. The patch is routed on the
+routed database with the unchanged nets held, and signed off with a
+configuration that freezes the base layers.
 
 Metal patch of release 1.2
 --------------------------
@@ -684,14 +694,15 @@ paths below the 10 ps hold margin if the buffer went in after their repair.
 After any later change of the clock tree or the root delay, hold is checked
 again at FF in all three modes.
 
-On the release layout L27 the centring gave the figures of the following
-table at SS. The tree stage placed five delay buffers, and the trim turned
-one of them to LVT and one to RVT, which raised the least margin from -7.1
-to +4.3 ps. The first trial of the gated RTL (L25), with the mean alone as
-the trim's aim, had left the latest port register at 335.8 ps, and the
+On the release layout of 2.1 (L27) the centring gave the figures of the
+following table at SS. The tree stage placed five delay buffers, and the trim
+turned one of them to LVT and one to RVT, which raised the least margin from
+-7.1 to +4.3 ps. The first trial of the gated RTL (L25), with the mean alone
+as the trim's aim, had left the latest port register at 335.8 ps, and the
 second (L26), whose root delay was rounded up, left the mean at 324.4 ps
 with nothing to trim, which is why the trim weighs the whole spread and the
-count is rounded down.
+count is rounded down. The last row gives the clock-tree check of the
+release layout of 2.2 (L32).
 
 =======================================  ==========  ==============  ==========  ==============
 Port registers at SS (ps)                FUNC_HI     FUNC_HI         FUNC_LO     FUNC_LO
@@ -700,7 +711,8 @@ Port registers at SS (ps)                FUNC_HI     FUNC_HI         FUNC_LO    
 target                                   320 +/- 5   305 to 335      320 +/- 5   305 to 335
 timing ECO, extracted, before the trim   309.2       305.1 to 314.6  307.9       303.8 to 313.3
 timing ECO, after the trim               320.6       316.5 to 326.0  319.3       315.2 to 324.7
-clock-tree check, final layout           320.8       315.2 to 326.1  319.5       313.9 to 324.8
+clock-tree check, L27                    320.8       315.2 to 326.1  319.5       313.9 to 324.8
+clock-tree check, release 2.2 (L32)      319.4       312.1 to 328.4  321.0       313.7 to 330.0
 =======================================  ==========  ==============  ==========  ==============
 
 Hold repair
@@ -749,6 +761,30 @@ mean needs the difference as delay. Shift paths between flops of the hclk and
 ctl_clk trees are timed in SCAN_SHIFT from one scan_clk, with the two trees'
 insertion difference as skew.
 
+Hold repair may use the kit's four delay cells, HB1xp67_ASAP7_75t_R to
+HB4xp67_ASAP7_75t_R, which give more delay per cell than a buffer. Every other
+step bars them. make hold-classes sorts the hold buffers of a final layout by
+the path that each one sits on. A shift hop is the path from a flop's output
+to the SI pin of the next flop in its chain, and a port buffer lies on a path
+from an input port or to an output port. The classes of the release layouts
+of 2.1 (L27) and 2.2 (L32) are given in the following table (run K13).
+
+=====================================  ===========  ===========
+Hold buffers                           Release 2.1  Release 2.2
+=====================================  ===========  ===========
+shift hop within one clock gate        4            7
+shift hop between ungated flops        29           30
+shift hop between clock gates          1,182        77
+functional                             1,648        836
+ports                                  2,112        1,338
+total                                  4,975        2,288
+=====================================  ===========  ===========
+
+The scan order of section 10 keeps most shift hops behind one gate, which
+removed most of the hold buffers on shift hops. The delay cells reduced the
+functional and port classes. At the tree stage the repair needed 1,658 delay
+cells for the hold that had taken 3,255 plain buffers.
+
 
 Register clock gates
 ====================
@@ -795,11 +831,19 @@ An enable is timed at the clock pin of its gate, which the clock reaches
 earlier than the bank's flops by the delay of the gate and of the tree below
 it. An enable from deep logic therefore has that much less of the period than
 a D input has, and the covering enables are the fix where that is too little.
-Hold at an enable is checked like hold at any other end. A clock gate whose
-test enable is held at 1 by case analysis passes no clock in static timing, so
-the flow's own shift scenes read the SCAN_SHIFT constraints with scan_en left
-free. The registers behind gates are then timed in shift and get their hold
-repair. The sign-off SCAN_SHIFT mode holds scan_en at 1.
+Hold at an enable is checked like hold at any other end.
+
+A clock gate whose test enable is held at 1 by case analysis passes no clock
+in static timing. The SCAN_SHIFT constraints therefore hold at 1 the SE pins
+of the 8,052 scan flops, which they find by tracing the buffer and inverter
+tree of scan_en from its port, and leave the SE pins of the 237 clock gates
+free. Every gate then passes scan_clk, and every register is timed in
+SCAN_SHIFT at sign-off, in the flow's final reports and in the views, which
+all read these constraints. scan_en has the tester's input delay, so the
+gates' test enables are timed as well. Any other load of the tree stops the
+constraints with an error. The flow's repair stages also free the scan
+flops' SE pins in their shift scene, so that the capture paths on scan_clk
+get hold repair beside the shift paths.
 
 Gated banks
 -----------
@@ -996,9 +1040,10 @@ for all 30, which is why the macro clocks are gated. The specification's limit
 is a static drop of 2% per rail, 14 mV at 0.7 V. The largest power of the
 table, 53.9 mW, draws about 77 mA at 0.7 V, so the grid resistance from the
 M7 pins to the farthest cell must stay under about 0.18 ohm on each rail.
-The grid kept the drop on VDD at 5.4 mV (0.77%) in run G3 of release 2.0
-and in run G4 of release 2.1, about 0.07 ohm at release 2.0's current. The drop of the chip's own grid adds
-to the block's, so the 2% is the block's share of the chip's budget.
+The grid kept the drop on VDD at 5.4 mV (0.77%) in run G3 of release 2.0,
+in run G4 of release 2.1 and in run G5 of release 2.2, about 0.07 ohm at
+release 2.0's current. The drop of the chip's own grid adds to the block's,
+so the 2% is the block's share of the chip's budget.
 
 Verification
 ============
@@ -1165,12 +1210,14 @@ outputs after reset. The results so far are the following.
   no phase shorter than 533 ps (a phase of ck_hi) across 24 rate changes.
 * The clock-tree check passed on the first tree, with the figures of section
   6.
-* The scan-shift check passed on the first stitched placement (section 10).
+* The scan-shift check passed on the first stitched placement, and on the
+  release layout of 2.2 (L32) at both grades (section 10).
 * The SLVT share was 0.6% of the cells in the first synthesis, which was made
   before the RTL was complete.
 * The four-state check failed on the RTL, because us_rsp_last and us_rsp_err
   were unknown after reset until the first read beat left. Their output
-  registers now have a reset, and the check has not been repeated since.
+  registers now have a reset, and the check passed in its three runs on L32
+  at both grades.
 
 
 Test
@@ -1180,12 +1227,51 @@ There are 16 scan chains, and no chain mixes the ctl_clk and hclk trees. The
 mux select flops and the reset synchronizers are not scanned. Clock gates are
 ICG cells whose SE is scan_en, so the register clock gates of section 7 are
 open in shift and every flop behind them shifts. Scan flops are swapped in
-after the floorplan and stitched by location after global placement. A shift
-simulation flushes every chain. The project's scan-shift check, run on the
-first stitched placement of the design, found 16 chains (15 of 526 or 527
-flops on ctl_clk, one of 148 flops on hclk) and shifted each of them with no
-mismatch. The 29 flops left off the chains are the mux select, handshake,
-reset synchronizer and synchronizer flops of the clock control, as intended.
+after the floorplan and stitched after global placement. A shift simulation
+flushes every chain.
+
+The stitch orders the flops by clock gate, because a shift hop between
+leaves of different gates sees their skew at FF and needs hold buffers. The
+gate of a flop is the driver of its clock net before the tree is built. Each
+tree's flops are cut into pieces of one gate, of at most 16 flops within
+15 um, which is about one leaf of the tree. The ungated flops are cut the
+same way, and each of their pieces counts as a gate of its own. Each chain
+takes a vertical strip of its tree's pieces, runs north on the west half of
+the strip and back south on its east half, and the strips take the pieces in
+turn, so the chains keep their balance and both ends near the south pins.
+Along each run a gate's pieces follow each other. The hops of the chains of
+release 2.1 and 2.2, on the same placement, are given in the following
+table.
+
+================================  ===========  ===========
+Shift hops                        Release 2.1  Release 2.2
+================================  ===========  ===========
+within one gate                   3,466        6,380
+between ungated flops             708          1,013
+between gates                     3,862        643
+of which with an ungated end      707          94
+================================  ===========  ===========
+
+Behind the tree the leaves are known, and each chain is ordered again by
+leaf. It keeps its flops and both ends, and a flop on the leaf of the flop
+before it is drawn forward from up to 24 places down the chain. On L32 this
+cut the changes of leaf along the chains from 1,551 to 896.
+
+The stitch also places a buffer beside the clock muxes of ctl_clk and hclk
+on each net that brings scan_mode or scan_clk to them, four in all. Those
+nets came from across the die with slews of up to 163 ps at SS. The sign-off
+timer merges the slew of an input held by case analysis into the clock at
+the gate, and the router's timer does not. In release 2.1, which had no such
+buffers, the hclk registers were clocked 1.8 ps later in flat timing than in
+the hand-off views, whose AHB-Lite hold arcs therefore read 1.8 ps
+optimistic (Integration Notes, section Views against flat timing).
+
+The project's scan-shift check, run on the first stitched placement of the
+design, found 16 chains (15 of 526 or 527 flops on ctl_clk, one of 148 flops
+on hclk) and shifted each of them with no mismatch. On the release layout of
+2.2 (L32) it shifted all 16 chains at both grades. The 29 flops left off the
+chains are the mux select, handshake, reset synchronizer and synchronizer
+flops of the clock control, as intended.
 
 
 Faster speed grade (LPDDR5X-8533)

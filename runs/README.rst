@@ -142,6 +142,17 @@ that the run did not report.
    "K10", "release 2.0's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "K11", "L27's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "R5", "clean clone of commit 7e6bdd9, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+165.3 / +60.3 (FUNC_HI)", "\-", "+14.0 (FF, all modes)", "\-", "0", "6,026.5 + 4,073.0", "39,032 placed"
+   "K12", "release 2.1's layout L27 and the 2.2 layout, check_setup in SCAN_SHIFT", "constraint sessions, both grades", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "K13", "final databases of release 2.0, 2.1 and L28 to L32, make hold-classes", "hold buffers by path class", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "K14", "release 2.1's views, one change a run (FUNC_HI at SS)", "causes of the views' differences", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "L28", "S8 netlist, shift constraints on SE pins, chains by gate, spare clocks", "final", "+72.3 (report, 8533)", "n/r", "+14.1", "n/r", "n/r", "n/r", "30,146"
+   "L29", "L28 with HB delay cells for hold repair", "final", "+103.9 (report, 8533)", "n/r", "+14.1", "n/r", "n/r", "n/r", "30,146"
+   "L30", "L29 with the chains ordered by leaf behind the tree", "finish, not finished (second make in the build folder)", "n/r", "n/r", "n/r", "n/r", "n/r", "n/r", "30,146"
+   "L31", "L30 with the clock mux's test inputs buffered", "final", "+63.8 (report, 8533)", "n/r", "+14.4", "n/r", "0", "n/r", "30,146"
+   "L32", "commit 7a7c9da from synthesis", "final, same DEF as L31 (sha256 8839caa7)", "+63.8 (report, 8533)", "n/r", "+14.4", "n/r", "0", "n/r", "30,146"
+   "F13", "L32 database, --record: base grade", "sign-off, PASS", "+173.3 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
+   "G5", "the same layout: LPDDR5X-8533, --record", "sign-off, PASS", "+63.8 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
+   "K15", "L32's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (16 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
 
 Notes on the table
 ==================
@@ -221,6 +232,9 @@ Record                           Runs       Decision
 `power_recovery.rst`_            K8 to R5   register clock gates, the port registers centred
                                             on the extracted tree, power by kind before and
                                             after
+`shift_timing_scan_order.rst`_   K12 to R6  every register timed in shift, chains ordered by
+                                            gate and leaf, delay cells for hold, spare flops
+                                            clocked, causes of the views' differences
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -241,3 +255,4 @@ Record                           Runs       Decision
 .. _groundwork_8533.rst: groundwork_8533.rst
 .. _closure_8533.rst: closure_8533.rst
 .. _power_recovery.rst: power_recovery.rst
+.. _shift_timing_scan_order.rst: shift_timing_scan_order.rst
