@@ -765,7 +765,8 @@ the RTL, the outline or the pins, and release 2.2 lays out release 2.1's RTL
 again. The runs named below are those of the run record Shift Timing and Scan
 Order: K12 (check_setup sessions on the layouts of release 2.1 and 2.2), K13
 (hold buffers by path class), K14 (the causes of the views' differences),
-K15 (the views of 2.2 against flat timing), the layouts L28 to L32, the
+K15 (the views of 2.2 against flat timing), K16 (a view written by the
+sign-off timer's kind), the layouts L28 to L32, the
 sign-off of the release layout at both grades with --record (F13 and G5) and
 the release run R6.
 
@@ -825,7 +826,8 @@ the release run R6.
        together, and gave held nets no slew where sign-off merges it. The
        views are written with each input alone, and the clock mux's
        scan_mode and scan_clk inputs are buffered beside it. A difference of
-       up to 0.63 ps from the two timers' delay calculation stays open.
+       up to 0.63 ps from the two timers' delay calculation stays open: views
+       written by the sign-off timer's kind (K16) lost most arcs.
      - K15: 16 of 18 views still fail by up to 0.50 ps (hold) and 0.63 ps
        (setup) optimistic; AHB-Lite hold arcs within 0.15 ps; the
        Integration Notes give the margins; views-flat-check-case fails

@@ -202,6 +202,18 @@ up to 14.21 ps (early fall of hrdata[11]). make views-flat-check-case still
 fails on its raised arc (+31.71 ps). The Integration Notes give the margin
 that the top must add at each group of ports.
 
+Run K16 tried a third remedy: writing the view in the sign-off timer's own
+kind, OpenSTA 3.1.0 (sta), from the hand-off netlist and SPEF of the release
+layout with the committed FUNC_HI constraints, so that the view and the flat
+side share one delay calculation. Its FUNC_HI view at SS took 110 s to write
+and failed the check far worse: 4,673 of the 4,958 flat arcs were missing
+from it, and of the rest 285 lay beyond the tolerance, up to 1,020 ps
+optimistic (fc_req setup from ck_lo) and 379 ps at the early arcs of hrdata.
+The views therefore stay written by the router. The same check on the
+committed view of that mode and corner, in the same session, gave K15's
+figures again (us_req_be[27] hold 0.50 ps optimistic). K16 did not look
+into the writer's lost arcs further.
+
 Results
 =======
 
@@ -254,7 +266,9 @@ What failed or went unchecked
   stages. L31 repeated it with the clock mux buffers added, and L32 rebuilt
   L31 from synthesis with the same final DEF.
 * The views still fail the comparison with flat timing by up to 0.63 ps, from
-  the two timers' delay calculation. The tolerance was not widened.
+  the two timers' delay calculation, after three remedies (K14's two fixes
+  and K16's views written by the sign-off timer's kind, which lost most
+  arcs). The tolerance was not widened.
 * The flow's repair stages time the capture paths on scan_clk, which no
   sign-off mode times. The 7 hold buffers on the path from
   u_clk_ctrl/u_rst_sync_ctl/chain_q[2] to u_regs/cfg_quiet_q[0] add 426.5 ps
