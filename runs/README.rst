@@ -153,6 +153,7 @@ that the run did not report.
    "F13", "L32 database, --record: base grade", "sign-off, PASS", "+173.3 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
    "G5", "the same layout: LPDDR5X-8533, --record", "sign-off, PASS", "+63.8 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
    "K15", "L32's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (16 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "R6", "clean clone of commit 66697da, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+173.3 / +63.8 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
    "K16", "FUNC_HI view at SS written by OpenSTA 3.1.0 from the hand-off netlist and SPEF of R6's layout", "views against flat timing, FAIL (4,673 arcs missing)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
 
 Notes on the table

@@ -258,6 +258,18 @@ Mutants (28 of 30 and 16 of 20) and coverage (99.4% and 98.7% at the base
 grade, 99.7% and 99.2% at 8533) are those of release 2.1. The LEF abstract is
 the file of release 2.1, byte for byte.
 
+Release run
+===========
+
+Run R6 built the release commit 66697da from a clean clone with
+``make signoff SIGNOFF_FLAGS=--release`` in 139 minutes, 20 of them beside a
+CI run. Its final DEF equals that of L32 byte for byte (sha256 8839caa7),
+and it ended SIGNOFF PASS for both configurations with 30 checks passed
+each, the record check among them with 19 of 19 figures within their bounds
+and equal to those of F13 and G5 (FUNC_HI setup +173.3 and +63.8 ps, hold
++14.4 ps at FF, power 38.87 and 44.02 mW). Its rebuilt views equalled the
+committed ones (25 of 25 at each grade).
+
 What failed or went unchecked
 =============================
 

@@ -115,7 +115,14 @@ the clock tree with its extracted parasitics and the centred port registers,
 scan shift through all 16 chains with every gate open, the SLVT share, the
 four-state check and the ctl_clk phase and interlock check.
 
-**Release run.** R6-PENDING
+**Release run.** Run R6, `make signoff SIGNOFF_FLAGS=--release` in a clean
+clone of commit 66697da (139 minutes, 20 of them beside a CI run), built the
+same layout byte for byte (final DEF sha256 8839caa7, that of L32, F13 and
+G5) and ended **SIGNOFF PASS** for signoff/iecc.toml (30 checks passed, the
+record check among them, 19 of 19 figures within their bounds) and
+**SIGNOFF PASS** for signoff/iecc_8533.toml (30 checks passed, the record
+check among them, 19 of 19 figures within their bounds), with F13's and G5's
+figures.
 
 **Open.** The Liberty views still fail the project's comparison with flat
 timing (`make views-flat-check`, run K15) on 16 of 18 views. Two causes were
@@ -124,7 +131,8 @@ and the clock mux's held test inputs had slow edges that the sign-off timer
 merges into the clock). What remains, up to 0.50 ps on hold arcs and 0.63 ps
 on SCAN_SHIFT setup arcs, lies in the delay calculation of the router's timer
 against the sign-off timer, which no setting of the router was found to
-remove, and the Integration Notes give the margin that the top must add at
+remove; views written by the sign-off timer's kind, OpenSTA, lost most of
+their arcs (run K16). The Integration Notes give the margin that the top must add at
 each group of ports (section Views against flat timing). Their clock-to-output
 arcs carry no on-chip-variation derate, so the top must derate the iecc cell
 like its own cells. The netlists, SPEF and GDS of the hand-off are built by
