@@ -35,8 +35,11 @@ for name in period_ns ck_lo_period_ns least_phase_ns; do
 done
 least=$(printf '%.3f' "$(echo " $* " | sed 's/.* +least_phase_ns=\([^ ]*\) .*/\1/')")
 
+# The bench's timed initial blocks become one coroutine file of about 13 MB,
+# which the C++ compiler took 21 to 24 minutes to build at Verilator's -Os
+# and 68 s at -O0; the two runs take seconds either way.
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module iecc_clock_phase -Mdir $out/obj -j 4 \
+  --top-module iecc_clock_phase -Mdir $out/obj -j 4 -MAKEFLAGS OPT_FAST=-O0 \
   rtl/models/*.sv $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   $rtl tb/iecc_tb_pkg.sv tb/iecc_ref_model.sv tb/iecc_tb.sv \
   tests/cases/clock_phase/iecc_clock_phase_monitor.sv tests/cases/clock_phase/iecc_clock_interlock_monitor.sv \
