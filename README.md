@@ -143,7 +143,9 @@ weaknesses below stay.
 
 ## Release
 
-Release 2.2 is commit 66697da (tag release-2.2). Release 2.1 is commit
+Release 2.2 is commit 66697da (tag release-2.2). The commits after it
+change text only, but for 988d820, which compiles the clock-phase check's
+model at -O0 and changes no result. Release 2.1 is commit
 7e6bdd9 (tag release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2
 b3a30b5 (tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and release
 1.0 5e77ce8 (tag release-1.0). Each earlier release was built from a clean
@@ -219,8 +221,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` passed on a clean clone of commit 7e6bdd9 with an empty HOME in 622 s (10.4 minutes), beside the release run, where
-release 2.0 took 36 minutes, and on the text-only commits after it in 788 s.
+`.ci/run` passed on a clean clone of commit 988d820 with an empty HOME in
+1,115 s (18.6 minutes), alone on the machine. On commit e3d1722 it had
+passed in 1,445 s: the clock-phase check's model, whose bench becomes one
+C++ file of about 13 MB, took 21 to 24 minutes to compile at Verilator's
+-Os, and commit 988d820 builds it at -O0 (86 s, the same phases and
+verdicts). Release 2.1's CI took 622 s on commit 7e6bdd9.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
