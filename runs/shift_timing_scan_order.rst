@@ -132,7 +132,7 @@ total                         2,655    4,975    3,967    2,718    2,288
 
 L28 has the new constraints, the order by gate and the clocked spare flops.
 L29 adds the delay cells, and L32 the order by leaf behind the tree and the
-buffers on the clock mux's test inputs (section 5). The shift hops took 1,215
+buffers on the clock mux's test inputs (section Views against flat timing). The shift hops took 1,215
 buffers in release 2.1 and take 114 now.
 
 The port class grew in release 2.1 for a reason outside the scan order. In
