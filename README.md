@@ -109,11 +109,17 @@ unclocked register pin (`make shift-timing-case` puts scan_en back at its
 port and fails with 10,581 unconstrained endpoints). The scan chains are
 ordered by clock gate and by leaf, and the hold buffers fell to 2,288, under
 release 2.0's 2,655. Every spare flop is clocked from an ungated ctl_clk leaf.
-The project's own checks pass on the layout at both grades (`make
+The project's own checks pass on the layout of L32 at both grades (`make
 own-checks`, and with `GRADE=8533`): floorplan, scan and spare-cell targets,
 the clock tree with its extracted parasitics and the centred port registers,
 scan shift through all 16 chains with every gate open, the SLVT share, the
-four-state check and the ctl_clk phase and interlock check.
+four-state check and the ctl_clk phase and interlock check. The release run
+R6 ran them again at the base grade, which `make signoff` does, and they
+passed with the same figures (SLVT 3.82%, shortest ctl_clk phase 0.533 ns).
+The Murphi models of the check-cache protocol, whose protocol is unchanged,
+passed again on the files of commit f751ccd (`make model`: 2,165,736 and
+870,639 states, no error, in 79 s and 170 s on four threads), and each of
+their eight faulted copies failed as it must (`make model-faults`).
 
 **Release run.** Run R6, `make signoff SIGNOFF_FLAGS=--release` in a clean
 clone of commit 66697da (139 minutes, 20 of them beside a CI run), built the
@@ -137,9 +143,7 @@ each group of ports (section Views against flat timing). Their clock-to-output
 arcs carry no on-chip-variation derate, so the top must derate the iecc cell
 like its own cells. The netlists, SPEF and GDS of the hand-off are built by
 `make views` under build/iecc/ and not committed, because the repository holds
-no netlist or layout data. The Murphi models, whose protocol is unchanged,
-passed when last run (`make model`) and were not run again here. The
-weaknesses below stay.
+no netlist or layout data. The weaknesses below stay.
 
 ## Release
 
