@@ -143,6 +143,13 @@ max    = 24
 figure = "bench_min_rate_switch_round_trips"
 min    = 10
 
+# whole-granule writes back to back with ds_cmd_ready at 1, one beat per
+# cycle each way: the lesser of the upstream and downstream write beats per
+# ctl_clk cycle, from the first beat to the last
+[[goal]]
+figure = "bench_min_write_beats_per_cycle"
+min    = 0.95
+
 # -----------------------------------------------------------------------------
 # Outline of the base grade
 # -----------------------------------------------------------------------------
