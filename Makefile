@@ -18,7 +18,7 @@ include tools/unit_benches.mk
 include model/model.mk
 
 .PHONY: ci ci-lanes ci-lane-checks ci-lane-phase ci-lane-interlock function function-8533 early signoff gap-report \
-        power-breakdown power-breakdown-case layout-picture views-commit own-checks own-check-cases \
+        power-breakdown power-breakdown-case layout-picture views-commit vt-share-layout own-checks own-check-cases \
         clock-phase-check clock-phase-check-cases clock-phase-short-cases clock-phase-interlock-cases \
         clock-phase-grade-case lef-pins-cases clean
 
@@ -259,7 +259,14 @@ layout-picture: $(FLOW_OUT)/final/iecc.def flow/picture.tcl
 OWN_LAYOUT = CLOCK_CHECK_STAGE=final SCAN_CHECK_STAGE=final FLOOR_CHECK_STAGE=finish \
              CHECK_SPEF=$(FLOW_OUT)/final/iecc.spef CHECK_OUT=$(FLOW_OUT)/checks/final
 
-own-checks: vt-share four-state-check clock-phase-check
+# The SLVT share of the delivered block: the routed netlist, with its clock tree
+# and the timing ECO's threshold swaps
+vt-share-layout: $(FLOW_OUT)/final/iecc.def
+	@mkdir -p $(FLOW_OUT)/checks/final
+	@tclsh flow/check/vt_share.tcl $(FLOW_OUT)/final/iecc.v > $(FLOW_OUT)/checks/final/vt_share.txt; \
+	  status=$$?; cat $(FLOW_OUT)/checks/final/vt_share.txt; exit $$status
+
+own-checks: vt-share-layout four-state-check clock-phase-check
 	$(MAKE) floorplan-check clock-tree-check scan-shift-check $(OWN_LAYOUT)
 
 clean:
