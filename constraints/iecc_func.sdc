@@ -97,8 +97,10 @@ set_false_path -hold -to [get_ports {fc_ack irq}]
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
 
-# Register handshakes from hclk to ctl_clk pass synchronizers and hold their data stable, so the
-# data delay is bounded instead of timed.
+# The register command word loads only after the ctl_clk side has seen the handshake request fall,
+# or while that side is in reset, and hresetn does not cut the request. The word and the request
+# change on one hclk edge, and the word is taken at least two ctl_clk periods later, after the
+# request's synchronizer, so the data delay is bounded instead of timed.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks hclk] -to [get_clocks ctl_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks ctl_clk]
 

@@ -55,7 +55,9 @@ module iecc_clk_ctrl (
   // ck_lo side: synchronizers
   // ---------------------------------------------------------------------------
 
-  iecc_rst_sync #(.ASYNC_ASSERT(1'b1)) u_rst_sync_lo (
+  // Synchronous in assertion too, because the handshake machine reads it as
+  // data.
+  iecc_rst_sync #(.ASYNC_ASSERT(1'b0)) u_rst_sync_lo (
     .clk       (ck_lo),
     .rst_n_in  (rst_n),
     .rst_n_out (rst_lo_n)
@@ -97,8 +99,12 @@ module iecc_clk_ctrl (
   // other gate is seen off.
   assign switched = sel_q ? en_lo_q : (hi_on_lo & ~en_lo_q);
 
-  always_ff @(posedge ck_lo or negedge rst_lo_n) begin
-    if (!rst_lo_n) begin
+  // rst_n clears the machine only while fc_req is low, so a handshake runs
+  // to its end in reset. The clear defines the state at power-up, and in
+  // reset it skips the wait for the port block to fall, which the internal
+  // reset covers.
+  always_ff @(posedge ck_lo) begin
+    if (!rst_lo_n && !fc_req_lo) begin
       fc_state_q <= FC_IDLE;
       fc_ack_q   <= 1'b0;
     end else begin
@@ -148,12 +154,8 @@ module iecc_clk_ctrl (
   // reset alone keeps the rate. The load is synchronous because ck_lo never
   // stops, and an asynchronous load of a data value would need set and reset
   // pins on the flop.
-  always_ff @(posedge ck_lo or negedge rst_lo_n) begin
-    if (!rst_lo_n) begin
-      sel_armed_q <= 1'b0;
-    end else begin
-      sel_armed_q <= 1'b1;
-    end
+  always_ff @(posedge ck_lo) begin
+    sel_armed_q <= rst_lo_n;
   end
 
   always_ff @(posedge ck_lo) begin

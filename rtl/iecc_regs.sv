@@ -41,6 +41,7 @@ module iecc_regs (
 
   localparam logic [31:0] ID_VALUE      = 32'h1ECC_0100;
   localparam logic [15:0] QUIET_DEFAULT = 16'd1024;
+  localparam logic [15:0] QUIET_FLOOR   = 16'd64;
 
   localparam logic [9:0] WORD_ID         = 10'd0;
   localparam logic [9:0] WORD_CTRL       = 10'd1;
@@ -128,6 +129,7 @@ module iecc_regs (
 
   logic [15:0] quiet_count_q;
   logic [16:0] quiet_count_next;
+  logic [15:0] quiet_limit;
   logic        quiet_run_q;
 
   logic [3:0]  event_ce_q;
@@ -248,11 +250,15 @@ module iecc_regs (
     .q   (ctl_reset_h)
   );
 
-  assign load     = ~request_h_q & ~ack_h;
+  assign load     = ~request_h_q & ~ack_h & ~ctl_reset_h;
   assign complete = request_h_q & ack_h;
 
+  // hresetn does not cut the request, so a handshake under way runs to its
+  // end and the ctl_clk side never sees the command word move. Only a reset
+  // of the ctl_clk domain, in which that side takes nothing, clears it, and
+  // that reset also gives the request its value at power-up.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
+    if (ctl_reset_h) begin
       request_h_q <= 1'b0;
     end else if (load) begin
       request_h_q <= 1'b1;
@@ -261,8 +267,10 @@ module iecc_regs (
     end
   end
 
-  // The command word has no reset. It changes only while the request is low
-  // and acknowledged low, so the ctl_clk side never sees it move.
+  // The command word has no reset. It loads only once the acknowledge has
+  // fallen after the request, that is once the ctl_clk side has seen the
+  // request low, or while that side is held in reset. It is therefore
+  // stable whenever the ctl_clk side can take it.
   iecc_clk_gate u_command_gate (
     .clk       (hclk),
     .enable    (load),
@@ -293,7 +301,7 @@ module iecc_regs (
       end else begin
         flush_pending_q <= flush_pending_q | (write_ctrl & hwdata[0]);
         clear_pending_q <= clear_pending_q | (write_err_status ? hwdata[3:0] : 4'b0000);
-        if (complete) begin
+        if (complete || ctl_reset_h) begin
           flush_sent_q <= 1'b0;
           clear_sent_q <= '0;
         end
@@ -448,7 +456,10 @@ module iecc_regs (
   // ---------------------------------------------------------------------------
 
   // Counted from the release of ctl_rst against the configured value, which
-  // may arrive over the handshake a few cycles after the release.
+  // may arrive over the handshake a few cycles after the release. A value
+  // under 64 counts as 64, the cycles that the check cache takes to clear
+  // its dirty masks.
+  assign quiet_limit      = (cfg_quiet_q < QUIET_FLOOR) ? QUIET_FLOOR : cfg_quiet_q;
   assign quiet_count_next = {1'b0, quiet_count_q} + 17'd1;
 
   always_ff @(posedge ctl_clk) begin
@@ -457,7 +468,7 @@ module iecc_regs (
       quiet_run_q   <= 1'b1;
     end else if (quiet_run_q) begin
       quiet_count_q <= quiet_count_next[15:0];
-      quiet_run_q   <= (quiet_count_next < {1'b0, cfg_quiet_q});
+      quiet_run_q   <= (quiet_count_next < {1'b0, quiet_limit});
     end
   end
 

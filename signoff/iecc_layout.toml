@@ -89,7 +89,7 @@ reason = "mux enables and select, port-block acknowledge, ctl_clk reset status a
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.command_q", "u_regs.snapshot_q"]
-reason = "command and status words are held while the handshake request is high and taken after its synchronizer"
+reason = "the command word loads only after the ctl_clk side has seen the request fall, or in its reset, and the status word is captured before the acknowledge rises and held until the request falls. Each is taken after its synchronizer"
 
 # -----------------------------------------------------------------------------
 # Hand-off views
