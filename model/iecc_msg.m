@@ -160,6 +160,9 @@ begin
   return false;
 end;
 
+-- A write or RMW holds back every later request to its granule. A read holds
+-- back only whole-word writes, whose check bytes can land before the read
+-- decodes. Pins of other granules hold no hit back.
 function blocked(r: request_t): boolean;
 begin
   for i: tr_index_t do
@@ -167,7 +170,7 @@ begin
       if track[i].op != OP_READ & (FIX_HOLD_TO_CHECK | track[i].phase != PH_CHECK) then
         return true;
       endif;
-      if track[i].op = OP_READ & r.op != OP_READ & FIX_READ_BLOCKS_WRITE then
+      if track[i].op = OP_READ & r.op = OP_WRITE & FIX_READ_BLOCKS_WRITE then
         return true;
       endif;
     endif;

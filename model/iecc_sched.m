@@ -4,6 +4,7 @@
 
 const
   FIX_WRITE_PIN        : true;
+  FIX_WRITE_WAITS_READ : true;
   FIX_FILL_DIRTY_BYPASS: true;
   FIX_FORWARD_DIRTY    : true;
   FIX_FILL_READ_BYPASS : true;
@@ -85,6 +86,7 @@ type
     pending: boolean;
     dirty  : mask_t;
     bytes  : bytes_t;
+    read   : mask_t;
   end;
 
   check_beat_t: record
@@ -143,14 +145,28 @@ begin
   return WAYS;
 end;
 
+function read_pin(i: tr_index_t): boolean;
+begin
+  return track[i].op = OP_READ &
+         (track[i].stage = ST_DRAM | track[i].stage = ST_IN |
+          track[i].stage = ST_WAIT | track[i].stage = ST_CACHE_READ);
+end;
+
+function read_pinned(w: way_t): boolean;
+begin
+  for i: tr_index_t do
+    if i < track_count & track[i].way = w & read_pin(i) then return true; endif;
+  endfor;
+  return false;
+end;
+
 function pinned(w: way_t): boolean;
 begin
   for i: tr_index_t do
     if i < track_count & track[i].way = w then
       switch track[i].op
       case OP_READ:
-        if track[i].stage = ST_DRAM | track[i].stage = ST_IN |
-           track[i].stage = ST_WAIT | track[i].stage = ST_CACHE_READ then return true; endif;
+        if read_pin(i) then return true; endif;
       case OP_PARTIAL:
         return true;
       case OP_WRITE:
@@ -161,17 +177,23 @@ begin
   return false;
 end;
 
+-- The hazard table holds whole-word writes and RMWs until their check bytes
+-- are written, and blocks every later request to their granule
 function blocked(r: request_t): boolean;
 begin
   for i: tr_index_t do
-    if i < track_count & track[i].granule = r.granule then
-      if track[i].op != OP_READ then return true; endif;
-      if r.op != OP_READ &
-         (track[i].stage = ST_DRAM | track[i].stage = ST_IN |
-          track[i].stage = ST_WAIT | track[i].stage = ST_CACHE_READ) then return true; endif;
+    if i < track_count & track[i].granule = r.granule & track[i].op != OP_READ then
+      return true;
     endif;
   endfor;
   return false;
+end;
+
+-- A whole-word write that hits waits while the read mask of its way holds
+-- its granule. Pins of other granules do not hold it.
+function write_waits(r: request_t; w: way_t): boolean;
+begin
+  return r.op = OP_WRITE & FIX_WRITE_WAITS_READ & cache[w].read[cbyte_of(r.granule)];
 end;
 
 function any_dirty(w: way_t): boolean;
@@ -428,6 +450,13 @@ ruleset op: op_t; g: granule_t; v: value_t; ds_go: boolean; rsp_ready: boolean d
       track[k].delay := WRITE_PATH;
     endif;
 
+    -- read masks clear with the last read pin of their way
+    for u: way_t do
+      if cache[u].valid & !read_pinned(u) then
+        for b: cbyte_t do cache[u].read[b] := false; endfor;
+      endif;
+    endfor;
+
     -- scheduler
     if req.op != OP_NONE & !blocked(req) & track_count < TRACK_DEPTH &
        (req.op = OP_WRITE | credits > 0) then
@@ -441,7 +470,7 @@ ruleset op: op_t; g: granule_t; v: value_t; ds_go: boolean; rsp_ready: boolean d
         elsif !pinned(1 - lru) then
           victim := 1 - lru;
         endif;
-      else
+      elsif !write_waits(r, w) then
         victim := w;
       endif;
 
@@ -471,9 +500,13 @@ ruleset op: op_t; g: granule_t; v: value_t; ds_go: boolean; rsp_ready: boolean d
             cache[victim].tag := cgran_of(r.granule);
             cache[victim].filled := false;
             cache[victim].pending := false;
-            for b: cbyte_t do cache[victim].dirty[b] := false; endfor;
+            for b: cbyte_t do
+              cache[victim].dirty[b] := false;
+              cache[victim].read[b] := false;
+            endfor;
           endif;
           lru := 1 - victim;
+          if r.op = OP_READ then cache[victim].read[cbyte_of(r.granule)] := true; endif;
 
           undefine c;
           c.granule := r.granule;

@@ -25,6 +25,7 @@ MODEL_FAULTS := \
   iecc_msg:FIX_FLUSH_WAITS_FILL \
   iecc_msg:FIX_FLUSH_BEFORE_RESET \
   iecc_sched:FIX_WRITE_PIN \
+  iecc_sched:FIX_WRITE_WAITS_READ \
   iecc_sched:FIX_FILL_DIRTY_BYPASS \
   iecc_sched:FIX_FILL_READ_BYPASS
 

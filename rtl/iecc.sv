@@ -112,8 +112,9 @@ module iecc
 
   // Scheduler and check cache
   logic [ID_BITS-1:0]    lookup_id;
+  logic [2:0]            lookup_word;
   logic [3:0]            way_hit;
-  logic [3:0]            way_pinned;
+  logic [3:0]            way_read_pinned;
   logic [3:0]            way_pin_full;
   logic [3:0]            way_filled;
   logic [3:0]            way_fill_pending;
@@ -123,11 +124,13 @@ module iecc
   logic                  victim_dirty;
   logic [ID_BITS-1:0]    victim_id;
   logic                  entry_touch;
+  logic                  entry_read;
   logic                  entry_alloc;
   logic                  entry_fetch;
   logic                  entry_clean;
   logic [ENTRY_BITS-1:0] entry_select;
   logic [ID_BITS-1:0]    entry_id;
+  logic [2:0]            entry_word;
   logic                  flush_candidate;
   logic [ENTRY_BITS-1:0] flush_entry;
   logic [ID_BITS-1:0]    flush_id;
@@ -372,8 +375,9 @@ module iecc
     .drop_valid       (drop_valid),
     .drop_slot        (drop_slot),
     .lookup_id        (lookup_id),
+    .lookup_word      (lookup_word),
     .way_hit          (way_hit),
-    .way_pinned       (way_pinned),
+    .way_read_pinned  (way_read_pinned),
     .way_pin_full     (way_pin_full),
     .way_filled       (way_filled),
     .way_fill_pending (way_fill_pending),
@@ -383,11 +387,13 @@ module iecc
     .victim_dirty     (victim_dirty),
     .victim_id        (victim_id),
     .entry_touch      (entry_touch),
+    .entry_read       (entry_read),
     .entry_alloc      (entry_alloc),
     .entry_fetch      (entry_fetch),
     .entry_clean      (entry_clean),
     .entry_select     (entry_select),
     .entry_id         (entry_id),
+    .entry_word       (entry_word),
     .flush_candidate  (flush_candidate),
     .flush_entry      (flush_entry),
     .flush_id         (flush_id),
@@ -419,8 +425,9 @@ module iecc
     .rst              (ctl_rst),
     .test_en          (scan_en),
     .lookup_id        (lookup_id),
+    .lookup_word      (lookup_word),
     .way_hit          (way_hit),
-    .way_pinned       (way_pinned),
+    .way_read_pinned  (way_read_pinned),
     .way_pin_full     (way_pin_full),
     .way_filled       (way_filled),
     .way_fill_pending (way_fill_pending),
@@ -430,11 +437,13 @@ module iecc
     .victim_dirty     (victim_dirty),
     .victim_id        (victim_id),
     .entry_touch      (entry_touch),
+    .entry_read       (entry_read),
     .entry_alloc      (entry_alloc),
     .entry_fetch      (entry_fetch),
     .entry_clean      (entry_clean),
     .entry_select     (entry_select),
     .entry_id         (entry_id),
+    .entry_word       (entry_word),
     .flush_candidate  (flush_candidate),
     .flush_entry      (flush_entry),
     .flush_id         (flush_id),

@@ -12,8 +12,9 @@ module iecc_ccache
   input  logic                  test_en,
 
   input  logic [ID_BITS-1:0]    lookup_id,
+  input  logic [2:0]            lookup_word,
   output logic [3:0]            way_hit,
-  output logic [3:0]            way_pinned,
+  output logic [3:0]            way_read_pinned,
   output logic [3:0]            way_pin_full,
   output logic [3:0]            way_filled,
   output logic [3:0]            way_fill_pending,
@@ -24,11 +25,13 @@ module iecc_ccache
   output logic [ID_BITS-1:0]    victim_id,
 
   input  logic                  entry_touch,
+  input  logic                  entry_read,
   input  logic                  entry_alloc,
   input  logic                  entry_fetch,
   input  logic                  entry_clean,
   input  logic [ENTRY_BITS-1:0] entry_select,
   input  logic [ID_BITS-1:0]    entry_id,
+  input  logic [2:0]            entry_word,
 
   output logic                  flush_candidate,
   output logic [ENTRY_BITS-1:0] flush_entry,
@@ -83,6 +86,8 @@ module iecc_ccache
   logic [CC_ENTRIES-1:0]               dirty_q;
   logic [CC_ENTRIES-1:0][TAG_BITS-1:0] tag_q;
   logic [CC_ENTRIES-1:0][PIN_BITS-1:0] pin_q;
+  logic [CC_ENTRIES-1:0][PIN_BITS-1:0] read_pin_q;
+  logic [CC_ENTRIES-1:0][7:0]          read_word_q;
   logic [CC_ENTRIES-1:0][1:0]          age_q;
   logic [CC_ENTRIES-1:0]               pin_zero;
 
@@ -166,8 +171,8 @@ module iecc_ccache
     assign way_tag[w]          = tag_q[way_entry[w]];
     assign way_dirty[w]        = dirty_q[way_entry[w]];
     assign way_hit[w]          = way_valid[w] & (way_tag[w] == lookup_tag);
-    assign way_pinned[w]       = ~pin_zero[way_entry[w]];
     assign way_pin_full[w]     = &pin_q[way_entry[w]];
+    assign way_read_pinned[w]  = read_word_q[way_entry[w]][lookup_word];
     assign way_filled[w]       = filled_q[way_entry[w]];
     assign way_fill_pending[w] = pending_q[way_entry[w]];
     assign way_age[w]          = age_q[way_entry[w]];
@@ -263,6 +268,9 @@ module iecc_ccache
   // Pins count reads until they commit and writes until their check bytes
   // are written. A pin gate serves the four entries of a set, because an
   // entry's own count is only four flops.
+  // Reads are also counted on their own, with a mask of the words that they
+  // read. The mask grows while reads pin the entry and clears with the last
+  // read pin, so it holds every word that a read in flight has yet to decode.
   for (genvar s = 0; s < SETS; s++) begin : g_pin
     logic change;
     logic pin_clk;
@@ -282,19 +290,31 @@ module iecc_ccache
     for (genvar w = 0; w < 4; w++) begin : g_way
       localparam int E = 4 * s + w;
 
-      logic up;
-      logic down_read;
-      logic down_write;
+      logic                up;
+      logic                up_read;
+      logic                down_read;
+      logic                down_write;
+      logic [PIN_BITS-1:0] read_pin_next;
 
-      assign up         = entry_touch & (entry_select == ENTRY_BITS'(E));
-      assign down_read  = unpin_valid & (unpin_entry == ENTRY_BITS'(E));
-      assign down_write = upd_grant & (upd_entry == ENTRY_BITS'(E));
+      assign up            = entry_touch & (entry_select == ENTRY_BITS'(E));
+      assign up_read       = up & entry_read;
+      assign down_read     = unpin_valid & (unpin_entry == ENTRY_BITS'(E));
+      assign down_write    = upd_grant & (upd_entry == ENTRY_BITS'(E));
+      assign read_pin_next = read_pin_q[E] + PIN_BITS'(up_read) - PIN_BITS'(down_read);
 
       always_ff @(posedge pin_clk) begin
         if (rst) begin
-          pin_q[E] <= '0;
+          pin_q[E]       <= '0;
+          read_pin_q[E]  <= '0;
+          read_word_q[E] <= '0;
         end else begin
-          pin_q[E] <= pin_q[E] + PIN_BITS'(up) - PIN_BITS'(down_read) - PIN_BITS'(down_write);
+          pin_q[E]      <= pin_q[E] + PIN_BITS'(up) - PIN_BITS'(down_read) - PIN_BITS'(down_write);
+          read_pin_q[E] <= read_pin_next;
+          if (read_pin_next == '0) begin
+            read_word_q[E] <= '0;
+          end else if (up_read) begin
+            read_word_q[E] <= read_word_q[E] | (8'd1 << entry_word);
+          end
         end
       end
     end
@@ -588,6 +608,10 @@ module iecc_ccache
         else $error("pin count of entry %0d overflows", entry_select);
       assert (!(unpin_valid && pin_zero[unpin_entry]))
         else $error("read unpins entry %0d with no pin", unpin_entry);
+      assert (!(unpin_valid && read_pin_q[unpin_entry] == '0))
+        else $error("read unpins entry %0d with no read pin", unpin_entry);
+      assert (!(entry_read && !entry_touch))
+        else $error("read pin without a touch");
       assert (!(upd_grant && pin_zero[upd_entry]))
         else $error("check update of entry %0d with no pin", upd_entry);
       assert (!(entry_alloc && (!pin_zero[entry_select] || pending_q[entry_select])))

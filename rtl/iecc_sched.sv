@@ -26,8 +26,9 @@ module iecc_sched
   output logic [5:0]                        drop_slot,
 
   output logic [ID_BITS-1:0]                lookup_id,
+  output logic [2:0]                        lookup_word,
   input  logic [3:0]                        way_hit,
-  input  logic [3:0]                        way_pinned,
+  input  logic [3:0]                        way_read_pinned,
   input  logic [3:0]                        way_pin_full,
   input  logic [3:0]                        way_filled,
   input  logic [3:0]                        way_fill_pending,
@@ -37,11 +38,13 @@ module iecc_sched
   input  logic                              victim_dirty,
   input  logic [ID_BITS-1:0]                victim_id,
   output logic                              entry_touch,
+  output logic                              entry_read,
   output logic                              entry_alloc,
   output logic                              entry_fetch,
   output logic                              entry_clean,
   output logic [ENTRY_BITS-1:0]             entry_select,
   output logic [ID_BITS-1:0]                entry_id,
+  output logic [2:0]                        entry_word,
   input  logic                              flush_candidate,
   input  logic [ENTRY_BITS-1:0]             flush_entry,
   input  logic [ID_BITS-1:0]                flush_id,
@@ -119,14 +122,14 @@ module iecc_sched
   // Lookup registers
   dispatch_t             phase_q;
   logic [3:0]            hit4_q;
-  logic [3:0]            pinned4_q;
+  logic [3:0]            read_pinned4_q;
   logic [3:0]            pin_full4_q;
   logic [3:0]            filled4_q;
   logic [3:0]            pending4_q;
   logic [1:0]            victim_way_q;
   logic                  hit_q;
   logic [1:0]            way_q;
-  logic                  pinned_q;
+  logic                  read_pinned_q;
   logic                  pin_full_q;
   logic                  filled_q;
   logic                  pending_q;
@@ -199,6 +202,7 @@ module iecc_sched
   assign takes_hazard = kind_whole | kind_rmw;
   assign word         = request.address[2:0];
   assign lookup_id    = check_id(request.address);
+  assign lookup_word  = word;
 
   // ---------------------------------------------------------------------------
   // Lookup
@@ -209,7 +213,7 @@ module iecc_sched
   always_ff @(posedge clk) begin
     if (phase_q == DISPATCH_LOOKUP) begin
       hit4_q         <= way_hit;
-      pinned4_q      <= way_pinned;
+      read_pinned4_q <= way_read_pinned;
       pin_full4_q    <= way_pin_full;
       filled4_q      <= way_filled;
       pending4_q     <= way_fill_pending;
@@ -226,13 +230,13 @@ module iecc_sched
   // ---------------------------------------------------------------------------
 
   // At most one way hits
-  assign hit_way    = {hit4_q[3] | hit4_q[2], hit4_q[3] | hit4_q[1]};
-  assign hit_q      = |hit4_q;
-  assign way_q      = hit_q ? hit_way : victim_way_q;
-  assign pinned_q   = |(hit4_q & pinned4_q);
-  assign pin_full_q = |(hit4_q & pin_full4_q);
-  assign filled_q   = |(hit4_q & filled4_q);
-  assign pending_q  = |(hit4_q & pending4_q);
+  assign hit_way       = {hit4_q[3] | hit4_q[2], hit4_q[3] | hit4_q[1]};
+  assign hit_q         = |hit4_q;
+  assign way_q         = hit_q ? hit_way : victim_way_q;
+  assign read_pinned_q = |(hit4_q & read_pinned4_q);
+  assign pin_full_q    = |(hit4_q & pin_full4_q);
+  assign filled_q      = |(hit4_q & filled4_q);
+  assign pending_q     = |(hit4_q & pending4_q);
 
   assign entry = ENTRY_BITS'({id_q[SET_BITS-1:0], way_q});
 
@@ -246,9 +250,11 @@ module iecc_sched
   end
 
   // A hit waits for a pending write to its granule. A whole-word write also
-  // waits until nothing pins the entry, which covers reads of its granule
-  // that have not yet taken their check bytes. A miss needs an unpinned way.
-  assign cache_ok = hit_q ? (~pin_full_q & (kind_whole ? ~pinned_q : ~hazard_hit)) : victim_ok_q;
+  // waits while a read of its granule has not yet taken its check bytes,
+  // because its new check bytes can reach the cache before that read
+  // decodes. Pins of other granules only keep the entry from eviction. A miss
+  // needs an unpinned way.
+  assign cache_ok = hit_q ? (~pin_full_q & ~hazard_hit & ~(kind_whole & read_pinned_q)) : victim_ok_q;
 
   // An out-of-range read waits until no read is outstanding downstream, so
   // that it never stands between two reads in the return order
@@ -325,11 +331,13 @@ module iecc_sched
   assign drop_slot   = request.tag[5:0];
 
   assign entry_touch  = go & uses_cache;
+  assign entry_read   = go & kind_read;
   assign entry_alloc  = go & uses_cache & ~hit_q;
   assign entry_fetch  = go & fetch;
   assign entry_clean  = load_flush;
   assign entry_select = entry;
   assign entry_id     = id_q;
+  assign entry_word   = word;
 
   assign slot_valid = go & takes_credit;
 

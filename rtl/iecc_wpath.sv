@@ -79,12 +79,23 @@ module iecc_wpath
   logic         low_check_load;
   logic         low_check_clk;
 
-  // Check update
+  // Check update, with a spare place behind the port register
   logic         upd_valid_q;
   logic [$clog2(HAZARD_ENTRIES)-1:0] upd_hazard_q;
   logic [5:0]   upd_slot_q;
+  logic         upd_new;
+  logic         upd_free;
   logic         upd_load;
   logic         upd_clk;
+  logic         spare_valid_q;
+  logic [ENTRY_BITS-1:0] spare_entry_q;
+  logic [2:0]   spare_word_q;
+  logic [63:0]  spare_data_q;
+  logic [7:0]   spare_mask_q;
+  logic [$clog2(HAZARD_ENTRIES)-1:0] spare_hazard_q;
+  logic [5:0]   spare_slot_q;
+  logic         spare_load;
+  logic         spare_clk;
 
   // Output queue, head is the port register
   logic         head_valid_q;
@@ -95,25 +106,34 @@ module iecc_wpath
   logic [26:0]  skid_cmd_q;
   logic [255:0] skid_wdata_q;
   logic [31:0]  skid_wmask_q;
+  logic         tail_valid_q;
+  logic [26:0]  tail_cmd_q;
+  logic [255:0] tail_wdata_q;
+  logic [31:0]  tail_wmask_q;
   logic         taken;
   logic         head_free;
   logic         head_load;
   logic         head_clk;
   logic         skid_load;
   logic         skid_clk;
+  logic         tail_load;
+  logic         tail_clk;
 
   // ---------------------------------------------------------------------------
   // Issue
   // ---------------------------------------------------------------------------
 
-  // count_q covers transfers from issue until the port takes them, so the two
-  // queue places are never overrun. The check update of a write is formed on
-  // its second beat and needs the update register free by then.
-  assign space      = (count_q != 2'd2) & ~quiet_active;
+  // count_q covers transfers from issue until the port takes them. A
+  // transfer spends a cycle in the data stage, which cannot stall, so the
+  // three queue places behind it let one transfer issue per cycle without a
+  // path from ds_cmd_ready. The check update of a write is formed in the
+  // data stage of its second beat, and the two update places must have room
+  // for it even if no update is granted until then.
+  assign space      = (count_q != 2'd3) & ~quiet_active;
   assign from_wbuf  = xfer.source == SOURCE_WBUF;
   assign from_cache = xfer.source == SOURCE_CACHE;
   assign wbuf_free  = ~merge_be_rd_valid
-                    & (~xfer.beat | (~upd_valid_q & ~(t1_valid_q & t1_wbuf & t1_q.beat)));
+                    & (~xfer.beat | (~spare_valid_q & ~(upd_valid_q & upd_new)));
 
   assign wb_rd_request = xfer_valid & space & from_cache;
   assign wb_rd_entry   = xfer.slot[ENTRY_BITS-1:0];
@@ -227,15 +247,22 @@ module iecc_wpath
   // Check update
   // ---------------------------------------------------------------------------
 
-  assign upd_load = t1_valid_q & t1_wbuf & t1_q.beat;
+  // A new update goes to the port register when that is free, else to the
+  // spare place, which moves up when the port register is granted
+  assign upd_new    = t1_valid_q & t1_wbuf & t1_q.beat;
+  assign upd_free   = ~upd_valid_q | upd_ready;
+  assign upd_load   = upd_free & (spare_valid_q | upd_new);
+  assign spare_load = upd_new & (spare_valid_q | ~upd_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      upd_valid_q <= 1'b0;
-    end else if (upd_load) begin
-      upd_valid_q <= 1'b1;
-    end else if (upd_ready) begin
-      upd_valid_q <= 1'b0;
+      upd_valid_q   <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else if (upd_free) begin
+      upd_valid_q   <= spare_valid_q | upd_new;
+      spare_valid_q <= spare_valid_q & upd_new;
+    end else begin
+      spare_valid_q <= spare_valid_q | upd_new;
     end
   end
 
@@ -247,12 +274,37 @@ module iecc_wpath
   );
 
   always_ff @(posedge upd_clk) begin
-    upd_entry    <= t1_q.entry;
-    upd_word     <= t1_q.word;
-    upd_data     <= {t1_check, low_check_q};
-    upd_mask     <= {t1_touched, low_touched_q};
-    upd_hazard_q <= t1_q.hazard;
-    upd_slot_q   <= t1_q.slot;
+    if (spare_valid_q) begin
+      upd_entry    <= spare_entry_q;
+      upd_word     <= spare_word_q;
+      upd_data     <= spare_data_q;
+      upd_mask     <= spare_mask_q;
+      upd_hazard_q <= spare_hazard_q;
+      upd_slot_q   <= spare_slot_q;
+    end else begin
+      upd_entry    <= t1_q.entry;
+      upd_word     <= t1_q.word;
+      upd_data     <= {t1_check, low_check_q};
+      upd_mask     <= {t1_touched, low_touched_q};
+      upd_hazard_q <= t1_q.hazard;
+      upd_slot_q   <= t1_q.slot;
+    end
+  end
+
+  iecc_clk_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .test_en   (test_en),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_entry_q  <= t1_q.entry;
+    spare_word_q   <= t1_q.word;
+    spare_data_q   <= {t1_check, low_check_q};
+    spare_mask_q   <= {t1_touched, low_touched_q};
+    spare_hazard_q <= t1_q.hazard;
+    spare_slot_q   <= t1_q.slot;
   end
 
   assign upd_valid   = upd_valid_q;
@@ -268,21 +320,26 @@ module iecc_wpath
   assign taken        = ds_cmd_valid & ds_cmd_ready;
   assign head_free    = ~head_valid_q | taken;
 
+  // Places fill in order head, skid, tail
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
+      tail_valid_q <= 1'b0;
     end else if (head_free) begin
       head_valid_q <= skid_valid_q | t1_valid_q;
-      skid_valid_q <= skid_valid_q & t1_valid_q;
-    end else if (t1_valid_q) begin
-      skid_valid_q <= 1'b1;
+      skid_valid_q <= tail_valid_q | (skid_valid_q & t1_valid_q);
+      tail_valid_q <= tail_valid_q & t1_valid_q;
+    end else begin
+      skid_valid_q <= skid_valid_q | t1_valid_q;
+      tail_valid_q <= tail_valid_q | (skid_valid_q & t1_valid_q);
     end
   end
 
   // Queue place gates
   assign head_load = head_free & (skid_valid_q | t1_valid_q);
-  assign skid_load = t1_valid_q & (skid_valid_q | ~head_free);
+  assign skid_load = head_free ? (skid_valid_q & (tail_valid_q | t1_valid_q)) : (~skid_valid_q & t1_valid_q);
+  assign tail_load = t1_valid_q & (head_free ? tail_valid_q : (skid_valid_q & ~tail_valid_q));
 
   iecc_clk_gate u_head_gate (
     .clk       (clk),
@@ -311,9 +368,28 @@ module iecc_wpath
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_cmd_q   <= t1_q.command;
-    skid_wdata_q <= t1_wdata;
-    skid_wmask_q <= t1_wmask;
+    if (tail_valid_q) begin
+      skid_cmd_q   <= tail_cmd_q;
+      skid_wdata_q <= tail_wdata_q;
+      skid_wmask_q <= tail_wmask_q;
+    end else begin
+      skid_cmd_q   <= t1_q.command;
+      skid_wdata_q <= t1_wdata;
+      skid_wmask_q <= t1_wmask;
+    end
+  end
+
+  iecc_clk_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .test_en   (test_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_cmd_q   <= t1_q.command;
+    tail_wdata_q <= t1_wdata;
+    tail_wmask_q <= t1_wmask;
   end
 
   assign ds_cmd   = head_cmd_q;
@@ -326,10 +402,12 @@ module iecc_wpath
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(t1_valid_q && skid_valid_q && !head_free))
+      assert (!(t1_valid_q && tail_valid_q && !head_free))
         else $error("downstream queue overrun");
-      assert (!(t1_valid_q && t1_wbuf && t1_q.beat && upd_valid_q && !upd_ready))
+      assert (!(upd_new && spare_valid_q && !upd_free))
         else $error("check update overrun");
+      assert (!(tail_valid_q && !skid_valid_q) && !(spare_valid_q && !upd_valid_q))
+        else $error("queue place out of order");
       assert (!(data_rd_valid && merge_be_rd_valid))
         else $error("byte-enable read port granted twice");
     end
