@@ -191,6 +191,20 @@ module iecc_tb;
   real          handshake_phase_max;
   int unsigned  round_trips;
 
+  // Write beats of a throughput phase, each way from the first to the last
+  bit           write_measure;
+  int unsigned  up_write_beats;
+  int unsigned  up_write_first;
+  int unsigned  up_write_last;
+  int unsigned  down_write_beats;
+  int unsigned  down_write_first;
+  int unsigned  down_write_last;
+
+  // Beat on ds_rsp with no read behind it, driven in one cycle
+  bit           stray_on;
+  int unsigned  stray_cycle;
+  int unsigned  beats_before_stray;
+
   // Activity counters
   int unsigned  reads_accepted;
   int unsigned  writes_accepted;
@@ -333,6 +347,20 @@ module iecc_tb;
     return 1'b1;
   endfunction
 
+  function automatic void up_write_step();
+    if (!write_measure) return;
+    if (up_write_beats == 0) up_write_first = cycle;
+    up_write_last = cycle;
+    up_write_beats++;
+  endfunction
+
+  function automatic void down_write_step();
+    if (!write_measure) return;
+    if (down_write_beats == 0) down_write_first = cycle;
+    down_write_last = cycle;
+    down_write_beats++;
+  endfunction
+
   function automatic void accept_request();
     last_progress = cycle;
     if (!request.write) begin
@@ -348,11 +376,13 @@ module iecc_tb;
     end else if (!request_second) begin
       request_second = 1'b1;
       write_starts++;
+      up_write_step();
       gap_begin(request.granule);
       late_first_beat();
     end else begin
       write_effect_t effect = reference.write(request.granule, request.data, request.enables);
       writes_accepted++;
+      up_write_step();
       gap_end();
       late_second_beat(effect.partial);
       if (request.granule < GRANULE_LIMIT) begin
@@ -574,6 +604,7 @@ module iecc_tb;
       dram.write(address, data, mask);
       if (is_data) begin
         ds_writes++;
+        down_write_step();
         pop_order(granule_at(address, 0), 1'b1, data, mask);
       end else begin
         check_writes++;
@@ -585,6 +616,7 @@ module iecc_tb;
     end
 
     if (command[26]) begin
+      if (is_data) down_write_step();
       write_open = 1'b1;
       write_command = command;
       write_data = wdata;
@@ -620,6 +652,11 @@ module iecc_tb;
     beat_driven = 1'b0;
     ds_rsp_valid = 1'b0;
     ds_rsp_data = {8{32'hBAD0_BAD0}};
+    if (stray_on && cycle == stray_cycle) begin
+      ds_rsp_valid = 1'b1;
+      ds_rsp_data = {8{32'h57A7_0B0E}};
+      return;
+    end
     if (return_queue.size() == 0) return;
     if (return_queue[0].ready_cycle > cycle) return;
     if (rng.chance(return_gap_percent)) return;
@@ -1355,7 +1392,39 @@ module iecc_tb;
   // A case can keep the downstream stopped after the change
   bit hold_after_change = 1'b0;
 
-  task automatic rate_change(bit to_lo);
+  // Port outputs move only on edges of the rate selected
+  bit          rate_watch = 1'b0;
+  bit          rate_watch_lo;
+  int unsigned rate_watch_moves;
+  realtime     hi_edge_time = 0.0;
+  realtime     lo_edge_time = 0.0;
+
+  always @(posedge ck_hi) hi_edge_time = $realtime;
+  always @(posedge ck_lo) lo_edge_time = $realtime;
+
+  always @(us_req_ready or us_rsp_valid) begin
+    if (rate_watch) begin
+      rate_watch_moves++;
+      if ($realtime - (rate_watch_lo ? lo_edge_time : hi_edge_time) > 0.2)
+        fail($sformatf("us_req_ready or us_rsp_valid changed off the %s edges after fc_lo changed without fc_req",
+                       rate_watch_lo ? "ck_lo" : "ck_hi"));
+    end
+  end
+
+  // fc_lo set ahead of fc_req
+  task automatic hold_rate_before_request(bit to_lo, int unsigned lead);
+    string what = $sformatf("fc_lo at %b for %0d ck_lo cycles before fc_req", to_lo, lead);
+    rate_watch_lo = bench_lo;
+    rate_watch_moves = 0;
+    rate_watch = 1'b1;
+    repeat (lead) @(posedge ck_lo);
+    for (int i = 0; i < 4; i++)
+      ahb_expect(REG_STATUS, bench_lo ? 32'h4 : 32'h0, 32'h4, {what, ": STATUS.RATE_LO"});
+    rate_watch = 1'b0;
+    note($sformatf("%s: %0d ready and valid changes on the old clock", what, rate_watch_moves));
+  endtask
+
+  task automatic rate_change(bit to_lo, int unsigned lead = 0);
     realtime start;
     real     phase;
 
@@ -1363,6 +1432,7 @@ module iecc_tb;
     wait_cycles(2);
     while (return_queue.size() != 0) wait_cycles(1);
     fc_lo = to_lo;
+    if (lead != 0) hold_rate_before_request(to_lo, lead);
     wait_cycles(1);
     fc_req = 1'b1;
     fc_rise_cycle = cycle;
@@ -1542,6 +1612,104 @@ module iecc_tb;
     for (int i = 0; i < 32; i++) send_write(30000 + i, random_line(), random_word_enables());
     for (int i = 0; i < 48; i++) send_read(30000 + i);
     wait_until_idle(20000, "workload read-back");
+
+    write_throughput_rows();
+    write_throughput_interleaved();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Write throughput
+  // ---------------------------------------------------------------------------
+
+  localparam real WRITE_BEATS_MIN = 0.95;
+
+  localparam int unsigned ROWS_SEQUENTIAL = 16;
+  localparam int unsigned ROWS_INTERLEAVED = 8;
+  localparam int unsigned INTERLEAVED_WRITES = 336;
+
+  function automatic void write_measure_start();
+    up_write_beats = 0;
+    down_write_beats = 0;
+    write_measure = 1'b1;
+  endfunction
+
+  // Lesser of the upstream and downstream write beats per cycle, from the
+  // first beat to the last, inclusive
+  function automatic real write_measure_end(int unsigned writes, string what);
+    real upstream;
+    real downstream;
+    write_measure = 1'b0;
+    if (up_write_beats != 2 * writes || down_write_beats != 2 * writes) begin
+      fail($sformatf("%s: %0d upstream and %0d downstream write beats measured, expected %0d each", what,
+                     up_write_beats, down_write_beats, 2 * writes));
+      return 0.0;
+    end
+    upstream = real'(up_write_beats) / (up_write_last - up_write_first + 1);
+    downstream = real'(down_write_beats) / (down_write_last - down_write_first + 1);
+    note($sformatf("%s: %0d upstream write beats in %0d cycles (%0.3f per cycle), %0d downstream in %0d cycles (%0.3f per cycle)",
+                   what, up_write_beats, up_write_last - up_write_first + 1, upstream, down_write_beats,
+                   down_write_last - down_write_first + 1, downstream));
+    return (upstream < downstream) ? upstream : downstream;
+  endfunction
+
+  // Whole-granule writes back to back to the 28 data granules of 16
+  // consecutive rows in turn, so that eight writes in a row share a check
+  // granule
+  task automatic write_throughput_rows();
+    int unsigned first_row = 4000;
+    int unsigned writes = ROWS_SEQUENTIAL * ROW_GRANULES;
+    real figure;
+    set_traffic(100, 100, 8, 8, 0, 0, 0);
+    flush_cache("before the write throughput");
+
+    write_measure_start();
+    for (int s = first_row; s < first_row + ROWS_SEQUENTIAL; s++)
+      for (int j = 0; j < ROW_GRANULES; j++) send_write(s * ROW_GRANULES + j, random_line(), '1);
+    wait_until_idle(20000, "sequential whole-granule writes");
+    figure = write_measure_end(writes, "sequential whole-granule writes");
+    $display("FIGURE write_beats_per_cycle %0.3f", figure);
+    if (figure < WRITE_BEATS_MIN)
+      fail($sformatf("sequential whole-granule writes: %0.3f write beats per cycle, under %0.2f", figure,
+                     WRITE_BEATS_MIN));
+  endtask
+
+  // One write allocates each of 24 check granules, then whole-granule writes
+  // go round robin over them, each to another data granule. Nothing is
+  // fetched or evicted.
+  task automatic write_throughput_interleaved();
+    int unsigned first_row = 4100;
+    int unsigned granules [$];
+    int unsigned reads_before;
+    int unsigned writebacks_before;
+    real figure;
+    set_traffic(100, 100, 8, 8, 0, 0, 0);
+    flush_cache("before the interleaved writes");
+
+    for (int s = first_row; s < first_row + ROWS_INTERLEAVED; s++)
+      for (int c = 0; c < 3; c++) send_write(s * ROW_GRANULES + 8 * c, random_line(), '1);
+    wait_until_idle(5000, "allocating writes");
+
+    reads_before = check_reads;
+    writebacks_before = check_writes;
+    write_measure_start();
+    for (int n = 0; n < INTERLEAVED_WRITES; n++) begin
+      int unsigned q = n % (3 * ROWS_INTERLEAVED);
+      int unsigned word = 1 + (n / (3 * ROWS_INTERLEAVED)) % 7;
+      int unsigned g = (first_row + q / 3) * ROW_GRANULES + 8 * (q % 3) + word;
+      send_write(g, random_line(), '1);
+      granules.push_back(g);
+    end
+    wait_until_idle(20000, "interleaved whole-granule writes");
+    figure = write_measure_end(INTERLEAVED_WRITES, "interleaved whole-granule writes");
+    if (check_reads != reads_before || check_writes != writebacks_before)
+      note($sformatf("interleaved whole-granule writes: %0d check reads and %0d check write-backs", check_reads - reads_before,
+                     check_writes - writebacks_before));
+    if (figure < WRITE_BEATS_MIN)
+      fail($sformatf("interleaved whole-granule writes: %0.3f write beats per cycle, under %0.2f", figure,
+                     WRITE_BEATS_MIN));
+
+    flush_cache("after the interleaved writes");
+    check_dram_image(granules, "interleaved whole-granule writes");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2183,13 +2351,14 @@ module iecc_tb;
     traffic_on = 1'b1;
     wait_cycles(1200);
     for (int trip = 0; trip < 10; trip++) begin
+      int unsigned lead = trip == 2 || trip == 3 ? 60 : 0;
       if (trip < 4) hold_write_between_beats();
-      rate_change(1'b1);
+      rate_change(1'b1, lead);
       write_gap_percent = 30;
-      if (trip < 2) ahb_poll(REG_STATUS, 32'h4, 32'h4, 40, "STATUS.RATE_LO after a change to ck_lo");
+      if (trip < 4) ahb_poll(REG_STATUS, 32'h4, 32'h4, 40, "STATUS.RATE_LO after a change to ck_lo");
       wait_cycles(150);
-      rate_change(1'b0);
-      if (trip < 2) ahb_poll(REG_STATUS, 32'h0, 32'h4, 40, "STATUS.RATE_LO after a change to ck_hi");
+      rate_change(1'b0, lead);
+      if (trip < 4) ahb_poll(REG_STATUS, 32'h0, 32'h4, 40, "STATUS.RATE_LO after a change to ck_hi");
       round_trips++;
       wait_cycles(150);
     end
@@ -2276,6 +2445,107 @@ module iecc_tb;
     rate_change(1'b0);
     set_traffic(100, 100, 2, 20, 5, 5, 5);
     run_random(1000, "after the resets");
+
+    rate_change_in_reset(1'b1, "change to ck_lo in reset");
+    rate_change_in_reset(1'b0, "change to ck_hi in reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Rate change while rst_n is 0
+  // ---------------------------------------------------------------------------
+
+  localparam int unsigned HANDSHAKE_WAIT = 200;
+
+  // Returns the phase in ck_lo cycles, or a negative value when fc_ack has
+  // not reached the level within HANDSHAKE_WAIT ck_lo cycles
+  task automatic wait_fc_ack(logic level, output real phase);
+    realtime start = $realtime;
+    while (fc_ack !== level && $realtime - start < HANDSHAKE_WAIT * lo_period) @(fc_ack or ck_lo);
+    phase = (fc_ack === level) ? ($realtime - start) / lo_period : -1.0;
+  endtask
+
+  // With traffic at the old rate, rst_n falls and stays 0 while the
+  // controller completes a rate change, and is released after it. The
+  // request offered at the release is taken at edge m + 4.
+  task automatic rate_change_in_reset(bit to_lo, string what);
+    int unsigned quiet = 300;
+    int unsigned low_from;
+    realtime fall_time;
+    real period;
+    real phase;
+    set_traffic(100, 100, 2, 30, 5, 0, 5);
+    traffic_depth = 8;
+    traffic_on = 1'b1;
+    wait_cycles(400);
+
+    // Reset, then the downstream stopped and drained
+    quiet_cycles = quiet;
+    period = bench_lo ? lo_period : hi_period;
+    wait_cycles(1);
+    #(0.3 * period);
+    rst_n = 1'b0;
+    low_from = cycle;
+    fall_time = $realtime;
+    wait_cycles(4);
+    ds_hold = 1'b1;
+    while (return_queue.size() != 0) wait_cycles(1);
+    wait_cycles(2);
+
+    // Handshake on ck_lo
+    @(posedge ck_lo);
+    #(0.1 * lo_period);
+    fc_lo = to_lo;
+    @(posedge ck_lo);
+    #(0.1 * lo_period);
+    fc_req = 1'b1;
+    fc_rise_cycle = cycle;
+    wait_fc_ack(1'b1, phase);
+    if (phase < 0.0) begin
+      fail($sformatf("%s: fc_ack did not rise within %0d ck_lo cycles of fc_req with rst_n at 0", what, HANDSHAKE_WAIT));
+      fc_req = 1'b0;
+      finish_test();
+      return;
+    end
+    note($sformatf("%s: fc_req rise to fc_ack rise took %0.2f ck_lo cycles", what, phase));
+    if (phase > 24.0)
+      fail($sformatf("%s: fc_req rise to fc_ack rise took %0.2f ck_lo cycles, over 24", what, phase));
+    bench_lo = to_lo;
+    wait_cycles(2);
+    fc_req = 1'b0;
+    wait_fc_ack(1'b0, phase);
+    if (phase < 0.0) begin
+      fail($sformatf("%s: fc_ack did not fall within %0d ck_lo cycles of fc_req with rst_n at 0", what, HANDSHAKE_WAIT));
+      finish_test();
+      return;
+    end
+    note($sformatf("%s: fc_req fall to fc_ack fall took %0.2f ck_lo cycles", what, phase));
+    if (phase > 24.0)
+      fail($sformatf("%s: fc_req fall to fc_ack fall took %0.2f ck_lo cycles, over 24", what, phase));
+    wait_cycles(1);
+    ds_hold = 1'b0;
+
+    // Release between controller edges at the new rate
+    period = bench_lo ? lo_period : hi_period;
+    wait_cycles(2);
+    while ($realtime - fall_time < 18.0 * lo_period) wait_cycles(1);
+    #(0.25 * period);
+    rst_n = 1'b1;
+    note($sformatf("%s: rst_n was 0 from cycle %0d to cycle %0d", what, low_from, cycle));
+
+    wait_cycles(20);
+    if (first_accept_after_reset != reset_rise + 5)
+      fail($sformatf("%s: rst_n rose in cycle %0d, first request accepted at edge %0d, expected %0d",
+                     what, reset_rise, first_accept_after_reset, reset_rise + 5));
+    ahb_poll(REG_STATUS, to_lo ? 32'h6 : 32'h2, 32'hF, 12, {what, ": STATUS after the release"});
+    while (first_command_after_reset == 0 && cycle < reset_rise + quiet + 200) wait_cycles(1);
+    if (first_command_after_reset == 0 || first_command_after_reset > reset_rise + quiet + 40
+        || first_command_after_reset < reset_rise + quiet + 4)
+      fail($sformatf("%s: first command %0d cycles after the release, the quiet time is %0d", what,
+                     first_command_after_reset - reset_rise, quiet));
+    ahb_poll(REG_STATUS, to_lo ? 32'h4 : 32'h0, 32'hF, 40, {what, ": STATUS after the quiet time"});
+    wait_cycles(1500);
+    traffic_on = 1'b0;
+    wait_until_idle(10000, what);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2339,6 +2609,145 @@ module iecc_tb;
     traffic_on = 1'b1;
     wait_cycles(500);
     run_random(10, "bus reset");
+
+    command_load_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bus reset at the command load
+  // ---------------------------------------------------------------------------
+
+  // QUIET, a FLUSH and a clear of ERR_STATUS written back to back. Returns at
+  // an hclk edge plus 10%, in the cycle after the data phase of the last.
+  task automatic write_command_set();
+    ahb_write(REG_QUIET, 32'h0000_00FF);
+    ahb_write(REG_CTRL, 32'h0000_0001);
+    ahb_write(REG_ERR_STATUS, 32'h0000_000F);
+  endtask
+
+  // hresetn falls delay hclk cycles after that cycle, for three hclk cycles
+  task automatic bus_reset_after(int unsigned delay);
+    repeat (delay) begin
+      @(posedge hclk);
+      #(0.1 * h_period);
+    end
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #(0.1 * h_period);
+    hresetn = 1'b1;
+  endtask
+
+  // Every status bit set, with both counters above 0
+  task automatic raise_all_errors(int unsigned trial, string what);
+    int unsigned g = granule_of(15, 1500 + trial, 3);
+    dram.flip_data(g, 3, word_t'(1) << 17);
+    reference.flip_data(g, 3, word_t'(1) << 17);
+    dram.flip_data(g + 8, 5, (word_t'(1) << 4) | (word_t'(1) << 50));
+    reference.flip_data(g + 8, 5, (word_t'(1) << 4) | (word_t'(1) << 50));
+    send_read(g);
+    send_read(g + 8);
+    send_read(GRANULE_LIMIT + trial);
+    wait_until_idle(3000, {what, ": reads in error"});
+    ahb_poll(REG_ERR_STATUS, 32'hF, '1, 40, {what, ": ERR_STATUS before the clear"});
+  endtask
+
+  // The clear and the FLUSH each take effect whole or not at all. The
+  // outcome is read from ERR_STATUS, the counters and the check write-backs
+  // of three dirty check granules.
+  task automatic command_load_case(int unsigned trial, int unsigned delay);
+    string what = $sformatf("bus reset %0d hclk cycles after the command writes, trial %0d", delay, trial);
+    int unsigned written [$];
+    int unsigned writebacks_before;
+    int unsigned writebacks;
+    logic [31:0] status;
+    logic [31:0] ce_count;
+    logic [31:0] ue_count;
+    logic [31:0] ce_before;
+    logic [31:0] ue_before;
+
+    raise_all_errors(trial, what);
+    ahb_read(REG_CE_COUNT, ce_before);
+    ahb_read(REG_UE_COUNT, ue_before);
+    for (int c = 0; c < 3; c++) begin
+      written.push_back(granule_of(15, 1600 + trial, 8 * c + 1));
+      send_write(written[c], random_line(), '1);
+    end
+    wait_until_idle(3000, {what, ": writes"});
+    writebacks_before = check_writes;
+
+    // Phase of hclk against ck_lo moved on by the trial number
+    repeat (trial % 7) @(posedge hclk);
+    write_command_set();
+    bus_reset_after(delay);
+
+    repeat (40) @(posedge hclk);
+    ahb_poll(REG_STATUS, 32'h0, 32'h1, 40, {what, ": STATUS.FLUSH_BUSY"});
+    ahb_expect(REG_CTRL, 32'h0, '1, {what, ": CTRL after the bus reset"});
+    ahb_expect(REG_QUIET, 32'h400, '1, {what, ": QUIET after the bus reset"});
+    writebacks = check_writes - writebacks_before;
+    if (writebacks != 0 && writebacks != written.size())
+      fail($sformatf("%s: %0d check write-backs of %0d dirty check granules", what, writebacks, written.size()));
+
+    ahb_read(REG_ERR_STATUS, status);
+    ahb_read(REG_CE_COUNT, ce_count);
+    ahb_read(REG_UE_COUNT, ue_count);
+    if (status === 32'h0) begin
+      if (ce_count !== 32'h0 || ue_count !== 32'h0)
+        fail($sformatf("%s: ERR_STATUS cleared with CE_COUNT %0d and UE_COUNT %0d", what, ce_count, ue_count));
+    end else if (status === 32'hF) begin
+      if (ce_count !== ce_before || ue_count !== ue_before)
+        fail($sformatf("%s: clear lost, CE_COUNT %0d and UE_COUNT %0d, were %0d and %0d", what, ce_count, ue_count,
+                       ce_before, ue_before));
+    end else begin
+      fail($sformatf("%s: ERR_STATUS reads %08h after a clear of 0xF, expected 0 or F", what, status));
+    end
+    note($sformatf("%s: clear %0s, flush %0s", what, status === 32'h0 ? "taken" : "lost",
+                   writebacks != 0 ? "taken" : "lost"));
+
+    // Cache and log in order again
+    flush_cache(what);
+    check_dram_image(written, what);
+    clear_errors({what, ": ERR_STATUS at the end"});
+  endtask
+
+  // rst_n is released, and the command set is written early in the quiet
+  // time with the bus reset at the command load. The quiet time then ends
+  // after 255 or 1024 cycles, and never with a count of another value.
+  task automatic command_load_quiet_case(int unsigned trial, int unsigned delay);
+    string what = $sformatf("bus reset %0d hclk cycles after the command writes in the quiet time, trial %0d", delay,
+                            trial);
+    int unsigned length;
+    wait_until_idle(3000, {what, ": traffic before the reset"});
+    quiet_cycles = 255;
+    pulse_rst_n($rtoi($ceil(18.0 * lo_period / (bench_lo ? lo_period : hi_period))));
+    send_read(granule_of(15, 1700 + trial, 2));
+    repeat (trial % 5) @(posedge hclk);
+    write_command_set();
+    bus_reset_after(delay);
+    ahb_poll(REG_STATUS, 32'h2, 32'hA, 40, {what, ": STATUS.QUIET after the bus reset"});
+    while (first_command_after_reset == 0 && cycle < reset_rise + 1300) wait_cycles(1);
+    length = first_command_after_reset - reset_rise;
+    note($sformatf("%s: first command %0d cycles after the release", what, length));
+    if (first_command_after_reset == 0
+        || !(length >= 255 + 4 && length <= 255 + 40 || length >= 1024 + 4 && length <= 1024 + 40))
+      fail($sformatf("%s: first command %0d cycles after the release, the quiet time is 255 or 1024", what, length));
+    wait_until_idle(3000, {what, ": read after the quiet time"});
+    ahb_poll(REG_STATUS, 32'h4, 32'hF, 40, {what, ": STATUS after the quiet time"});
+    ahb_expect(REG_ERR_STATUS, 32'h0, '1, {what, ": ERR_STATUS after the quiet time"});
+  endtask
+
+  // hclk and ck_lo slide against each other from trial to trial, and the bus
+  // reset moves across the hclk cycles that follow the command writes
+  task automatic command_load_sweep();
+    traffic_on = 1'b0;
+    wait_until_idle(10000, "traffic before the command-load sweep");
+    set_traffic(100, 100, 10, 10, 0, 0, 0);
+    rate_change(1'b1);
+    flush_cache("before the command-load sweep");
+    clear_errors("ERR_STATUS before the command-load sweep");
+    for (int trial = 0; trial < 18; trial++) command_load_case(trial, trial % 6);
+    for (int trial = 0; trial < 6; trial++) command_load_quiet_case(trial, trial % 3);
+    rate_change(1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2368,15 +2777,16 @@ module iecc_tb;
   // Writes whose first beat was taken and whose data write has not been
   // issued. Each fill write issues exactly one data write. A data write
   // waiting on ds_cmd has left the write buffer and freed its slot, so it is
-  // not counted.
+  // not counted. One more data write can wait unseen in the downstream
+  // command queue behind the port, so up to 65 count with a full buffer.
   function automatic int unsigned writes_held();
     bit presented = s_cmd_valid === 1'b1 && s_cmd[26] === 1'b1 && s_cmd[4:0] < 28 && !write_open;
     return (write_starts - starts_base) - (ds_writes - writes_base) - presented;
   endfunction
 
   // With the downstream stopped, writes are offered until none is taken for
-  // a while. The write buffer must then hold exactly 64, and the next write
-  // must stay offered.
+  // a while. The write buffer must then hold 64, with at most one more write
+  // in the downstream command queue, and the next write must stay offered.
   task automatic fill_until_full(string what);
     int unsigned start = cycle;
     last_progress = cycle;
@@ -2389,8 +2799,9 @@ module iecc_tb;
     if (writes_held() < 64)
       fail($sformatf("%s: the port took no write for 300 cycles with %0d writes held, the write buffer holds 64",
                      what, writes_held()));
-    if (writes_held() > 64)
-      fail($sformatf("%s: the port took a write beyond the 64 that the write buffer holds", what));
+    if (writes_held() > 65)
+      fail($sformatf("%s: the port took %0d writes, beyond the 64 that the write buffer holds and one in the command queue",
+                     what, writes_held()));
   endtask
 
   // Partial writes keep their slots until their old data has returned, so
@@ -2506,9 +2917,10 @@ module iecc_tb;
     return late_waiting && cycle < late_offer;
   endfunction
 
-  // With the downstream stopped and 64 writes held, the next beat cannot be
+  // With the downstream stopped and 65 writes held, the next beat cannot be
   // stored unless it is the second beat of a held write, which the gap check
-  // covers
+  // covers. At 64 the port can still take one, whose slot was freed by a data
+  // write that waits unseen behind the port.
   function automatic void wbuf_ready_step();
     bit half = request_busy && request_second && request.write;
     bit stopped = ds_hold && s_cmd_ready === 1'b0 && !write_open;
@@ -2523,10 +2935,11 @@ module iecc_tb;
       fail("us_req_ready is unknown");
       return;
     end
-    if (stopped && writes_held() > 64)
-      fail($sformatf("%0d writes held with the downstream stopped, the write buffer holds 64", writes_held()));
-    else if (stopped && writes_held() == 64 && !half && s_req_ready !== 1'b0)
-      fail("us_req_ready is 1 with 64 whole writes held and the downstream stopped");
+    if (stopped && writes_held() > 65)
+      fail($sformatf("%0d writes held with the downstream stopped, the write buffer holds 64 and the command queue one",
+                     writes_held()));
+    else if (stopped && writes_held() == 65 && !half && s_req_ready !== 1'b0)
+      fail("us_req_ready is 1 with 65 whole writes held and the downstream stopped");
   endfunction
 
   task automatic fill_to_late();
@@ -2963,9 +3376,70 @@ module iecc_tb;
     flush_cache("empty flush");
     clear_errors("ERR_STATUS at the end");
 
+    // A QUIET value under 64 acts as 64
+    quiet_under_64(0, 40, 1'b0);
+    quiet_under_64(1, 40, 1'b0);
+    quiet_under_64(20, 40, 1'b0);
+    quiet_under_64(40, 56, 1'b0);
+    quiet_under_64(63, 61, 1'b0);
+    quiet_under_64(0, 40, 1'b1);
+    quiet_under_64(20, 30, 1'b1);
+    quiet_under_64(40, 50, 1'b1);
+    ahb_write(REG_QUIET, 32'h400);
+
     // Registers on scan_clk. The step toggles scan_clk, which the run list
     // may do only once the design gives that clock its period.
     if ($test$plusargs("scan_registers")) scan_mode_registers();
+  endtask
+
+  // rst_n is 0 for 18 ck_lo cycles, and one ds_rsp beat arrives offset
+  // cycles after the internal reset ends. It lies in the first 64 cycles of
+  // the quiet time and must leave no trace. With early_read set, a read is
+  // offered at the release and taken at edge m + 4, so that a beat taken
+  // for it would show in its data.
+  task automatic quiet_under_64(int unsigned quiet, int unsigned offset, bit early_read);
+    string what = $sformatf("QUIET %0d, beat %0d cycles after the reset%0s", quiet, offset,
+                            early_read ? ", read taken in the quiet time" : "");
+    real period = bench_lo ? lo_period : hi_period;
+    int unsigned g = granule_of(12, 520 + quiet, offset % 28);
+    logic [31:0] data;
+    ahb_write(REG_QUIET, quiet);
+    ahb_expect(REG_QUIET, quiet, '1, {what, ": QUIET written"});
+    repeat (40) @(posedge hclk);
+    wait_until_idle(3000, {what, ": traffic before the reset"});
+    ue_beats = 0;
+    beats_before_stray = beats_taken;
+
+    // Internal reset ends at edge m + 2, two edges after the cycle of the
+    // release, and a beat driven in cycle c is taken at edge c + 1
+    quiet_cycles = 64;
+    pulse_rst_n($rtoi($ceil(18.0 * lo_period / period)));
+    stray_cycle = cycle + 2 + offset;
+    stray_on = 1'b1;
+    if (early_read) begin
+      send_read(g + 4);
+      wait_until_idle(3000, {what, ": read taken in the quiet time"});
+      beats_before_stray += 2;
+    end
+    while (cycle <= stray_cycle + 80) wait_cycles(1);
+    stray_on = 1'b0;
+    if (beats_taken != beats_before_stray)
+      fail($sformatf("%s: %0d us_rsp beats with no read requested", what, beats_taken - beats_before_stray));
+
+    // Nothing logged or counted
+    repeat (40) @(posedge hclk);
+    ahb_expect(REG_ERR_STATUS, 32'h0, '1, {what, ": ERR_STATUS"});
+    ahb_expect(REG_ERR_ADDR, 32'h0, '1, {what, ": ERR_ADDR"});
+    ahb_expect(REG_ERR_INFO, 32'h0, '1, {what, ": ERR_INFO"});
+    ahb_expect(REG_CE_COUNT, 32'h0, '1, {what, ": CE_COUNT"});
+    ahb_expect(REG_UE_COUNT, 32'h0, '1, {what, ": UE_COUNT"});
+    ahb_expect(REG_STATUS, 32'h0, '1, {what, ": STATUS"});
+
+    // Reads after the quiet time return their own data
+    for (int i = 0; i < 4; i++) send_read(g + i);
+    wait_until_idle(3000, {what, ": reads after the quiet time"});
+    if (ue_beats != 0) fail($sformatf("%s: %0d uncorrectable beats after the quiet time", what, ue_beats));
+    ahb_expect(REG_ERR_STATUS, 32'h0, '1, {what, ": ERR_STATUS after the reads"});
   endtask
 
   // With scan_mode at 1 and scan_en at 0, scan_clk clocks the bus and the
@@ -3053,6 +3527,9 @@ module iecc_tb;
     hit_beats = 0;
     handshake_phase_max = 0.0;
     round_trips = 0;
+    write_measure = 1'b0;
+    stray_on = 1'b0;
+    stray_cycle = 0;
     reads_accepted = 0;
     writes_accepted = 0;
     write_starts = 0;
