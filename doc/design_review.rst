@@ -745,7 +745,9 @@ release 2.0, K11 on release 2.1) and the release run R5.
      - Exact enables on each bank's own clock, with the synchronous resets.
        The mirror, snapshot and cfg_quiet gates forced open pass the locked
        bench, so their correctness rests on the reading and on the crossing
-       check.
+       check. The command gate opens only once the ctl_clk side has seen the
+       handshake request fall, or while that side is in reset (D-4), and the
+       snapshot gate only before the acknowledge rises.
      - C2; crossing check (F12, G4); B6 fails the quiet_config, command and
        error-log gates forced open
    * - C-7
@@ -831,3 +833,64 @@ the release run R6.
      - K15: 16 of 18 views still fail by up to 0.50 ps (hold) and 0.63 ps
        (setup) optimistic; AHB-Lite hold arcs within 0.15 ps; the
        Integration Notes give the margins; views-flat-check-case fails
+
+
+Resets and the register crossing
+================================
+
+Tests of release 2.2 at its ports found the cases D. Each is listed in the
+following table with the testbench run that holds its test. The tests fail on
+release 2.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D-2
+     - rst_n falls with both PLL clocks running. While the internal reset
+       holds, fc_lo names the other rate and fc_req rises. rst_n held the
+       rate-change machine in its idle state, so fc_ack stayed 0 after 1,500
+       ck_lo cycles, and a controller that changes the rate before it
+       releases rst_n waited for ever.
+     - serious
+     - rst_n no longer holds the rate-change machine. Its ck_lo copy, now
+       synchronous in assertion too, clears the machine only while fc_req
+       is low, which gives the machine its state at power-up. The mux
+       select still follows fc_lo while rst_n is 0.
+     - bench run reset_ctl, a change to each rate with rst_n at 0, then a
+       request in the first cycle after the release
+   * - D-3
+     - QUIET is 0, 1, 20, 40 or 63, rst_n pulses, and one ds_rsp beat comes
+       40 cycles after the internal reset ends. The quiet time ended after
+       QUIET cycles, so the beat entered the return path and failed its
+       assertion of a beat with no read outstanding. STATUS.QUIET fell as
+       early.
+     - moderate
+     - The quiet time lasts until its count reaches the larger of 64 and
+       the QUIET value last taken into the ctl_clk domain. The return
+       path, the issue stage and STATUS.QUIET all follow it.
+     - bench run regs, one beat inside the first 64 cycles with QUIET at
+       0, 1, 20, 40 and 63
+   * - D-4
+     - In FUNC_LO, hresetn falls for three hclk cycles in the hclk cycle
+       after a command load has raised the handshake request. hresetn
+       cleared the request before the ctl_clk side had acknowledged it, and
+       the next load changed the command word while the synchronized
+       request was still high. Over the hresetn time and the ctl_clk phase,
+       the word was taken 23 to 970 ps after it changed, within the crossing
+       bound, in 60 of 630 cases at 2133 ps and in 29 of 630 at 1875 ps. A
+       clear, a FLUSH or QUIET could then be taken in part.
+     - serious
+     - hresetn no longer cuts the request, so a handshake under way runs to
+       its end. Only a reset of the ctl_clk domain, seen in hclk, clears the
+       request and gives it its power-up value, and no load takes place
+       while that reset is seen. The command word therefore changes only
+       once the ctl_clk side has seen the request low, or while that side
+       takes nothing.
+     - bench run reset_ahb, hresetn at each of the hclk cycles that follow
+       a command load

@@ -78,7 +78,9 @@ The upstream side needs no preparation. From the cycle in which the block
 samples fc_req at 1 until it samples it at 0, us_req_ready and us_rsp_valid
 are 0 and the block ignores us_req_valid and us_rsp_ready. Beats that wait in
 the block are presented again after the change. rst_n must not be asserted
-during the handshake.
+during the handshake. A handshake can also run while rst_n is 0, for example
+to set the rate before the release, and rst_n then stays 0 until fc_ack has
+fallen.
 
 
 Quiet time
@@ -121,13 +123,18 @@ Reset of the ctl_clk domain
 rst_n is asynchronous at the pin and is synchronized inside the block. The
 chip must meet the following rules.
 
-* rst_n is not asserted during a rate-change handshake.
+* rst_n is not asserted during a rate-change handshake. A handshake may start
+  while rst_n is 0, and rst_n then stays 0 until fc_ack has fallen.
 * Both PLL clocks run while rst_n is 0, because the ctl_clk reset is
   synchronous and needs ctl_clk edges, and the mux select settles in ck_lo.
-  fc_lo names the rate in use, so that the reset does not change the rate.
+  fc_lo names the rate in use, or the new rate while a handshake runs in the
+  reset, so that the reset alone does not change the rate.
 * rst_n stays 0 for at least 16 ck_lo cycles (about 34 ns), at power-up and at
   every later reset. At power-up the mux enables have no reset and settle
   within that time, and ctl_clk can carry both clocks until they have.
+* At power-up fc_req is 0 and hclk runs while rst_n is 0, because the
+  rate-change machine and the register handshake take their power-up state
+  from rst_n.
 
 A reset of the ctl_clk domain loses the dirty check bytes held in the check
 cache, and granules whose check bytes were dirty then read back with errors. A

@@ -153,6 +153,10 @@ command, the second carries bytes 32 to 63, and us_req_cmd is ignored on the
 second. Any number of idle cycles may lie between the two beats of a write,
 but no other request may lie between them. Tags need not be unique.
 
+Byte k of a beat is bits [8k+7:8k] of its data port, and bits [8b+7:8b] of
+data word k are byte 8k+b of the granule. Check words are laid out the same
+way.
+
 Once us_req_valid is 1, the upstream must keep it at 1, with the same command,
 data and byte enables, until the beat is accepted. The only exception is a
 reset of the ctl_clk domain (section 12.1). us_req_ready can be 0 in any
@@ -190,12 +194,13 @@ us_rsp_err gives the worst status of the four words of the beat (section 8.3).
 Once us_rsp_valid is 1, the beat and its side signals are held until the beat
 is taken. us_rsp_valid can fall without a transfer only when a rate change
 begins (section 11) or the ctl_clk domain enters reset (section 12.1). After a
-rate change the same beat is presented again. us_rsp_data and us_rsp_tag
-change only when the next beat is loaded. Outside a rate change and a reset of
-the ctl_clk domain, they keep the values of the last beat presented while
-us_rsp_valid is 0. The upstream may hold us_rsp_ready at 0 for any time. Returns then back up into the merge buffer,
-and the block stops issuing data reads when its merge-buffer credits run out
-(section 9.5).
+rate change the same beat is presented again. While us_rsp_valid is 0,
+us_rsp_data and us_rsp_tag keep the values of the last beat presented, except
+during a rate change, in which they can already hold the next beat, which is
+then presented after the change. After a reset of the ctl_clk domain they are
+free until the next beat. The upstream may hold us_rsp_ready at 0 for any
+time. Returns then back up into the merge buffer, and the block stops issuing
+data reads when its merge-buffer credits run out (section 9.5).
 
 Read data is the content of the granule after every write accepted before the
 read, byte by byte. Bytes that no accepted write has touched read as memory
@@ -388,14 +393,15 @@ UE_COUNT for an uncorrectable word, and each out-of-range request adds one to
 UE_COUNT. The log holds one error. It is empty while ERR_STATUS bits CE, UE
 and RANGE are all 0, and the next error then fills ERR_ADDR and ERR_INFO.
 While it is full, a further error sets its own status bit and OVERFLOW and
-leaves ERR_ADDR and ERR_INFO as they are. When several words of one beat are
-in error in the same cycle, the word with the lowest index is logged and the
-others count as further errors. Errors are logged in the order in which the
-block finds them, which need not be the order of the requests. A range error
-is found when its request leaves the request queue, and a data error when its
-beat is decoded, so a range error can be logged ahead of a data error of an
-older read. A data error and a range error found in the same cycle are logged
-in that order.
+leaves ERR_ADDR and ERR_INFO as they are. While the log is empty, ERR_ADDR and
+ERR_INFO keep the last error logged, or 0 after a reset of the ctl_clk domain.
+When several words of one beat are in error in the same cycle, the word with
+the lowest index is logged and the others count as further errors. Errors are
+logged in the order in which the block finds them, which need not be the order
+of the requests. A range error is found when its request leaves the request
+queue, and a data error when its beat is decoded, so a range error can be
+logged ahead of a data error of an older read. A data error and a range error
+found in the same cycle are logged in that order.
 
 H matrix
 --------
@@ -536,8 +542,11 @@ Request queue and write buffer
 The request queue holds 64 translated requests and the write buffer holds 64
 granules. A write takes a slot with its first beat and frees it when its data
 write enters the downstream command queue, whose last entry drives ds_cmd.
-With the downstream stopped, exactly 64 writes are accepted. A write that
-waits in that queue is outstanding at the ports but holds no slot.
+With the downstream stopped, 64 writes fill the write buffer, and one more is
+accepted when the oldest write's data write has entered the downstream
+command queue, so 64 or 65 writes are accepted, depending on the commands
+ahead of it in that queue. A write that waits in that queue is outstanding at
+the ports but holds no slot.
 us_req_ready is 0 when the next beat cannot be stored. Which resource ran out
 is not visible at the ports.
 
@@ -549,15 +558,19 @@ except where every beat waits:
 
 * the ctl_clk domain is in reset (section Resets),
 * a rate change holds the port (section Rate change),
-* a beat of a read-modify-write is merged into the write buffer at the next
-  edge, which takes the write-buffer port for one cycle.
+* a beat of a read-modify-write is due to merge into the write buffer at the
+  next edge, which takes the write-buffer port for one cycle.
 
-Each merged beat holds the second beat back for one cycle. With ds_cmd_ready
-at 0, no new read-modify-write starts, so the second beat waits for at most
-two beats of each read-modify-write whose data read the downstream has
-accepted and whose merge is still to come, and at most 128 cycles in all.
-With no such read outstanding, a second beat is taken in the cycle in which
-it is offered.
+Each merged beat holds the second beat back for one cycle, and so does a
+read-modify-write beat that a replay (section 10.2) drops in the cycle before
+it would have merged. That beat merges again after the replay. With
+ds_cmd_ready at 0, no new read-modify-write starts, so the wait is at most two
+cycles for each read-modify-write whose data read the downstream has accepted
+and whose merge is still to come, plus one for each replay. Each replay
+restarts from a different read beat, and the 64 merge-buffer credits bound the
+reads and read-modify-writes in flight together, so the wait is at most 128
+cycles in all. With no such read-modify-write outstanding, a second beat is
+taken in the cycle in which it is offered.
 
 This is the behaviour from release 1.2 on. In releases 1.0 and 1.1, the second
 beat of the write that took the last free slot, offered later than the cycle
@@ -582,10 +595,11 @@ Throughput
 ----------
 
 Sequential reads (G = 0, 1, 2, and so on) issue one check read for each group
-of eight granules of a row. With ds_cmd_ready and us_rsp_ready held at 1 and
-the downstream returning each read with a fixed latency, a full group of eight
-granules takes 18 DRAM beats for 16 data beats. The fourth group of a row has
-four granules and takes 10 beats for 8, and is not counted in the figure.
+of eight granules of a row. With ds_cmd_ready and us_rsp_ready held at 1, the
+downstream returning each read with a fixed latency, and no dirty check-cache
+entry to write back, a full group of eight granules takes 18 DRAM beats for 16
+data beats. The fourth group of a row has four granules and takes 10 beats for
+8, and is not counted in the figure.
 
 Read latency
 ------------
@@ -594,13 +608,22 @@ A data beat whose check bytes are in the cache passes through five stages:
 input register, check-cache read, syndrome, decode and correct, output
 register. If the beat is taken from ds_rsp at rising edge n, its corrected
 beat is taken on us_rsp at edge n + 5 when us_rsp_ready is 1 and no older beat
-waits. The specification's limit is n + 6. It holds also for a hit that
-directly follows a miss, because a returning check beat is forwarded to the
-syndrome stage of beats waiting in the merge buffer. Hits after a miss can
-take n + 6 until a gap in ds_rsp lets the pipeline catch up. When us_rsp_ready
-falls, the beats behind the stalled one are replayed from the merge buffer,
-which costs five cycles for each stall. The beat directly behind a stalled
-beat is offered six cycles after it.
+waits. An older beat is any earlier beat in the return order, the data beats
+of a read-modify-write included. The specification's limit is n + 6. It holds
+also for a hit that directly follows a miss, because a returning check beat is
+forwarded to the syndrome stage of beats waiting in the merge buffer. Hits
+after a miss can take n + 6 until a gap in ds_rsp lets the pipeline catch up.
+
+A beat that us_rsp_ready holds is stalled. Let the stalled beat be taken at
+edge t, and let u be the edge at which the next read beat would have been
+taken had the stalled beat been taken at the first edge at which it was
+offered. With us_rsp_ready at 1, the next read beat is taken at edge u if t is
+before u. Otherwise the beats behind the stalled beat are replayed from the
+merge buffer, and the next read beat is taken at edge t + 6, so the replay
+costs five cycles. Read-modify-write beats between the two take one cycle each
+and move u on by as much. In a stream of hits with no read-modify-write
+between, u is one cycle after that first edge, so the next read beat is taken
+six cycles after the stalled beat.
 
 Measured figures
 ----------------
@@ -650,6 +673,10 @@ continue after it. A write whose first beat was accepted before the change
 takes its second beat after it. No beat is lost or repeated on any port. The
 rate selected at any time is shown in STATUS.RATE_LO.
 
+A handshake can also run while rst_n is 0, for example to set the rate before
+the release (section 12.1). It keeps the bounds above, and the block runs at
+the new rate from the release.
+
 
 Resets
 ======
@@ -680,7 +707,11 @@ m + 3        us_req_ready can rise right after this edge, so the first request
 ===========  ==================================================================
 
 The clock-mux select takes the rate that fc_lo names while rst_n is 0, so a
-reset alone does not change the rate as long as fc_lo matches it.
+reset alone does not change the rate as long as fc_lo matches it. A
+rate-change handshake can start while rst_n is 0, and rst_n then stays 0 until
+fc_ack has fallen. The select follows fc_lo from a few ck_lo cycles after rst_n
+falls, so ctl_clk can take the new rate before fc_req rises, and the
+handshake then completes as for a rate already selected.
 
 While the ctl_clk domain is in reset:
 
@@ -719,31 +750,33 @@ and requests are accepted and queued. For the quiet time, QUIET ctl_clk cycles
 counted from the end of the internal reset, the block issues no downstream
 command and discards all ds_rsp beats, and STATUS.QUIET reads 1 once the
 mirror has caught up. Reads of the old traffic that return in that time are
-thereby dropped. The QUIET value reaches the ctl_clk domain a few cycles after
-the release, and the count runs against the reset value of 1024 until then.
-The block also clears the dirty masks of the check cache in the first 64
-cycles after the release, and issues no command before that, so a QUIET value
-under 64 acts as 64. The integrator sets QUIET as the Integration Notes,
-section 3, describe.
+thereby dropped. A QUIET value under 64 acts as 64, the cycles in which the
+block clears the dirty masks of the check cache. The count is compared with
+the latest QUIET value that has reached the ctl_clk domain, so a write during
+the quiet time moves its end. The QUIET value reaches the ctl_clk domain a few
+cycles after the release, and the count runs against the reset value of 1024
+until then. The integrator sets QUIET as the Integration Notes, section 3,
+describe.
 
 Reset of the hclk domain
 ------------------------
 
 hresetn is the AHB-Lite bus reset. It is released synchronously to hclk by the
-system and is used without a synchronizer. While it is 0, hreadyout is 1,
-hresp is 0, irq is 0 and no AHB transfer is served. CTRL and QUIET, which are
-held in the hclk domain, take their reset values. The ctl_clk domain keeps its
-last configuration and keeps serving traffic. After the release, the
-configuration is sent to the ctl_clk domain again, so QUIET there takes its
-reset value within 32 hclk cycles. An AHB transfer in the first hclk cycle
-after the release is served normally.
+system and is used without a synchronizer. From the first hclk rising edge at
+which hresetn is 0 until its release, hreadyout is 1, hresp is 0 and irq is 0.
+No AHB transfer is served while hresetn is 0. CTRL and QUIET, which are held
+in the hclk domain, take their reset values. The ctl_clk domain keeps its last
+configuration and keeps serving traffic. After the release, the configuration
+is sent to the ctl_clk domain again, so QUIET there takes its reset value
+within 32 hclk cycles. An AHB transfer in the first hclk cycle after the
+release is served normally.
 
 STATUS, ERR_STATUS, ERR_ADDR, ERR_INFO and the counters are kept in the
 ctl_clk domain and are not cleared by hresetn. Their hclk mirror reads 0
 during the bus reset and shows the ctl_clk values again within 32 hclk cycles
-after the release. A clear of ERR_STATUS or a FLUSH that is still in the
-crossing when hresetn is asserted either takes effect or is lost, and the
-choice is free.
+after the release. A clear of ERR_STATUS or a FLUSH that has entered the
+crossing when hresetn is asserted takes effect whole, and one still waiting
+in the hclk domain is lost. None is taken in part.
 
 FLUSH
 -----
@@ -858,6 +891,6 @@ Interrupt
 
 irq is a level from an hclk register, equal to (ERR_STATUS.CE and
 CTRL.IRQ_CE_EN) or ((ERR_STATUS.UE or ERR_STATUS.RANGE) and CTRL.IRQ_UE_EN),
-as read on the AHB. It rises within 32 hclk cycles of the error, and falls one
-hclk cycle after the data phase of the write that clears the status bits that
-raised it.
+as read on the AHB. It rises within 32 hclk cycles of the error. irq falls at
+the first hclk rising edge after the edge that ends the data phase of the
+write that clears the status bits that raised it.

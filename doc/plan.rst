@@ -1076,24 +1076,25 @@ regs           reset values, access rules, error log, counters, interrupt and
                FLUSH
 =============  ================================================================
 
-The wbuf_fill run stops the downstream and offers whole-word and partial writes
-to distinct granules until the upstream port takes no more. Exactly 64 writes
-must then be held, and the next one must stay offered. The run then lets 24
-data writes through, so that read-modify-writes keep their slots while the
-whole-word writes behind them free theirs, and fills the freed slots again to
-64. The fill is repeated before a reset of the ctl_clk domain, and the write
-offered through the reset must be taken at the first edge at which the port
-can take one. A last phase fills the buffer again with the downstream
-stopped and holds the 64th write's second beat back by 1, 3, 10, 40 and 130
-cycles, once with six writes let through and a refill, before the downstream
-runs again. us_req_ready is checked in every cycle of the run, and must be 0
-while 64 whole writes are held. The data and check bytes of every write are
-checked against the reference model, and a third of the granules is read
-back. The random runs leave idle cycles between the two beats of a write at
-the rate that the run's traffic setting gives. The backpressure
-run also checks that the beat directly behind a stalled beat is offered
-exactly six cycles after it, which is the five-cycle replay of the Interface
-specification, section 10.2.
+The wbuf_fill run stops the downstream and offers whole-word and partial
+writes to distinct granules until the upstream port takes no more. The port
+must then have taken 64 or 65 writes, 64 of them held in the write buffer, as
+the Interface specification, section 9.6, states, and the next one must stay
+offered. The run then lets 24 data writes through, so that read-modify-writes
+keep their slots while the whole-word writes behind them free theirs, and
+fills the freed slots again to 64. The fill is repeated before a reset of the
+ctl_clk domain, and the write offered through the reset must be taken at the
+first edge at which the port can take one. A last phase fills the buffer again
+with the downstream stopped and holds the 64th write's second beat back by 1,
+3, 10, 40 and 130 cycles, once with six writes let through and a refill,
+before the downstream runs again. us_req_ready is checked in every cycle of
+the run, and must be 0 while 64 whole writes are held. The data and check
+bytes of every write are checked against the reference model, and a third of
+the granules is read back. The random runs leave idle cycles between the two
+beats of a write at the rate that the run's traffic setting gives. The
+backpressure run also checks that a read beat directly behind a stalled beat
+in a stream of hits is offered six cycles after the stalled beat is taken,
+which is the five-cycle replay of the Interface specification, section 10.2.
 
 The check-cache and read-modify-write protocol is model-checked in Murphi
 before the scheduler and cache RTL is written. One model covers the messages

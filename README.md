@@ -70,7 +70,7 @@ are estimates.
 | read return to corrected beat, check-cache hit | <= 6 cycles | 5, and 6 right after a miss | the same | the same | yes |
 | sequential reads | >= 16 data beats per 18 | 16 | 16 | 16 | yes |
 | rate switch: round trips, handshake | >= 10, <= 24 ck_lo cycles | 10, 10 | 10, 10 | 10, 10 | yes |
-| write buffer with the downstream stopped | 64 writes | 64, also with a late second beat | the same | the same | yes |
+| write buffer with the downstream stopped | 64 writes in the buffer, 64 or 65 accepted | 64 in the buffer, also with a late second beat | the same | the same | yes |
 | a write's second beat, no merge due | taken in the cycle offered | taken in the cycle offered | the same | the same | yes |
 | SLVT share of cells (own check) | <= 32% | 3.8% | the same | 3.8% | yes |
 | utilization (own floorplan check on the routed layout) | 53% +/- 3 | 50.5% | the same layout | 51.9% | yes |
@@ -210,10 +210,12 @@ mux, and the spare flops are clocked (Integration Notes, section Release 2.2).
 - The macros have typical views only, so timing through them, power and IR
   drop are estimates. ASAP7 has no sign-off DRC deck beyond the flow's and no
   antenna rules, and the sign-off deck runs on a part of the die's windows.
-- The bench cannot see a merge into the write buffer, so it holds a second
-  beat's wait against every read-modify-write between its data read and its
-  data write, which is looser than the specification's bound. No case puts a
-  reset between the beats of a late second beat.
+- The bench sees neither a merge into the write buffer nor a replay in the
+  return path. It allows a second beat two cycles of wait for every
+  read-modify-write between its data read and its data write, which is looser
+  than the specification's bound where merges are done, and allows nothing
+  for the cycle that a replay adds. No case puts a reset between the beats of
+  a late second beat.
 - The bench counts its figures in cycles, so they are the same at both
   grades. The smoke test never requests a rate change, and the mapper and
   register-file unit benches are zero-delay RTL runs that cannot show a
