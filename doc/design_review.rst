@@ -835,12 +835,13 @@ the release run R6.
        Integration Notes give the margins; views-flat-check-case fails
 
 
-Resets and the register crossing
-================================
+Port tests of release 2.2
+=========================
 
 Tests of release 2.2 at its ports found the cases D. Each is listed in the
-following table with the testbench run that holds its test. The tests fail on
-release 2.2's RTL.
+following table with the testbench run that holds its test. The tests of D-1
+to D-3 fail on release 2.2's RTL, and the test of D-4 passes on it, because a
+zero-delay bench captures a whole command word.
 
 .. list-table::
    :header-rows: 1
@@ -851,6 +852,23 @@ release 2.2's RTL.
      - Severity
      - Fix
      - Test or run
+   * - D-1
+     - After the quiet time, with ds_cmd_ready at 1, 448 whole-granule
+       writes to the 28 data granules of 16 rows in turn, offered back to
+       back. A whole-word write that hit waited until nothing pinned its
+       check-cache entry, and a write pins it until its check bytes are
+       written, so each write waited for the write path of the one before
+       (0.28 beats per cycle). Writes interleaved over 24 allocated check
+       granules reached 0.67, because the write path let two transfers
+       issue in the three cycles from issue to the port.
+     - serious
+     - A whole-word write waits only for a write to its own granule and for
+       a read of its own granule that has not yet taken its check bytes,
+       tracked by a read-pin count and a word mask per entry. The write path
+       issues up to three transfers ahead of the port, with a third queue
+       place and a second check-update place.
+     - bench run workload, FIGURE write_beats_per_cycle (1.000 at both
+       grades); make model with the faulted copy FIX_WRITE_WAITS_READ
    * - D-2
      - rst_n falls with both PLL clocks running. While the internal reset
        holds, fc_lo names the other rate and fc_req rises. rst_n held the
@@ -894,3 +912,11 @@ release 2.2's RTL.
        takes nothing.
      - bench run reset_ahb, hresetn at each of the hclk cycles that follow
        a command load
+   * - D-5
+     - The own SLVT check of make signoff read the synthesis netlist, so the
+       share that the README gave for the layout, with its all-SLVT clock
+       tree and the timing ECO's threshold swaps, was taken by hand.
+     - minor
+     - make own-checks counts the routed netlist of the final stage.
+     - own SLVT check on L33 (3.51%); vt-share-cases fails on its
+       fabricated netlist

@@ -421,7 +421,7 @@ functional operation.
 scan_en is also the test enable of the 207 register clock gates and the 30
 macro clock gates. While it is 1 every gate is open, and every flop behind a
 gate shifts. The SCAN_SHIFT constraints therefore hold the SE pins of the
-8,052 scan flops at 1, not scan_en itself, so that every gate passes scan_clk
+9,227 scan flops at 1, not scan_en itself, so that every gate passes scan_clk
 in static timing. scan_en gets the tester's budget like scan_in, and its path
 to the gates' test enables is timed against scan_clk. Sections 12.2 and 13.1
 give what this means for the timing of shift at the top.
@@ -1015,7 +1015,7 @@ release 2.0 did, therefore leave the registers behind the gates and the macro
 clock pins untimed in shift. The scan_shift views of release 2.1 change in
 two ways.
 
-* The SDC views hold scan_en at 1 on the SE pins of the 8,052 scan flops
+* The SDC views hold scan_en at 1 on the SE pins of the 9,227 scan flops
   instead of the port, which keeps the flops on their scan inputs. The port
   and the test enables of the gates stay free, so scan_clk passes every gate.
 * The Liberty views are built with the registers behind the gates timed in
@@ -1102,7 +1102,7 @@ release 2.1. The SDC views of FUNC_HI and FUNC_LO differ from release 2.1's
 only in the reference registers of the budgets, which make views picks again
 from the clock arrivals of L32.
 
-The scan_shift SDC views hold the SE pins of the 8,052 scan flops at 1, as in
+The scan_shift SDC views hold the SE pins of the 9,227 scan flops at 1, as in
 release 2.1. In release 2.1 only the views did so, while the committed
 constraints, which sign-off read, held scan_en at its port, so the SCAN_SHIFT
 figures of F12 and G4 covered only about 1,100 ungated registers (run K12).

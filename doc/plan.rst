@@ -835,8 +835,8 @@ Hold at an enable is checked like hold at any other end.
 
 A clock gate whose test enable is held at 1 by case analysis passes no clock
 in static timing. The SCAN_SHIFT constraints therefore hold at 1 the SE pins
-of the 8,052 scan flops, which they find by tracing the buffer and inverter
-tree of scan_en from its port, and leave the SE pins of the 237 clock gates
+of the 9,227 scan flops, which they find by tracing the buffer and inverter
+tree of scan_en from its port, and leave the SE pins of the 239 clock gates
 free. Every gate then passes scan_clk, and every register is timed in
 SCAN_SHIFT at sign-off, in the flow's final reports and in the views, which
 all read these constraints. scan_en has the tester's input delay, so the
@@ -848,9 +848,9 @@ get hold repair beside the shift paths.
 Gated banks
 -----------
 
-The 207 register clock gates serve about 6,990 of the 8,081 registers, with
-204 gates on ctl_clk and 3 on hclk. Together with the 30 macro clock gates
-and the two ICGs of the clock mux, the netlist holds 239 ICGs. The gated
+The 209 register clock gates serve about 8,160 of the 9,257 registers, with
+206 gates on ctl_clk and 3 on hclk. Together with the 30 macro clock gates
+and the two ICGs of the clock mux, the netlist holds 241 ICGs. The gated
 banks are given in the following table, with their flops counted in the RTL.
 An index in a gate name is that of a generate loop (i for a record, place or
 hazard entry, e for a cache entry, s for a set). A bank marked in the reset
@@ -879,8 +879,9 @@ u_rpath      error log, stage 1        68      u_log1_gate                   lea
 u_rpath      error log, stage 2        68      u_log2_gate                   log1_valid_q                      exact     no
 u_ccache     tag_q, one gate per       1,216   g_tag[e].u_tag_gate           entry_select == e                 covering  no
              entry
-u_ccache     pin_q, one gate per set   256     g_pin[s].u_pin_gate           rst, or a touch, an unpin or a    exact     yes
-             of four entries                                                 check-byte update in set s
+u_ccache     pin_q, read_pin_q,        1,024   g_pin[s].u_pin_gate           rst, or a touch, an unpin or a    exact     yes
+             read_word_q, one gate                                           check-byte update in set s
+             per set of four entries
 u_ccache     age_q, one gate per set   128     g_age[s].u_age_gate           rst, or a touch in set s          exact     yes
 u_ccache     f1_entry_q, f1_beat_q,    263     u_f1_gate                     fill_valid                        exact     no
              f1_data_q
@@ -893,15 +894,20 @@ u_wpath      wb_dirty_q                32      u_wb_dirty_gate               t1_
                                                                              ~t1_q.beat
 u_wpath      low_check_q,              36      u_low_check_gate              t1_valid_q & t1_wbuf &            exact     no
              low_touched_q                                                   ~t1_q.beat
-u_wpath      upd_entry, upd_word,      90      u_upd_gate                    t1_valid_q & t1_wbuf & t1_q.beat  exact     no
-             upd_data, upd_mask,
+u_wpath      upd_entry, upd_word,      90      u_upd_gate                    upd_free & (spare_valid_q |       exact     no
+             upd_data, upd_mask,                                             upd_new)
              upd_hazard_q, upd_slot_q
+u_wpath      spare_entry_q to          90      u_spare_gate                  upd_new & (spare_valid_q |        exact     no
+             spare_slot_q                                                    ~upd_free)
 u_wpath      head_cmd_q,               315     u_head_gate                   head_free & (skid_valid_q |       exact     no
              head_wdata_q,                                                   t1_valid_q)
              head_wmask_q
-u_wpath      skid_cmd_q,               315     u_skid_gate                   t1_valid_q & (skid_valid_q |      exact     no
-             skid_wdata_q,                                                   ~head_free)
-             skid_wmask_q
+u_wpath      skid_cmd_q,               315     u_skid_gate                   head_free ? skid_valid_q &        exact     no
+             skid_wdata_q,                                                   (tail_valid_q | t1_valid_q) :
+             skid_wmask_q                                                    ~skid_valid_q & t1_valid_q
+u_wpath      tail_cmd_q,               315     u_tail_gate                   t1_valid_q & (head_free ?         exact     no
+             tail_wdata_q,                                                   tail_valid_q : skid_valid_q &
+             tail_wmask_q                                                    ~tail_valid_q)
 u_req_in     in_index_q, in_tag_q,     323     u_in_gate                     accept, that is us_req_valid &    exact     no
              in_write_q, in_data_q,                                          us_req_ready
              in_be_q
