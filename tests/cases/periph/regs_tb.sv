@@ -294,7 +294,10 @@ module regs_tb;
     end
     wait_reg(UE_COUNT, 32'd0, "UE_COUNT cleared with UE");
 
-    // The next error is logged as the first again
+    // The next error is logged as the first again. The view masks the cleared
+    // bits at once, so the error waits for the clear's round trip, which an
+    // earlier handshake can delay.
+    repeat (30) @(negedge hclk);
     range_event(26'h380_0001, 1'b0);
     wait_reg(ERR_STATUS, 32'h4, "RANGE alone");
     expect_reg(ERR_ADDR, 32'h0380_0001, "ERR_ADDR of the range error");
