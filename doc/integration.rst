@@ -1080,6 +1080,41 @@ the whole block by 18%. The macros' power does not change, because their
 clocks were already gated in release 2.0. The static IR drop is given in
 sections 8 and 9.2.
 
+Release 2.3
+===========
+
+Release 2.3 mends four defects of release 2.2 and is laid out again (run
+L33), with the ports, outline, pins, pin file and LEF of release 2.2;
+views/lef/iecc.lef is the same file, byte for byte. The Liberty and SDC
+views are rebuilt from L33. It was signed off in the release run R7 at both
+grades. What the integrator sees change is the following.
+
+* Back-to-back whole-granule writes run at one beat per cycle on the
+  upstream and the downstream. With the downstream stopped, 64 or 65 writes
+  are accepted (Interface specification, section Request queue and write
+  buffer).
+* A rate-change handshake can run while rst_n is 0, and rst_n then stays 0
+  until fc_ack has fallen (sections Rate change and Reset of the ctl_clk
+  domain). At power-up, fc_req is 0 and hclk runs while rst_n is 0.
+* The quiet time lasts at least 64 ctl_clk cycles whatever QUIET holds.
+* A FLUSH or ERR_STATUS clear that has entered the register crossing when
+  hresetn is asserted takes effect whole. After hresetn, QUIET in the
+  ctl_clk domain returns to 1024 once a handshake under way has ended.
+
+The figures of L33 that the sections above give for release 2.2 are the
+following; all other figures of sections 5, 8 and 9 are those of L32 and
+were not measured again. The port registers are clocked at a mean of 321.1
+ps in FUNC_HI and 320.3 ps in FUNC_LO at SS, between 312.2 and 324.8 ps
+(the project's clock-tree check). Setup at SS is +168.8 ps in FUNC_HI at the
+base grade and +64.3 ps at LPDDR5X-8533, and hold at FF is +14.2 ps in every
+mode (F14, G6). The power on the workload run, which now also holds 1,568
+beats of back-to-back writes, is 48.1 mW at the base grade and 54.6 mW at
+LPDDR5X-8533, 7.6 and 8.7 mW of it outside the macros, and the static IR
+drop is 0.86% and 0.97% of VDD (estimates). On the workload of release 2.2
+the block takes 41.0 and 46.5 mW (run K18). The comparison of the Liberty
+views with flat timing (section 9.3) was not run on L33's views, so the
+margins given there come from L32.
+
 Release 2.2
 ===========
 

@@ -155,6 +155,12 @@ that the run did not report.
    "K15", "L32's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (16 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "R6", "clean clone of commit 66697da, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+173.3 / +63.8 (FUNC_HI)", "\-", "+14.4 (FF, all modes)", "\-", "0", "5,762.6 + 4,073.0", "36,315 placed"
    "K16", "FUNC_HI view at SS written by OpenSTA 3.1.0 from the hand-off netlist and SPEF of R6's layout", "views against flat timing, FAIL (4,673 arcs missing)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "B7", "release 2.2's RTL and the RTL of commit 0db70e8 with the bench of commit 80812ee, both grades", "bench: 3 runs fail on 2.2, 12 pass on 2.3", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "L33", "RTL of commit 0db70e8 from synthesis", "final (sha256 5c320b8d)", "+64.3 (report, 8533)", "n/r", "+14.2", "n/r", "0", "n/r", "35,221"
+   "K17", "L33's final database, make hold-classes", "hold buffers by path class", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "F14", "L33 database, all checks but clocks, drc, lvs, coverage, mutants, --record: base grade", "sign-off, PARTIAL (24 passed)", "+168.8 (FUNC_HI)", "\-", "+14.2 (FF, all modes)", "\-", "0", "6,675.4 + 4,073.0", "42,750 placed"
+   "G6", "the same layout and checks: LPDDR5X-8533, --record", "sign-off, PARTIAL (24 passed)", "+64.3 (FUNC_HI)", "\-", "+14.2 (FF, all modes)", "\-", "0", "6,675.4 + 4,073.0", "42,750 placed"
+   "K18", "L33 database, power check with release 2.2's bench, both grades", "power on the old workload", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
 
 Notes on the table
 ==================
@@ -237,6 +243,10 @@ Record                           Runs       Decision
 `shift_timing_scan_order.rst`_   K12 to K16 every register timed in shift, chains ordered by
                                             gate and leaf, delay cells for hold, spare flops
                                             clocked, causes of the views' differences
+`write_throughput_resets.rst`_   B7 to R7   whole-granule writes at one beat per cycle, the
+                                            rate change and the register handshake through
+                                            resets, the quiet time floored at 64, the SLVT
+                                            share of the routed netlist
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -258,3 +268,4 @@ Record                           Runs       Decision
 .. _closure_8533.rst: closure_8533.rst
 .. _power_recovery.rst: power_recovery.rst
 .. _shift_timing_scan_order.rst: shift_timing_scan_order.rst
+.. _write_throughput_resets.rst: write_throughput_resets.rst
