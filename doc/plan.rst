@@ -1210,20 +1210,21 @@ Own checks
 Besides the sign-off command, the project's own scripts measure the ctl_clk
 phases during the rate change (at least 480 ps), clock insertion, skew and
 port-register latency, utilization, aspect ratio and pin sides, the SLVT share
-(at most 32% of cells), the scan shift through every chain, and the four-state
-outputs after reset. The results so far are the following.
+of the routed netlist (at most 32% of cells), the scan shift through every
+chain, and the four-state outputs after reset. The results so far are the following.
 
 * The ctl_clk phase check over the rate_switch and reset_ctl runs passed, with
-  no phase shorter than 533 ps (a phase of ck_hi) across 24 rate changes.
+  no phase shorter than 533 ps (a phase of ck_hi) across 26 rate changes.
 * The clock-tree check passed on the first tree, with the figures of section
   6.
 * The scan-shift check passed on the first stitched placement, and on the
-  release layout of 2.2 (L32) at both grades (section 10).
-* The SLVT share was 0.6% of the cells in the first synthesis, which was made
+  release layout of 2.3 (L33) at both grades (section 10).
+* The SLVT share of the routed netlist of L33 is 3.51% (1,500 of 42,750
+  cells). It was 0.6% of the cells in the first synthesis, which was made
   before the RTL was complete.
 * The four-state check failed on the RTL, because us_rsp_last and us_rsp_err
   were unknown after reset until the first read beat left. Their output
-  registers now have a reset, and the check passed in its three runs on L32
+  registers now have a reset, and the check passed in its three runs on L33
   at both grades.
 
 
