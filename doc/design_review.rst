@@ -831,8 +831,10 @@ the release run R6.
        up to 0.63 ps from the two timers' delay calculation stays open: views
        written by the sign-off timer's kind (K16) lost most arcs.
      - K15: 16 of 18 views still fail by up to 0.50 ps (hold) and 0.63 ps
-       (setup) optimistic; AHB-Lite hold arcs within 0.15 ps; the
-       Integration Notes give the margins; views-flat-check-case fails
+       (setup) optimistic; K19 on release 2.3's views: 14 of 18 fail, by up
+       to 0.44 ps (hold) and 0.54 ps (setup); AHB-Lite hold arcs within
+       0.15 ps; the Integration Notes give the margins;
+       views-flat-check-case fails
 
 
 Port tests of release 2.2

@@ -892,33 +892,41 @@ scan_en, which has its tester input delay in release 2.2. make
 views-flat-check-case still fails on its raised arc (+31.71 ps), as it
 must.
 
+On the views of release 2.3 (run K19, on L33) the check fails on 14 of the
+18 views. The FUNC_HI and FUNC_LO views at FF pass, at both grades, and both
+grades give the same differences. The most optimistic input arc is the hold
+of ds_rsp_data[27] in FUNC_HI at SS (0.44 ps), and in SCAN_SHIFT the setup
+of us_req_data[105] at SS (0.54 ps). No clock-to-output arc lies beyond its
+tolerance. make views-flat-check-case still fails on its raised arc, as it
+must.
+
 The views read better than flat timing at the inputs by the figures of the
-following table, in ps (K15). The top must add them as margin to the setup
+following table, in ps (K19). The top must add them as margin to the setup
 or hold check at each input of the group, in the mode and at the corner
 given, and they are the same at both grades. The AHB-Lite hold figures lie
 within the tolerance of 0.2 ps. The setup arcs of FUNC_HI and FUNC_LO read
-at most 0.16 ps optimistic at every corner.
+at most 0.09 ps optimistic at every corner.
 
 ===============  =====  ==========  ======  ======  ======
 Inputs           Check  Mode        SS      TT      FF
 ===============  =====  ==========  ======  ======  ======
-us_*             hold   FUNC_HI     0.50    0.26    0.21
-us_*             hold   FUNC_LO     0.47    0.20    0.15
-us_*             hold   SCAN_SHIFT  0.20    0.11    0.09
-ds_*             hold   FUNC_HI     0.42    0.20    0.16
-ds_*             hold   FUNC_LO     0.39    0.13    0.11
-ds_*             hold   SCAN_SHIFT  0.12    0.05    0.05
-AHB-Lite         hold   FUNC_HI,    0.15    0.09    0.07
+us_*             hold   FUNC_HI     0.42    0.22    0.17
+us_*             hold   FUNC_LO     0.33    0.25    0.19
+us_*             hold   SCAN_SHIFT  0.11    0.14    0.10
+ds_*             hold   FUNC_HI     0.44    0.14    0.12
+ds_*             hold   FUNC_LO     0.35    0.16    0.14
+ds_*             hold   SCAN_SHIFT  0.13    0.05    0.06
+AHB-Lite         hold   FUNC_HI,    0.15    0.09    0.06
                         FUNC_LO
-AHB-Lite         hold   SCAN_SHIFT  0.10    0.06    0.08
-scan_in          hold   SCAN_SHIFT  0.31    0.12    0.19
-scan_en          setup  SCAN_SHIFT  0.63    0.44    0.22
-us_*             setup  SCAN_SHIFT  0.61    0.44    0.34
-ds_*             setup  SCAN_SHIFT  0.54    0.44    0.33
-scan_in          setup  SCAN_SHIFT  0.52    0.48    0.36
-rst_n            setup  SCAN_SHIFT  0.50    0.35    0.24
-fc_req           setup  SCAN_SHIFT  0.48    0.34    0.22
-AHB-Lite         setup  SCAN_SHIFT  0.39    0.15    0.07
+AHB-Lite         hold   SCAN_SHIFT  0.08    0.07    0.08
+scan_in          hold   SCAN_SHIFT  0.26    0.15    0.10
+scan_en          setup  SCAN_SHIFT  0.42    0.26    0.16
+us_*             setup  SCAN_SHIFT  0.54    0.31    0.32
+ds_*             setup  SCAN_SHIFT  0.49    0.31    0.27
+scan_in          setup  SCAN_SHIFT  0.47    0.32    0.34
+rst_n            setup  SCAN_SHIFT  0.45    0.31    0.21
+fc_req           setup  SCAN_SHIFT  0.38    0.16    0.22
+AHB-Lite         setup  SCAN_SHIFT  0.34    0.19    0.10
 ===============  =====  ==========  ======  ======  ======
 
 
@@ -1112,8 +1120,8 @@ beats of back-to-back writes, is 48.1 mW at the base grade and 54.6 mW at
 LPDDR5X-8533, 7.6 and 8.7 mW of it outside the macros, and the static IR
 drop is 0.86% and 0.97% of VDD (estimates). On the workload of release 2.2
 the block takes 41.0 and 46.5 mW (run K18). The comparison of the Liberty
-views with flat timing (section 9.3) was not run on L33's views, so the
-margins given there come from L32.
+views with flat timing and the margins that follow from it are given for
+L33's views in section Views against flat timing (run K19).
 
 Release 2.2
 ===========

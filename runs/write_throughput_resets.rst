@@ -184,7 +184,23 @@ mW. Outside the macros that run gives 7.34 and 8.33 mW, against 6.53 and
 Checks of this record
 =====================
 
-The Murphi models were rerun with make model on the committed files (section
-1). Not run: the comparison of the Liberty views with flat timing on L33's
-views (it failed on L32's, and stays open), and the scan-flop and port-hold
-causes of the hold-buffer rise beyond the counts above.
+make model ran the Murphi models on the committed files: no error in
+2,189,576 states of the message model (58 s) and 894,755 of the scheduler's
+cycle model (124 s) on four threads, and each of the 14 faulted copies of
+make model-faults failed, among them the new FIX_WRITE_WAITS_READ. The unit
+benches pass at both grades (make unit-benches-grades); the register bench
+now waits for the clear's round trip before its next error, which it sent
+six hclk cycles after the clear before and lost at LPDDR5X-8533. The
+equivalence check of the placed netlist against the RTL passes (make
+equiv-place), and so does the early run on the placed database.
+
+K19 compared L33's 18 Liberty views with flat timing. FUNC_HI and FUNC_LO at
+FF pass at both grades, and the other 14 fail, with the hold of
+ds_rsp_data[27] in FUNC_HI at SS 0.44 ps optimistic and the setup of
+us_req_data[105] in SCAN_SHIFT at SS 0.54 ps, against 0.50 and 0.63 ps on
+L32's views (K15). The Integration Notes give the margins.
+
+Not looked into: the cause of the rise of port hold buffers beyond the
+counts above, and the bound of 32 hclk cycles in which QUIET returns to its
+reset value after hresetn, which now waits for a handshake under way and was
+not measured.
