@@ -162,6 +162,7 @@ that the run did not report.
    "G6", "the same layout and checks: LPDDR5X-8533, --record", "sign-off, PARTIAL (24 passed)", "+64.3 (FUNC_HI)", "\-", "+14.2 (FF, all modes)", "\-", "0", "6,675.4 + 4,073.0", "42,750 placed"
    "K18", "L33 database, power check with release 2.2's bench, both grades", "power on the old workload", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "K19", "L33's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (14 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "R7", "clean clone of commit a4e0d74, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+168.8 / +64.3 (FUNC_HI)", "\-", "+14.2 (FF, all modes)", "\-", "0", "6,675.4 + 4,073.0", "42,750 placed"
 
 Notes on the table
 ==================
@@ -244,7 +245,7 @@ Record                           Runs       Decision
 `shift_timing_scan_order.rst`_   K12 to K16 every register timed in shift, chains ordered by
                                             gate and leaf, delay cells for hold, spare flops
                                             clocked, causes of the views' differences
-`write_throughput_resets.rst`_   B7 to K19  whole-granule writes at one beat per cycle, the
+`write_throughput_resets.rst`_   B7 to R7   whole-granule writes at one beat per cycle, the
                                             rate change and the register handshake through
                                             resets, the quiet time floored at 64, the SLVT
                                             share of the routed netlist

@@ -204,3 +204,25 @@ Not looked into: the cause of the rise of port hold buffers beyond the
 counts above, and the bound of 32 hclk cycles in which QUIET returns to its
 reset value after hresetn, which now waits for a handshake under way and was
 not measured.
+
+Release run
+===========
+
+R7 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of commit
+a4e0d74 in 72 minutes, while nothing else but short scratch runs used the
+machine. It built L33 again byte for byte (final DEF sha256 5c320b8d), and
+the rebuilt views equalled the committed ones, 25 of 25 at each grade. Its
+last lines were:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iecc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iecc_8533: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check had no locked copy beside the clone; `signoff lock` passes
+in the repository. The mutant check caught 28 of 30 and 16 of 20 at each
+grade, and coverage was 99.5% of lines and 98.7% of branches at the base
+grade and 99.7% and 99.2% at LPDDR5X-8533. The release commit d389692 adds to
+a4e0d74 only the register unit bench's wait, which sign-off does not read.

@@ -1,17 +1,5 @@
 # iecc: inline-ECC carve-out translator
 
-**Release 2.2 (commit 66697da, tag release-2.2): release 2.1's RTL, function,
-outline and pins at both speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and
-LPDDR5X-8533 (ck_hi 1066.667 MHz), laid out again with every register timed in
-SCAN_SHIFT at sign-off.** The SCAN_SHIFT constraints of release 2.1 left the
-registers behind the clock gates untimed in shift, and they now hold the
-scan flops' SE pins instead of scan_en. The scan chains are ordered by clock gate
-and by leaf, hold repair uses the kit's delay cells, and the hold buffers fell
-from 4,975 to 2,288. The spare flops are clocked from ungated leaves. Both
-sign-off configurations end SIGNOFF PASS on one layout (runs F13 and G5), and
-again in the release run R6 from a clean clone of the release commit, with
-`--release`.
-
 iecc sits between the SoC's LPDDR5 arbiter and the protocol engine of one x32
 channel. It stores every 64-byte host granule in DRAM together with eight
 SECDED check bytes, keeping 28 data granules and their check bytes in each
@@ -20,13 +8,25 @@ sequential reads fetch one check burst for every eight data bursts. The block
 runs on the faster PLL clock (FUNC_HI) or on the slower one at half its rate
 (FUNC_LO) through an in-block glitch-free clock mux, with AHB-Lite registers
 on hclk, and is laid out flat in the ASAP7 kit with fifteen 1R1W
-register-file macros. Release 2.1 keeps the function of release 1.2 cycle for
-cycle and puts 6,990 of its 8,081 registers behind 207 register clock gates.
-Release 2.2 keeps all of this.
+register-file macros, at two speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and
+LPDDR5X-8533 (ck_hi 1066.667 MHz). About 8,160 of its 9,257 registers sit
+behind 209 register clock gates.
+
+**Release 2.3 (commit d389692, tag release-2.3) mends four defects
+found at the ports of release 2.2, on a new layout (run L33) with the
+outline, pins and LEF of release 2.2.** Back-to-back whole-granule writes
+now run at one beat per cycle each way (0.280 before); a rate-change
+handshake completes while rst_n is 0; the quiet time lasts at least 64
+cycles whatever QUIET holds; and hresetn no longer cuts the register
+handshake, so a FLUSH or ERR_STATUS clear is taken whole or not at all. The
+SLVT check of `make signoff` now reads the routed netlist. The release run
+R7 from a clean clone ended SIGNOFF PASS for both configurations, with
+`--release`. Two targets that release 2.2 kept, the count of hold buffers
+and the block power, are missed (section Status).
 
 ![iecc layout](doc/iecc_layout.png)
 
-The picture shows the release layout (run L32): the fifteen register files
+The picture shows the release layout (run L33): the fifteen register files
 (magenta) along the south edge with their pin channels, the M5 and M6 power
 straps (orange), the signal routing (grey-blue), and the port buffers (green)
 in the rows at the north and south pins. runs/iecc_layout_large.png is the
@@ -34,137 +34,131 @@ same picture at twice the width. The specification is the Specification and
 Implementation Plan (doc/plan.rst), the port and register behaviour the
 Interface specification (doc/interface.rst), the integrator's notes the
 Integration Notes (doc/integration.rst), and the review findings with their
-tests the Design Review (doc/design_review.rst). The run record Shift
-Timing and Scan Order (runs/shift_timing_scan_order.rst) gives the changes of
-release 2.2 with their figures before and after, and the run record Power
-Recovery (runs/power_recovery.rst) those of release 2.1.
+tests the Design Review (doc/design_review.rst). The run record Write
+Throughput and Resets (runs/write_throughput_resets.rst) gives the changes of
+release 2.3 with their figures before and after.
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs F13 (base grade,
-signoff/iecc.toml) and G5 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run
-table (iecc Runs, section Runs), made with `--record` on the layout of run
-L32, which the files of the release commit 66697da build, with the sign-off
-command's extracted parasitics, unless a row names one of the project's own
-checks, which ran on the same layout at each grade. Release 2.1's figures
-(runs F12 and G4, repeated by its release run R5) stand beside them. Figures
-that touch the macros rest on their typical-only timing and power views and
-are estimates.
+The figures below come from runs F14 (base grade, signoff/iecc.toml) and G6
+(LPDDR5X-8533, signoff/iecc_8533.toml) of the run table (iecc Runs, section
+Runs), which ran every sign-off check but clocks, drc, lvs, coverage and
+mutants with `--record` on the layout of run L33, and from the release run
+R7, which ran every check from a clean clone of the release commit, unless a
+row names one of the project's own checks, which ran on L33 at each grade.
+Release 2.2's figures (runs F13 and G5 on its layout L32) stand beside them.
+Figures that touch the macros rest on their typical-only timing and power
+views and are estimates.
 
-| Target | Limit, base / 8533 | 2.2 at base grade (F13) | 2.2 at LPDDR5X-8533 (G5) | Release 2.1, base / 8533 (F12 / G4) | Met |
+| Target | Limit, base / 8533 | 2.3 at base grade | 2.3 at LPDDR5X-8533 | Release 2.2, base / 8533 | Met |
 |---|---|---|---|---|---|
-| every register timed in SCAN_SHIFT (check_setup, run K12) | no unconstrained endpoint or unclocked register pin | 0 and 0 | 0 and 0 | 10,581 unconstrained endpoints, 32 unclocked pins | yes |
-| hold buffers (make hold-classes, run K13) | at most 2,655 (release 2.0's) | 2,288 (114 on shift hops) | the same layout | 4,975 (1,215 on shift hops) | yes |
-| block power, workload (estimate) | no higher than 2.1's at each grade | 38.87 mW, 32.34 mW of it macros | 44.02 mW, 36.62 mW of it macros | 38.97 / 44.13 mW | yes |
-| power outside the macros, workload (estimate) | | 6.53 mW | 7.40 mW | 6.63 / 7.50 mW | |
-| FUNC_HI setup at SS, 5% OCV, 32 ps uncertainty | 5% of 1066.667 / 937.5 ps | +173.3 ps | +63.8 ps | +165.3 / +60.3 ps | yes |
-| FUNC_LO setup at SS, 64 ps uncertainty | 2133.333 / 1875 ps period | +410.8 ps | +310.8 ps | +439.3 / +347.5 ps | yes |
-| SCAN_SHIFT setup at 10 ns, 300 ps uncertainty | >= 0 | +644.1 ps | +514.9 ps | +644.0 / +514.9 ps, ungated registers only | yes |
-| hold at FF, every mode, 8 ps uncertainty | >= 10 ps for flat timing | +14.4 ps | +14.4 ps | +14.0 ps, ungated registers only in SCAN_SHIFT | yes |
-| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass | the same | pass | yes |
-| crossing and asynchronous-port bounds | 1.0 / 0.9 ns | met | met | met | yes |
-| ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | latest sink 334.2 / 335.8 ps | the same layout | 329.6 / 328.3 ps | yes |
-| port registers, SS, FUNC_HI / FUNC_LO (own check, extracted) | mean 320 +/- 5 ps, each in 305 to 335 ps | mean 319.4 / 321.0 ps, 312.1 to 328.4 / 313.7 to 330.0 ps | the same layout | mean 320.8 / 319.5 ps, 313.9 to 326.1 ps | yes |
-| ctl_clk skew, SS (own check) | <= 80 ps | 22.8 ps | the same layout | 23.0 ps | yes |
+| whole-granule writes back to back, lesser of upstream and downstream beats per cycle | >= 0.95 | 1.000 (F14) | 1.000 (G6) | 0.280 | yes |
+| rate change while rst_n is 0: fc_ack rise, fall | <= 24 ck_lo cycles | 6.9, 2.1 to 2.9 | the same | fc_ack never rose | yes |
+| quiet time with QUIET under 64 | >= 64 cycles, no beat taken | 64 | 64 | QUIET cycles | yes |
+| FLUSH, clear and QUIET crossing at hresetn (scratch sweep of iecc_regs, 1,890 cases) | whole or lost | whole or lost in every case | the same | command word moved under a pending take in 1,857 cases | yes |
+| every register timed in SCAN_SHIFT (final report's check_setup, L33) | no unconstrained endpoint or unclocked register pin | 0 and 0 | 0 and 0 | 0 and 0 | yes |
+| hold buffers (make hold-classes, run K17) | at most 2,655 (release 2.0's) | 2,854 (2,023 on port paths) | the same layout | 2,288 | no |
+| block power, workload run (estimate) | no higher than 2.1's, 38.97 / 44.13 mW | 48.13 mW; 40.99 mW on 2.2's workload (K18) | 54.60 mW; 46.49 mW on 2.2's workload | 38.87 / 44.02 mW | no |
+| power outside the macros, workload run (estimate) | | 7.63 mW | 8.66 mW | 6.53 / 7.40 mW | |
+| FUNC_HI setup at SS, 5% OCV, 32 ps uncertainty | 5% of 1066.667 / 937.5 ps | +168.8 ps | +64.3 ps | +173.3 / +63.8 ps | yes |
+| FUNC_LO setup at SS, 64 ps uncertainty | 2133.333 / 1875 ps period | +409.1 ps | +309.1 ps | +410.8 / +310.8 ps | yes |
+| SCAN_SHIFT setup at 10 ns, 300 ps uncertainty | >= 0 | +641.3 ps | +512.1 ps | +644.1 / +514.9 ps | yes |
+| hold at FF, every mode, 8 ps uncertainty | >= 10 ps for flat timing | +14.2 ps | +14.2 ps | +14.4 ps | yes |
+| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass (R7) | the same | pass | yes |
+| crossing and asynchronous-port bounds | 1.0 / 0.9 ns | met, crossings check passes | met | met | yes |
+| ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | latest sink 328.8 / 328.0 ps | the same layout | 334.2 / 335.8 ps | yes |
+| port registers, SS, FUNC_HI / FUNC_LO (own check, extracted) | mean 320 +/- 5 ps, each in 305 to 335 ps | mean 321.1 / 320.3 ps, 313.0 to 324.8 / 312.2 to 324.0 ps | the same layout | mean 319.4 / 321.0 ps | yes |
+| ctl_clk skew, SS (own check) | <= 80 ps | 19.8 ps | the same layout | 22.8 ps | yes |
 | ctl_clk phase and mux gate interlock during rate changes (own check) | >= 480 / 421.9 ps, no overlap | 533 ps, 0 overlaps | 469 ps, 0 overlaps | the same | yes |
 | read return to corrected beat, check-cache hit | <= 6 cycles | 5, and 6 right after a miss | the same | the same | yes |
 | sequential reads | >= 16 data beats per 18 | 16 | 16 | 16 | yes |
 | rate switch: round trips, handshake | >= 10, <= 24 ck_lo cycles | 10, 10 | 10, 10 | 10, 10 | yes |
 | write buffer with the downstream stopped | 64 writes in the buffer, 64 or 65 accepted | 64 in the buffer, also with a late second beat | the same | the same | yes |
 | a write's second beat, no merge due | taken in the cycle offered | taken in the cycle offered | the same | the same | yes |
-| SLVT share of cells (own check) | <= 32% | 3.8% | the same | 3.8% | yes |
-| utilization (own floorplan check on the routed layout) | 53% +/- 3 | 50.5% | the same layout | 51.9% | yes |
-| die, 2.2:1, long edge north | <= 20,902 um2 | 214.436 x 97.470 um (20,901 um2), LEF of release 2.1 unchanged | the same | the same | yes |
+| SLVT share of cells (own check on the routed netlist) | <= 32% | 3.51% | the same layout | 3.88% (the check on L32) | yes |
+| utilization (own floorplan check on the routed layout) | 53% +/- 3 | 55.2% | the same layout | 50.5% | yes |
+| die, 2.2:1, long edge north | <= 20,902 um2 | 214.436 x 97.470 um (20,901 um2), LEF of release 2.2 unchanged | the same | the same | yes |
 | routing layers | M1 to M7 | signal routing M2 to M7, M1 rails | the same | the same | yes |
-| static IR drop at TT, VDD / VSS (estimate) | <= 2% | 0.68% (4.8 mV) | 0.77% (5.4 mV) | 0.68% / 0.77% (VDD) | yes |
-| cells (estimate of about 50,000) | 100,000 ceiling | 30,146 synthesized, 36,315 placed | the same | 30,146 / 39,032 | |
-| register clock gates | | 207 gates, 6,990 of 8,081 registers behind them | the same | the same | |
-| spare cells (own floorplan check) | about 1%; spare flops within 30 um of an ungated ctl_clk leaf or clocked from one | 384 gates and 32 ties in 32 clusters; each spare flop clocked from one of 78 ungated ctl_clk leaves | the same | each spare flop within 39.8 um of one of 61 ungated leaves, clock tied | yes |
+| static IR drop at TT (estimate) | <= 2% | 0.86% (6.0 mV) | 0.97% (6.8 mV) | 0.68% / 0.77% | yes |
+| cells (estimate of about 50,000) | 100,000 ceiling | 35,221 synthesized, 42,750 placed | the same | 30,146 / 36,315 | |
+| spare cells (own floorplan check) | about 1%; each spare flop clocked from an ungated ctl_clk leaf | 384 gates and 32 ties in 32 clusters; each spare flop clocked from one of 73 ungated leaves | the same | the same, 78 leaves | yes |
 | router markers, shorts, opens | 0 | 0 | 0 | 0 | yes |
-| slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes; worst slew 270.7 of 320 ps, at a hold delay cell | passes | passes | yes |
-| DRC (flow deck) and LVS | clean | clean | clean | clean | yes |
-| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 | 25 of 25 | 25 of 25 in R5 | yes |
-| Liberty views against flat timing (make views-flat-check, run K15) | within 0.2 ps (setup, hold) and 2.3 ps (clock to output) | 2 of 18 views pass; worst optimistic 0.50 ps (hold), 0.63 ps (setup) | the same | 0 of 18; 1.81 ps optimistic, 14.21 ps pessimistic | no |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | yes |
-| line and branch coverage | 90% | 99.4% lines, 98.7% branches | 99.7%, 99.2% | the same | yes |
+| slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes | passes | passes | yes |
+| DRC (flow deck) and LVS | clean | clean (R7) | clean (R7) | clean | yes |
+| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 | 25 of 25 | 25 of 25 | yes |
+| Liberty views against flat timing (make views-flat-check, run K19) | within 0.2 ps (setup, hold) and 2.3 ps (clock to output) | 4 of 18 views pass; worst optimistic 0.44 ps (hold), 0.54 ps (setup) | the same | 2 of 18; 0.50 ps, 0.63 ps (K15) | no |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (R7) | 28 of 30, 16 of 20 (R7) | 28 of 30, 16 of 20 | yes |
+| line and branch coverage | 90% | 99.5% lines, 98.7% branches (R7) | 99.7%, 99.2% (R7) | 99.4%, 98.7% | yes |
 
 The hold limit of 10 ps is the margin that the block keeps for flat timing at
 the chip, where hold inside a block reads 4 to 6 ps worse; the sign-off limit
-itself is 0. The hold buffers of release 2.0 numbered 2,655, and release 2.1's
-gating removed the load multiplexers in front of the port registers, so the
-ports now need more hold delay of their own (run record Shift Timing and Scan
-Order, section Hold buffers).
+itself is 0. With 32 check-cache entries, a build that no sign-off run uses,
+the sequential writes keep the downstream busy in every cycle, but 64 of its
+960 transfers are write-backs of dirty victims, so the data writes reach
+0.933 beats per cycle.
 
 ## Status
 
-**Closed.** Release 2.2 signs off at both grades on one layout. Run F13
-ended **SIGNOFF PASS** for signoff/iecc.toml (29 checks passed; the record
-check wrote the figures) and run G5 **SIGNOFF PASS** for
-signoff/iecc_8533.toml (29 checks passed; the record check wrote the
-figures), and signoff/pending is empty. Sign-off now times every register in
-SCAN_SHIFT: the constraints hold the SE pins of the 8,052 scan flops that
-scan_en reaches and leave the clock gates' test enables free, and every final
-timing report runs check_setup and fails on an unconstrained endpoint or an
-unclocked register pin (`make shift-timing-case` puts scan_en back at its
-port and fails with 10,581 unconstrained endpoints). The scan chains are
-ordered by clock gate and by leaf, and the hold buffers fell to 2,288, under
-release 2.0's 2,655. Every spare flop is clocked from an ungated ctl_clk leaf.
-The project's own checks pass on the layout of L32 at both grades (`make
-own-checks`, and with `GRADE=8533`): floorplan, scan and spare-cell targets,
-the clock tree with its extracted parasitics and the centred port registers,
-scan shift through all 16 chains with every gate open, the SLVT share, the
-four-state check and the ctl_clk phase and interlock check. The release run
-R6 ran them again at the base grade, which `make signoff` does, and they
-passed with the same figures (SLVT 3.82%, shortest ctl_clk phase 0.533 ns).
-The Murphi models of the check-cache protocol, whose protocol is unchanged,
-passed again on the files of commit f751ccd (`make model`: 2,165,736 and
-870,639 states, no error, in 79 s and 170 s on four threads), and each of
-their eight faulted copies failed as it must (`make model-faults`).
+**Closed.** The release run R7, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit a4e0d74 (72 minutes), built layout L33 byte for byte
+(final DEF sha256 5c320b8d) and ended **SIGNOFF PASS** for
+signoff/iecc.toml (29 checks passed, the record check 20 of 20 within the
+figures of F14) and **SIGNOFF PASS** for signoff/iecc_8533.toml (29 checks
+passed, the record check 20 of 20 within those of G6). The lock check had
+nothing to compare in that clone, which has no locked copy beside it, and
+`signoff lock` passes in the repository. tb/pending is empty. The four
+defects have their tests in the bench (run record Write Throughput and
+Resets); three fail on release 2.2's RTL and the fourth, hresetn at a
+command load, cannot fail in a zero-delay bench (section Known weaknesses).
+The project's own checks pass on L33 at both grades (`make own-checks`, and
+with `GRADE=8533`): floorplan, scan and spare-cell targets, the clock tree
+with its extracted parasitics and the centred port registers, scan shift
+through all 16 chains, the SLVT share of the routed netlist, the four-state
+check and the ctl_clk phase and interlock check (shortest phase 0.533 /
+0.469 ns). The Murphi models of the check-cache protocol take the new
+write rule and found no error (`make model`: 2,189,576 and 894,755 states
+in 58 s and 124 s on four threads), and each of the 14 faulted copies
+failed (`make model-faults`).
 
-**Release run.** Run R6, `make signoff SIGNOFF_FLAGS=--release` in a clean
-clone of commit 66697da (139 minutes, 20 of them beside a CI run), built the
-same layout byte for byte (final DEF sha256 8839caa7, that of L32, F13 and
-G5) and ended **SIGNOFF PASS** for signoff/iecc.toml (30 checks passed, the
-record check among them, 19 of 19 figures within their bounds) and
-**SIGNOFF PASS** for signoff/iecc_8533.toml (30 checks passed, the record
-check among them, 19 of 19 figures within their bounds), with F13's and G5's
-figures.
-
-**Open.** The Liberty views still fail the project's comparison with flat
-timing (`make views-flat-check`, run K15) on 16 of 18 views. Two causes were
-found and removed (the router timed inputs on one net as switching together,
-and the clock mux's held test inputs had slow edges that the sign-off timer
-merges into the clock). What remains, up to 0.50 ps on hold arcs and 0.63 ps
-on SCAN_SHIFT setup arcs, lies in the delay calculation of the router's timer
-against the sign-off timer, which no setting of the router was found to
-remove; views written by the sign-off timer's kind, OpenSTA, lost most of
-their arcs (run K16). The Integration Notes give the margin that the top must add at
-each group of ports (section Views against flat timing). Their clock-to-output
-arcs carry no on-chip-variation derate, so the top must derate the iecc cell
-like its own cells. The netlists, SPEF and GDS of the hand-off are built by
-`make views` under build/iecc/ and not committed, because the repository holds
-no netlist or layout data. The weaknesses below stay.
+**Open.** Two targets that release 2.2 kept are missed. The hold buffers
+rose from 2,288 to 2,854, 2,023 of them on port paths (903 on us_req_data,
+against 439 on L32, and 766 on ds_rsp_data, against 595); the register clock
+arrivals at the ports are unchanged and the cause was not found. The block
+power on the workload run rose to 48.13 / 54.60 mW, because the run now
+holds 1,568 beats of back-to-back writes and the block has 1,176 more
+registers; on release 2.2's workload the new layout takes 40.99 / 46.49 mW
+(run K18), still above release 2.1's 38.97 / 44.13 mW. The Liberty views
+still fail the project's comparison with flat timing (run K19 on L33's
+views: 14 of 18 fail, up to 0.44 ps optimistic on hold and 0.54 ps on
+SCAN_SHIFT setup, from the delay calculation of the router's timer against
+the sign-off timer; the tolerance of 0.2 ps was not widened). The
+Integration Notes give the margin that the top must add at each group of
+ports (section Views against flat timing). The netlists, SPEF and GDS of the
+hand-off are built by `make views` under build/iecc/ and not committed,
+because the repository holds no netlist or layout data. The weaknesses below
+stay.
 
 ## Release
 
-Release 2.2 is commit 66697da (tag release-2.2). The commits after it
-change text only, but for 988d820, which compiles the clock-phase check's
-model at -O0 and changes no result. Release 2.1 is commit
-7e6bdd9 (tag release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2
-b3a30b5 (tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and release
-1.0 5e77ce8 (tag release-1.0). Each earlier release was built from a clean
-clone of its commit with `make signoff` in its release run (R1 to R5; not
-repeated here), and their figures are in their run records. Release 2.2
-keeps release 2.1's RTL, function, ports, outline, pins, pin file and LEF.
-The integrator sees nothing change at the ports. The scan_shift SDC view
-comes from the committed constraints and gives scan_en the tester's input
-delay, the Liberty views carry the new layout's figures, scan_clk reaches the
-SCAN_SHIFT port registers 31.7 ps later through its buffer beside the clock
-mux, and the spare flops are clocked (Integration Notes, section Release 2.2).
+Release 2.3 is commit d389692 (tag release-2.3). The release run R7 built
+it from a clean clone of its parent a4e0d74, which differs only in the
+register unit bench, which sign-off does not read; the commits after
+d389692 change text only. Release
+2.2 is commit 66697da (tag release-2.2), release 2.1 7e6bdd9 (tag
+release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2 b3a30b5
+(tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and release 1.0
+5e77ce8 (tag release-1.0). Each earlier release was built from a clean clone
+of its commit with `make signoff` in its release run (R1 to R6; not repeated
+here), and their figures are in their run records. Release 2.3 keeps release
+2.2's ports, outline, pins, pin file and LEF. At the ports, whole-granule
+writes run faster, a rate change can complete while rst_n is 0, QUIET under
+64 acts as 64, and hresetn lets a register command under way finish; the
+Liberty and SDC views carry the new layout's figures (Integration Notes,
+section Release 2.3).
 
 ## Known weaknesses
 
-- A stuck-open register clock gate is invisible to the locked bench in most
+- A stuck-open register clock gate is invisible to the bench in most
   banks of the read path and the check cache, which are read only while a
   valid flag is set, and at u_regs's mirror, snapshot and cfg_quiet gates,
   whose early load would break the crossing handshake only in silicon (run
@@ -172,17 +166,16 @@ mux, and the spare flops are clocked (Integration Notes, section Release 2.2).
   runs C1 and C2. The covering enables of info_q and tag_q keep their load
   multiplexers, and a mutant of info_q's kept condition survives at a cost
   in power alone.
-- Most hold buffers now sit on port paths (1,338) and on the macros' inputs,
-  because release 2.1's gating removed the load multiplexers in front of the
-  port registers. The HB delay cells that hold repair now uses drive weakly:
-  the worst slew at SS is at one of them (270.7 of 320 ps, F13).
+- Most hold buffers sit on port paths (2,023 of 2,854) and on the macros'
+  inputs, because release 2.1's gating removed the load multiplexers in
+  front of the port registers. The HB delay cells that hold repair uses
+  drive weakly.
 - The flow's repair stages also time the capture paths on scan_clk, which no
   sign-off mode times, and their hold buffers stand on some functional paths
-  (7 cells and 426.5 ps on the path from u_clk_ctrl's reset synchronizer to
-  u_regs/cfg_quiet_q[0], 49.6 ps of FUNC_HI setup slack at 8533 before the
-  timing ECO).
+  (on L32, 7 cells and 426.5 ps on the path from u_clk_ctrl's reset
+  synchronizer to u_regs/cfg_quiet_q[0]).
 - The spare flops are clocked, so their clock pins draw power that no logic
-  uses (0.036 mW at the base grade, F13).
+  uses (0.036 mW at the base grade on L32, F13).
 - The merge buffer writes every returning data beat and reads about one in
   seven back; holding the write back to the beats that wait would save an
   estimated 3 mW but needs its read-after-write order proved again, and was
@@ -190,11 +183,18 @@ mux, and the spare flops are clocked (Integration Notes, section Release 2.2).
 - The router's setup repair gives slack above its margin away in a finishing
   pass that it keeps or takes back on small changes of its input (run K5), so
   the slack before the timing ECO moves between near-equal runs; the final
-  FUNC_HI slack at 8533 rests on the ECO's setup pass, and the base grade,
-  at which nothing aims, moves more.
-- A whole-word write waits until no read or write pins its check-cache entry,
-  which is stricter than blocking per granule and slows mixed traffic on one
-  check granule. Each stall of us_rsp_ready costs a replay of five cycles.
+  FUNC_HI slack at 8533 rests on the ECO's setup pass.
+- A whole-word write still waits for a read of its own granule that has not
+  taken its check bytes, and an entry's mask of read words clears only with
+  its last read pin, so a steady stream of reads to other granules of one
+  check granule can delay a write to a granule read earlier. Each stall of
+  us_rsp_ready costs a replay of five cycles.
+- The quiet-time test sees a beat taken too early only through the return
+  path's own assertion, so the netlist simulations and the mutant runs,
+  which have no assertions, cannot see that defect. The test of hresetn at a
+  command load passes on release 2.2 too, because a zero-delay bench always
+  captures a whole word; the partial capture was shown only by a scratch
+  sweep of iecc_regs and is guarded by the crossing check's structure.
 - Mutants that no port-level test can see survive: the mux interlock (both
   gates open for about one ck_hi cycle while the ports are blocked; the
   project's clock-phase check catches it), extra reads of the byte-enable
@@ -214,12 +214,17 @@ mux, and the spare flops are clocked (Integration Notes, section Release 2.2).
   return path. It allows a second beat two cycles of wait for every
   read-modify-write between its data read and its data write, which is looser
   than the specification's bound where merges are done, and allows nothing
-  for the cycle that a replay adds. No case puts a reset between the beats of
-  a late second beat.
+  for the cycle that a replay adds. It cannot see a data write waiting behind
+  the port, so with the downstream stopped it allows 65 accepted writes
+  whenever 64 are held. No case puts a reset between the beats of a late
+  second beat.
 - The bench counts its figures in cycles, so they are the same at both
   grades. The smoke test never requests a rate change, and the mapper and
   register-file unit benches are zero-delay RTL runs that cannot show a
   grade difference.
+- At power-up the rate-change machine and the register handshake take their
+  state from rst_n, so hclk must run while rst_n is 0 (Integration Notes,
+  section Reset of the ctl_clk domain).
 
 ## Building and checking
 
@@ -227,12 +232,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` passed on a clean clone of commit 988d820 with an empty HOME in
-1,115 s (18.6 minutes), alone on the machine. On commit e3d1722 it had
-passed in 1,445 s: the clock-phase check's model, whose bench becomes one
-C++ file of about 13 MB, took 21 to 24 minutes to compile at Verilator's
--Os, and commit 988d820 builds it at -O0 (86 s, the same phases and
-verdicts). Release 2.1's CI took 622 s on commit 7e6bdd9.
+On the files of commit d389692 the jobs of `make ci` were run one by one
+and each passed: the function checks through R7 and G6, the unit benches at
+both grades with their failing cases, the layout through global placement
+with its equivalence check, the early run, and every own check's failing
+case. `.ci/run` as a whole was not run on release 2.3 here; it took 1,115 s
+on release 2.2's text (commit 988d820) alone on the machine.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
@@ -280,12 +285,12 @@ timing checks), KLayout (GDS merge), Verilator and Rumur (Debian package
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL, with release 1.2's change and the register clock gates of release 2.1, one module per file, and rtl/models/ with the macro and cell models for simulation |
-| tb/ | self-checking testbench and its transaction-level reference model, locked as the specification's |
+| rtl/ | SystemVerilog RTL, one module per file, and rtl/models/ with the macro and cell models for simulation |
+| tb/ | self-checking testbench, its transaction-level reference model, and the list of open sign-off items (tb/pending, empty at release) |
 | model/ | Murphi models of the check-cache and read-modify-write protocol |
 | constraints/ | SDC of FUNC_HI, FUNC_LO and SCAN_SHIFT, with the periods and bounds of both speed grades |
 | flow/ | layout scripts, one per stage, settings, pin file and the own checks |
-| signoff/ | sign-off configurations of the base grade and of LPDDR5X-8533 with their shared part, the specification's locked limits of both and the pending list |
+| signoff/ | sign-off configurations of the base grade and of LPDDR5X-8533 with their shared part, and the specification's locked limits of both |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | the table of runs and a record of each run that decided something |
 | views/ | hand-off views of the release layout (LEF abstract, Liberty per mode and corner, SDC per mode, each at both grades), committed by `make views-commit` |
