@@ -106,7 +106,7 @@ signoff/iecc.toml (29 checks passed, the record check 20 of 20 within the
 figures of F14) and **SIGNOFF PASS** for signoff/iecc_8533.toml (29 checks
 passed, the record check 20 of 20 within those of G6). The lock check had
 nothing to compare in that clone, which has no locked copy beside it, and
-`signoff lock` passes in the repository. tb/pending is empty. The four
+`signoff lock` passes in the repository. signoff/pending is empty. The four
 defects have their tests in the bench (run record Write Throughput and
 Resets); three fail on release 2.2's RTL and the fourth, hresetn at a
 command load, cannot fail in a zero-delay bench (section Known weaknesses).
@@ -286,11 +286,11 @@ timing checks), KLayout (GDS merge), Verilator and Rumur (Debian package
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and rtl/models/ with the macro and cell models for simulation |
-| tb/ | self-checking testbench, its transaction-level reference model, and the list of open sign-off items (tb/pending, empty at release) |
+| tb/ | self-checking testbench and its transaction-level reference model |
 | model/ | Murphi models of the check-cache and read-modify-write protocol |
 | constraints/ | SDC of FUNC_HI, FUNC_LO and SCAN_SHIFT, with the periods and bounds of both speed grades |
 | flow/ | layout scripts, one per stage, settings, pin file and the own checks |
-| signoff/ | sign-off configurations of the base grade and of LPDDR5X-8533 with their shared part, and the specification's locked limits of both |
+| signoff/ | sign-off configurations of the base grade and of LPDDR5X-8533 with their shared part, the specification's locked limits of both, and the list of open items (signoff/pending, empty) |
 | doc/ | specification, interface, integration notes and review table |
 | runs/ | the table of runs and a record of each run that decided something |
 | views/ | hand-off views of the release layout (LEF abstract, Liberty per mode and corner, SDC per mode, each at both grades), committed by `make views-commit` |
