@@ -219,6 +219,9 @@ set setup_margin       0
 # The margins are read on the extraction of the unfilled layout, which reads
 # hold up to 2 ps better than the sign-off extraction of the filled one.
 set eco_hold_margin    14
+# A hold buffer comes out only where every hold check through it keeps the
+# margin and this guard without it, for the new wires of the merged nets.
+set eco_recovery_guard 3
 # Setup bounds are shares of the ck_hi period at the flow's grade: 120 and
 # 45 ps at the base grade. The setup pass aims at the target share, so that
 # the final slack rests on the pass and not on the routes that came out.

@@ -209,6 +209,148 @@ foreach name $critical_buffers {
 }
 
 # -----------------------------------------------------------------------------
+# Hold delay that the extraction does not need
+# -----------------------------------------------------------------------------
+
+# The tree and global-route stages repair hold on estimated wires, and each
+# adds delay to what the one before put in, so on the extraction many hold
+# checks keep far more than the margin (port inputs 35 to 50 ps at FF on
+# L33). A hold buffer comes out where, in every scene, the worst hold check
+# through it keeps the ECO's margin and a guard without the buffer's delay on
+# that path. Each removal is charged to the hold buffers before and after it
+# on the same paths, so that their own test counts it. The smallest delays go
+# first, and the repair below mends any end that the new wires take under the
+# margin.
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return ""
+}
+
+# Hold buffers before and after a buffer: back to the start of its path and
+# forward to its ends, through buffers and inverters
+proc buffer_relatives {inst} {
+    set relatives {}
+    set net [input_net $inst]
+    for {set depth 0} {$net ne "" && $depth < 100} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} break
+        if {[regexp {^hold[0-9]+$} [$cell getName]]} { lappend relatives [$cell getName] }
+        set net [input_net $cell]
+    }
+    set nets [list [output_net $inst]]
+    for {set depth 0} {[llength $nets] && $depth < 100} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq ""} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} continue
+                if {[regexp {^hold[0-9]+$} [$cell getName]]} { lappend relatives [$cell getName] }
+                lappend next [output_net $cell]
+            }
+        }
+        set nets $next
+    }
+    return $relatives
+}
+
+# Per scene: the worst hold slack through the buffer's output and the
+# buffer's delay on that path
+proc buffer_hold_figures {name} {
+    set figures [dict create]
+    foreach scene [timing_scenes] {
+        set path [lindex [find_timing_paths -path_delay min -scene $scene -through [get_pins $name/Y]] 0]
+        if {$path eq ""} continue
+        set in ""
+        set out ""
+        foreach point [get_property $path points] {
+            set pin [get_full_name [get_property $point pin]]
+            if {$pin eq "$name/A"} { set in [get_property $point arrival] }
+            if {$pin eq "$name/Y"} { set out [get_property $point arrival] }
+        }
+        if {$in eq "" || $out eq ""} {
+            error "hold recovery: the hold path through $name/Y in $scene does not pass its input"
+        }
+        dict set figures $scene [list [get_property $path slack] [expr {$out - $in}]]
+    }
+    return $figures
+}
+
+set recovery_floor [expr {$eco_hold_margin + $eco_recovery_guard}]
+set surplus [dict create]
+set delays  [dict create]
+set unchecked 0
+foreach inst [hold_buffers] {
+    set name [$inst getName]
+    if {$name in $critical_buffers} continue
+    set figures [buffer_hold_figures $name]
+    if {![dict size $figures]} {
+        incr unchecked
+        continue
+    }
+    dict for {scene figure} $figures {
+        lassign $figure slack delay
+        dict set surplus $name $scene [expr {$slack - $recovery_floor}]
+        dict set delays $name $scene $delay
+    }
+}
+# Buffers related to the worst setup paths' buffers stay: those come out
+# below, and the hold repair puts their delay back where it is needed.
+set kept_by_critical {}
+foreach name $critical_buffers {
+    lappend kept_by_critical {*}[buffer_relatives [find_instance $name]]
+}
+set order [lsort -real -index 1 [lmap name [dict keys $delays] {
+    list $name [tcl::mathfunc::max {*}[dict values [dict get $delays $name]]]
+}]]
+set recovered {}
+set recovered_delay 0.0
+foreach entry $order {
+    set name [lindex $entry 0]
+    if {$name in $kept_by_critical} continue
+    set fits 1
+    dict for {scene delay} [dict get $delays $name] {
+        if {[dict get $surplus $name $scene] < $delay} {
+            set fits 0
+            break
+        }
+    }
+    if {!$fits} continue
+    lappend recovered $name
+    set recovered_delay [expr {$recovered_delay + [lindex $entry 1]}]
+    foreach relative [buffer_relatives [find_instance $name]] {
+        if {![dict exists $surplus $relative]} continue
+        dict for {scene delay} [dict get $delays $name] {
+            if {[dict exists $surplus $relative $scene]} {
+                dict set surplus $relative $scene [expr {[dict get $surplus $relative $scene] - $delay}]
+            }
+        }
+    }
+}
+puts [format "hold recovery: %d of %d hold buffers come out (%.1f ps of delay), each check keeping %.1f ps; %d with no hold check stay" \
+    [llength $recovered] [llength [hold_buffers]] $recovered_delay $recovery_floor $unchecked]
+
+# -----------------------------------------------------------------------------
 # Setup pass and hold repair
 # -----------------------------------------------------------------------------
 
@@ -224,15 +366,16 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-if {[llength $critical_buffers]} {
-    remove_buffers $critical_buffers
+set removed [concat $critical_buffers $recovered]
+if {[llength $removed]} {
+    remove_buffers $removed
 }
 
 # Nets that the repair changes are estimated from the placement; the others
 # keep their extracted parasitics.
 estimate_parasitics -placement
 read_scene_parasitics $out_dir/timing_eco/routed.spef
-report_scene_slack "without the buffers of the worst setup paths"
+report_scene_slack "without the buffers of the worst setup paths and those recovered"
 
 # Setup pass
 # Late paths get larger cells and lower thresholds before any hold delay goes
