@@ -16,6 +16,12 @@ module regs_tb;
   localparam logic [11:0] UE_COUNT   = 12'h01C;
   localparam logic [11:0] QUIET      = 12'h020;
 
+  localparam int  QUIET_RELOAD_BOUND  = 32;
+  localparam int  QUIET_RELOAD_WINDOW = 64;
+  localparam int  PHASE_STEPS         = 8;
+  localparam int  RESET_DELAYS        = 32;
+  localparam real HCLK_PERIOD         = 2.5;
+
   logic        hclk = 1'b0;
   logic        hresetn = 1'b0;
   logic        hsel = 1'b0;
@@ -51,6 +57,10 @@ module regs_tb;
   logic [31:0] value;
   logic        resp;
   real         period = 1.066667;
+  real         ck_lo_period = 2.133333;
+  real         ctl_resume = 0.0;
+  int          reload_worst = 0;
+  int          reload_cases = 0;
 
   iecc_regs dut (
     .hclk         (hclk),
@@ -86,10 +96,18 @@ module regs_tb;
 
   always #1.25 hclk = ~hclk;
 
+  // A phase step holds ctl_clk low until ctl_resume, as the clock mux does
+  // while it switches, so that no phase is ever shortened.
   initial begin
     void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("ck_lo_period_ns=%f", ck_lo_period));
     #0.37;
-    forever #(period / 2.0) ctl_clk = ~ctl_clk;
+    forever begin
+      #(period / 2.0) ctl_clk = ~ctl_clk;
+      if (!ctl_clk && ctl_resume > $realtime) begin
+        #(ctl_resume - $realtime);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -203,6 +221,106 @@ module regs_tb;
     range_write = write;
     @(negedge ctl_clk);
     range_err   = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // QUIET reload after an hclk reset
+  // ---------------------------------------------------------------------------
+
+  // Stage of the first handshake that carries the written QUIET, as the hclk
+  // side sees it: 0 not loaded, 1 request, 2 acknowledge, 3 completed
+  task automatic update_stage(inout int stage, input logic [15:0] written);
+    if (stage == 0 && dut.command_q.quiet === written) begin
+      stage = 1;
+    end
+    if (stage == 1 && dut.ack_h === 1'b1) begin
+      stage = 2;
+    end
+    if (stage == 2 && dut.ack_h === 1'b0) begin
+      stage = 3;
+    end
+  endtask
+
+  // Writes QUIET, asserts hresetn after delay hclk cycles for hold cycles and
+  // returns the hclk cycles from the release until the ctl_clk side holds
+  // 1024 for good. The counting stops once the command word and the ctl_clk
+  // side both hold 1024. The hclk side then sends only 1024, so the ctl_clk
+  // copy cannot move again. A stale value that lands after the release is
+  // counted in full.
+  task automatic quiet_reload_case(input int step, input int delay, input int hold,
+                                   output int cycles, output int stage);
+    stage = 0;
+
+    // First ctl_clk rise after the write's address phase at step/PHASE_STEPS of the period
+    @(negedge hclk);
+    ctl_resume = $realtime + 2.0 * HCLK_PERIOD + period * step / PHASE_STEPS - period / 2.0;
+    @(negedge hclk);
+    write_reg(QUIET, 32'h0000_0140);
+
+    update_stage(stage, 16'h0140);
+    for (int n = 0; n < delay; n++) begin
+      @(negedge hclk);
+      update_stage(stage, 16'h0140);
+    end
+    hresetn = 1'b0;
+    repeat (hold) @(negedge hclk);
+    hresetn = 1'b1;
+
+    cycles = 0;
+    while (cycles <= QUIET_RELOAD_WINDOW
+           && !(dut.command_q.quiet === 16'd1024 && dut.cfg_quiet_q === 16'd1024)) begin
+      @(negedge hclk);
+      cycles = cycles + 1;
+    end
+  endtask
+
+  task automatic quiet_reload_sweep(input real ctl_period);
+    string stage_names[4] = '{"before", "request", "ack", "after"};
+    int    stage_cases[4] = '{default: 0};
+    int    stage_worst[4] = '{default: 0};
+    int    cycles;
+    int    stage;
+    string name;
+
+    period = ctl_period;
+    repeat (8) @(negedge hclk);
+
+    for (int hold = 1; hold <= 3; hold += 2) begin
+      for (int delay = 0; delay < RESET_DELAYS; delay++) begin
+        for (int step = 0; step < PHASE_STEPS; step++) begin
+          quiet_reload_case(step, delay, hold, cycles, stage);
+          name = $sformatf("ctl_clk %0.4f ns phase %0d/%0d, hresetn at %0d hclk cycles after the QUIET write (%s) held %0d",
+                           ctl_period, step, PHASE_STEPS, delay, stage_names[stage], hold);
+          if (cycles > QUIET_RELOAD_WINDOW) begin
+            fail($sformatf("quiet_reload %s: ctl_clk QUIET not 1024 within %0d hclk cycles",
+                           name, QUIET_RELOAD_WINDOW));
+          end else if (cycles > QUIET_RELOAD_BOUND) begin
+            fail($sformatf("quiet_reload %s: ctl_clk QUIET 1024 after %0d hclk cycles, bound %0d",
+                           name, cycles, QUIET_RELOAD_BOUND));
+          end
+          stage_cases[stage] = stage_cases[stage] + 1;
+          if (cycles > stage_worst[stage]) begin
+            stage_worst[stage] = cycles;
+          end
+          if (cycles > reload_worst) begin
+            reload_worst = cycles;
+          end
+          reload_cases = reload_cases + 1;
+        end
+      end
+    end
+
+    // Every stage must have been hit
+    for (int k = 0; k < 4; k++) begin
+      if (stage_cases[k] == 0) begin
+        fail($sformatf("quiet_reload at ctl_clk %0.4f ns: no case asserts hresetn in stage %s",
+                       ctl_period, stage_names[k]));
+      end
+    end
+    $display("quiet_reload at ctl_clk %0.4f ns: %s %0d cases worst %0d, %s %0d cases worst %0d, %s %0d cases worst %0d, %s %0d cases worst %0d",
+             ctl_period,
+             stage_names[0], stage_cases[0], stage_worst[0], stage_names[1], stage_cases[1], stage_worst[1],
+             stage_names[2], stage_cases[2], stage_worst[2], stage_names[3], stage_cases[3], stage_worst[3]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -368,6 +486,11 @@ module regs_tb;
     if (dut.cfg_quiet_q !== 16'd1024) begin
       fail("ctl_clk side did not take the reset QUIET");
     end
+
+    // QUIET reload after hresetn, at both ctl_clk rates
+    quiet_reload_sweep(period);
+    quiet_reload_sweep(ck_lo_period);
+    $display("quiet_reload: worst %0d hclk cycles over %0d cases", reload_worst, reload_cases);
 
     if (errors == 0) begin
       $display("REGS PASS");
