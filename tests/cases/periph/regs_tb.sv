@@ -22,6 +22,15 @@ module regs_tb;
   localparam int  RESET_DELAYS        = 32;
   localparam real HCLK_PERIOD         = 2.5;
 
+  localparam int  MIRROR_RELOAD_BOUND  = 32;
+  localparam int  MIRROR_RELOAD_WINDOW = 64;
+
+  // Mirror delays count from a completed handshake. One handshake takes at
+  // most 12 hclk cycles at ck_lo, so 16 delays reach each of its stages.
+  localparam int  MIRROR_RESET_DELAYS  = 16;
+
+  localparam logic [11:0] MIRRORED [6] = '{STATUS, ERR_STATUS, ERR_ADDR, ERR_INFO, CE_COUNT, UE_COUNT};
+
   logic        hclk = 1'b0;
   logic        hresetn = 1'b0;
   logic        hsel = 1'b0;
@@ -57,10 +66,14 @@ module regs_tb;
   logic [31:0] value;
   logic        resp;
   real         period = 1.066667;
+  real         ck_hi_period = 1.066667;
   real         ck_lo_period = 2.133333;
   real         ctl_resume = 0.0;
   int          reload_worst = 0;
   int          reload_cases = 0;
+  int          mirror_worst = 0;
+  int          mirror_cases = 0;
+  logic [31:0] mirrored_values [6];
 
   iecc_regs dut (
     .hclk         (hclk),
@@ -101,6 +114,7 @@ module regs_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("ck_lo_period_ns=%f", ck_lo_period));
+    ck_hi_period = period;
     #0.37;
     forever begin
       #(period / 2.0) ctl_clk = ~ctl_clk;
@@ -324,6 +338,124 @@ module regs_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Status mirror after an hclk reset
+  // ---------------------------------------------------------------------------
+
+  // Stage of the free-running handshake as the hclk side sees it
+  function automatic int handshake_stage();
+    case ({dut.request_h_q, dut.ack_h})
+      2'b00:   return 0;
+      2'b10:   return 1;
+      2'b11:   return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic logic mirror_current();
+    return dut.mirror_q.flush_busy   === flush_busy
+        && dut.mirror_q.quiet        === dut.quiet_run_q
+        && dut.mirror_q.rate_lo      === rate_lo
+        && dut.mirror_q.err_status   === dut.err_status_q
+        && dut.mirror_q.err_write    === dut.err_write_q
+        && dut.mirror_q.err_addr     === dut.err_addr_q
+        && dut.mirror_q.err_type     === dut.err_type_q
+        && dut.mirror_q.err_word     === dut.err_word_q
+        && dut.mirror_q.err_syndrome === dut.err_syndrome_q
+        && dut.mirror_q.ce_count     === dut.ce_count_q
+        && dut.mirror_q.ue_count     === dut.ue_count_q;
+  endfunction
+
+  // Steps the ctl_clk phase, waits for a completed handshake, asserts hresetn
+  // delay hclk cycles later for hold cycles and returns the hclk cycles from
+  // the release until the mirror holds the ctl_clk values. Nothing changes on
+  // the ctl_clk side during the sweep, so the mirror can only hold 0 or those
+  // values, and the first status word that lands after the release ends the
+  // count. cleared is 0 if the mirror held anything but 0 during the reset.
+  task automatic mirror_reload_case(input int step, input int delay, input int hold,
+                                    output int cycles, output int stage, output logic cleared);
+    @(negedge hclk);
+    ctl_resume = $realtime + 2.0 * HCLK_PERIOD + period * step / PHASE_STEPS - period / 2.0;
+    @(negedge hclk);
+    while (dut.complete !== 1'b1) begin
+      @(negedge hclk);
+    end
+    repeat (delay) @(negedge hclk);
+
+    stage   = handshake_stage();
+    cleared = 1'b1;
+    hresetn = 1'b0;
+    repeat (hold) begin
+      @(negedge hclk);
+      if (dut.mirror_q !== '0) begin
+        cleared = 1'b0;
+      end
+    end
+    hresetn = 1'b1;
+
+    cycles = 0;
+    while (cycles <= MIRROR_RELOAD_WINDOW && !mirror_current()) begin
+      @(negedge hclk);
+      cycles = cycles + 1;
+    end
+  endtask
+
+  task automatic mirror_reload_sweep(input real ctl_period);
+    string stage_names[4] = '{"load", "request", "complete", "ack fall"};
+    int    stage_cases[4] = '{default: 0};
+    int    stage_worst[4] = '{default: 0};
+    int    cycles;
+    int    stage;
+    logic  cleared;
+    string name;
+
+    period = ctl_period;
+    repeat (8) @(negedge hclk);
+
+    for (int hold = 1; hold <= 3; hold += 2) begin
+      for (int delay = 0; delay < MIRROR_RESET_DELAYS; delay++) begin
+        for (int step = 0; step < PHASE_STEPS; step++) begin
+          mirror_reload_case(step, delay, hold, cycles, stage, cleared);
+          name = $sformatf("ctl_clk %0.4f ns phase %0d/%0d, hresetn at %0d hclk cycles after a completed handshake (%s) held %0d",
+                           ctl_period, step, PHASE_STEPS, delay, stage_names[stage], hold);
+          if (!cleared) begin
+            fail($sformatf("mirror_reload %s: mirror not 0 during the reset", name));
+          end
+          if (cycles > MIRROR_RELOAD_WINDOW) begin
+            fail($sformatf("mirror_reload %s: mirror not back within %0d hclk cycles",
+                           name, MIRROR_RELOAD_WINDOW));
+          end else if (cycles > MIRROR_RELOAD_BOUND) begin
+            fail($sformatf("mirror_reload %s: mirror back after %0d hclk cycles, bound %0d",
+                           name, cycles, MIRROR_RELOAD_BOUND));
+          end
+          for (int k = 0; k < 6; k++) begin
+            expect_reg(MIRRORED[k], mirrored_values[k], $sformatf("mirror_reload %s", name));
+          end
+          stage_cases[stage] = stage_cases[stage] + 1;
+          if (cycles > stage_worst[stage]) begin
+            stage_worst[stage] = cycles;
+          end
+          if (cycles > mirror_worst) begin
+            mirror_worst = cycles;
+          end
+          mirror_cases = mirror_cases + 1;
+        end
+      end
+    end
+
+    // Every stage must have been hit
+    for (int k = 0; k < 4; k++) begin
+      if (stage_cases[k] == 0) begin
+        fail($sformatf("mirror_reload at ctl_clk %0.4f ns: no case asserts hresetn in stage %s",
+                       ctl_period, stage_names[k]));
+      end
+    end
+    $display("mirror_reload at ctl_clk %0.4f ns: %s %0d cases worst %0d, %s %0d cases worst %0d, %s %0d cases worst %0d, %s %0d cases worst %0d",
+             ctl_period,
+             stage_names[0], stage_cases[0], stage_worst[0], stage_names[1], stage_cases[1], stage_worst[1],
+             stage_names[2], stage_cases[2], stage_worst[2], stage_names[3], stage_cases[3], stage_worst[3]);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -491,6 +623,26 @@ module regs_tb;
     quiet_reload_sweep(period);
     quiet_reload_sweep(ck_lo_period);
     $display("quiet_reload: worst %0d hclk cycles over %0d cases", reload_worst, reload_cases);
+
+    // Mirrored registers away from 0
+    // The errors must follow the taking of the clear, or it clears them too.
+    // The view masks cleared bits at once, so the wait is on the clear flags.
+    write_reg(ERR_STATUS, 32'hF);
+    @(negedge hclk);
+    while (dut.clear_pending_q !== 4'b0000 || dut.clear_sent_q !== 4'b0000) begin
+      @(negedge hclk);
+    end
+    decode_event(4'b0100, 4'b0001, 1'b1, 26'h15A_5A5A, 1'b1, 32'h0000_00C3);
+    range_event(26'h0C3_3C3C, 1'b0);
+    mirrored_values = '{32'h4, 32'hF, 32'h815A_5A5A, {19'd0, 2'b10, 3'd4, 8'hC3}, 32'd1, 32'd2};
+    for (int k = 0; k < 6; k++) begin
+      wait_reg(MIRRORED[k], mirrored_values[k], "mirrored value before the sweep");
+    end
+
+    // Status mirror after hresetn, at both ctl_clk rates
+    mirror_reload_sweep(ck_hi_period);
+    mirror_reload_sweep(ck_lo_period);
+    $display("mirror_reload: worst %0d hclk cycles over %0d cases", mirror_worst, mirror_cases);
 
     if (errors == 0) begin
       $display("REGS PASS");
