@@ -1088,6 +1088,44 @@ the whole block by 18%. The macros' power does not change, because their
 clocks were already gated in release 2.0. The static IR drop is given in
 sections 8 and 9.2.
 
+Release 2.3.1
+=============
+
+Release 2.3.1 keeps release 2.3's RTL, ports, outline, pins, pin file and
+LEF; views/lef/iecc.lef is the same file, byte for byte. Its layout L34 is
+L33 up to detailed routing, and its timing ECO takes out the hold buffers
+that the extraction of the routed layout does not need (Specification and
+Implementation Plan, section Hold repair). The Liberty and SDC views are
+rebuilt from L34. Nothing changes at the ports, and the clock tree and its
+port-register arrivals are those of L33.
+
+The figures of L34 that differ from those of L33 in section Release 2.3 are
+given in the following table, from the sign-off runs F15 and G7 of L34 and
+F14 and G6 of L33. The power figures rest on the macros' typical-only views
+and are estimates.
+
+======================================  ==================  ==================
+Figure                                  Release 2.3 (L33)   Release 2.3.1 (L34)
+======================================  ==================  ==================
+hold buffers                            2,854               2,353
+placed cells                            42,750              42,249
+FUNC_HI setup at SS, base / 8533        +168.8 / +64.3 ps   +169.5 / +64.4 ps
+FUNC_LO setup at SS, base / 8533        +409.1 / +309.1 ps  +494.4 / +394.4 ps
+hold at FF, every mode                  +14.2 ps            +14.3 ps
+power on the workload run, base / 8533  48.13 / 54.60 mW    48.11 / 54.58 mW
+power on release 2.2's workload         40.99 / 46.49 mW    40.97 / 46.47 mW
+======================================  ==================  ==================
+
+FUNC_LO setup gains 85 ps at SS. Its worst path is the bounded crossing of
+the register command word from u_regs/command_q into u_regs/cfg_quiet_q,
+which carried six hold buffers on L33 and carries four on L34. The static IR
+drop is unchanged. On release 2.2's workload (run K22) the block does the
+same work as release 2.2 with 8.7% less energy at the base grade and 9.0%
+less at LPDDR5X-8533, and ends it 13.4% sooner, so its mean power is higher
+(run record Hold Recovery and Power on a Fixed Workload). The comparison of
+the Liberty views with flat timing is given for L34's views in section Views
+against flat timing (run K23).
+
 Release 2.3
 ===========
 

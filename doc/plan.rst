@@ -738,6 +738,17 @@ plus 2 ps in hand. It mends only ends that miss the margin. Only new and
 resized cells are legalized, and only the nets whose pins changed are routed
 again.
 
+Each repair on estimated wires adds its delay to what the stage before put
+in, and the extraction reads many of these paths longer than the estimates
+did, so that port inputs kept 35 to 50 ps of hold at FF on release 2.3's
+layout. Before its setup pass, the timing ECO therefore takes out each hold
+buffer that the extraction does not need. A buffer comes out where, in each
+of the six scenes, the worst hold check through it keeps the 14 ps and a guard
+of 3 ps without the buffer's delay on that path. Each removal is charged to
+the hold buffers before and after it on the same paths, the buffers with the
+least delay go first, and the ECO's hold repair then mends any end that the
+merged nets take under the margin.
+
 Hold repair on estimated wires puts its delay in front of the end that
 misses, also where that end is shared with a late path that has no hold
 problem of its own. In release 1.0 the worst FUNC_HI path, from ds_rsp_valid
@@ -767,23 +778,27 @@ step bars them. make hold-classes sorts the hold buffers of a final layout by
 the path that each one sits on. A shift hop is the path from a flop's output
 to the SI pin of the next flop in its chain, and a port buffer lies on a path
 from an input port or to an output port. The classes of the release layouts
-of 2.1 (L27) and 2.2 (L32) are given in the following table (run K13).
+of 2.1 (L27), 2.2 (L32), 2.3 (L33) and 2.3.1 (L34) are given in the following
+table (runs K13, K17 and K21).
 
-=====================================  ===========  ===========
-Hold buffers                           Release 2.1  Release 2.2
-=====================================  ===========  ===========
-shift hop within one clock gate        4            7
-shift hop between ungated flops        29           30
-shift hop between clock gates          1,182        77
-functional                             1,648        836
-ports                                  2,112        1,338
-total                                  4,975        2,288
-=====================================  ===========  ===========
+=====================================  ===========  ===========  ===========  =============
+Hold buffers                           Release 2.1  Release 2.2  Release 2.3  Release 2.3.1
+=====================================  ===========  ===========  ===========  =============
+shift hop within one clock gate        4            7            3            3
+shift hop between ungated flops        29           30           19           19
+shift hop between clock gates          1,182        77           112          109
+functional                             1,648        836          697          628
+ports                                  2,112        1,338        2,023        1,594
+total                                  4,975        2,288        2,854        2,353
+=====================================  ===========  ===========  ===========  =============
 
 The scan order of section 10 keeps most shift hops behind one gate, which
 removed most of the hold buffers on shift hops. The delay cells reduced the
 functional and port classes. At the tree stage the repair needed 1,658 delay
-cells for the hold that had taken 3,255 plain buffers.
+cells for the hold that had taken 3,255 plain buffers. Release 2.3 adds 1,176
+registers, and its layout holds more port buffers, which the timing ECO of
+release 2.3.1 reduces by taking out 527 hold buffers that the extraction does
+not need (71 went back in).
 
 
 Register clock gates
