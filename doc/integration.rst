@@ -893,40 +893,44 @@ views-flat-check-case still fails on its raised arc (+31.71 ps), as it
 must.
 
 On the views of release 2.3 (run K19, on L33) the check fails on 14 of the
-18 views. The FUNC_HI and FUNC_LO views at FF pass, at both grades, and both
-grades give the same differences. The most optimistic input arc is the hold
-of ds_rsp_data[27] in FUNC_HI at SS (0.44 ps), and in SCAN_SHIFT the setup
-of us_req_data[105] at SS (0.54 ps). No clock-to-output arc lies beyond its
-tolerance. make views-flat-check-case still fails on its raised arc, as it
-must.
+18 views, with the hold of ds_rsp_data[27] in FUNC_HI at SS 0.44 ps and the
+setup of us_req_data[105] in SCAN_SHIFT at SS 0.54 ps optimistic.
+
+On the views of release 2.3.1 (run K23, on L34) the check again fails on 14
+of the 18 views. The FUNC_HI and FUNC_LO views at FF pass, at both grades,
+and both grades give the same differences. The most optimistic input arc is
+the hold of ds_rsp_data[56] in FUNC_HI at SS (0.44 ps), and in SCAN_SHIFT
+the setup of us_req_data[105] at SS (0.54 ps). No clock-to-output arc lies
+beyond its tolerance. make views-flat-check-case still fails on its raised
+arc, as it must.
 
 The views read better than flat timing at the inputs by the figures of the
-following table, in ps (K19). The top must add them as margin to the setup
+following table, in ps (K23). The top must add them as margin to the setup
 or hold check at each input of the group, in the mode and at the corner
 given, and they are the same at both grades. The AHB-Lite hold figures lie
 within the tolerance of 0.2 ps. The setup arcs of FUNC_HI and FUNC_LO read
-at most 0.09 ps optimistic at every corner.
+at most 0.08 ps optimistic at every corner.
 
 ===============  =====  ==========  ======  ======  ======
 Inputs           Check  Mode        SS      TT      FF
 ===============  =====  ==========  ======  ======  ======
-us_*             hold   FUNC_HI     0.42    0.22    0.17
+us_*             hold   FUNC_HI     0.42    0.23    0.16
 us_*             hold   FUNC_LO     0.33    0.25    0.19
-us_*             hold   SCAN_SHIFT  0.11    0.14    0.10
-ds_*             hold   FUNC_HI     0.44    0.14    0.12
-ds_*             hold   FUNC_LO     0.35    0.16    0.14
-ds_*             hold   SCAN_SHIFT  0.13    0.05    0.06
+us_*             hold   SCAN_SHIFT  0.10    0.14    0.10
+ds_*             hold   FUNC_HI     0.44    0.13    0.12
+ds_*             hold   FUNC_LO     0.36    0.15    0.14
+ds_*             hold   SCAN_SHIFT  0.13    0.05    0.05
 AHB-Lite         hold   FUNC_HI,    0.15    0.09    0.06
                         FUNC_LO
-AHB-Lite         hold   SCAN_SHIFT  0.08    0.07    0.08
-scan_in          hold   SCAN_SHIFT  0.26    0.15    0.10
-scan_en          setup  SCAN_SHIFT  0.42    0.26    0.16
+AHB-Lite         hold   SCAN_SHIFT  0.08    0.07    0.07
+scan_in          hold   SCAN_SHIFT  0.26    0.15    0.08
+scan_en          setup  SCAN_SHIFT  0.42    0.25    0.16
 us_*             setup  SCAN_SHIFT  0.54    0.31    0.32
-ds_*             setup  SCAN_SHIFT  0.49    0.31    0.27
-scan_in          setup  SCAN_SHIFT  0.47    0.32    0.34
-rst_n            setup  SCAN_SHIFT  0.45    0.31    0.21
+ds_*             setup  SCAN_SHIFT  0.49    0.31    0.28
+scan_in          setup  SCAN_SHIFT  0.47    0.33    0.34
+rst_n            setup  SCAN_SHIFT  0.45    0.31    0.22
 fc_req           setup  SCAN_SHIFT  0.38    0.16    0.22
-AHB-Lite         setup  SCAN_SHIFT  0.34    0.19    0.10
+AHB-Lite         setup  SCAN_SHIFT  0.34    0.20    0.10
 ===============  =====  ==========  ======  ======  ======
 
 
