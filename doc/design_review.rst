@@ -922,3 +922,34 @@ zero-delay bench captures a whole command word.
      - make own-checks counts the routed netlist of the final stage.
      - own SLVT check on L33 (3.51%); vt-share-cases fails on its
        fabricated netlist
+
+Hold repair of release 2.3
+==========================
+
+The layout of release 2.3 (L33) was read against the hold-buffer target that
+release 2.2 kept, and gave the case H in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H-1
+     - L33 holds 2,854 hold buffers against the 2,655 allowed, 2,023 of
+       them on port paths. On the extraction the port inputs keep 35 to
+       50 ps of hold at FF against the ECO's margin of 14 ps
+       (us_req_data[101]: +43.6 ps in FUNC_HI and +34.6 ps in SCAN_SHIFT,
+       with four delay cells of 75 ps), because the tree and global-route
+       stages repair hold on estimated wires, each on top of the last, and
+       none takes delay out.
+     - minor
+     - Before its setup pass, the timing ECO takes out each hold buffer
+       whose worst hold check in every scene keeps the margin and a guard of
+       3 ps without it, charging each removal to the hold buffers on the
+       same paths, and its hold repair then mends any end under the margin.
+     - runs K20, L34 (2,353 hold buffers, hold +14.3 ps at FF), K21, F15
+       and G7
