@@ -163,6 +163,14 @@ that the run did not report.
    "K18", "L33 database, power check with release 2.2's bench, both grades", "power on the old workload", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "K19", "L33's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (14 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "R7", "clean clone of commit a4e0d74, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+168.8 / +64.3 (FUNC_HI)", "\-", "+14.2 (FF, all modes)", "\-", "0", "6,675.4 + 4,073.0", "42,750 placed"
+   "K20", "final databases of L32 and L33, hold of the port inputs at FF and delay cells per bit", "port hold analysis", "\-", "\-", "+30.4 / +43.6 (us_req_data[101], FUNC_HI)", "\-", "\-", "\-", "\-"
+   "L34", "L33's netlist, flow of commit 0c80208", "final (sha256 f7579c93)", "+64.4 (report, 8533)", "n/r", "+14.3", "n/r", "0", "n/r", "35,221"
+   "K21", "L34's final database, make hold-classes", "hold buffers by path class", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "F15", "L34 database, every check, --record: base grade", "sign-off, PASS", "+169.5 (FUNC_HI)", "\-", "+14.3 (FF, all modes)", "\-", "0", "6,645.9 + 4,073.0", "42,249 placed"
+   "G7", "the same layout and checks: LPDDR5X-8533, --record", "sign-off, PASS", "+64.4 (FUNC_HI)", "\-", "+14.3 (FF, all modes)", "\-", "0", "6,645.9 + 4,073.0", "42,249 placed"
+   "K22", "L32 and L34 databases, power check with release 2.2's bench, both grades", "power and energy on one workload", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "K23", "L34's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (14 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
+   "R8", "clean clone of commit 107e7e9, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+169.5 / +64.4 (FUNC_HI)", "\-", "+14.3 (FF, all modes)", "\-", "0", "6,645.9 + 4,073.0", "42,249 placed"
 
 Notes on the table
 ==================
@@ -249,6 +257,9 @@ Record                           Runs       Decision
                                             rate change and the register handshake through
                                             resets, the quiet time floored at 64, the SLVT
                                             share of the routed netlist
+`hold_recovery.rst`_             K20 to R8  hold delay that the extraction does not need
+                                            taken out in the timing ECO, power and energy
+                                            of release 2.2's workload
 ================================ ========== ==================================================
 
 .. _first_synthesis.rst: first_synthesis.rst
@@ -271,3 +282,4 @@ Record                           Runs       Decision
 .. _power_recovery.rst: power_recovery.rst
 .. _shift_timing_scan_order.rst: shift_timing_scan_order.rst
 .. _write_throughput_resets.rst: write_throughput_resets.rst
+.. _hold_recovery.rst: hold_recovery.rst

@@ -12,21 +12,24 @@ register-file macros, at two speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and
 LPDDR5X-8533 (ck_hi 1066.667 MHz). About 8,160 of its 9,257 registers sit
 behind 209 register clock gates.
 
-**Release 2.3 (commit d389692, tag release-2.3) mends four defects
-found at the ports of release 2.2, on a new layout (run L33) with the
-outline, pins and LEF of release 2.2.** Back-to-back whole-granule writes
-now run at one beat per cycle each way (0.280 before); a rate-change
-handshake completes while rst_n is 0; the quiet time lasts at least 64
-cycles whatever QUIET holds; and hresetn no longer cuts the register
-handshake, so a FLUSH or ERR_STATUS clear is taken whole or not at all. The
-SLVT check of `make signoff` now reads the routed netlist. The release run
-R7 from a clean clone ended SIGNOFF PASS for both configurations, with
-`--release`. Two targets that release 2.2 kept, the count of hold buffers
-and the block power, are missed (section Status).
+**Release 2.3.1 (commit 107e7e9, tag release-2.3.1) completes release 2.3
+on a new layout (run L34) with release 2.3's RTL, ports, outline, pins and
+LEF.** Its timing ECO takes out the hold delay that the extraction of the
+routed layout does not need, which leaves 2,353 hold buffers against 2,854
+on release 2.3's layout L33 and 2,655 allowed. Release 2.3 mended four
+defects found at the ports of release 2.2: back-to-back whole-granule writes
+run at one beat per cycle each way (0.280 before), a rate-change handshake
+completes while rst_n is 0, the quiet time lasts at least 64 cycles whatever
+QUIET holds, and hresetn no longer cuts the register handshake, so a FLUSH
+or ERR_STATUS clear is taken whole or not at all. The release run R8 from a
+clean clone ended SIGNOFF PASS for both configurations, with `--release`.
+One target that release 2.2 kept, the mean block power on the workload run,
+is missed, although the same work now takes 8.7% less energy (section
+Status).
 
 ![iecc layout](doc/iecc_layout.png)
 
-The picture shows the release layout (run L33): the fifteen register files
+The picture shows the release layout (run L34): the fifteen register files
 (magenta) along the south edge with their pin channels, the M5 and M6 power
 straps (orange), the signal routing (grey-blue), and the port buffers (green)
 in the rows at the north and south pins. runs/iecc_layout_large.png is the
@@ -36,125 +39,137 @@ Interface specification (doc/interface.rst), the integrator's notes the
 Integration Notes (doc/integration.rst), and the review findings with their
 tests the Design Review (doc/design_review.rst). The run record Write
 Throughput and Resets (runs/write_throughput_resets.rst) gives the changes of
-release 2.3 with their figures before and after.
+release 2.3 with their figures before and after, and the run record Hold
+Recovery and Power on a Fixed Workload (runs/hold_recovery.rst) those of
+release 2.3.1.
 
 ## Targets and results
 
-The figures below come from runs F14 (base grade, signoff/iecc.toml) and G6
+The figures below come from runs F15 (base grade, signoff/iecc.toml) and G7
 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run table (iecc Runs, section
-Runs), which ran every sign-off check but clocks, drc, lvs, coverage and
-mutants with `--record` on the layout of run L33, and from the release run
-R7, which ran every check from a clean clone of the release commit, unless a
-row names one of the project's own checks, which ran on L33 at each grade.
-Release 2.2's figures (runs F13 and G5 on its layout L32) stand beside them.
-Figures that touch the macros rest on their typical-only timing and power
-views and are estimates.
+Runs), one `make signoff` with `--record` of every check on the files of
+commit d587130 and the layout of run L34, and from the release run R8, which ran every check from a clean
+clone of the release commit, unless a row names one of the project's own
+checks, which ran on L34 at each grade. Release 2.3's figures (runs F14 and
+G6 on its layout L33) stand beside them; release 2.3.1 keeps release 2.3's
+RTL, so the bench figures are the same. Figures that touch the macros rest
+on their typical-only timing and power views and are estimates.
 
-| Target | Limit, base / 8533 | 2.3 at base grade | 2.3 at LPDDR5X-8533 | Release 2.2, base / 8533 | Met |
+| Target | Limit, base / 8533 | 2.3.1 at base grade | 2.3.1 at LPDDR5X-8533 | Release 2.3, base / 8533 | Met |
 |---|---|---|---|---|---|
-| whole-granule writes back to back, lesser of upstream and downstream beats per cycle | >= 0.95 | 1.000 (F14) | 1.000 (G6) | 0.280 | yes |
-| rate change while rst_n is 0: fc_ack rise, fall | <= 24 ck_lo cycles | 6.9, 2.1 to 2.9 | the same | fc_ack never rose | yes |
-| quiet time with QUIET under 64 | >= 64 cycles, no beat taken | 64 | 64 | QUIET cycles | yes |
-| FLUSH, clear and QUIET crossing at hresetn (scratch sweep of iecc_regs, 1,890 cases) | whole or lost | whole or lost in every case | the same | command word moved under a pending take in 1,857 cases | yes |
-| every register timed in SCAN_SHIFT (final report's check_setup, L33) | no unconstrained endpoint or unclocked register pin | 0 and 0 | 0 and 0 | 0 and 0 | yes |
-| hold buffers (make hold-classes, run K17) | at most 2,655 (release 2.0's) | 2,854 (2,023 on port paths) | the same layout | 2,288 | no |
-| block power, workload run (estimate) | no higher than 2.1's, 38.97 / 44.13 mW | 48.13 mW; 40.99 mW on 2.2's workload (K18) | 54.60 mW; 46.49 mW on 2.2's workload | 38.87 / 44.02 mW | no |
-| power outside the macros, workload run (estimate) | | 7.63 mW | 8.66 mW | 6.53 / 7.40 mW | |
-| FUNC_HI setup at SS, 5% OCV, 32 ps uncertainty | 5% of 1066.667 / 937.5 ps | +168.8 ps | +64.3 ps | +173.3 / +63.8 ps | yes |
-| FUNC_LO setup at SS, 64 ps uncertainty | 2133.333 / 1875 ps period | +409.1 ps | +309.1 ps | +410.8 / +310.8 ps | yes |
-| SCAN_SHIFT setup at 10 ns, 300 ps uncertainty | >= 0 | +641.3 ps | +512.1 ps | +644.1 / +514.9 ps | yes |
-| hold at FF, every mode, 8 ps uncertainty | >= 10 ps for flat timing | +14.2 ps | +14.2 ps | +14.4 ps | yes |
-| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass (R7) | the same | pass | yes |
+| whole-granule writes back to back, lesser of upstream and downstream beats per cycle | >= 0.95 | 1.000 (F15) | 1.000 (G7) | 1.000 (2.2: 0.280) | yes |
+| rate change while rst_n is 0: fc_ack rise, fall | <= 24 ck_lo cycles | 6.9, 2.1 to 2.9 | the same | the same (2.2: fc_ack never rose) | yes |
+| quiet time with QUIET under 64 | >= 64 cycles, no beat taken | 64 | 64 | 64 (2.2: QUIET cycles) | yes |
+| FLUSH, clear and QUIET crossing at hresetn (scratch sweep of iecc_regs, 1,890 cases) | whole or lost | whole or lost in every case | the same | the same (2.2: command word moved under a pending take in 1,857 cases) | yes |
+| QUIET back at its reset value and the status mirror back after hresetn (register unit bench, 1,024 and 512 cases a grade) | <= 32 hclk cycles | 14 and 12 | 13 and 11 | not measured | yes |
+| every register timed in SCAN_SHIFT (final report's check_setup, L34) | no unconstrained endpoint or unclocked register pin | 0 and 0 | 0 and 0 | 0 and 0 | yes |
+| hold buffers (make hold-classes, run K21) | at most 2,655 (release 2.0's) | 2,353 (1,594 on port paths) | the same layout | 2,854 (K17) | yes |
+| block power, workload run (estimate) | no higher than 2.1's, 38.97 / 44.13 mW | 48.11 mW; 40.97 mW on 2.2's workload (K22) | 54.58 mW; 46.47 mW on 2.2's workload | 48.13 / 54.60 mW | no |
+| energy of release 2.2's workload (estimate, K22) | | 115.0 nJ in 2,807 ns (2.2: 126.0 nJ in 3,240 ns) | 114.6 nJ in 2,466 ns (2.2: 125.9 nJ in 2,860 ns) | 115.1 / 114.6 nJ | |
+| power outside the macros, workload run (estimate) | | 7.61 mW | 8.63 mW | 7.63 / 8.66 mW | |
+| FUNC_HI setup at SS, 5% OCV, 32 ps uncertainty | 5% of 1066.667 / 937.5 ps | +169.5 ps | +64.4 ps | +168.8 / +64.3 ps | yes |
+| FUNC_LO setup at SS, 64 ps uncertainty | 2133.333 / 1875 ps period | +494.4 ps | +394.4 ps | +409.1 / +309.1 ps | yes |
+| SCAN_SHIFT setup at 10 ns, 300 ps uncertainty | >= 0 | +641.3 ps | +512.1 ps | +641.3 / +512.1 ps | yes |
+| hold at FF, every mode, 8 ps uncertainty | >= 10 ps for flat timing | +14.3 ps | +14.3 ps | +14.2 ps | yes |
+| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass (F15, R8) | the same (G7, R8) | pass | yes |
 | crossing and asynchronous-port bounds | 1.0 / 0.9 ns | met, crossings check passes | met | met | yes |
-| ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | latest sink 328.8 / 328.0 ps | the same layout | 334.2 / 335.8 ps | yes |
-| port registers, SS, FUNC_HI / FUNC_LO (own check, extracted) | mean 320 +/- 5 ps, each in 305 to 335 ps | mean 321.1 / 320.3 ps, 313.0 to 324.8 / 312.2 to 324.0 ps | the same layout | mean 319.4 / 321.0 ps | yes |
-| ctl_clk skew, SS (own check) | <= 80 ps | 19.8 ps | the same layout | 22.8 ps | yes |
+| ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | latest sink 328.8 / 328.0 ps | the same layout | the same | yes |
+| port registers, SS, FUNC_HI / FUNC_LO (own check, extracted) | mean 320 +/- 5 ps, each in 305 to 335 ps | mean 321.1 / 320.2 ps, 313.0 to 324.8 / 312.2 to 324.0 ps | the same layout | mean 321.1 / 320.3 ps | yes |
+| ctl_clk skew, SS (own check) | <= 80 ps | 19.8 ps | the same layout | 19.8 ps | yes |
 | ctl_clk phase and mux gate interlock during rate changes (own check) | >= 480 / 421.9 ps, no overlap | 533 ps, 0 overlaps | 469 ps, 0 overlaps | the same | yes |
 | read return to corrected beat, check-cache hit | <= 6 cycles | 5, and 6 right after a miss | the same | the same | yes |
 | sequential reads | >= 16 data beats per 18 | 16 | 16 | 16 | yes |
 | rate switch: round trips, handshake | >= 10, <= 24 ck_lo cycles | 10, 10 | 10, 10 | 10, 10 | yes |
 | write buffer with the downstream stopped | 64 writes in the buffer, 64 or 65 accepted | 64 in the buffer, also with a late second beat | the same | the same | yes |
 | a write's second beat, no merge due | taken in the cycle offered | taken in the cycle offered | the same | the same | yes |
-| SLVT share of cells (own check on the routed netlist) | <= 32% | 3.51% | the same layout | 3.88% (the check on L32) | yes |
-| utilization (own floorplan check on the routed layout) | 53% +/- 3 | 55.2% | the same layout | 50.5% | yes |
+| SLVT share of cells (own check on the routed netlist) | <= 32% | 3.55% | the same layout | 3.51% | yes |
+| utilization (own floorplan check on the routed layout) | 53% +/- 3 | 55.1% | the same layout | 55.2% | yes |
 | die, 2.2:1, long edge north | <= 20,902 um2 | 214.436 x 97.470 um (20,901 um2), LEF of release 2.2 unchanged | the same | the same | yes |
 | routing layers | M1 to M7 | signal routing M2 to M7, M1 rails | the same | the same | yes |
-| static IR drop at TT (estimate) | <= 2% | 0.86% (6.0 mV) | 0.97% (6.8 mV) | 0.68% / 0.77% | yes |
-| cells (estimate of about 50,000) | 100,000 ceiling | 35,221 synthesized, 42,750 placed | the same | 30,146 / 36,315 | |
-| spare cells (own floorplan check) | about 1%; each spare flop clocked from an ungated ctl_clk leaf | 384 gates and 32 ties in 32 clusters; each spare flop clocked from one of 73 ungated leaves | the same | the same, 78 leaves | yes |
+| static IR drop at TT (estimate) | <= 2% | 0.86% (6.0 mV) | 0.97% (6.8 mV) | 0.86% / 0.97% | yes |
+| cells (estimate of about 50,000) | 100,000 ceiling | 35,221 synthesized, 42,249 placed | the same | 35,221 / 42,750 | |
+| spare cells (own floorplan check) | about 1%; each spare flop clocked from an ungated ctl_clk leaf | 384 gates and 32 ties in 32 clusters; each spare flop clocked from one of 73 ungated leaves | the same | the same | yes |
 | router markers, shorts, opens | 0 | 0 | 0 | 0 | yes |
 | slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes | passes | passes | yes |
-| DRC (flow deck) and LVS | clean | clean (R7) | clean (R7) | clean | yes |
-| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 | 25 of 25 | 25 of 25 | yes |
-| Liberty views against flat timing (make views-flat-check, run K19) | within 0.2 ps (setup, hold) and 2.3 ps (clock to output) | 4 of 18 views pass; worst optimistic 0.44 ps (hold), 0.54 ps (setup) | the same | 2 of 18; 0.50 ps, 0.63 ps (K15) | no |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (R7) | 28 of 30, 16 of 20 (R7) | 28 of 30, 16 of 20 | yes |
-| line and branch coverage | 90% | 99.5% lines, 98.7% branches (R7) | 99.7%, 99.2% (R7) | 99.4%, 98.7% | yes |
+| DRC (flow deck) and LVS | clean | clean (F15, R8) | clean (G7, R8) | clean | yes |
+| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 (F15, R8) | 25 of 25 (G7, R8) | 25 of 25 | yes |
+| Liberty views against flat timing (make views-flat-check, run K23) | within 0.2 ps (setup, hold) and 2.3 ps (clock to output) | 4 of 18 views pass; worst optimistic 0.44 ps (hold), 0.54 ps (setup) | the same | 4 of 18 pass; 0.44 ps (hold), 0.54 ps (setup) (K19) | no |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (F15) | 28 of 30, 16 of 20 (G7) | the same | yes |
+| line and branch coverage | 90% | 99.5% lines, 98.7% branches (F15) | 99.7%, 99.2% (G7) | the same | yes |
 
 The hold limit of 10 ps is the margin that the block keeps for flat timing at
 the chip, where hold inside a block reads 4 to 6 ps worse; the sign-off limit
 itself is 0. With 32 check-cache entries, a build that no sign-off run uses,
 the sequential writes keep the downstream busy in every cycle, but 64 of its
 960 transfers are write-backs of dirty victims, so the data writes reach
-0.933 beats per cycle.
+0.933 beats per cycle. The block power is the workload's energy divided by
+its length. Release 2.3 ends release 2.2's workload 13.4% sooner with 8.7%
+less energy (9.0% at LPDDR5X-8533), so its mean power is higher. The run
+record Hold Recovery and Power on a Fixed Workload gives the figures.
 
 ## Status
 
-**Closed.** The release run R7, `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of commit a4e0d74 (72 minutes), built layout L33 byte for byte
-(final DEF sha256 5c320b8d) and ended **SIGNOFF PASS** for
+**Closed.** The release run R8, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit 107e7e9 (67 minutes), built layout L34 byte for
+byte (final DEF sha256 f7579c93) and ended **SIGNOFF PASS** for
 signoff/iecc.toml (29 checks passed, the record check 20 of 20 within the
-figures of F14) and **SIGNOFF PASS** for signoff/iecc_8533.toml (29 checks
-passed, the record check 20 of 20 within those of G6). The lock check had
+figures of F15) and **SIGNOFF PASS** for signoff/iecc_8533.toml (29 checks
+passed, the record check 20 of 20 within those of G7). The lock check had
 nothing to compare in that clone, which has no locked copy beside it, and
-`signoff lock` passes in the repository. signoff/pending is empty. The four
-defects have their tests in the bench (run record Write Throughput and
-Resets); three fail on release 2.2's RTL and the fourth, hresetn at a
-command load, cannot fail in a zero-delay bench (section Known weaknesses).
-The project's own checks pass on L33 at both grades (`make own-checks`, and
-with `GRADE=8533`): floorplan, scan and spare-cell targets, the clock tree
-with its extracted parasitics and the centred port registers, scan shift
-through all 16 chains, the SLVT share of the routed netlist, the four-state
-check and the ctl_clk phase and interlock check (shortest phase 0.533 /
-0.469 ns). The Murphi models of the check-cache protocol take the new
-write rule and found no error (`make model`: 2,189,576 and 894,755 states
-in 58 s and 124 s on four threads), and each of the 14 faulted copies
-failed (`make model-faults`).
+`signoff lock` passes in the repository. signoff/pending is empty. The hold
+buffers are back within the kept target: the timing ECO takes out 527 hold
+buffers whose checks keep the margin and a guard without them, and 2,353
+remain (run record Hold Recovery and Power on a Fixed Workload). The four
+defects that release 2.3 mended have their tests in the bench (run record
+Write Throughput and Resets); three fail on release 2.2's RTL and the
+fourth, hresetn at a command load, cannot fail in a zero-delay bench
+(section Known weaknesses). The register unit bench now bounds the return of
+QUIET and of the status mirror after hresetn (14 and 12 hclk cycles at
+worst, against 32). The project's own checks pass on L34 at both grades
+(`make own-checks`, and with `GRADE=8533`): floorplan, scan and spare-cell
+targets, the clock tree with its extracted parasitics and the centred port
+registers, scan shift through all 16 chains, the SLVT share of the routed
+netlist, the four-state check and the ctl_clk phase and interlock check
+(shortest phase 0.533 / 0.469 ns). The Murphi models of the check-cache
+protocol found no error on release 2.3's RTL, which release 2.3.1 keeps
+(`make model`: 2,189,576 and 894,755 states), and each of the 14 faulted
+copies failed (`make model-faults`); they were not run again.
 
-**Open.** Two targets that release 2.2 kept are missed. The hold buffers
-rose from 2,288 to 2,854, 2,023 of them on port paths (903 on us_req_data,
-against 439 on L32, and 766 on ds_rsp_data, against 595); the register clock
-arrivals at the ports are unchanged and the cause was not found. The block
-power on the workload run rose to 48.13 / 54.60 mW, because the run now
-holds 1,568 beats of back-to-back writes and the block has 1,176 more
-registers; on release 2.2's workload the new layout takes 40.99 / 46.49 mW
-(run K18), still above release 2.1's 38.97 / 44.13 mW. The Liberty views
-still fail the project's comparison with flat timing (run K19 on L33's
-views: 14 of 18 fail, up to 0.44 ps optimistic on hold and 0.54 ps on
-SCAN_SHIFT setup, from the delay calculation of the router's timer against
-the sign-off timer; the tolerance of 0.2 ps was not widened). The
-Integration Notes give the margin that the top must add at each group of
-ports (section Views against flat timing). The netlists, SPEF and GDS of the
-hand-off are built by `make views` under build/iecc/ and not committed,
-because the repository holds no netlist or layout data. The weaknesses below
-stay.
+**Open.** The block power on the workload run, 48.11 / 54.58 mW, is above
+release 2.1's 38.97 / 44.13 mW, the target that release 2.2 kept. The
+workload run now holds 1,568 beats of back-to-back writes at one beat per
+cycle, and on it the macros alone take 40.50 / 45.94 mW. On release 2.2's
+workload (run K22) the block does the same work as release 2.2 with 8.7% /
+9.0% less energy, but ends it 13.4% sooner, so its mean power is 40.97 /
+46.47 mW. Meeting the target on that workload needs 5% less energy, about
+11% of all but the macros' fixed figures, which takes power work on the RTL
+that this release does not hold. The Liberty views still fail the project's
+comparison with flat timing (run K23 on L34's views: 14 of 18 fail, up to 0.44 ps optimistic on hold and 0.54 ps on SCAN_SHIFT setup, from the delay
+calculation of the router's timer against the sign-off timer; the tolerance
+of 0.2 ps was not widened). The Integration Notes give the margin that the
+top must add at each group of ports (section Views against flat timing).
+The netlists, SPEF and GDS of the hand-off are built by `make views` under
+build/iecc/ and not committed, because the repository holds no netlist or
+layout data. The weaknesses below stay.
 
 ## Release
 
-Release 2.3 is commit d389692 (tag release-2.3). The release run R7 built
-it from a clean clone of its parent a4e0d74, which differs only in the
-register unit bench, which sign-off does not read; the commits after
-d389692 change text only. Release
-2.2 is commit 66697da (tag release-2.2), release 2.1 7e6bdd9 (tag
-release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2 b3a30b5
-(tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and release 1.0
-5e77ce8 (tag release-1.0). Each earlier release was built from a clean clone
-of its commit with `make signoff` in its release run (R1 to R6; not repeated
-here), and their figures are in their run records. Release 2.3 keeps release
-2.2's ports, outline, pins, pin file and LEF. At the ports, whole-granule
-writes run faster, a rate change can complete while rst_n is 0, QUIET under
-64 acts as 64, and hresetn lets a register command under way finish; the
-Liberty and SDC views carry the new layout's figures (Integration Notes,
-section Release 2.3).
+Release 2.3.1 is commit 107e7e9 (tag release-2.3.1), and the release run R8
+built it from a clean clone of that commit; the commits after it change text
+only. It keeps release 2.3's RTL, ports, outline, pins, pin file and LEF,
+and changes the timing ECO of the layout flow, the hand-off Liberty and SDC
+views, which carry L34's figures (Integration Notes, section Release 2.3.1),
+and the register unit bench. Release 2.3 is commit d389692 (tag
+release-2.3), release 2.2 66697da (tag release-2.2), release 2.1 7e6bdd9
+(tag release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2
+b3a30b5 (tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and
+release 1.0 5e77ce8 (tag release-1.0). Each earlier release was built from a
+clean clone of its commit with `make signoff` in its release run (R1 to R7;
+not repeated here), and their figures are in their run records. The timing
+ECO is a stage of `make final`, so no separate ECO or metal-change script
+stands in the tree; the patch scripts of release 1.2, a metal patch of
+release 1.1, were retired when it was folded into the source and stay in
+its commit b3a30b5.
 
 ## Known weaknesses
 
@@ -166,10 +181,22 @@ section Release 2.3).
   runs C1 and C2. The covering enables of info_q and tag_q keep their load
   multiplexers, and a mutant of info_q's kept condition survives at a cost
   in power alone.
-- Most hold buffers sit on port paths (2,023 of 2,854) and on the macros'
+- Most hold buffers sit on port paths (1,594 of 2,353) and on the macros'
   inputs, because release 2.1's gating removed the load multiplexers in
   front of the port registers. The HB delay cells that hold repair uses
-  drive weakly.
+  drive weakly. Why L33's repair put more delay on the port paths than
+  L32's, with the same clock arrivals, was not found; the timing ECO takes
+  out what the extraction does not need, and us_req_data still carries 693
+  hold buffers against 439 on L32.
+- The timing ECO's hold recovery runs once, takes the buffers with the
+  least delay first and charges each removal to every hold buffer on the
+  same paths, so some checks keep more than the margin and the guard. It
+  estimates the merged nets from the placement until the routed layout is
+  extracted again.
+- The register unit bench measures the return of QUIET and of the status
+  mirror after hresetn on RTL signals of iecc_regs, and its bound was seen
+  to fail only in scratch copies with a lower bound; no make target runs
+  such a case.
 - The flow's repair stages also time the capture paths on scan_clk, which no
   sign-off mode times, and their hold buffers stand on some functional paths
   (on L32, 7 cells and 426.5 ps on the path from u_clk_ctrl's reset
