@@ -259,12 +259,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-On the files of commit d389692 the jobs of `make ci` were run one by one
-and each passed: the function checks through R7 and G6, the unit benches at
-both grades with their failing cases, the layout through global placement
-with its equivalence check, the early run, and every own check's failing
-case. `.ci/run` as a whole was not run on release 2.3 here; it took 1,115 s
-on release 2.2's text (commit 988d820) alone on the machine.
+`.ci/run` passed on a clean clone of commit 953f493, with an empty HOME, in
+501 s; the commits after it change the README alone.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
