@@ -23,9 +23,10 @@ completes while rst_n is 0, the quiet time lasts at least 64 cycles whatever
 QUIET holds, and hresetn no longer cuts the register handshake, so a FLUSH
 or ERR_STATUS clear is taken whole or not at all. The release run R8 from a
 clean clone ended SIGNOFF PASS for both configurations, with `--release`.
-One target that release 2.2 kept, the mean block power on the workload run,
-is missed, although the same work now takes 8.7% less energy (section
-Status).
+Two targets of the table below are missed: the mean block power on the
+workload run, which release 2.2 kept, although the same work now takes 8.7%
+less energy, and the comparison of the Liberty views with flat timing, which
+no release has met (section Status).
 
 ![iecc layout](doc/iecc_layout.png)
 
@@ -48,9 +49,12 @@ release 2.3.1.
 The figures below come from runs F15 (base grade, signoff/iecc.toml) and G7
 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run table (iecc Runs, section
 Runs), one `make signoff` with `--record` of every check on the files of
-commit d587130 and the layout of run L34, and from the release run R8, which ran every check from a clean
-clone of the release commit, unless a row names one of the project's own
-checks, which ran on L34 at each grade. Release 2.3's figures (runs F14 and
+commit d587130 and the layout of run L34, and from the release run R8,
+which ran every check from a clean clone of the release commit, unless a
+row names one of the project's own checks, which ran on L34 at each grade
+(`make own-checks` within F15's `make signoff`, and `GRADE=8533` after it),
+or the register unit bench, whose figures come from the CI run on commit
+953f493. Release 2.3's figures (runs F14 and
 G6 on its layout L33) stand beside them; release 2.3.1 keeps release 2.3's
 RTL, so the bench figures are the same. Figures that touch the macros rest
 on their typical-only timing and power views and are estimates.
@@ -119,13 +123,14 @@ nothing to compare in that clone, which has no locked copy beside it, and
 `signoff lock` passes in the repository. signoff/pending is empty. The hold
 buffers are back within the kept target: the timing ECO takes out 527 hold
 buffers whose checks keep the margin and a guard without them, and 2,353
-remain (run record Hold Recovery and Power on a Fixed Workload). The four
+remain (run K21; run record Hold Recovery and Power on a Fixed Workload). The four
 defects that release 2.3 mended have their tests in the bench (run record
 Write Throughput and Resets); three fail on release 2.2's RTL and the
 fourth, hresetn at a command load, cannot fail in a zero-delay bench
 (section Known weaknesses). The register unit bench now bounds the return of
 QUIET and of the status mirror after hresetn (14 and 12 hclk cycles at
-worst, against 32). The project's own checks pass on L34 at both grades
+worst at the base grade, 13 and 11 at LPDDR5X-8533, against 32; CI run on
+commit 953f493). The project's own checks pass on L34 at both grades
 (`make own-checks`, and with `GRADE=8533`): floorplan, scan and spare-cell
 targets, the clock tree with its extracted parasitics and the centred port
 registers, scan shift through all 16 chains, the SLVT share of the routed
@@ -144,7 +149,8 @@ workload (run K22) the block does the same work as release 2.2 with 8.7% /
 46.47 mW. Meeting the target on that workload needs 5% less energy, about
 11% of all but the macros' fixed figures, which takes power work on the RTL
 that this release does not hold. The Liberty views still fail the project's
-comparison with flat timing (run K23 on L34's views: 14 of 18 fail, up to 0.44 ps optimistic on hold and 0.54 ps on SCAN_SHIFT setup, from the delay
+comparison with flat timing (run K23 on L34's views: 14 of 18 fail, up to
+0.44 ps optimistic on hold and 0.54 ps on SCAN_SHIFT setup, from the delay
 calculation of the router's timer against the sign-off timer; the tolerance
 of 0.2 ps was not widened). The Integration Notes give the margin that the
 top must add at each group of ports (section Views against flat timing).
@@ -155,8 +161,8 @@ layout data. The weaknesses below stay.
 ## Release
 
 Release 2.3.1 is commit 107e7e9 (tag release-2.3.1), and the release run R8
-built it from a clean clone of that commit; the commits after it change text
-only. It keeps release 2.3's RTL, ports, outline, pins, pin file and LEF,
+built it from a clean clone of that commit; the commits after it change
+documents, the layout pictures and the README only. It keeps release 2.3's RTL, ports, outline, pins, pin file and LEF,
 and changes the timing ECO of the layout flow, the hand-off Liberty and SDC
 views, which carry L34's figures (Integration Notes, section Release 2.3.1),
 and the register unit bench. Release 2.3 is commit d389692 (tag
