@@ -32,6 +32,10 @@ grade_known       = $(if $(filter $(GRADES),$(1)),,$(error unknown speed grade $
 grade_periods     = $(call grade_known,$(1))+period_ns=$(GRADE_CK_HI_NS_$(1)) +ck_lo_period_ns=$(GRADE_CK_LO_NS_$(1))
 grade_least_phase = $(call grade_known,$(1))$(GRADE_LEAST_PHASE_NS_$(1))
 
+# The bound of the functional constraints on data between clock domains, in
+# ns, read from the constraints themselves
+grade_crossing_bound = $(call grade_known,$(1))$(shell echo 'set ::IECC_GRADE $(1); source constraints/iecc_grade.sdc; puts [expr {$$crossing_bound / 1000.0}]' | tclsh)
+
 # Build folders and messages of the base grade carry no grade.
 grade_suffix      = $(call grade_known,$(1))$(if $(filter 7500,$(1)),,_$(1))
 grade_label       = $(call grade_known,$(1))$(if $(filter 7500,$(1)),, at grade $(1))
