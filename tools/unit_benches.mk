@@ -10,7 +10,8 @@ UNIT_BENCH_TIMEOUT  ?= 300
 UNIT_BENCH_CELLS     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 UNIT_BENCH_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 unit_bench_out       = build/unit_benches$(call grade_suffix,$(1))
-unit_bench_args      = $(call grade_periods,$(1)) +least_phase_ns=$(call grade_least_phase,$(1))
+unit_bench_args      = $(call grade_periods,$(1)) +least_phase_ns=$(call grade_least_phase,$(1)) \
+                       +crossing_bound_ns=$(call grade_crossing_bound,$(1))
 
 UNIT_BENCH_SIM = $(SIM) sim -f $(UNIT_BENCH_FILES) --threads $(UNIT_BENCH_THREADS) \
                  --build-threads $(UNIT_BENCH_THREADS) --timescale 1ns/1ps
