@@ -31,6 +31,15 @@ module regs_tb;
 
   localparam logic [11:0] MIRRORED [6] = '{STATUS, ERR_STATUS, ERR_ADDR, ERR_INFO, CE_COUNT, UE_COUNT};
 
+  // Command word sweep: ctl_clk phase in 61 ps steps over a whole ctl_clk
+  // period, three writes in a pipelined burst or one hclk cycle apart, and
+  // hresetn 0 to 20 hclk cycles after the data phase of the last write
+  localparam real TAKE_PHASE_STEP    = 0.061;
+  localparam int  TAKE_RESET_DELAYS  = 21;
+  localparam int  TAKE_RESET_HOLD    = 3;
+  localparam int  TAKE_SETTLE        = 48;
+  localparam int  TAKE_REPORTS       = 10;   // misses reported in full, each sweep and before them
+
   logic        hclk = 1'b0;
   logic        hresetn = 1'b0;
   logic        hsel = 1'b0;
@@ -74,6 +83,18 @@ module regs_tb;
   int          mirror_worst = 0;
   int          mirror_cases = 0;
   logic [31:0] mirrored_values [6];
+
+  // Command word crossing: the bound of the functional constraints on the
+  // hclk-to-ctl_clk data, and the changes of the word and its takes
+  real         crossing_bound = 0.0;
+  realtime     command_changed = -1.0e9;
+  realtime     command_changed_before = -1.0e9;
+  logic [20:0] command_word;
+  logic [20:0] command_word_before;
+  int          take_count = 0;
+  int          take_misses = 0;
+  int          take_reported = 0;
+  realtime     take_least_age = 1.0e9;
 
   iecc_regs dut (
     .hclk         (hclk),
@@ -120,6 +141,65 @@ module regs_tb;
       #(period / 2.0) ctl_clk = ~ctl_clk;
       if (!ctl_clk && ctl_resume > $realtime) begin
         #(ctl_resume - $realtime);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Command word crossing
+  // ---------------------------------------------------------------------------
+
+  // The functional constraints bound the hclk-to-ctl_clk data at the
+  // crossing bound instead of timing it, because the command word is stable
+  // whenever the ctl_clk side can take it (Interface specification, section
+  // Reset of the hclk domain). So at every ctl_clk rising edge at which
+  // take is 1 outside ctl_rst, the word must have held its value for at
+  // least that bound. The check runs through the whole bench.
+  always @(dut.command_q) begin
+    command_changed_before = command_changed;
+    command_word_before    = command_word;
+    command_changed        = $realtime;
+    command_word           = dut.command_q;
+  end
+
+  // take is read in the edge's active region, before the edge moves the
+  // registers that it comes from. The age is read 1 ps later, once a change
+  // of the word at the same instant has been recorded; such a change counts
+  // as an age of 0.
+  always @(posedge ctl_clk) begin
+    realtime     edge_time;
+    realtime     changed;
+    realtime     age;
+    logic [20:0] word;
+    logic [20:0] word_before;
+    if ($isunknown(dut.take) && ctl_rst === 1'b0) begin
+      fail($sformatf("command_take: take unknown at %0.3f ns", $realtime));
+    end else if (dut.take === 1'b1 && ctl_rst === 1'b0) begin
+      edge_time = $realtime;
+      #0.001;
+      if (command_changed <= edge_time) begin
+        changed     = command_changed;
+        word        = command_word;
+        word_before = command_word_before;
+      end else begin
+        changed     = command_changed_before;
+        word        = command_word_before;
+        word_before = 'x;
+      end
+      age        = edge_time - changed;
+      take_count = take_count + 1;
+      if (age < take_least_age) begin
+        take_least_age = age;
+      end
+      if (age < crossing_bound) begin
+        take_misses = take_misses + 1;
+        errors      = errors + 1;
+        if (take_reported < TAKE_REPORTS) begin
+          take_reported = take_reported + 1;
+          $error("command_take: take at %0.3f ns, %0.3f ns after the command word changed, bound %0.3f ns; takes quiet %04h flush %0b clear %01h, word before quiet %04h flush %0b clear %01h",
+                 edge_time, age, crossing_bound, word[20:5], word[4], word[3:0],
+                 word_before[20:5], word_before[4], word_before[3:0]);
+        end
       end
     end
   end
@@ -456,11 +536,114 @@ module regs_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Command word at hresetn
+  // ---------------------------------------------------------------------------
+
+  // Three writes, called at a falling edge: QUIET 0x00FF, CTRL with FLUSH
+  // and ERR_STATUS 0xF, in one pipelined burst (gap 0) or with an idle hclk
+  // cycle between them (gap 1). Returns at the falling edge that ends the
+  // data phase of the last write.
+  task automatic command_writes(input int gap);
+    logic [11:0] addrs [3] = '{QUIET, CTRL, ERR_STATUS};
+    logic [31:0] datas [3] = '{32'h0000_00FF, 32'h0000_0001, 32'h0000_000F};
+    for (int k = 0; k < 3; k++) begin
+      hsel   = 1'b1;
+      htrans = 2'b10;
+      hwrite = 1'b1;
+      haddr  = addrs[k];
+      hsize  = 3'b010;
+      @(negedge hclk);
+      hsel   = 1'b0;
+      htrans = 2'b00;
+      hwdata = datas[k];
+      if (gap > 0 || k == 2) begin
+        @(negedge hclk);
+      end
+      if (!hreadyout || hresp) begin
+        fail("command_take: write not taken without wait state");
+      end
+    end
+  endtask
+
+  // Sets the ctl_clk phase: the first rise after the hold is step phase
+  // steps after the falling edge of hclk two cycles on. Writes the three
+  // registers, asserts hresetn delay hclk cycles after the data phase of
+  // the last write for three hclk cycles, and lets the handshake settle.
+  // Returns the takes and the misses of the check during the case.
+  task automatic command_take_case(input int gap, input int step, input int delay, output int takes, output int misses);
+    int takes_before;
+    int misses_before;
+    @(negedge hclk);
+    takes_before  = take_count;
+    misses_before = take_misses;
+    ctl_resume = $realtime + 2.0 * HCLK_PERIOD + TAKE_PHASE_STEP * step - period / 2.0;
+    @(negedge hclk);
+    command_writes(gap);
+    repeat (delay) @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (TAKE_RESET_HOLD) @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (TAKE_SETTLE) @(negedge hclk);
+    takes  = take_count - takes_before;
+    misses = take_misses - misses_before;
+  endtask
+
+  task automatic command_take_sweep(input real ctl_period);
+    int      takes;
+    int      misses;
+    int      cases = 0;
+    int      failed = 0;
+    int      gap_cases [2] = '{default: 0};
+    int      gap_failed [2] = '{default: 0};
+    int      sweep_takes = 0;
+    int      idle = 0;
+    realtime least_before;
+
+    period = ctl_period;
+    repeat (8) @(negedge hclk);
+    least_before   = take_least_age;
+    take_least_age = 1.0e9;
+    take_reported  = 0;
+
+    for (int gap = 0; gap <= 1; gap++) begin
+      for (int delay = 0; delay < TAKE_RESET_DELAYS; delay++) begin
+        for (int step = 0; step * TAKE_PHASE_STEP < ctl_period; step++) begin
+          command_take_case(gap, step, delay, takes, misses);
+          cases          = cases + 1;
+          gap_cases[gap] = gap_cases[gap] + 1;
+          sweep_takes    = sweep_takes + takes;
+          if (misses > 0) begin
+            failed          = failed + 1;
+            gap_failed[gap] = gap_failed[gap] + 1;
+          end
+          if (takes == 0) begin
+            idle = idle + 1;
+          end
+        end
+      end
+    end
+
+    // Every case must take the word at least once, or it checks nothing
+    if (idle > 0) begin
+      fail($sformatf("command_take at ctl_clk %0.4f ns: %0d cases without a take", ctl_period, idle));
+    end
+    $display("command_take at ctl_clk %0.4f ns: %0d of %0d cases take the command word within %0.3f ns of a change (burst %0d of %0d, writes one cycle apart %0d of %0d); %0d takes, least age %0.3f ns",
+             ctl_period, failed, cases, crossing_bound, gap_failed[0], gap_cases[0], gap_failed[1], gap_cases[1],
+             sweep_takes, take_least_age);
+    if (least_before < take_least_age) begin
+      take_least_age = least_before;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
   initial begin
     int quiet_cycles;
+    if (!$value$plusargs("crossing_bound_ns=%f", crossing_bound) || crossing_bound <= 0.0) begin
+      fail("no crossing bound given (+crossing_bound_ns)");
+    end
     repeat (6) @(negedge hclk);
     ctl_rst = 1'b0;
 
@@ -644,6 +827,12 @@ module regs_tb;
     mirror_reload_sweep(ck_lo_period);
     $display("mirror_reload: worst %0d hclk cycles over %0d cases", mirror_worst, mirror_cases);
 
+    // Command word at hresetn, at both ctl_clk rates
+    command_take_sweep(ck_lo_period);
+    command_take_sweep(ck_hi_period);
+    $display("command_take: %0d takes over the bench, least age %0.3f ns, bound %0.3f ns, %0d within the bound",
+             take_count, take_least_age, crossing_bound, take_misses);
+
     if (errors == 0) begin
       $display("REGS PASS");
     end else begin
@@ -653,7 +842,7 @@ module regs_tb;
   end
 
   initial begin
-    #200000;
+    #1000000;
     $error("REGS FAIL: watchdog");
     $finish;
   end
