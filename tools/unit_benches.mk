@@ -107,7 +107,43 @@ unit-benches-%: $(foreach bench,$(UNIT_BENCHES),unit-bench-%-$(bench))
 UNIT_CASE_OUT   := build/unit_benches_case
 UNIT_CASE_SMOKE := $(UNIT_CASE_OUT)/iecc_dp_smoke
 
-unit-benches-case: $(UNIT_BENCH_FILES)
+# The register unit bench on release 2.2's register unit, at either grade,
+# must fail on its command word check alone: the FUNC_LO sweep reports
+# failing cases, every error line is the check's, and the bench counts as
+# many errors as the check has misses.
+UNIT_CASE_REGS_RTL   := tests/cases/periph/iecc_regs_release_2_2.sv
+UNIT_CASE_REGS_FILES := $(UNIT_CASE_OUT)/files_release_2_2.f
+unit_case_regs_out    = $(UNIT_CASE_OUT)/release_2_2$(call grade_suffix,$(1))
+
+$(UNIT_CASE_REGS_FILES): $(UNIT_BENCH_FILES) $(UNIT_CASE_REGS_RTL)
+	@mkdir -p $(@D)
+	@sed 's#^rtl/iecc_regs.sv$$#$(UNIT_CASE_REGS_RTL)#' $< > $@
+	@grep -qx '$(UNIT_CASE_REGS_RTL)' $@ && ! grep -qx 'rtl/iecc_regs.sv' $@ \
+	  || { rm -f $@; echo "$@: rtl/iecc_regs.sv not replaced by $(UNIT_CASE_REGS_RTL)"; exit 1; }
+
+# Arguments: grade
+define unit_case_regs
+$(call unit_bench_run,regs,$(1),$(call unit_case_regs_out,$(1))/regs,$(SIM) sim -f $(UNIT_CASE_REGS_FILES) \
+  --threads $(UNIT_BENCH_THREADS) --build-threads $(UNIT_BENCH_THREADS) --timescale 1ns/1ps \
+  tests/cases/periph/regs_tb.sv --top regs_tb $(call unit_bench_args,$(1)))
+log=$(call unit_case_regs_out,$(1))/regs/run.log; \
+what="release 2.2's register unit$(call grade_label,$(1))"; \
+misses=$$(sed -nE 's/^command_take: [0-9]+ takes over the bench, .*, ([0-9]+) within the bound$$/\1/p' $$log); \
+failed=$$(grep -m1 '^command_take at ctl_clk ' $$log | sed -nE 's/^command_take at ctl_clk [0-9.]+ ns: ([0-9]+) of [0-9]+ cases .*/\1/p'); \
+lines=$$(grep -c '^ERROR' $$log); \
+if ( $(call unit_bench_summary,$(call unit_case_regs_out,$(1)),$(1),regs) ) > /dev/null; then \
+  echo "$$what: passed the register unit bench, but must fail"; exit 1; \
+elif grep -q '(exit [1-9][0-9]*)$$' $(call unit_case_regs_out,$(1))/regs/verdict \
+    && [ -n "$$misses" ] && [ "$$misses" -gt 0 ] && [ -n "$$failed" ] && [ "$$failed" -gt 0 ] \
+    && grep -qx "REGS FAIL: $$misses errors" $$log \
+    && [ "$$lines" -gt 0 ] && ! grep '^ERROR' $$log | grep -qv ' command_take: take at '; then \
+  echo "$$what: fails the command word check in $$failed FUNC_LO cases, $$misses takes in all, with a false exit status, as it must"; \
+else \
+  echo "$$what: the register unit bench did not fail on the command word check alone, see $$log"; exit 1; \
+fi
+endef
+
+unit-benches-case: $(UNIT_BENCH_FILES) $(UNIT_CASE_REGS_FILES)
 	@$(call unit_bench_run,clk_ctrl,8533,$(UNIT_CASE_OUT)/clk_ctrl,$(UNIT_BENCH_SIM) tests/cases/periph/clk_ctrl_tb.sv \
 	  --top clk_ctrl_tb $(call grade_periods,8533) +least_phase_ns=$(call grade_least_phase,7500))
 	@if ( $(call unit_bench_summary,$(UNIT_CASE_OUT),8533,clk_ctrl) ); then \
@@ -130,3 +166,5 @@ unit-benches-case: $(UNIT_BENCH_FILES)
 	else \
 	  echo "a wrong bit expected in granule 5000: the smoke test did not fail on that read alone, see $(UNIT_CASE_SMOKE)/run.log"; exit 1; \
 	fi
+	@$(call unit_case_regs,7500)
+	@$(call unit_case_regs,8533)
