@@ -842,8 +842,9 @@ Port tests of release 2.2
 
 Tests of release 2.2 at its ports found the cases D. Each is listed in the
 following table with the testbench run that holds its test. The tests of D-1
-to D-3 fail on release 2.2's RTL, and the test of D-4 passes on it, because a
-zero-delay bench captures a whole command word.
+to D-4 fail on release 2.2's RTL. For D-4 that test is the register unit
+bench's command_take; the bench run reset_ahb checks outcomes only and
+passes on release 2.2 too.
 
 .. list-table::
    :header-rows: 1
@@ -912,8 +913,12 @@ zero-delay bench captures a whole command word.
        while that reset is seen. The command word therefore changes only
        once the ctl_clk side has seen the request low, or while that side
        takes nothing.
-     - bench run reset_ahb, hresetn at each of the hclk cycles that follow
-       a command load
+     - register unit bench, command_take with its sweep at the FUNC_LO and
+       FUNC_HI periods of each grade: on release 2.2's iecc_regs 87 of
+       1,470 FUNC_LO cases fail at the base grade and 64 of 1,302 at
+       LPDDR5X-8533 (make unit-benches-case), none on release 2.3's (make
+       unit-benches-grades); bench run reset_ahb, hresetn at each of the
+       hclk cycles that follow a command load
    * - D-5
      - The own SLVT check of make signoff read the synthesis netlist, so the
        share that the README gave for the layout, with its all-SLVT clock

@@ -465,7 +465,7 @@ sixteen rows with writes and a flush around them. The register files have
 typical-only views, so the power and the drop are estimates. The IR-drop
 analysis takes 1.6 mW for each 128x64 macro and 0.9 mW for each 64x64 macro.
 The figures at LPDDR5X-8533 are given in section 9.2, and the power by kind of
-cell in sections 12.3 and 13.3.
+cell in section 12.3 and in section Release 2.2, Power by kind of cell.
 
 ============================  ==============  ===============  ===============  ===============
 Figure                        Limit           Release 2.2      Release 2.1      Release 2.0
@@ -687,7 +687,8 @@ static IR drop, VSS (estimate)     2% (14 mV)      0.30%         0.34%         0
 
 The SCAN_SHIFT slacks of release 2.2 cover every register, those behind the
 clock gates included, while those of release 2.1's sign-off runs covered
-only about 1,100 ungated registers (section 13.1). In release 2.2 sign-off
+only about 1,100 ungated registers (section Release 2.2, Ports, constraints
+and timing views). In release 2.2 sign-off
 times u_wpath/t1_q[0], which sits behind a register clock gate, in
 SCAN_SHIFT. Its scan input has +9,578.7 ps of setup slack and +62.1 ps of
 hold slack at SS in F13.
@@ -1091,6 +1092,17 @@ The power outside the macros falls by 57% at both grades and the power of
 the whole block by 18%. The macros' power does not change, because their
 clocks were already gated in release 2.0. The static IR drop is given in
 sections 8 and 9.2.
+
+Release 2.3.2
+=============
+
+Release 2.3.2 keeps release 2.3.1's RTL, constraints, layout L34 and views;
+nothing changes for the integrator. It adds a test: the register unit bench
+checks that the register command word has held its value for the crossing
+bound that the functional constraints place on it (1.0 ns, 0.9 ns at
+LPDDR5X-8533) whenever the ctl_clk side takes it, and that check fails on
+release 2.2's register unit (run record Write Throughput and Resets,
+section Test in the register unit bench).
 
 Release 2.3.1
 =============

@@ -128,9 +128,65 @@ hresetn no longer touches the request, so a handshake under way runs to its
 end. Only the ctl_clk reset seen in hclk clears it and blocks the load, and
 that reset also gives its power-up value. The reset_ahb run sweeps hresetn
 over the six hclk cycles after a command load at 18 phases, and inside a
-quiet time. It passes on both RTLs, because a zero-delay bench always
-captures a whole word. The crossing check passes with the new waiver reason
-(F14, G6).
+quiet time. It checks outcomes only (a clear and a FLUSH whole or lost,
+QUIET 255 or 1024) and passes on both RTLs. The crossing check passes with
+the new waiver reason (F14, G6).
+
+Test in the register unit bench
+-------------------------------
+
+This record first held that no zero-delay test could fail on release 2.2's
+handshake, because a zero-delay bench always captures a whole word. The
+defect, however, is a take of the word within the crossing bound after it
+changed, and a zero-delay simulation shows that timing. The register unit
+bench (tests/cases/periph/regs_tb.sv) now checks it on iecc_regs alone,
+since release 2.3.2:
+
+- command_take, a monitor over the whole bench, records every change of the
+  command word. At every ctl_clk rising edge at which take is 1 outside
+  ctl_rst it fails if the word changed less than the crossing bound of the
+  functional constraints before, or if take is unknown. The bound, 1.0 ns at
+  the base grade and 0.9 ns at LPDDR5X-8533, comes from
+  constraints/iecc_grade.sdc as +crossing_bound_ns; without it the bench
+  fails.
+- command_take_sweep writes QUIET 0x00FF, CTRL with FLUSH and ERR_STATUS
+  0xF, as one pipelined burst or one hclk cycle apart, holds hresetn low for
+  three hclk cycles 0 to 20 cycles after the data phase of the last write,
+  and moves the ctl_clk phase in 61 ps steps over a whole period, at the
+  FUNC_LO and then the FUNC_HI period of the grade. A case without a take
+  fails.
+
+The following table gives the sweep's failing cases and the least age of a
+take, from make unit-benches-grades (release 2.3's iecc_regs) and make
+unit-benches-case (release 2.2's, tests/cases/periph/iecc_regs_release_2_2.sv)
+on commit ff29d59. Verilator gave the same figures, with its limit of one
+$error raised for release 2.2.
+
+=========  =======  ==============  ==============  ================  =============
+RTL        grade    FUNC_LO cases   FUNC_HI cases   least age, LO/HI  misses, bench
+=========  =======  ==============  ==============  ================  =============
+2.3        7500     0 of 1,470      0 of 756        4.297 / 2.134 ns  0
+2.3        8533     0 of 1,302      0 of 672        3.754 / 1.880 ns  0
+2.2        7500     87 of 1,470     0 of 756        0.027 / 2.135 ns  118
+2.2        8533     64 of 1,302     0 of 672        0.034 / 1.881 ns  83
+=========  =======  ==============  ==============  ================  =============
+
+On release 2.2 the misses over the whole bench include takes inside the
+QUIET reload sweep, down to 0.014 ns at LPDDR5X-8533. A take that the sweep
+failed at the base grade:
+
+.. code-block:: text
+
+   command_take: take at 151793.779 ns, 0.029 ns after the command word changed, bound 1.000 ns; takes quiet 0400 flush 0 clear 0, word before quiet 00ff flush 1 clear f
+
+make unit-benches-case, which CI runs, passes only if the bench fails on
+release 2.2's iecc_regs at both grades on this check alone. With a scratch
+copy of release 2.3's iecc_regs in its place the case failed, as it must, and
+a scratch run with a bound of 2.2 ns, above the least age, failed release
+2.3's iecc_regs in 181 FUNC_HI cases. The check reads the RTL signals
+command_q and take of iecc_regs and has no wire delays; sign-off's
+crossing check bounds those. The status word from ctl_clk to hclk has no such
+check.
 
 SLVT share of the layout
 ========================
