@@ -171,6 +171,7 @@ that the run did not report.
    "K22", "L32 and L34 databases, power check with release 2.2's bench, both grades", "power and energy on one workload", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "K23", "L34's 18 Liberty views, make views-flat-check", "views against flat timing, FAIL (14 of 18)", "\-", "\-", "\-", "\-", "\-", "\-", "\-"
    "R8", "clean clone of commit 107e7e9, make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+169.5 / +64.4 (FUNC_HI)", "\-", "+14.3 (FF, all modes)", "\-", "0", "6,645.9 + 4,073.0", "42,249 placed"
+   "R9", "clean clone of commit ff29d59 (release 2.3.2), make signoff with --release", "release sign-off, PASS (iecc and iecc_8533)", "+169.5 / +64.4 (FUNC_HI)", "\-", "+14.3 (FF, all modes)", "\-", "0", "6,645.9 + 4,073.0", "42,249 placed"
 
 Notes on the table
 ==================
@@ -253,10 +254,11 @@ Record                           Runs       Decision
 `shift_timing_scan_order.rst`_   K12 to K16 every register timed in shift, chains ordered by
                                             gate and leaf, delay cells for hold, spare flops
                                             clocked, causes of the views' differences
-`write_throughput_resets.rst`_   B7 to R7   whole-granule writes at one beat per cycle, the
-                                            rate change and the register handshake through
+`write_throughput_resets.rst`_   B7 to R7,  whole-granule writes at one beat per cycle, the
+                                 R9         rate change and the register handshake through
                                             resets, the quiet time floored at 64, the SLVT
-                                            share of the routed netlist
+                                            share of the routed netlist, the register unit
+                                            bench's command word check of release 2.3.2
 `hold_recovery.rst`_             K20 to R8  hold delay that the extraction does not need
                                             taken out in the timing ECO, power and energy
                                             of release 2.2's workload

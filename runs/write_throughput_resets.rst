@@ -282,3 +282,28 @@ in the repository. The mutant check caught 28 of 30 and 16 of 20 at each
 grade, and coverage was 99.5% of lines and 98.7% of branches at the base
 grade and 99.7% and 99.2% at LPDDR5X-8533. The release commit d389692 adds to
 a4e0d74 only the register unit bench's wait, which sign-off does not read.
+
+Release 2.3.2
+=============
+
+Release 2.3.2 is commit ff29d59 (tag release-2.3.2). It adds to release
+2.3.1 the register unit bench's command word check (section Test in the
+register unit bench), its case on release 2.2's iecc_regs, and the
+crossing bound that the unit benches now receive; the RTL, constraints,
+flow and views are release 2.3.1's. .ci/run passed on a clean clone of
+ff29d59 with an empty HOME in 552 s.
+
+R9 ran `make signoff SIGNOFF_FLAGS=--release` in a clean clone of ff29d59
+in 62 minutes. It built layout L34 again byte for byte (final DEF sha256
+f7579c93), the rebuilt views equalled the committed ones, 25 of 25 at each
+grade, and its figures equal those of F15 and G7. Its last lines were:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iecc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS iecc_8533: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check had no locked copy beside the clone.
+

@@ -12,17 +12,22 @@ register-file macros, at two speed grades, LPDDR5-7500 (ck_hi 937.5 MHz) and
 LPDDR5X-8533 (ck_hi 1066.667 MHz). About 8,160 of its 9,257 registers sit
 behind 209 register clock gates.
 
-**Release 2.3.1 (commit 107e7e9, tag release-2.3.1) completes release 2.3
-on a new layout (run L34) with release 2.3's RTL, ports, outline, pins and
-LEF.** Its timing ECO takes out the hold delay that the extraction of the
-routed layout does not need, which leaves 2,353 hold buffers against 2,854
-on release 2.3's layout L33 and 2,655 allowed. Release 2.3 mended four
+**Release 2.3.2 (commit ff29d59, tag release-2.3.2) is release 2.3.1 with
+one more test: the register unit bench checks that the register command
+word has held its value for the crossing bound whenever the ctl_clk side
+takes it (command_take), a check that fails on release 2.2's register unit.**
+Its RTL, constraints, flow, layout (run L34) and views are release 2.3.1's.
+Release 2.3.1 completed release 2.3 on a new layout with release 2.3's RTL,
+ports, outline, pins and LEF. Its timing ECO takes out the hold delay that
+the extraction of the routed layout does not need, which leaves 2,353 hold
+buffers against 2,854 on release 2.3's layout L33 and 2,655 allowed. Release 2.3 mended four
 defects found at the ports of release 2.2: back-to-back whole-granule writes
 run at one beat per cycle each way (0.280 before), a rate-change handshake
 completes while rst_n is 0, the quiet time lasts at least 64 cycles whatever
 QUIET holds, and hresetn no longer cuts the register handshake, so a FLUSH
-or ERR_STATUS clear is taken whole or not at all. The release run R8 from a
-clean clone ended SIGNOFF PASS for both configurations, with `--release`.
+or ERR_STATUS clear is taken whole or not at all. The release run R9 from a
+clean clone of release 2.3.2 ended SIGNOFF PASS for both configurations,
+with `--release`.
 Two targets of the table below are missed: the mean block power on the
 workload run, which release 2.2 kept, although the same work now takes 8.7%
 less energy, and the comparison of the Liberty views with flat timing, which
@@ -40,31 +45,33 @@ Interface specification (doc/interface.rst), the integrator's notes the
 Integration Notes (doc/integration.rst), and the review findings with their
 tests the Design Review (doc/design_review.rst). The run record Write
 Throughput and Resets (runs/write_throughput_resets.rst) gives the changes of
-release 2.3 with their figures before and after, and the run record Hold
-Recovery and Power on a Fixed Workload (runs/hold_recovery.rst) those of
-release 2.3.1.
+release 2.3 with their figures before and after, and the test and release
+run of release 2.3.2, and the run record Hold Recovery and Power on a Fixed
+Workload (runs/hold_recovery.rst) the changes of release 2.3.1.
 
 ## Targets and results
 
 The figures below come from runs F15 (base grade, signoff/iecc.toml) and G7
 (LPDDR5X-8533, signoff/iecc_8533.toml) of the run table (iecc Runs, section
 Runs), one `make signoff` with `--record` of every check on the files of
-commit d587130 and the layout of run L34, and from the release run R8,
-which ran every check from a clean clone of the release commit, unless a
+commit d587130 and the layout of run L34, and from the release runs R8
+(release 2.3.1) and R9 (release 2.3.2), each of which ran every check from a
+clean clone of its release commit on the same layout, unless a
 row names one of the project's own checks, which ran on L34 at each grade
 (`make own-checks` within F15's `make signoff`, and `GRADE=8533` after it),
 or the register unit bench, whose figures come from the CI run on commit
-953f493. Release 2.3's figures (runs F14 and
-G6 on its layout L33) stand beside them; release 2.3.1 keeps release 2.3's
-RTL, so the bench figures are the same. Figures that touch the macros rest
+ff29d59. Release 2.3's figures (runs F14 and G6 on its layout L33) stand
+beside them; releases 2.3.1 and 2.3.2 keep release 2.3's RTL, so the bench
+figures are the same. Figures that touch the macros rest
 on their typical-only timing and power views and are estimates.
 
-| Target | Limit, base / 8533 | 2.3.1 at base grade | 2.3.1 at LPDDR5X-8533 | Release 2.3, base / 8533 | Met |
+| Target | Limit, base / 8533 | 2.3.2 at base grade | 2.3.2 at LPDDR5X-8533 | Release 2.3, base / 8533 | Met |
 |---|---|---|---|---|---|
 | whole-granule writes back to back, lesser of upstream and downstream beats per cycle | >= 0.95 | 1.000 (F15) | 1.000 (G7) | 1.000 (2.2: 0.280) | yes |
 | rate change while rst_n is 0: fc_ack rise, fall | <= 24 ck_lo cycles | 6.9, 2.1 to 2.9 | the same | the same (2.2: fc_ack never rose) | yes |
 | quiet time with QUIET under 64 | >= 64 cycles, no beat taken | 64 | 64 | 64 (2.2: QUIET cycles) | yes |
 | FLUSH, clear and QUIET crossing at hresetn (scratch sweep of iecc_regs, 1,890 cases) | whole or lost | whole or lost in every case | the same | the same (2.2: command word moved under a pending take in 1,857 cases) | yes |
+| command word unchanged for the crossing bound before each take, hresetn after writes of QUIET, FLUSH and a clear (register unit bench, command_take, 2,226 / 1,974 sweep cases) | >= 1.0 / 0.9 ns | 0 cases fail, least 2.134 ns | 0 cases fail, least 1.880 ns | the same (2.2: 87 / 64 FUNC_LO cases fail, least 0.027 / 0.034 ns) | yes |
 | QUIET back at its reset value and the status mirror back after hresetn (register unit bench, 1,024 and 512 cases a grade) | <= 32 hclk cycles | 14 and 12 | 13 and 11 | not measured | yes |
 | every register timed in SCAN_SHIFT (final report's check_setup, L34) | no unconstrained endpoint or unclocked register pin | 0 and 0 | 0 and 0 | 0 and 0 | yes |
 | hold buffers (make hold-classes, run K21) | at most 2,655 (release 2.0's) | 2,353 (1,594 on port paths) | the same layout | 2,854 (K17) | yes |
@@ -75,7 +82,7 @@ on their typical-only timing and power views and are estimates.
 | FUNC_LO setup at SS, 64 ps uncertainty | 2133.333 / 1875 ps period | +494.4 ps | +394.4 ps | +409.1 / +309.1 ps | yes |
 | SCAN_SHIFT setup at 10 ns, 300 ps uncertainty | >= 0 | +641.3 ps | +512.1 ps | +641.3 / +512.1 ps | yes |
 | hold at FF, every mode, 8 ps uncertainty | >= 10 ps for flat timing | +14.3 ps | +14.3 ps | +14.2 ps | yes |
-| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass (F15, R8) | the same (G7, R8) | pass | yes |
+| port budgets (upstream 45%, downstream 49.7% in / 40.3% out, AHB 1.1 ns) | of the grade's period, from the mean clock arrival | sdc, clocks and slack checks pass (F15, R8, R9) | the same (G7, R8, R9) | pass | yes |
 | crossing and asynchronous-port bounds | 1.0 / 0.9 ns | met, crossings check passes | met | met | yes |
 | ctl_clk insertion from ck_hi / ck_lo pin, SS (own check) | <= 350 ps | latest sink 328.8 / 328.0 ps | the same layout | the same | yes |
 | port registers, SS, FUNC_HI / FUNC_LO (own check, extracted) | mean 320 +/- 5 ps, each in 305 to 335 ps | mean 321.1 / 320.2 ps, 313.0 to 324.8 / 312.2 to 324.0 ps | the same layout | mean 321.1 / 320.3 ps | yes |
@@ -95,8 +102,8 @@ on their typical-only timing and power views and are estimates.
 | spare cells (own floorplan check) | about 1%; each spare flop clocked from an ungated ctl_clk leaf | 384 gates and 32 ties in 32 clusters; each spare flop clocked from one of 73 ungated leaves | the same | the same | yes |
 | router markers, shorts, opens | 0 | 0 | 0 | 0 | yes |
 | slew, capacitance, a buffer at each switching port | Liberty's and the SDC's | electrical check passes | passes | passes | yes |
-| DRC (flow deck) and LVS | clean | clean (F15, R8) | clean (G7, R8) | clean | yes |
-| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 (F15, R8) | 25 of 25 (G7, R8) | 25 of 25 | yes |
+| DRC (flow deck) and LVS | clean | clean (F15, R8, R9) | clean (G7, R8, R9) | clean | yes |
+| hand-off views rebuilt equal to the committed ones | LEF, 18 Liberty, 6 SDC | 25 of 25 (F15, R8, R9) | 25 of 25 (G7, R8, R9) | 25 of 25 | yes |
 | Liberty views against flat timing (make views-flat-check, run K23) | within 0.2 ps (setup, hold) and 2.3 ps (clock to output) | 4 of 18 views pass; worst optimistic 0.44 ps (hold), 0.54 ps (setup) | the same | 4 of 18 pass; 0.44 ps (hold), 0.54 ps (setup) (K19) | no |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (F15) | 28 of 30, 16 of 20 (G7) | the same | yes |
 | line and branch coverage | 90% | 99.5% lines, 98.7% branches (F15) | 99.7%, 99.2% (G7) | the same | yes |
@@ -113,8 +120,8 @@ record Hold Recovery and Power on a Fixed Workload gives the figures.
 
 ## Status
 
-**Closed.** The release run R8, `make signoff SIGNOFF_FLAGS=--release` in a
-clean clone of commit 107e7e9 (67 minutes), built layout L34 byte for
+**Closed.** The release run R9, `make signoff SIGNOFF_FLAGS=--release` in a
+clean clone of commit ff29d59 (62 minutes), built layout L34 byte for
 byte (final DEF sha256 f7579c93) and ended **SIGNOFF PASS** for
 signoff/iecc.toml (29 checks passed, the record check 20 of 20 within the
 figures of F15) and **SIGNOFF PASS** for signoff/iecc_8533.toml (29 checks
@@ -124,19 +131,23 @@ nothing to compare in that clone, which has no locked copy beside it, and
 buffers are back within the kept target: the timing ECO takes out 527 hold
 buffers whose checks keep the margin and a guard without them, and 2,353
 remain (run K21; run record Hold Recovery and Power on a Fixed Workload). The four
-defects that release 2.3 mended have their tests in the bench (run record
-Write Throughput and Resets); three fail on release 2.2's RTL and the
-fourth, hresetn at a command load, cannot fail in a zero-delay bench
-(section Known weaknesses). The register unit bench now bounds the return of
-QUIET and of the status mirror after hresetn (14 and 12 hclk cycles at
-worst at the base grade, 13 and 11 at LPDDR5X-8533, against 32; CI run on
-commit 953f493). The project's own checks pass on L34 at both grades
+defects that release 2.3 mended have their tests, and each test fails on
+release 2.2's RTL (run record Write Throughput and Resets). Three are bench
+runs. The fourth, hresetn at a command load, is the register unit bench's
+command_take: it fails on release 2.2's iecc_regs in 87 of 1,470 FUNC_LO
+cases at the base grade and 64 of 1,302 at LPDDR5X-8533
+(`make unit-benches-case`), and passes on release 2.3's at both grades, with the
+word held at least 2.134 ns (1.880 ns at LPDDR5X-8533) before each take
+(`make unit-benches-grades`; CI run on commit ff29d59). The register unit
+bench also bounds the return of QUIET and of the status mirror after
+hresetn (14 and 12 hclk cycles at worst at the base grade, 13 and 11 at
+LPDDR5X-8533, against 32). The project's own checks pass on L34 at both grades
 (`make own-checks`, and with `GRADE=8533`): floorplan, scan and spare-cell
 targets, the clock tree with its extracted parasitics and the centred port
 registers, scan shift through all 16 chains, the SLVT share of the routed
 netlist, the four-state check and the ctl_clk phase and interlock check
 (shortest phase 0.533 / 0.469 ns). The Murphi models of the check-cache
-protocol found no error on release 2.3's RTL, which release 2.3.1 keeps
+protocol found no error on release 2.3's RTL, which release 2.3.2 keeps
 (`make model`: 2,189,576 and 894,755 states), and each of the 14 faulted
 copies failed (`make model-faults`); they were not run again.
 
@@ -160,17 +171,23 @@ layout data. The weaknesses below stay.
 
 ## Release
 
-Release 2.3.1 is commit 107e7e9 (tag release-2.3.1), and the release run R8
+Release 2.3.2 is commit ff29d59 (tag release-2.3.2), and the release run R9
 built it from a clean clone of that commit; the commits after it change
-documents, the layout pictures and the README only. It keeps release 2.3's RTL, ports, outline, pins, pin file and LEF,
-and changes the timing ECO of the layout flow, the hand-off Liberty and SDC
-views, which carry L34's figures (Integration Notes, section Release 2.3.1),
-and the register unit bench. Release 2.3 is commit d389692 (tag
+documents only. It keeps release 2.3.1's RTL, constraints, layout flow,
+layout and views, and adds the register unit bench's command word check,
+its case on release 2.2's register unit
+(tests/cases/periph/iecc_regs_release_2_2.sv), and the crossing bound that
+the unit benches receive (Integration Notes, section Release 2.3.2).
+Release 2.3.1 is commit 107e7e9 (tag release-2.3.1, release run R8). It
+keeps release 2.3's RTL, ports, outline, pins, pin file and LEF, and changes
+the timing ECO of the layout flow, the hand-off Liberty and SDC views,
+which carry L34's figures (Integration Notes, section Release 2.3.1), and
+the register unit bench. Release 2.3 is commit d389692 (tag
 release-2.3), release 2.2 66697da (tag release-2.2), release 2.1 7e6bdd9
 (tag release-2.1), release 2.0 8abf274 (tag release-2.0), release 1.2
 b3a30b5 (tag release-1.2), release 1.1 3f85f24 (tag release-1.1) and
 release 1.0 5e77ce8 (tag release-1.0). Each earlier release was built from a
-clean clone of its commit with `make signoff` in its release run (R1 to R7;
+clean clone of its commit with `make signoff` in its release run (R1 to R8;
 not repeated here), and their figures are in their run records. The timing
 ECO is a stage of `make final`, so no separate ECO or metal-change script
 stands in the tree; the patch scripts of release 1.2, a metal patch of
@@ -203,6 +220,11 @@ its commit b3a30b5.
   mirror after hresetn on RTL signals of iecc_regs, and its bound was seen
   to fail only in scratch copies with a lower bound; no make target runs
   such a case.
+- The register unit bench's command_take fails on release 2.2's iecc_regs
+  and passes on release 2.3's, but it runs on iecc_regs alone in zero-delay
+  RTL and reads its signals command_q and take, so the wire delays of the
+  crossing rest on sign-off's crossing check. The status word from ctl_clk
+  to hclk has no such check.
 - The flow's repair stages also time the capture paths on scan_clk, which no
   sign-off mode times, and their hold buffers stand on some functional paths
   (on L32, 7 cells and 426.5 ps on the path from u_clk_ctrl's reset
@@ -224,10 +246,10 @@ its commit b3a30b5.
   us_rsp_ready costs a replay of five cycles.
 - The quiet-time test sees a beat taken too early only through the return
   path's own assertion, so the netlist simulations and the mutant runs,
-  which have no assertions, cannot see that defect. The test of hresetn at a
-  command load passes on release 2.2 too, because a zero-delay bench always
-  captures a whole word; the partial capture was shown only by a scratch
-  sweep of iecc_regs and is guarded by the crossing check's structure.
+  which have no assertions, cannot see that defect. The bench run reset_ahb
+  checks only the outcome of hresetn at a command load and passes on
+  release 2.2 too; that defect's test is the register unit bench's
+  command_take.
 - Mutants that no port-level test can see survive: the mux interlock (both
   gates open for about one ck_hi cycle while the ports are blocked; the
   project's clock-phase check catches it), extra reads of the byte-enable
@@ -265,12 +287,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`.ci/run` passed on a clean clone of commit 953f493, with an empty HOME, in
-501 s; the commits after it change the README alone.
+`.ci/run` passed on a clean clone of commit ff29d59, with an empty HOME, in
+552 s; the commits after it change documents alone.
 `make ci` runs three lanes side by side within 14 cores and prints each
 job's verdict and time: the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the lock, design and bench checks at the LPDDR5X-8533
-clocks, the unit benches at both grades and their failing case, synthesis
+clocks, the unit benches at both grades and their failing cases, synthesis
 and the layout flow through global placement, the equivalence check of the
 placed netlist against the RTL, the early sign-off run on the placed
 database, and each of the project's own checks on its bad input at both
@@ -290,7 +312,7 @@ grades, which must fail. Other targets:
 | `make power-breakdown` | the sign-off power of both configurations by kind and by unit, from the last `make signoff` |
 | `make layout-picture` | the README's picture and the larger one in runs/ |
 | `make own-checks` | SLVT share, floorplan, clock tree, scan shift, four-state and clock-phase checks; `GRADE=8533` runs them at the faster grade |
-| `make unit-benches` | the unit benches of tests/cases/periph and tests/cases/datapath at GRADE; `make unit-benches-grades` runs both grades |
+| `make unit-benches` | the unit benches of tests/cases/periph and tests/cases/datapath at GRADE; `make unit-benches-grades` runs both grades, and `make unit-benches-case` their bad inputs, among them release 2.2's register unit, which `make regs-release-2.2-source` writes from the repository's history |
 | `make model` | the Murphi models of the check-cache protocol (outside CI; needs the rumur package) |
 
 Synthesis and the layout are timed at FLOW_GRADE (8533 by default, since it
